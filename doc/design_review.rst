@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan. Each
+finding below came with a failing case; the plan and this specification carry
+the fix. The last column names the testbench run (``+test=NAME`` of the
+top-level bench), model or flow run that covers it. A run marked *planned* does
+not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After a long idle spell the receive gates open only at header decode, so
+       the first two payload flits are never captured and their descriptors are
+       applied to stale bits.
+     - high
+     - Each quad's header slice carries a copy of the flit type in beat 0; the
+       quad opens its own gates from it and sends a flag that opens its column's
+       gate at the top. Header and CRC bits stay ungated.
+     - ``gating`` (payload after idle, payload alternating with single idle
+       flits, every quad)
+   * - R2
+     - A message of one class cuts through while an older one of the same
+       class is still on its way from a stripe read.
+     - high
+     - Cut-through only with nothing queued and nothing in flight for the
+       class.
+     - ``backpressure`` (one-cycle ready drop, each class); receive pipeline
+       model
+   * - R3
+     - The discard state drops the headers that would end it, so crossing
+       errors hang the link.
+     - high
+     - Only payload is discarded; ``nak`` is taken from every flit that passes
+       its CRC.
+     - ``errors`` (crossing errors with an idle far end); message model
+   * - R4
+     - Synchronous reset never reaches registers behind a closed clock gate.
+     - high
+     - Every reset forces every gate enable on; reset minimum lengths cover the
+       gate.
+     - ``resets``; four-state simulation after reset (planned with scan)
+   * - R5
+     - Idle power near 26% of full load with a shifting deskew window.
+     - high
+     - Deskew window written in place behind per-word gates, FIFO entries gated,
+       training logic gated once trained.
+     - idle and sustained runs; power-ratio script on the final netlist
+       (planned)
+   * - R6
+     - Receive-stripe reserve one entry short: three flits are unresolved
+       between index hand-out and CRC verdict.
+     - medium
+     - Pools total at most 125; a larger total is refused over APB.
+     - assertion on every hand-out in ``fsb_rx``; ``backpressure`` (full
+       stripe); ``apb`` (refusal)
+   * - R7
+     - After staggered stalls the stored path delivers one message per read and
+       never catches up.
+     - medium
+     - A stripe read delivers every class whose queue head lies in the entry.
+     - ``backpressure`` (staggered stalls, then saturation)
+   * - R8
+     - Plain round robin leaves the data slot empty in one flit of four.
+     - medium
+     - The data slot is granted first, between C and D messages with data.
+     - ``sustained_workload`` (A, B, E and D-with-data mix)
+   * - R9
+     - A reset of one end leaves the two ends' counters apart.
+     - medium
+     - Both ends clear link state when training ends; a retraining peer is
+       detected; pools are advertised through the credit-return counters.
+     - ``training`` (peer retrains while up); ``resets``
+   * - R10
+     - The top's logic and the band are under-sized.
+     - medium
+     - Band height set from the crossing nets and cells; first synthesis sets
+       the planned size.
+     - first top synthesis count (``runs/``)
+   * - R11
+     - ``fab_rx_*_ready`` fans out to 640 egress flops late in the cycle.
+     - medium
+     - Ready only loads a register (the egress read pointer).
+     - placed timing of the ``fab_rx`` ready paths
+   * - R12
+     - A long replay starves the other direction of acknowledges and credits.
+     - medium
+     - An idle flit with a fresh header after every 16 replayed flits.
+     - ``errors`` (long replay with traffic the other way)
+   * - R13
+     - With a beat-major CRC order no single matrix combines a quad's CRC.
+     - medium
+     - The CRC runs quad by quad, each quad's 124 bits contiguous.
+     - CRC checked bit-serially by the testbench's peer model on every flit
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Transmit gates open only on ingress valids, so a NAK arriving after the
+       fabric went quiet finds the replay stripe without a clock; receive
+       gates close while messages still wait for a low ready.
+     - high
+     - Transmit gates also open for a pending or running replay and for held
+       messages; receive gates stay open while any queue, stripe read or egress
+       buffer is occupied.
+     - ``gating`` (corrupted last flit before silence; messages waiting behind
+       a low ready while the link goes idle)
+   * - S2
+     - Payload can match the training marker, while a gated detector misses a
+       real one.
+     - high
+     - The marker search runs only after four flits in a row fail the CRC, and
+       retrains only if every lane finds the marker; the marker fails the CRC.
+     - ``training`` (peer retrains while up; payload equal to the marker)
+   * - S3
+     - Two-entry egress buffers cannot cover the stripe-read loop.
+     - medium
+     - Egress buffers sized for the read loop, with an entry reserved before
+       each read or cut-through.
+     - ``backpressure`` (ready drop while the stored path drains); receive
+       pipeline model
+   * - S4
+     - Stale headers in repeated replays wrap and read as new acknowledges and
+       credits.
+     - high
+     - Acknowledges and credits are taken only from fresh headers (idle, or
+       ``echo`` equal to the receiver's NAK count).
+     - ``errors`` (one flit failing on every resend); message model, with a
+       variant that drops the rule and fails
+   * - S5
+     - The link reset's minimum length ignores the APB handshake, so a write
+       reported as failed can still change a register.
+     - medium
+     - The link reset's minimum length covers the APB side seeing the reset and
+       withdrawing its request.
+     - ``resets`` (link reset in each cycle of an APB transfer)

@@ -1,0 +1,413 @@
+Paducah-FSB link layer specification
+====================================
+
+Paducah-FSB is the link layer of the front-side bus between the GPU die and
+the CPU die of a game console. It sits between the PHY on its south edge and
+the GPU fabric on its north edge, and moves one 1,024-bit flit every two cycles
+in each direction at a 1.0 GHz link clock, which is 32 GB/s of data each way.
+The PHY delivers one 16-bit word per lane per cycle on 32 lanes in each
+direction, source-synchronous and uncoded at 16 Gb/s per lane.
+
+The block is built on ASAP7 as eight identical lane-quad partitions
+(``fsb_quad``, instances ``u_quad0`` to ``u_quad7``) in a row along the south
+edge and a top (``fsb_link``) that holds the flit packer and unpacker, the CRC
+combine and check, the channel crossbar, the credit and replay control and the
+APB3 registers. The ports and registers are listed in the interface document
+(Paducah-FSB interface, all sections). This document gives the flit format,
+the link protocol, the pipeline of each unit, clocks, resets, power, floorplan
+and the derivation of the main sizes.
+
+Message channels
+----------------
+
+Traffic follows the TileLink channel model (RocketChip architecture and
+interfaces, section on TileLink). There are five message classes, each with
+one valid/ready channel in each direction and a credit pool of its own:
+
+===== ======================================== ===================
+class  messages                                 data beat
+===== ======================================== ===================
+A      acquire and uncached requests            no
+B      probe (snoop)                            no
+C      release and probe response (write-back)  optional, 512 bits
+D      grant and access response                optional, 512 bits
+E      grant acknowledge                        no
+===== ======================================== ===================
+
+Every message has a 128-bit command. A C or D message may also carry one
+512-bit data beat, flagged by its ``has_data`` bit. The link layer does not
+read the command; it moves it unchanged.
+
+Flit format
+-----------
+
+A flit is two beats. In each beat every one of the 32 lanes carries one 16-bit
+word, so a flit is 2 x 32 x 16 = 1,024 bits. It holds:
+
+* a 512-bit data slot,
+* three 128-bit command slots (slot 0, 1 and 2),
+* a 96-bit link header,
+* a CRC-32.
+
+Striping
+~~~~~~~~
+
+Lane ``l`` belongs to quad ``q = l/4``. Each quad carries a 128-bit share of
+the flit with the same layout in every quad, so that the partitions are
+identical and each 64-bit slice of the data slot stays in its own column from
+the lanes to the fabric pins. Within a quad, lane ``j`` (0 to 3) is bits
+``[16j+15:16j]`` of the quad's 64-bit word in each beat.
+
+=========== ============ ===================================================
+beat        share bits   contents for quad ``q``
+=========== ============ ===================================================
+0           [11:0]       header slice: ``hdr[12q+11:12q]``
+0           [27:12]      command slot 0: ``cmd0[16q+15:16q]``
+0           [43:28]      command slot 1: ``cmd1[16q+15:16q]``
+0           [59:44]      command slot 2: ``cmd2[16q+15:16q]``
+0           [63:60]      data: ``data[64q+3:64q]``
+1           [59:0]       data: ``data[64q+63:64q+4]``
+1           [63:60]      CRC: ``crc[4q+3:4q]``
+=========== ============ ===================================================
+
+Bit 0 of every header slice (``hdr[12q]``) is a copy of the flit type, so each
+quad knows from its own lanes in beat 0 whether the flit is payload.
+
+Header
+~~~~~~
+
+The header bits that are not flit-type copies form an 88-bit header word
+``H``. Bit ``H[k]`` is carried as ``hdr[12*(k/11) + 1 + k%11]``, so quad 0
+carries ``H[10:0]``, quad 1 ``H[21:11]`` and so on.
+
+========== ========= ====================================================
+field       H bits    meaning
+========== ========= ====================================================
+type        (copies)  1 payload, 0 idle; in every header slice bit 0
+seq         [9:0]     sequence number of a payload flit, 0 in an idle flit
+ack         [19:10]   next sequence number that the sender's receiver expects
+nak         [27:20]   count of NAKs issued by the sender's receiver
+echo        [35:28]   the peer NAK count that the sender's transmitter has answered
+credit_a    [43:36]   cumulative credit return of class A
+credit_b    [51:44]   class B
+credit_c    [59:52]   class C
+credit_d    [67:60]   class D
+credit_e    [75:68]   class E
+slot0       [78:76]   class in command slot 0: 0 empty, 1 A, 2 B, 3 C, 4 D, 5 E
+slot1       [81:79]   class in command slot 1
+slot2       [84:82]   class in command slot 2
+data_owner  [86:85]   0 data slot empty, 1 slot 0, 2 slot 1, 3 slot 2
+replay_end  [87]      set in the idle flit that ends a replay
+========== ========= ====================================================
+
+Slot class codes 6 and 7 are never sent. A flit carries at most one message of
+each class; a transmitter that follows this specification never sends two.
+The message that owns the data slot always has ``has_data`` set; a C or D
+message without data has ``data_owner`` pointing elsewhere. The ``has_data``
+bit seen at ``fab_rx_c_has_data`` and ``fab_rx_d_has_data`` is 1 exactly when
+``data_owner`` names the message's slot.
+
+CRC
+~~~
+
+The CRC-32 covers the 992 other bits of the flit in quad order. Message bit
+``m[124q+i]`` is bit ``i`` of quad ``q``'s beat-0 share for ``i < 64`` and bit
+``i-64`` of its beat-1 share for ``64 <= i < 124``. The CRC uses the
+polynomial 0x04C11DB7 in a most-significant-bit-first shift register that
+starts at zero and takes ``m[0]`` first; the transmitted ``crc`` is the final
+register value XORed with 0xFFFFFFFF. Because the register starts at zero, the
+CRC is linear in the message, and quad ``q``'s contribution is its own local
+CRC of its 124 bits (also from zero) multiplied by the fixed 32 x 32 matrix
+that advances the register over ``124*(7-q)`` zero bits. An all-zero flit
+therefore has a non-zero CRC field and fails the check.
+
+Idle flits
+~~~~~~~~~~
+
+An idle flit has type 0, a current header, every slot empty, all data and
+command bits zero and a correct CRC. Idle flits are neither numbered nor
+stored.
+
+Link protocol
+-------------
+
+Each end of the link has a transmitter (TX) and a receiver (RX). The protocol
+below is the same at both ends.
+
+Sequence and acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The TX numbers payload flits modulo 1,024 from 0 at link-up and keeps each
+  in its replay stripe at index ``seq mod 256`` until it is acknowledged. At
+  most 255 payload flits are unacknowledged; with 255 outstanding the TX sends
+  idle flits.
+* The RX expects sequence numbers in order. A payload flit that passes its CRC
+  with ``seq`` equal to the expected number is accepted and the expected
+  number advances. One with ``seq`` up to 511 behind the expected number
+  (modulo 1,024) is a duplicate from a replay and is dropped without an error.
+  One ahead of it is a sequence gap, which is an error.
+* Every header carries ``ack``, the RX's expected sequence number. The TX
+  frees every stored flit before ``ack``.
+
+Counters and serial comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ack``, ``nak`` and the five credit returns are cumulative counters. A
+receiver takes a new value only when it advances the value held, by serial
+number comparison: an ``n``-bit value ``v`` advances ``u`` when
+``(v - u) mod 2^n`` lies in ``[1, 2^(n-1) - 1]``. A lost idle flit therefore
+loses nothing, and stale values are never taken.
+
+Fresh headers
+~~~~~~~~~~~~~
+
+A replay resends stored flits unchanged, header and CRC included, so a
+replayed header can be many flits old. An acknowledge or credit return that old
+could compare as advanced after its counter wraps. A header is therefore
+*fresh* when its flit is idle (idle flits are never replayed) or its ``echo``
+equals the receiving end's own current NAK count (it was built after the peer
+saw the latest NAK). The RX takes ``ack`` and the credit returns only from
+fresh headers that pass the CRC. It takes ``nak`` from every header that
+passes the CRC, in every state, so that two crossing errors cannot leave both
+ends deaf to each other's NAK.
+
+NAK and discard
+~~~~~~~~~~~~~~~
+
+* An *error* is a flit that fails its CRC or a payload flit with a sequence
+  gap.
+* On an error while not discarding, the RX enters the discard state and
+  increments its NAK count, which every later header carries.
+* In the discard state the RX drops the payload of every flit until the
+  expected sequence number passes, and then leaves the state. Headers are
+  still taken as above.
+* The NAK is *answered* once a header that passes the CRC carries ``echo``
+  equal to the RX's NAK count. An error in the discard state after the NAK was
+  answered, or a fresh idle flit with ``replay_end`` set while still
+  discarding, increments the NAK count again.
+* Eight NAKs in a row without an accepted payload flit in between drop the
+  end back to training.
+
+Replay
+~~~~~~
+
+* When the TX sees the peer's ``nak`` advance, it sets ``echo`` to that value
+  and, after the current flit, replays every unacknowledged flit from the
+  oldest, unchanged. A new NAK during a replay restarts it from the oldest
+  unacknowledged flit.
+* During a replay the TX inserts an idle flit with a fresh header after every
+  16 replayed flits, so that the other direction keeps receiving acknowledges
+  and credits.
+* A replay ends with one idle flit that has ``replay_end`` set. New payload
+  flits wait while a replay runs.
+
+Credits
+~~~~~~~
+
+* Credits are counted in messages, one pool per class. The pools belong to the
+  receiver, which sets them by APB while the link is down. Their total is at
+  most 125 (see `Receive stripe reserve`_).
+* The RX's credit-return counter of a class starts at the class's pool size at
+  link-up and increments for every message of the class delivered at the
+  fabric port (valid and ready high at a clock edge).
+* The TX starts with zero credits and its record of the peer's returns at
+  zero, so the first fresh header gives it the peer's pool sizes. Each message
+  sent uses one credit of its class; a message is sent only with a credit.
+
+Training
+~~~~~~~~
+
+The link comes up by training. In training the TX sends the same 16-word
+period on every lane:
+
+======== ============ ===============================================
+position  word         meaning
+======== ============ ===============================================
+0         0x7FFE       marker (0x3FFE in the last period: end marker)
+1         status       0x0000 not ready, 0x5555 ready
+2 to 15   0x0000       filler
+======== ============ ===============================================
+
+Bit 0 of each word is sent first on the lane. The marker holds the only run of
+fourteen ones in the pattern, so it is found at one bit position in any 32-bit
+window. The marker pattern fails the flit CRC at every beat alignment (checked
+by the testbench's peer model).
+
+1. After reset, or when training is entered, the RX searches for the marker on
+   every lane at every bit position. When all 32 lanes have found it, every
+   lane's word offset is set so that all lanes line up with the latest one.
+   The alignment is confirmed when the next marker appears on all lanes in the
+   same cycle; otherwise the search starts again.
+2. The TX sends status *not ready* until its own RX is aligned, and *ready*
+   after that.
+3. When its RX is aligned and has seen status *ready* on all lanes, the TX
+   completes the current period, sends one period with the end marker, and
+   then sends flits, idle flits first. The TX is up from its first flit.
+4. The RX is up when it has seen the end marker on all lanes; the first flit's
+   beat 0 follows the end period.
+5. The TX clears its link state when it leaves training (next sequence 0,
+   replay stripe empty, credits 0, records of the peer's counters 0, ``echo``
+   0). The RX clears its link state when it is up (expected sequence 0, NAK
+   count 0, receive stripe and class queues empty, egress buffers empty,
+   credit-return counters at the pool sizes).
+
+An end drops back to training after link reset, after eight NAKs in a row
+(above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` is written,
+and when it sees the peer train again. Because the lanes are uncoded, payload
+can match the marker, so the marker search does not run while the link is up.
+After four flits in a row fail the CRC, the training logic is clocked again
+and searches for the marker; if every lane finds it within 48 cycles, the end
+drops to training, and otherwise the search stops. A peer that retrains sends
+markers, which fail the CRC, so the search is started.
+
+Messages lost at a retrain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Messages accepted at a ``fab_tx`` port but not yet sent wait in the ingress
+registers and are sent after link-up. Messages in the replay stripe and in the
+receive stripe, class queues and egress buffers are dropped. A message that
+was sent but not acknowledged before the retrain may or may not have been
+delivered by the peer. Per class, the messages delivered at ``fab_rx`` are
+therefore always a subsequence of those sent, in order, without duplicates,
+with gaps only at a retrain.
+
+Receive stripe reserve
+~~~~~~~~~~~~~~~~~~~~~~
+
+The receive stripe holds 128 entries. Each payload share is written
+speculatively at an index that the top hands out two cycles before beat 0, so
+three flits are unresolved between hand-out and CRC verdict. Every occupied
+entry holds at least one undelivered message, and every undelivered message
+holds a credit, so with the pools at 125 at most 125 entries are occupied and
+three remain for unresolved flits. A pool write that takes the total above 125
+completes with ``PSLVERR`` and changes nothing.
+
+Top blocks
+----------
+
+The top is split into four blocks beside the eight quads and the reset
+synchronizers. Inside the top, ``link_reset_n`` is the synchronized link
+reset (synchronous, active low) that also drives every quad's
+``link_rst_n``. Buses to and from the quads hold quad ``q`` in slice ``q``
+(``quad_rx_share[128q+127:128q]`` and so on); single-bit controls are
+broadcast to all quads.
+
+``fsb_tx``
+    Ingress registers, credit counters, slot arbiter, header builder, packer,
+    transmit CRC and replay controller. It drives every quad transmit input
+    (``quad_tx_*``), and sends the training pattern while ``train_send`` is
+    high, with ``train_status`` as status. While ``train_finish`` is high it
+    completes the current period, sends the end period, clears its link state,
+    sends flits and raises ``tx_up``. It takes ``peer_ack``, ``peer_nak``,
+    ``peer_credit`` (the peer's counters as last taken) and ``local_ack``,
+    ``local_nak``, ``local_credit`` (this end's receiver counters, for the
+    headers) from ``fsb_rx``, and starts a replay whenever ``peer_nak``
+    changes.
+
+``fsb_rx``
+    CRC combine and check, header decode, sequence, NAK and discard logic,
+    receive-stripe free list, class queues, stored-path reads, slot select,
+    egress buffers and credit-return counters. While ``rx_enable`` is low its
+    link state is held cleared. It reports ``crc_error``, ``nak_issued``,
+    ``hunt_request`` (four flits in a row failed the CRC) and
+    ``retrain_request`` (eight NAKs in a row) as one-cycle pulses.
+
+``fsb_train``
+    The link training state machine. It drives the quads' ``train_search``,
+    ``train_hunt`` and ``train_align``, reads their ``train_found``,
+    ``train_mark``, ``train_ready`` and ``train_end``, and drives
+    ``train_send``, ``train_status``, ``train_finish`` and ``rx_enable``.
+
+``fsb_apb``
+    The APB3 slave, the ``ID`` register in the APB domain, the link-domain
+    registers and the request and acknowledge handshake between the domains.
+
+Counter values between ``fsb_rx`` and ``fsb_tx`` are buses of their natural
+width: ``peer_ack`` and ``local_ack`` 10 bits, ``peer_nak`` and ``local_nak``
+8 bits, ``peer_credit`` and ``local_credit`` 40 bits (class A in [7:0] up to
+class E in [39:32]). Pools from ``fsb_apb`` are ``pool`` (35 bits, 7 per
+class, A lowest) and are only written while the link is down.
+
+Latency
+-------
+
+Receive latency counts from the link-clock cycle in which the flit's last word
+leaves the elastic FIFO (cycle 0) to the cycle in which the channel's valid
+rises, with the channel ready and its class queue empty. The bound is 10.
+
+===== ==========================================================
+cycle stage
+===== ==========================================================
+1     deskew word select
+2     bit select
+3     CRC partial complete, share registered at the quad outputs
+4     top input registers in each column and at the centre
+5     CRC combine and check, header decode (a NAK is accepted here)
+6     slot select in each column
+7     egress register, valid
+===== ==========================================================
+
+Replay latency counts from the cycle in which the receive side accepts a NAK
+(cycle 5 above) to the cycle in which the first replayed word is at
+``phy_tx_data``. The bound is 8. The controller waits for the current flit's
+second beat (at most 1), registers the start index (1), the index crosses to
+the quads (1), the macro is read (1), and the word passes the transmit mux into
+the output register (1), which gives at most 5.
+
+The testbench sees only the pins. It measures both latencies there and
+subtracts the latency ahead of each reference point: ``FRONT_CYCLES`` from a
+word at ``phy_rx_data`` to its exit from the elastic FIFO at the trained fill
+(stated with the quad pipeline below and confirmed by a unit-level test), and
+for replay also the five cycles to NAK acceptance.
+
+Top block ports
+~~~~~~~~~~~~~~~
+
+Every top block has ``link_clk``, ``link_reset_n`` and ``test_mode`` (clock
+gate test enable). ``fsb_apb`` also has ``apb_clk`` and ``apb_reset_n``.
+
+========== ================================ ===== ==========================================
+block      port                             dir   width
+========== ================================ ===== ==========================================
+fsb_tx     ``fab_tx_*`` (all five classes)  in/out as at the top level
+fsb_tx     ``quad_tx_data``                 out   512
+fsb_tx     ``quad_tx_valid``, ``quad_tx_payload``, ``quad_tx_beat``, ``quad_tx_store``, ``quad_tx_replay``, ``quad_tx_train`` out 1 each
+fsb_tx     ``quad_tx_index``                out   8
+fsb_tx     ``quad_tx_train_position``       out   4
+fsb_tx     ``quad_tx_train_status``         out   2
+fsb_tx     ``train_send``, ``train_finish`` in    1 each
+fsb_tx     ``train_status``                 in    2
+fsb_tx     ``tx_up``, ``replay_started``    out   1 each
+fsb_tx     ``peer_ack``, ``local_ack``      in    10
+fsb_tx     ``peer_nak``, ``local_nak``      in    8
+fsb_tx     ``peer_credit``, ``local_credit`` in   40
+fsb_rx     ``quad_rx_share``, ``quad_rx_read_data`` in 1024 each
+fsb_rx     ``quad_rx_share_valid``, ``quad_rx_share_payload``, ``quad_rx_read_valid`` in 8 each
+fsb_rx     ``quad_rx_crc_partial``          in    256
+fsb_rx     ``quad_rx_write_index``, ``quad_rx_read_index`` out 7 each
+fsb_rx     ``quad_rx_read``                 out   1
+fsb_rx     ``fab_rx_*`` (all five classes)  in/out as at the top level
+fsb_rx     ``rx_enable``                    in    1
+fsb_rx     ``pool``                         in    35
+fsb_rx     ``peer_ack``, ``local_ack``      out   10
+fsb_rx     ``peer_nak``, ``local_nak``      out   8
+fsb_rx     ``peer_credit``, ``local_credit`` out  40
+fsb_rx     ``crc_error``, ``nak_issued``, ``hunt_request``, ``retrain_request`` out 1 each
+fsb_train  ``quad_train_found``, ``quad_train_mark``, ``quad_train_ready``, ``quad_train_end`` in 8 each
+fsb_train  ``train_search``, ``train_hunt``, ``train_align`` out 1 each
+fsb_train  ``train_send``, ``train_finish``, ``rx_enable`` out 1 each
+fsb_train  ``train_status``                 out   2
+fsb_train  ``tx_up``, ``hunt_request``, ``retrain_request``, ``link_enable``, ``retrain`` in 1 each
+fsb_train  ``rx_aligned``, ``rx_up``, ``link_up``, ``retrain_count`` out 1 each
+fsb_apb    ``apb_psel`` .. ``apb_pslverr``  in/out as at the top level
+fsb_apb    ``link_enable``, ``retrain``     out   1 each
+fsb_apb    ``pool``                         out   35
+fsb_apb    ``rx_aligned``, ``rx_up``, ``tx_up``, ``link_up`` in 1 each
+fsb_apb    ``crc_error``, ``nak_issued``, ``replay_started``, ``retrain_count`` in 1 each
+========== ================================ ===== ==========================================
+
+``retrain`` and the event inputs of ``fsb_apb`` are one-cycle pulses on
+``link_clk``. ``quad_tx_*`` and ``quad_rx_write_index``, ``quad_rx_read`` and
+``quad_rx_read_index`` are driven from registers, and the quad's timing rules
+(Paducah-FSB interface, section Partition timing rules) count from the cycle
+after those registers load.

@@ -84,7 +84,7 @@ carries ``H[10:0]``, quad 1 ``H[21:11]`` and so on.
 field       H bits    meaning
 ========== ========= ====================================================
 type        (copies)  1 payload, 0 idle; in every header slice bit 0
-seq         [9:0]     sequence number of a payload flit, 0 in an idle flit
+seq         [9:0]     sequence number of a payload flit; in an idle flit, the next one to be sent
 ack         [19:10]   next sequence number that the sender's receiver expects
 nak         [27:20]   count of NAKs issued by the sender's receiver
 echo        [35:28]   the peer NAK count that the sender's transmitter has answered
@@ -97,7 +97,7 @@ slot0       [78:76]   class in command slot 0: 0 empty, 1 A, 2 B, 3 C, 4 D, 5 E
 slot1       [81:79]   class in command slot 1
 slot2       [84:82]   class in command slot 2
 data_owner  [86:85]   0 data slot empty, 1 slot 0, 2 slot 1, 3 slot 2
-replay_end  [87]      set in the idle flit that ends a replay
+reserved    [87]      0
 ========== ========= ====================================================
 
 Slot class codes 6 and 7 are never sent. A flit carries at most one message of
@@ -181,12 +181,15 @@ NAK and discard
 * In the discard state the RX drops the payload of every flit until the
   expected sequence number passes, and then leaves the state. Headers are
   still taken as above.
+* An idle flit's ``seq`` is the number that the TX will give the next flit it
+  sends (during a replay, the next replayed flit). An idle flit that passes
+  its CRC with ``seq`` ahead of the expected number shows that payload was
+  lost, and is a sequence gap. One with ``seq`` equal to the expected number
+  shows that nothing is missing, and ends the discard state.
 * The NAK is *answered* once a header that passes the CRC carries ``echo``
   equal to the RX's NAK count. An error in the discard state after the NAK was
-  answered, or a fresh idle flit with ``replay_end`` set while still
-  discarding, increments the NAK count again.
-* Eight NAKs in a row without an accepted payload flit in between drop the
-  end back to training.
+  answered increments the NAK count again.
+* Eight NAKs within one discard state drop the end back to training.
 
 Replay
 ~~~~~~
@@ -197,9 +200,7 @@ Replay
   unacknowledged flit.
 * During a replay the TX inserts an idle flit with a fresh header after every
   16 replayed flits, so that the other direction keeps receiving acknowledges
-  and credits.
-* A replay ends with one idle flit that has ``replay_end`` set. New payload
-  flits wait while a replay runs.
+  and credits. New payload flits wait while a replay runs.
 
 Credits
 ~~~~~~~
@@ -251,8 +252,8 @@ by the testbench's peer model).
    count 0, receive stripe and class queues empty, egress buffers empty,
    credit-return counters at the pool sizes).
 
-An end drops back to training after link reset, after eight NAKs in a row
-(above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` is written,
+An end drops back to training after link reset, after eight NAKs within one
+discard state (above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` is written,
 and when it sees the peer train again. Because the lanes are uncoded, payload
 can match the marker, so the marker search does not run while the link is up.
 After four flits in a row fail the CRC, the training logic is clocked again
@@ -310,7 +311,8 @@ broadcast to all quads.
     egress buffers and credit-return counters. While ``rx_enable`` is low its
     link state is held cleared. It reports ``crc_error``, ``nak_issued``,
     ``hunt_request`` (four flits in a row failed the CRC) and
-    ``retrain_request`` (eight NAKs in a row) as one-cycle pulses.
+    ``retrain_request`` (eight NAKs within one discard state) as one-cycle
+    pulses.
 
 ``fsb_train``
     The link training state machine. It drives the quads' ``train_search``,

@@ -183,7 +183,7 @@ port                          dir   width description
 ``tx_replay``                 in    1     send the replay-stripe word of ``tx_beat`` at ``tx_index``
 ``tx_index``                  in    8     replay-stripe index, ``seq mod 256``
 ``tx_train``                  in    1     send the training pattern word
-``tx_train_position``         in    4     position of the word in the 16-word training period
+``tx_train_position``         in    5     position of the word in the 32-word training period
 ``tx_train_status``           in    2     0 not ready, 1 ready, 2 end period
 ============================= ===== ===== ==============================================
 

@@ -218,7 +218,7 @@ Credits
 Training
 ~~~~~~~~
 
-The link comes up by training. In training the TX sends the same 16-word
+The link comes up by training. In training the TX sends the same 32-word
 period on every lane:
 
 ======== ============ ===============================================
@@ -226,13 +226,19 @@ position  word         meaning
 ======== ============ ===============================================
 0         0x7FFE       marker (0x3FFE in the last period: end marker)
 1         status       0x0000 not ready, 0x5555 ready
-2 to 15   0x0000       filler
+2 to 31   0x0000       filler
 ======== ============ ===============================================
 
 Bit 0 of each word is sent first on the lane. The marker holds the only run of
 fourteen ones in the pattern, so it is found at one bit position in any 32-bit
 window. The marker pattern fails the flit CRC at every beat alignment (checked
 by the testbench's peer model).
+
+The period is longer than twice the largest skew that the deskew window can
+take (``DESKEW_WORDS``, at most 12 words), so the marker that each lane finds
+first always belongs to the same period on every lane, whatever the search's
+starting cycle. With a 16-word period a skew above 7 words could line the lanes
+up a whole period apart.
 
 1. After reset, or when training is entered, the RX searches for the marker on
    every lane at every bit position. When all 32 lanes have found it, every
@@ -375,7 +381,7 @@ fsb_tx     ``fab_tx_*`` (all five classes)  in/out as at the top level
 fsb_tx     ``quad_tx_data``                 out   512
 fsb_tx     ``quad_tx_valid``, ``quad_tx_payload``, ``quad_tx_beat``, ``quad_tx_store``, ``quad_tx_replay``, ``quad_tx_train`` out 1 each
 fsb_tx     ``quad_tx_index``                out   8
-fsb_tx     ``quad_tx_train_position``       out   4
+fsb_tx     ``quad_tx_train_position``       out   5
 fsb_tx     ``quad_tx_train_status``         out   2
 fsb_tx     ``train_send``, ``train_finish`` in    1 each
 fsb_tx     ``train_status``                 in    2

@@ -171,7 +171,7 @@ port                          dir   width description
 ``train_search``              in    1     RX training: search, align and watch markers; no framing
 ``train_hunt``                in    1     search for the marker while up, framing continues
 ``train_align``               in    1     set the lanes' word offsets from their marker ages
-``train_found``               out   1     all four lanes have found the marker since the search began
+``train_found``               out   1     all four lanes hold a marker detection no older than the window (in a hunt: found since the hunt began)
 ``train_mark``                out   1     marker at the aligned position on all four lanes
 ``train_ready``               out   1     status word *ready* on all four lanes after a marker
 ``train_end``                 out   1     end marker at the aligned position on all four lanes
@@ -198,7 +198,8 @@ Partition timing rules
   the CRC bits ``[63:60]`` of beat 1 from ``tx_data`` and zero in the other
   bits.
 * Receive. ``rx_share_valid`` is high for one cycle in two while framing, three
-  cycles after the flit's last word leaves the elastic FIFO. The header bits
+  cycles after the flit's last word leaves the elastic FIFO (four when the
+  latest lane has bit offset 0). The header bits
   ``[11:0]`` and CRC bits ``[127:124]`` of ``rx_share`` are valid for every
   flit; the rest only when ``rx_share_payload`` is high.
 * Receive stripe write. The quad writes a payload share, both beats in the same

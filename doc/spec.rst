@@ -235,10 +235,13 @@ window. The marker pattern fails the flit CRC at every beat alignment (checked
 by the testbench's peer model).
 
 The period is longer than twice the largest skew that the deskew window can
-take (``DESKEW_WORDS``, at most 12 words), so the marker that each lane finds
-first always belongs to the same period on every lane, whatever the search's
-starting cycle. With a 16-word period a skew above 7 words could line the lanes
-up a whole period apart.
+take (``DESKEW_WORDS`` words, at most 12), so lanes that hold detections inside
+the window at the same time hold markers of the same period. A search can start
+in the middle of the lanes' skew spread, with the early lanes' marker already
+gone. A lane whose detection grows older than the window then drops it and takes
+its next marker, so the search settles within two periods without a restart.
+With a 16-word period a skew above 7 words could line the lanes up a whole
+period apart.
 
 1. After reset, or when training is entered, the RX searches for the marker on
    every lane at every bit position. When all 32 lanes have found it, every
@@ -362,11 +365,28 @@ second beat (at most 1), registers the start index (1), the index crosses to
 the quads (1), the macro is read (1), and the word passes the transmit mux into
 the output register (1), which gives at most 5.
 
+When the latest lane has bit offset 0, its bit select takes the whole word
+from the older of its two window registers, which adds one cycle: the valid
+then rises in cycle 8.
+
 The testbench sees only the pins. It measures both latencies there and
-subtracts the latency ahead of each reference point: ``FRONT_CYCLES`` from a
-word at ``phy_rx_data`` to its exit from the elastic FIFO at the trained fill
-(stated with the quad pipeline below and confirmed by a unit-level test), and
-for replay also the five cycles to NAK acceptance.
+subtracts the latency ahead of each reference point: ``FRONT_CYCLES``, six
+link cycles from a word at ``phy_rx_data`` to its exit from the elastic FIFO at
+the trained fill (the input register, the FIFO write, the two-flop pointer
+synchronizer and the read register; confirmed by a unit-level test), and for
+replay also the five cycles to NAK acceptance. Because ``rx_clk`` is
+mesochronous, a real part can take a seventh cycle where the synchronizer
+resolves late; the simulation has no such case.
+
+Elastic FIFO
+------------
+
+The FIFO is 64 bits wide and eight entries deep, with Gray-coded pointers and
+two-flop synchronizers. The read side starts when it sees two words through
+the synchronizer, which puts the true fill near four, and then reads every
+cycle. The read side recentres at every start of a search. Because the clocks
+are mesochronous the fill does not drift, and four entries of margin cover
+phase movement of the PHY clock of several cycles either way.
 
 Top block ports
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,25 @@
+// Receive stripe memory, 128 words of 64 bits, one write and one read port on one clock
+module fsb_sram_1r1w_128x64 (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Whole words only, so every mask bit enables its data bit
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule

@@ -1,0 +1,17 @@
+# Link layer top, functional mode
+
+# Clocks
+create_clock -name link_clk -period 1000 [get_ports link_clk]
+foreach quad {0 1 2 3 4 5 6 7} {
+    create_clock -name rx_clk_$quad -period 1000 [get_ports rx_clk_$quad]
+}
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+# Scan shift and the clock gates' test enable are off in this mode.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# No tester drives or samples the scan pins in this mode, so they keep their
+# clock and hold check with no outside delay.
+set scan_share 0.0
+
+source constraints/fsb_link.tcl

@@ -1,0 +1,70 @@
+# Lane-quad partition
+include = "signoff/fsb_quad.limits.toml"
+name = "fsb_quad"
+design = "designs/fsb_quad.json"
+
+[files]
+synth = "build/fsb_quad/synth/fsb_quad.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fsb_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsb_quad.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Partition port budgets, derived from the top's timing in the constraints document
+[[timing.port]]
+name = "phy_*"
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "link_rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tx_*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "train_*"
+input_ns = [0.0, 0.4]
+output_ns = [-0.03, 0.4]
+
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 0.4]
+output_ns = [-0.03, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [-0.03, 0.55]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.55]
+output_ns = [-0.03, 5.55]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

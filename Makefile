@@ -1,0 +1,236 @@
+# Paducah-FSB: synthesis and layout of the lane quad and the top
+
+ROOT := $(CURDIR)
+export PROJECT_ROOT := $(ROOT)
+include tools/tools.mk
+
+# CI starts without build/, which is a link to a cache on the team's machines
+$(shell [ -e build ] || [ -L build ] || mkdir build)
+
+THREADS ?= 4
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+QUAD_RTL ?= rtl/quad.f
+LINK_RTL ?= rtl/fsb_link.f
+export QUAD_SDC ?= constraints/fsb_quad.func.sdc
+export LINK_SDC ?= constraints/fsb_link.func.sdc
+MACROS = fakeram_256x64 fakeregfile_128x64
+
+# Slow corner, three thresholds
+CELL_LIBS = $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Cells barred everywhere: weak cells, flops without a scan twin, latches,
+# and flops outside LVT
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+SYNTH_DONT_USE = $(DONT_USE) SDF*
+FLOW_DONT_USE = $(DONT_USE) SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*
+
+# Content of files and settings: a stage is redone only when this changes
+content_hash = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(file) is missing)))$(shell \
+  (cat $(1); echo '$(2)') | sha256sum | cut -d' ' -f1)
+
+# Memory Liberty of the release, once macro-list has written it
+macro_libs = $(shell sed -n 's/^MACRO_LIBS = //p' build/macros/macros.mk)
+
+# Sources named by a file list, relative to the list or to the checkout
+list_files = $(foreach line,$(shell sed -e 's:[/][/].*$$::' -e 's:\#.*$$::' -e '/^[+-]/d' $(1)), \
+  $(if $(wildcard $(line)),$(line),$(dir $(1))$(line)))
+
+# $(1) stage, $(2) stamp, $(3) hash, $(4) command
+define stage
+	@mkdir -p $(dir $(2))
+	@if [ "$(3)" = "$$(cat $(2) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(2) && $(4) && echo "$(3)" > $(2); \
+	fi
+endef
+
+.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad abstract-quad synth-link floorplan-link place-link \
+  picture-quad picture-link model test ci-flow check-floorplan flow-checks-quad macro-list-quad macro-list-link clean-quad clean-link
+all: place-quad place-link
+
+# Memory views of the release, checked against the files that a level reads
+macro_list = scripts/macro_list.sh $(PLATFORM_DIR) build/macros "$(MACROS)" $(1)
+
+# Synthesis of one level: $(1) top, $(2) file list, $(3) SDC, $(4) macro libraries,
+# $(5) modules kept as black boxes
+define synthesize
+	@mkdir -p build/$(1)/synth
+	@echo "synthesis of $(1): log in build/$(1)/synth/synth.log"
+	@SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT_DIR=build/$(1)/synth SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=2 \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(4)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_L SYNTH_BLACKBOXES="$(5)" \
+	$(SYNTH_CMD) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	@scripts/cell_counts.py build/$(1)/synth/$(1).v $(1) | tee build/$(1)/synth/counts.txt
+endef
+
+# Layout flow of one level, from the level's design config
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(ROOT)/build/$(1) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# ---- fsb_quad
+
+QUAD = build/fsb_quad
+QUAD_RESULTS = $(QUAD)/results/asap7/fsb_quad/base
+QUAD_SDC_FILES = $(QUAD_SDC) $(filter-out $(QUAD_SDC) %.shift.sdc,$(wildcard constraints/fsb_quad.*))
+QUAD_FLOORPLAN_FILES = flow/fsb_quad/config.mk flow/fsb_quad/floorplan.tcl flow/fsb_quad/pins.tcl \
+  flow/fsb_quad/macros.tcl flow/fsb_quad/pdn.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
+QUAD_PLACE_FILES = flow/fsb_quad/config.mk flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
+  flow/common/place_report.tcl
+
+macro-list-quad:
+	@$(call macro_list,$(QUAD_RTL) $(wildcard constraints/fsb_quad.*) flow/fsb_quad/config.mk)
+
+synth-quad: macro-list-quad
+	$(call stage,synthesis of fsb_quad,$(QUAD)/stamps/synth, \
+	  $(call content_hash,$(QUAD_RTL) $(call list_files,$(QUAD_RTL)) $(QUAD_SDC_FILES) tools/synth.tcl \
+	  build/macros/macros.mk,$(CELL_LIBS) $(SYNTH_DONT_USE)),$(MAKE) --no-print-directory do-synth-quad)
+
+do-synth-quad:
+	$(call synthesize,fsb_quad,$(QUAD_RTL),$(QUAD_SDC),$(macro_libs))
+
+floorplan-quad: synth-quad
+	$(call stage,floorplan of fsb_quad,$(QUAD)/stamps/floorplan, \
+	  $(call content_hash,$(QUAD)/stamps/synth $(QUAD_FLOORPLAN_FILES) $(QUAD_SDC_FILES),$(FLOW_DONT_USE)), \
+	  $(MAKE) --no-print-directory do-floorplan-quad)
+
+do-floorplan-quad:
+	mkdir -p $(QUAD_RESULTS)
+	cp $(QUAD)/synth/fsb_quad.v $(QUAD_RESULTS)/1_2_yosys.v
+	cp $(QUAD_SDC) $(QUAD_RESULTS)/1_2_yosys.sdc
+	$(call flow,fsb_quad) do-1_synth do-floorplan
+
+# Global placement alone, for CI
+gp-quad: floorplan-quad
+	$(call stage,global placement of fsb_quad,$(QUAD)/stamps/gp, \
+	  $(call content_hash,$(QUAD)/stamps/floorplan $(QUAD_PLACE_FILES)), \
+	  $(call flow,fsb_quad) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-quad: floorplan-quad
+	$(call stage,placement of fsb_quad,$(QUAD)/stamps/place, \
+	  $(call content_hash,$(QUAD)/stamps/floorplan $(QUAD_PLACE_FILES)), \
+	  $(call flow,fsb_quad) do-place)
+	@sed -n '1,12p' $(QUAD)/reports/asap7/fsb_quad/base/3_place_timing.rpt
+
+# Clock tree of the quad, ahead of routing
+cts-quad: place-quad
+	$(call stage,clock tree of fsb_quad,$(QUAD)/stamps/cts, \
+	  $(call content_hash,$(QUAD)/stamps/place flow/common/clock.tcl flow/common/post_cts.tcl), \
+	  $(call flow,fsb_quad) do-cts)
+
+# LEF and timing view of the placed quad, for the top. The view's SDC has no
+# driving cells, which would count into every arc of the model.
+abstract-quad: place-quad
+	$(call stage,abstract of fsb_quad,$(QUAD)/stamps/abstract, \
+	  $(call content_hash,$(QUAD)/stamps/place flow/common/abstract.tcl), \
+	  $(MAKE) --no-print-directory do-abstract-quad)
+
+do-abstract-quad:
+	@mkdir -p $(QUAD)/abstract
+	@grep -v set_driving_cell $(QUAD_RESULTS)/3_place.sdc > $(QUAD)/abstract/fsb_quad.sdc
+	@ABSTRACT_DB=$(QUAD_RESULTS)/3_place.odb ABSTRACT_SDC=$(QUAD)/abstract/fsb_quad.sdc \
+	  ABSTRACT_LIBS="$(CELL_LIBS) $(macro_libs)" ABSTRACT_RC=$(PLATFORM_DIR)/setRC.tcl ABSTRACT_DIR=$(QUAD)/abstract \
+	  $(PNR_CMD) flow/common/abstract.tcl > $(QUAD)/abstract/abstract.log 2>&1 || { tail $(QUAD)/abstract/abstract.log; exit 1; }
+
+# ---- fsb_link
+
+LINK = build/fsb_link
+LINK_RESULTS = $(LINK)/results/asap7/fsb_link/base
+LINK_SDC_FILES = $(LINK_SDC) $(filter-out $(LINK_SDC) %.shift.sdc,$(wildcard constraints/fsb_link.*))
+LINK_FLOORPLAN_FILES = flow/fsb_link/config.mk flow/fsb_link/floorplan.tcl flow/fsb_link/pins.tcl \
+  flow/fsb_link/pdn.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
+LINK_PLACE_FILES = flow/fsb_link/config.mk flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
+  flow/common/place_report.tcl
+
+macro-list-link:
+	@$(call macro_list,$(LINK_RTL) $(wildcard constraints/fsb_link.*) flow/fsb_link/config.mk)
+
+synth-link: abstract-quad macro-list-link
+	$(call stage,synthesis of fsb_link,$(LINK)/stamps/synth, \
+	  $(call content_hash,$(LINK_RTL) $(call list_files,$(LINK_RTL)) $(LINK_SDC_FILES) tools/synth.tcl \
+	  build/macros/macros.mk $(QUAD)/stamps/abstract,$(CELL_LIBS) $(SYNTH_DONT_USE)),$(MAKE) --no-print-directory do-synth-link)
+
+do-synth-link:
+	$(call synthesize,fsb_link,$(LINK_RTL),$(LINK_SDC),$(QUAD)/abstract/fsb_quad.lib $(macro_libs),fsb_quad)
+
+floorplan-link: synth-link
+	$(call stage,floorplan of fsb_link,$(LINK)/stamps/floorplan, \
+	  $(call content_hash,$(LINK)/stamps/synth $(LINK_FLOORPLAN_FILES) $(LINK_SDC_FILES),$(FLOW_DONT_USE)), \
+	  $(MAKE) --no-print-directory do-floorplan-link)
+
+do-floorplan-link:
+	mkdir -p $(LINK_RESULTS)
+	cp $(LINK)/synth/fsb_link.v $(LINK_RESULTS)/1_2_yosys.v
+	cp $(LINK_SDC) $(LINK_RESULTS)/1_2_yosys.sdc
+	$(call flow,fsb_link) do-1_synth do-floorplan
+
+place-link: floorplan-link
+	$(call stage,placement of fsb_link,$(LINK)/stamps/place, \
+	  $(call content_hash,$(LINK)/stamps/floorplan $(LINK_PLACE_FILES)), \
+	  $(call flow,fsb_link) do-place)
+	@sed -n '1,12p' $(LINK)/reports/asap7/fsb_link/base/3_place_timing.rpt
+
+clean-link:
+	rm -rf $(LINK)
+
+# ---- checks
+
+flow-checks-quad: place-quad
+	@FLOW_CHECK_DB=$(QUAD_RESULTS)/3_place.odb FLOW_CHECK_SDC=$(QUAD_SDC) \
+	  FLOW_CHECK_LIBS="$(CELL_LIBS) $(macro_libs)" $(PNR_CMD) flow/common/flow_checks.tcl
+
+# $(1) level, $(2) placed database, $(3) its SDC, $(4) libraries
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(4)" \
+  CHECK_NETLIST=build/$(1)/synth/$(1).v CHECK_CONFIG=flow/$(1)/config.mk \
+  $(PNR_CMD) scripts/check_floorplan.tcl
+
+# The top is held to its targets once it has been placed
+check-floorplan: place-quad
+	@$(call check_floorplan,fsb_quad,$(QUAD_RESULTS)/3_place.odb,$(QUAD_RESULTS)/2_floorplan.sdc,$(CELL_LIBS) $(macro_libs))
+	@if [ -f $(LINK)/stamps/place ]; then \
+	  $(call check_floorplan,fsb_link,$(LINK_RESULTS)/3_place.odb,$(LINK_RESULTS)/2_floorplan.sdc, \
+	    $(CELL_LIBS) $(QUAD)/abstract/fsb_quad.lib $(macro_libs)); \
+	fi
+
+ci-flow: flow-checks-quad check-floorplan
+
+# ---- pictures of the placed levels
+
+OPENROAD ?= openroad
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(1) level, $(2) further LEFs, $(3) um per pixel
+define picture
+	@DEF_FROM=build/$(1)/results/asap7/$(1)/base/3_place.odb DEF_TO=build/$(1)/$(1)_placed.def \
+	  $(PNR_CMD) flow/common/write_def.tcl > build/$(1)/picture.log 2>&1
+	@PICTURE_LEFS="$(CELL_LEFS) $(2)" PICTURE_DEF=build/$(1)/$(1)_placed.def PICTURE_PNG=build/$(1)/$(1)_placed.png \
+	  PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/picture.tcl >> build/$(1)/picture.log 2>&1
+	@echo "picture in build/$(1)/$(1)_placed.png"
+endef
+
+picture-quad: place-quad
+	$(call picture,fsb_quad,$(shell sed -n 's/^MACRO_LEFS = //p' build/macros/macros.mk),0.1)
+
+picture-link: place-link
+	$(call picture,fsb_link,$(QUAD)/abstract/fsb_quad.lef,0.4)
+
+# ---- other parts of the project
+
+model:
+	$(MAKE) -C model model
+
+test:
+	tb/run.sh
+
+clean-quad:
+	rm -rf $(QUAD)

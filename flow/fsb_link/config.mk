@@ -1,0 +1,60 @@
+# Link layer top
+
+export DESIGN_NAME     = fsb_link
+export DESIGN_NICKNAME = fsb_link
+export PLATFORM        = asap7
+
+# Synthesis runs ahead of the flow, which starts from its netlist
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/fsb_link/synth/fsb_link.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_ROOT)/$(LINK_SDC)
+
+# Libraries: slow corner, three thresholds, flops in LVT; the quads by the
+# views of the placed quad
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+include $(PROJECT_ROOT)/build/macros/macros.mk
+export ADDITIONAL_LEFS = $(PROJECT_ROOT)/build/fsb_quad/abstract/fsb_quad.lef
+export ADDITIONAL_LIBS = $(PROJECT_ROOT)/build/fsb_quad/abstract/fsb_quad.lib $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*|fsb_quad
+
+# Floorplan
+export TOP_CHANNEL           = 4.32
+export TOP_BAND_UTILIZATION  = 0.5
+export TOP_GATHER_PINS       = rx_crc_partial rx_share_valid rx_share_payload rx_read_valid train_found \
+                               train_mark train_ready train_end rx_share:0-11 rx_share:124-127 \
+                               tx_data:0-11 tx_data:60-63
+export CORE_MARGIN           = 2.16
+export PRE_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/fsb_link/floorplan.tcl
+export FOOTPRINT_TCL         = $(PROJECT_ROOT)/flow/fsb_link/pins.tcl
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+export TAPCELL_TCL           = $(PROJECT_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL               = $(PROJECT_ROOT)/flow/fsb_link/pdn.tcl
+
+# Routing layers: signals up to M7, M8 and M9 for power
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan: the top's own chains; the quads' chains pass through
+export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS           = link_clk:32 link_clk:33 link_clk:34 link_clk:35 link_clk:36 link_clk:37 \
+                               link_clk:38 link_clk:39 apb_clk:40
+export SCAN_EXCLUDE          = *_sync.*
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_report.tcl
+
+# Clock tree: LVT buffers like the flops, repair after the SDC is read again
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(SDC_FILE)
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl

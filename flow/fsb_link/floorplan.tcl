@@ -1,0 +1,70 @@
+# Top outline: the quads in a row along the south edge, the band of top logic above
+
+set block [ord::get_db_block]
+set quads {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] eq "fsb_quad" } {
+    lappend quads $inst
+  } else {
+    set cell_area [expr { $cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+}
+if { [llength $quads] != 8 } {
+  error "floorplan: expected eight quads, found [llength $quads]"
+}
+set quad_master [[lindex $quads 0] getMaster]
+set quad_width [ord::dbu_to_microns [$quad_master getWidth]]
+set quad_height [ord::dbu_to_microns [$quad_master getHeight]]
+
+# Nets that run along the row: those that join quads of both halves, and the
+# header, CRC, flag and training bits that every quad sends to the centre
+proc quad_index { inst } {
+  regexp {(\d+)$} [$inst getName] -> index
+  return $index
+}
+set crossing 0
+foreach net [$block getNets] {
+  set halves {}
+  set gathered 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] ne "fsb_quad" } {
+      continue
+    }
+    dict set halves [expr { [quad_index $inst] >= 4 }] 1
+    set pin [[$iterm getMTerm] getName]
+    set bit 0
+    regexp {^(\w+)\[(\d+)\]$} $pin -> pin bit
+    foreach gather $::env(TOP_GATHER_PINS) {
+      lassign [split $gather :] name bits
+      lassign [split [expr { $bits eq {} ? "0-0" : $bits }] -] low high
+      if { $pin eq $name && ($bits eq {} || ($bit >= $low && $bit <= $high)) } {
+        set gathered 1
+      }
+    }
+  }
+  if { [dict size $halves] == 2 || $gathered } {
+    incr crossing
+  }
+}
+
+# Band height: the crossing nets on half the tracks of M4 and M6, or the
+# cells at the band's utilization, whichever needs more
+set channel $::env(TOP_CHANNEL)
+set halo $::env(MACRO_ROWS_HALO_Y)
+set stride [expr { ceil(($quad_width + $channel) / 0.048) * 0.048 }]
+set core_width [expr { ceil((7 * $stride + $quad_width) / 0.432) * 0.432 }]
+set tracks_per_um [expr { 0.5 * (1 / 0.048 + 1 / 0.064) }]
+set wire_height [expr { $crossing / $tracks_per_um }]
+set cell_height [expr { $cell_area / ($::env(TOP_BAND_UTILIZATION) * $core_width) }]
+set band_height [expr { ceil(max($wire_height, $cell_height) / 2.16) * 2.16 }]
+set core_height [expr { ceil(($quad_height + $halo + $band_height) / 0.54) * 0.54 }]
+
+set margin $::env(CORE_MARGIN)
+set ::env(DIE_AREA) [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]]
+set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+
+puts [format "Top floorplan: %d nets along the row (%.1f um), top cells %.1f um2 (%.1f um), band %.2f um, core %.2f x %.2f um" \
+  $crossing $wire_height $cell_area $cell_height $band_height $core_width $core_height]

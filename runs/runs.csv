@@ -1,0 +1,13 @@
+run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells,commit
+quad_standin_keepout,fsb_quad stand-in,3_5 detailed placement failed: fixed cells under a blockage,,,,0.099,,,,worktree
+quad_standin_place,fsb_quad stand-in,3_5 detailed placement,,,7.8,,,4686,,worktree
+quad_rtl1_synth,fsb_quad,synthesis,,,,,,2943,5898,worktree
+quad_rtl1_place,fsb_quad,3_5 detailed placement,188.9,0.0,8.0,,,3233,,worktree
+quad_rtl2_synth,fsb_quad,synthesis,,,,,,3072,6652,worktree
+quad_rtl2_place,fsb_quad,3_5 detailed placement,220.0,0.0,10.6,0.099,,3387,8530,worktree
+link_standin_floorplan,fsb_link stand-in,2_1 floorplan failed: last quad outside the core,,,,,,,,worktree
+link_standin_place,fsb_link stand-in,3_5 detailed placement,95.1,0.0,18.3,0.099,,52088,24170,worktree
+check_floorplan_bad_input,fsb_quad,check (failed as intended),,,,,,,,worktree
+flow_checks_bad_input,fsb_quad,check (failed as intended),,,,,,,,worktree
+quad_rtl2_cts,fsb_quad,4_1 clock tree (trial),201.2,0.0,10.5,,,,,worktree
+link_standin_place2,fsb_link stand-in,3_5 detailed placement,103.3,0.0,18.5,,,,,worktree

@@ -439,3 +439,48 @@ fsb_apb    ``crc_error``, ``nak_issued``, ``replay_started``, ``retrain_count`` 
 ``quad_rx_read_index`` are driven from registers, and the quad's timing rules
 (Paducah-FSB interface, section Partition timing rules) count from the cycle
 after those registers load.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and released through a two-flop
+synchronizer in its own clock. Every other register has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Every reset forces every
+clock-gate enable on, so that the synchronous reset reaches the registers
+behind a gate.
+
+=============== ========== ==================================================
+reset           minimum    clocks that must run
+=============== ========== ==================================================
+``link_rst_n``  50 ns      ``link_clk``, every ``rx_clk_q`` and ``apb_clk``
+``apb_rst_n``   30 ns      ``apb_clk`` and ``link_clk``
+=============== ========== ==================================================
+
+The link reset's length is set by the APB handshake, not by the link domain.
+The link domain is reset within three cycles of the pin (synchronizer, one
+registered copy per quad, forced gate enable), and each quad's ``rx_clk``
+side follows within a few ``rx_clk`` cycles. The APB side sees the link reset
+through two ``apb_clk`` flops, up to 30 ns after the pin, then completes any
+waiting link-domain access with ``PSLVERR`` and drops its request by 40 ns, and
+the link side sees the request low about two link cycles later. With 50 ns the
+link side leaves reset only after the request has fallen, so a write that
+reports an error never changes a register. The link side also resets its
+request edge detector to "request already seen", so a request that is still
+high at release is never taken.
+
+A link reset alone returns every link-domain register to its reset value and
+drops the link to training. The peer sees markers that fail the CRC, hunts,
+finds them and retrains, so both ends come up again with cleared link state
+(see `Messages lost at a retrain`_). While the link domain is in reset, every
+``fab_tx_x_ready`` and ``fab_rx_x_valid`` is low, and link-domain APB
+accesses complete with ``PSLVERR``. The APB side's view of the link reset lags
+the pin by up to 40 ns after release, and accesses in that time still see the
+error. ``ID`` stays readable.
+
+An APB reset alone drops the transfer in flight. A write whose request had
+already reached the link side takes effect; software cannot see the result,
+because the APB side has no record of it. The link is not affected. The link
+side's acknowledge, left high by the dropped request, falls within five link
+cycles, and the APB side starts no new request until it reads it low.
+
+Both resets together behave as the link reset.

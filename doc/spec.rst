@@ -267,7 +267,9 @@ and when it sees the peer train again. Because the lanes are uncoded, payload
 can match the marker, so the marker search does not run while the link is up.
 After four flits in a row fail the CRC, the training logic is clocked again
 and searches for the marker; if every lane finds it within 48 cycles, the end
-drops to training, and otherwise the search stops. A peer that retrains sends
+drops to training, and otherwise the search stops. Every further four failing
+flits in a row start another search, so a peer that stays silent for a long
+time and then trains is still found. A peer that retrains sends
 markers, which fail the CRC, so the search is started.
 
 Messages lost at a retrain

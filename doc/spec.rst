@@ -266,8 +266,9 @@ discard state (above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` 
 and when it sees the peer train again. Because the lanes are uncoded, payload
 can match the marker, so the marker search does not run while the link is up.
 After four flits in a row fail the CRC, the training logic is clocked again
-and searches for the marker; if every lane finds it within 48 cycles, the end
-drops to training, and otherwise the search stops. Every further four failing
+and searches for the marker; if every lane finds it within 80 cycles (two and a
+half training periods, enough for a lane to drop a stale detection and take
+the next marker), the end drops to training, and otherwise the search stops. Every further four failing
 flits in a row start another search, so a peer that stays silent for a long
 time and then trains is still found. A peer that retrains sends
 markers, which fail the CRC, so the search is started.

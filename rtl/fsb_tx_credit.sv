@@ -1,0 +1,46 @@
+// Credit counters: the peer's returns as last taken, less the messages sent
+module fsb_tx_credit (
+  input  logic        link_clk,
+  input  logic        link_reset_n,
+
+  input  logic        clear,
+  input  logic [39:0] peer_credit,
+  input  logic [4:0]  take,
+  output logic [4:0]  credit_ok
+);
+
+  localparam int CLASSES = 5;
+
+  logic [7:0] returned [CLASSES];
+  logic [7:0] sent [CLASSES];
+  logic [7:0] gain [CLASSES];
+
+  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_class
+    // A return is taken only when it advances the record, as every
+    // cumulative counter is, so a stale value never counts.
+    assign gain[class_index] = peer_credit[8*class_index +: 8] - returned[class_index];
+    assign credit_ok[class_index] = returned[class_index] != sent[class_index];
+
+    always_ff @(posedge link_clk) begin
+      if (!link_reset_n || clear) begin
+        returned[class_index] <= '0;
+        sent[class_index] <= '0;
+      end else begin
+        if (gain[class_index] != 8'd0 && !gain[class_index][7]) begin
+          returned[class_index] <= peer_credit[8*class_index +: 8];
+        end
+        if (take[class_index]) begin
+          sent[class_index] <= sent[class_index] + 8'd1;
+        end
+      end
+    end
+
+    // Pools total at most 125, so a class never holds more credits than that
+    credit_bound: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+      8'(returned[class_index] - sent[class_index]) <= 8'd125);
+
+    credit_before_send: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+      take[class_index] |-> credit_ok[class_index]);
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+// Launch sequencer.
+// A free-running word counter gives the position of every word we load into
+// the quad transmit registers, so training periods and flits share one phase:
+// beat 0 always goes out at an even position. We send training periods until
+// train_finish, then the rest of the period, one end period and flits, which
+// follow the plan made at the beat-1 edge before each flit.
+
+module fsb_tx_launch (
+  input  logic       link_clk,
+  input  logic       link_reset_n,
+
+  input  logic       train_send,
+  input  logic       train_finish,
+  input  logic [1:0] train_status,
+  output logic       tx_up,
+
+  // Plan of the next flit, made at beat-1 edges
+  input  logic       plan_idle,
+  input  logic       plan_payload,
+  input  logic       plan_replay,
+  input  logic [7:0] plan_index,
+  input  logic       plan_next_idle,
+  input  logic       plan_next_payload,
+
+  output logic       beat1_edge,
+  output logic       clear,
+  output logic       header_load,
+  output logic       crc_load,
+
+  // Column strobes for the edge at the end of this cycle
+  output logic       send_header,
+  output logic       send_crc,
+  output logic       send_beat0,
+  output logic       send_beat1,
+
+  output logic       quad_tx_valid,
+  output logic       quad_tx_payload,
+  output logic       quad_tx_beat,
+  output logic       quad_tx_store,
+  output logic       quad_tx_replay,
+  output logic [7:0] quad_tx_index,
+  output logic       quad_tx_train,
+  output logic [4:0] quad_tx_train_position,
+  output logic [1:0] quad_tx_train_status
+);
+
+  localparam logic [1:0] STATUS_END = 2'd2;
+
+  typedef enum logic [1:0] {
+    TRAIN,
+    END_PERIOD,
+    UP
+  } mode_t;
+
+  mode_t      mode;
+  mode_t      mode_next;
+  logic [4:0] word;
+  logic       send_last;
+  logic       leave;
+  logic       flit;
+  logic       next_up;
+
+  // Mode; a drop of train_finish, or a new rise of train_send, ends the flits at once
+  assign leave = !train_finish || (train_send && !send_last);
+
+  always_comb begin
+    mode_next = mode;
+    case (mode)
+      TRAIN: begin
+        if (train_finish && word == 5'd31) begin
+          mode_next = END_PERIOD;
+        end
+      end
+      END_PERIOD: begin
+        if (leave) begin
+          mode_next = TRAIN;
+        end else if (word == 5'd31) begin
+          mode_next = UP;
+        end
+      end
+      default: begin
+        if (leave) begin
+          mode_next = TRAIN;
+        end
+      end
+    endcase
+  end
+
+  assign flit = mode == UP && !leave;
+  assign next_up = mode_next == UP;
+  assign beat1_edge = word[0];
+  assign clear = !next_up;
+  assign header_load = beat1_edge && mode != TRAIN;
+  assign crc_load = !beat1_edge && mode == UP;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      mode <= TRAIN;
+      word <= '0;
+      send_last <= 1'b1;
+      tx_up <= 1'b0;
+    end else begin
+      mode <= mode_next;
+      word <= word + 5'd1;
+      send_last <= train_send;
+      tx_up <= flit;
+    end
+  end
+
+  // Quad transmit registers
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      quad_tx_valid <= 1'b0;
+      quad_tx_payload <= 1'b0;
+      quad_tx_beat <= 1'b0;
+      quad_tx_store <= 1'b0;
+      quad_tx_replay <= 1'b0;
+      quad_tx_index <= '0;
+      quad_tx_train <= 1'b0;
+      quad_tx_train_position <= '0;
+      quad_tx_train_status <= '0;
+    end else begin
+      quad_tx_valid <= flit && (plan_idle || plan_payload);
+      quad_tx_payload <= flit && (plan_payload || plan_replay);
+      quad_tx_beat <= word[0];
+      quad_tx_store <= flit && plan_payload;
+      quad_tx_replay <= flit && plan_replay;
+      quad_tx_index <= plan_index;
+      quad_tx_train <= !flit;
+      quad_tx_train_position <= word;
+      quad_tx_train_status <= (mode == END_PERIOD && !leave) ? STATUS_END : train_status;
+    end
+  end
+
+  // Column strobes, a cycle ahead so that they cross the row from a register
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      send_header <= 1'b0;
+      send_crc <= 1'b0;
+      send_beat0 <= 1'b0;
+      send_beat1 <= 1'b0;
+    end else begin
+      send_header <= next_up && beat1_edge && (plan_next_idle || plan_next_payload);
+      send_crc <= next_up && !beat1_edge && (plan_idle || plan_payload);
+      send_beat0 <= next_up && beat1_edge && plan_next_payload;
+      send_beat1 <= next_up && !beat1_edge && plan_payload;
+    end
+  end
+
+  // Store and replay share each quad's single-port macros
+  store_replay_apart: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+    !(quad_tx_store && quad_tx_replay));
+
+endmodule

@@ -205,8 +205,10 @@ Partition timing rules
 * Receive stripe write. The quad writes a payload share, both beats in the same
   cycle, at the ``rx_write_index`` present at its input in the cycle after
   ``rx_share_valid`` is high at its output. The top changes ``rx_write_index``
-  once per flit, in the cycle after ``rx_share_valid`` reaches its own input
-  register, and presents the first index when it clears ``train_search``.
+  after each payload share, in the cycle after the share reaches its own input
+  register, and presents the first index when it clears ``train_search``. An
+  idle share leaves the index where it was, so an index is used up only by a
+  payload flit.
 * Receive stripe read. ``rx_read_data`` and ``rx_read_valid`` follow
   ``rx_read`` by three cycles (input register, macro read, output register).
 * Training. ``train_align`` reaches the quads two cycles after the last

@@ -276,8 +276,9 @@ markers, which fail the CRC, so the search is started.
 Messages lost at a retrain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Messages accepted at a ``fab_tx`` port but not yet sent wait in the ingress
-registers and are sent after link-up. Messages in the replay stripe and in the
+Messages accepted at a ``fab_tx`` port and still in the ingress registers
+wait there and are sent after link-up. Messages already packed into a flit
+that has not left are dropped. Messages in the replay stripe and in the
 receive stripe, class queues and egress buffers are dropped. A message that
 was sent but not acknowledged before the retrain may or may not have been
 delivered by the peer. Per class, the messages delivered at ``fab_rx`` are
@@ -366,7 +367,10 @@ Replay latency counts from the cycle in which the receive side accepts a NAK
 ``phy_tx_data``. The bound is 8. The controller waits for the current flit's
 second beat (at most 1), registers the start index (1), the index crosses to
 the quads (1), the macro is read (1), and the word passes the transmit mux into
-the output register (1), which gives at most 5.
+the output register (1), which gives 5 in the plan. The design takes 6 or 7:
+``peer_nak`` is registered once more in the receive block (it changes in cycle
+6), and a payload flit that was planned before the NAK became visible still
+leaves whole, because the next flit's messages are already packed.
 
 When the latest lane has bit offset 0, its bit select takes the whole word
 from the older of its two window registers, which adds one cycle: the valid
@@ -487,3 +491,40 @@ side's acknowledge, left high by the dropped request, falls within five link
 cycles, and the APB side starts no new request until it reads it low.
 
 Both resets together behave as the link reset.
+
+Receive delivery
+----------------
+
+Every message of a flit that passes its checks gets an egress entry of its
+class, handed out in message order. Each egress buffer holds six entries per
+class in every column. An entry is reserved when a message is chosen for
+cut-through or when a stripe read is issued for it, and is freed when the
+fabric takes the message. The stored path reads one stripe entry a cycle, the
+oldest queue head first, and that read serves every class whose queue head
+lies in the entry. Its loop, from the read decision to the reserved entry
+being free again, is six cycles, so six entries let one class drain at one
+message a cycle against at most one every two cycles arriving.
+
+A message cuts through, from the column's input register straight into its
+egress entry, once every older message of its class holds an egress entry,
+except in a cycle when a stored read of its class lands, because each buffer
+takes one write a cycle. The fabric sees the buffer's entries strictly in
+order, so a cut-through message can never overtake a stored one of its class.
+The plan's stricter rule (cut through only with nothing queued and nothing in
+flight) never let a class that receives a message in every flit return to
+cut-through after a stall.
+
+A stripe entry is freed when the last of its messages has been read into an
+egress entry, or at the verdict if the flit was idle, failed, a duplicate or
+discarded, or if all its messages cut through.
+
+Transmit slot placement
+-----------------------
+
+The chosen messages of a flit go into the command slots in class order, and
+slot ``s`` holds only classes ``s`` to ``s+2`` (class codes A=1 to E=5), so a
+lone D message goes in slot 1 and a lone E message in slot 2. A receiver
+accepts any placement. A NAK with nothing unacknowledged starts no replay; the
+next flit carries the new ``echo``. Messages already packed into a flit that
+has not left when training is entered are dropped with the link state, so the
+gap at a retrain can include them (see `Messages lost at a retrain`_).

@@ -1,0 +1,214 @@
+Paducah-FSB verification
+========================
+
+The top-level testbench ``fsb_link_tb`` checks ``fsb_link`` at its pins
+against a model of the far end of the link. The model, ``fsb_peer``, is a
+complete link end written from the specification alone: it trains with its own
+marker search and bit and word alignment, checks and builds flits with a
+bit-serial CRC, runs the sequence, acknowledge, NAK, discard, replay and credit
+rules, and drives the DUT's receive lanes with per-lane skew, bit slips and
+injected bit errors. It was first debugged back to back against a second copy
+of itself. A unit bench, ``fsb_quad_front_tb``, trains one ``fsb_quad`` and
+measures the receive front latency that the top-level figures depend on.
+
+Files
+-----
+
+===================================== ==================================================
+file                                  contents
+===================================== ==================================================
+``tb/fsb_tb_pkg.sv``                  constants from the specification, flit layout, CRC
+``tb/fsb_peer.sv``                    the peer model
+``tb/fsb_link_tb.sv``                 top-level bench: clocks, resets, fabric, APB, scoreboards
+``tb/fsb_link_tests.svh``             the runs of the top-level bench
+``tb/fsb_quad_front_tb.sv``           unit bench of the quad
+``tb/fsb_link_tb.f``                  file list of the top-level bench
+``tb/fsb_quad_front_tb.f``            file list of the unit bench
+``tb/run.sh``                         builds both benches and runs every run
+===================================== ==================================================
+
+Every constant that comes from the specification is defined once in
+``fsb_tb_pkg``: among them ``FRONT_CYCLES`` (6, one more when the latest lane
+has bit offset 0), the 32-word training period, the reset minimum lengths
+(50 ns for ``link_rst_n``, 30 ns for ``apb_rst_n``) and the 40 ns for which
+the APB side may still report a link reset after its release. The largest lane
+skew spread is ``SKEW_MAX_BITS``, eleven words at the quad's default
+``DESKEW_WORDS`` of 12.
+
+``tb/run.sh`` builds into ``build/tb/`` and prints one line per run and a
+final count; ``tb/run.sh --sim=other`` also runs every run in the simulator
+named by ``SIM_CMD``. The bench uses no DPI, writes no files and only touches
+the pins of ``dut``.
+
+What every run checks
+---------------------
+
+These checks are always on:
+
+* Every message delivered at ``fab_rx_x`` equals, bit for bit, the next message
+  of its class that the peer sent (command, ``has_data``, and data when
+  ``has_data`` is set). Every message the peer receives equals the next one
+  taken at ``fab_tx_x``. Nothing is lost or duplicated, except at a retrain or
+  a link reset, where a class may lose messages sent before it but never
+  reorder or duplicate them (Messages lost at a retrain).
+* A monitor frames the DUT's own lanes from its end period on. A message
+  counts as sent when beat 0 of its first flit is at ``phy_tx_data``, and the
+  DUT sends the messages of each class in the order taken. A retrain may only
+  lose messages that were sent before it. One still in the ingress register
+  must be sent after link-up, and only a link reset may drop it.
+* ``fab_rx_x_valid``, once high, stays high with an unchanged message until the
+  transfer. Every ``fab_tx_x_ready`` and ``fab_rx_x_valid`` is low from the
+  fourth link cycle of a link reset until it ends.
+* Every flit from the DUT passes its CRC, has equal type copies and a zero
+  reserved bit. Idle flits carry zero data and commands, empty slots, and the
+  number of the next flit to be sent (the next replayed one during a replay).
+  Payload flits carry at least one message, at most one of each class, no
+  class code 6 or 7, zero bits in empty slots and an unowned data slot, and a
+  data owner of class C or D. The first flit after training is idle.
+* New payload flits are numbered in order with at most 255 unacknowledged.
+  A replay starts only after a NAK from the peer, starts no later than the
+  peer's expected flit, resends each flit unchanged and has an idle flit at
+  least after every 16 replayed flits. No new flit is sent while a replay
+  runs. A header that answers a NAK of the peer without a replay is an error
+  while the peer is missing flits. The DUT's NAK count never runs ahead of a
+  copy of its receiver that the peer feeds with the flits it sent, and its echo
+  never runs ahead of the peer's NAK count. The receiver counters in the DUT's
+  headers are checked from the peer's first flit after training on.
+* The credit returns in the DUT's fresh headers never exceed its pool plus the
+  messages it delivered, and the peer never holds more messages of a class
+  than its own pool (Credits).
+* The DUT's training words have identical lanes, zero filler, a status of
+  0x0000 or 0x5555 and status *ready* in the end period.
+* At the end of a run all traffic drains, every peer flit is acknowledged, and
+  the DUT's credit returns, acknowledge and NAK count equal the values the peer
+  expects.
+* APB accesses complete within 50 APB cycles, with known bits, and a read
+  that ends with ``apb_pslverr`` returns 0. A link-domain access that starts
+  30 ns or more into a link reset, and ends before its release, ends with
+  ``apb_pslverr``.
+* No output is judged before the first reset has had four link cycles to act,
+  so that a gate-level run may start from any state.
+
+Runs
+----
+
+=========================== ==================================================== =========================================
+run                         what it does                                          covers
+=========================== ==================================================== =========================================
+``test=sustained_workload`` all five classes saturating both ways, C and D with   Flit format, Credits, Latency; review
+                            and without data, then A, B, E and D with data        cases on slot arbitration (R8)
+                            always valid and C idle. Prints ``slot_fill_pct``
+                            (lower direction, four slots a flit) and
+                            ``rx_latency_cycles``; the run is the power workload
+``test=idle``               trained link sending idle flits for 400 cycles;      Idle flits; idle power window
+                            prints the window as ``idle_from_ns``/``idle_to_ns``
+``test=errors``             CRC errors in data, command, header and CRC fields   NAK and discard, Replay, Fresh headers,
+                            into the DUT; the peer NAKs the DUT (prints          Counters; review cases R3, R12
+                            ``replay_latency_cycles``); a replay over 16 flits
+                            with traffic the other way; three flits in a row
+                            each failing on seven sends while class A credits
+                            return until replayed headers lag by more than half
+                            the counter range, then class A stalled at the peer;
+                            crossing errors with an idle far end both ways;
+                            four failing flits without markers (no retrain);
+                            eight NAKs in one discard state (retrain)
+``test=training``           lane skew of 0, 15, 64 and 176 bits, bit slips on    Training; review case R9
+                            every lane during training; the peer retrains with
+                            the skew reversed; payload whose lane words are
+                            markers (no retrain)
+``test=backpressure``       each class stalled alone; one-cycle ready drops in   Receive stripe reserve; review cases R2,
+                            eight positions between two messages of a class in   R6, R7
+                            consecutive flits, every class; staggered stalls
+                            then saturation, with fill and cut-through latency
+                            back within 100 flits; every class stalled with one
+                            message a flit until all 125 credits are held; ready
+                            dropping while the stored path drains
+``test=gating``             payload after a long idle run; payload alternating   Review case R1
+                            with single idle flits both ways; one message on a
+                            quiet link with its flit corrupted, both ways; D
+                            messages behind a low ready while the link idles
+``test=resets``             both resets at minimum length from the start; APB    Resets, Meeting on one resource;
+                            reset alone in mid-traffic (no retrain, link         review cases R4, R9
+                            registers kept), and in each of six APB cycles of a
+                            ``CTRL`` write with an access right after; link
+                            reset alone in mid-traffic with ``ID`` read and a
+                            ``CTRL`` access failing during it, an access right
+                            after it and one 40 ns later; the far end silent
+                            for four marker searches; resets at minimum length
+                            alone and together; a link reset in each of ten APB
+                            cycles of a ``CTRL`` write
+``test=apb``                reset values, unknown offsets, read-only writes,     Registers
+                            pool writes and the sum rule, the pools advertised
+                            as credits (a pool of 0 stops the class), pool
+                            writes refused while up, counters after isolated
+                            errors, ``link_enable`` and ``retrain``
+=========================== ==================================================== =========================================
+
+``fsb_quad_front_tb`` trains one quad as the top does (``train_align`` two
+cycles after ``train_found``, ``train_search`` cleared when ``train_end`` is
+seen). It trains once from reset and then restarts the search at eight points
+of the 32-word period, several of them inside the lanes' skew spread. Every
+search must raise ``train_found`` within two periods, and after
+``train_align`` the marker must come once a period at the aligned position.
+A search that aligns wrongly is reported and restarted once, as the top
+would. After each training, 12 flits pass through the quad, and the bench
+measures from the cycle in which a flit's last word is taken from
+``phy_rx_data`` on the latest lane to ``rx_share_valid``, less three cycles.
+It prints ``front_cycles`` and checks it against ``FRONT_CYCLES``, plus one
+cycle when the latest lane has bit offset 0. It also checks every share and
+``rx_crc_partial`` against a bit-serial CRC, a receive-stripe write and read,
+a hunt over random flits that finds nothing and one over training periods
+that finds the marker, and the three-cycle transmit path for data, idle beats,
+training words and replay reads. It has three runs:
+
+================== ===================================== ============
+run                lane skew in bits                     front cycles
+================== ===================================== ============
+(default)          3, 179, 18, 100 (eleven words apart)  6
+``+skew=narrow``   0, 175, 18, 100 (ten words apart)     6
+``+no_skew``       0, 0, 0, 0                            7
+================== ===================================== ============
+
+Timing conventions
+------------------
+
+Outputs are sampled at the rising edge of ``link_clk`` and inputs change at the
+falling edge. The eight receive clocks run at the link period with phases of
+0.05 to 0.85 of it. A word counts as being at ``phy_rx_data`` in the link cycle
+in which its receive clock takes it, and a flit's last word is the latest one
+over all lanes, skew included. Both latency figures subtract ``FRONT_CYCLES``,
+and the replay figure also the five cycles to NAK acceptance.
+
+Decisions where the specification is silent
+-------------------------------------------
+
+* The end period carries status *ready*.
+* ``rx_crc_partial`` is the register after the share's 124 bits from zero,
+  without the final inversion.
+* A payload flit with no message is an error.
+* The DUT may start an idle flit inside a replay after fewer than 16 replayed
+  flits (after a restart), but never after more. From a NAK of the peer until
+  the replay's first idle flit, the DUT's headers are stale for at most the
+  NAK's way to the DUT, the replay latency bound and 16 replayed flits (57
+  cycles).
+* A replay may pass over flits that the peer acknowledged after it began.
+* A far end that stays silent past one 48-cycle marker search is searched for
+  again after every further four failing flits.
+* An APB reset alone leaves the link up and the link-domain registers as they
+  were.
+* The stored path must reach full slot fill and cut-through latency within
+  100 flits after the last stall.
+
+Known misses
+------------
+
+* A DUT that takes a stale credit return as fresh is caught only if it then
+  sends class A beyond the peer's pool while class A is stalled at the peer.
+  A stale acknowledge cannot lag by half its 10-bit range within the eight
+  NAKs of one discard state, so it is not tried.
+* The 16-bit saturation of the error counters and the bound on NAK counts
+  above 255 are not reached.
+* ``fab_rx_x_valid`` is never held high across a retrain, so the dropping of
+  an egress buffer at link-up is not seen.
+* Scan is not exercised; ``scan_en``, ``test_mode`` and ``scan_in`` are held
+  at 0.

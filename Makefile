@@ -36,8 +36,9 @@ FLOW_DONT_USE = $(DONT_USE) SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*
 content_hash = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(file) is missing)))$(shell \
   (cat $(1); echo '$(2)') | sha256sum | cut -d' ' -f1)
 
-# Memory Liberty of the release, once macro-list has written it
+# Memory views of the release, once macro-list has written them
 macro_libs = $(shell sed -n 's/^MACRO_LIBS = //p' build/macros/macros.mk)
+macro_lefs = $(shell sed -n 's/^MACRO_LEFS = //p' build/macros/macros.mk)
 
 # Sources named by a file list, relative to the list or to the checkout
 list_files = $(foreach line,$(shell sed -e 's:[/][/].*$$::' -e 's:\#.*$$::' -e '/^[+-]/d' $(1)), \
@@ -53,8 +54,8 @@ define stage
 	fi
 endef
 
-.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad abstract-quad synth-link floorplan-link place-link \
-  picture-quad picture-link model test ci-flow check-floorplan flow-checks-quad macro-list-quad macro-list-link clean-quad clean-link
+.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad final-quad abstract-quad synth-link floorplan-link place-link \
+  picture-quad picture-link model test ci ci-flow check-floorplan flow-checks-quad equiv-quad early-quad early-link macro-list-quad macro-list-link clean-quad clean-link
 all: place-quad place-link
 
 # Memory views of the release, checked against the files that a level reads
@@ -123,24 +124,56 @@ place-quad: floorplan-quad
 	@sed -n '1,12p' $(QUAD)/reports/asap7/fsb_quad/base/3_place_timing.rpt
 
 # Clock tree of the quad, ahead of routing
+QUAD_CTS_FILES = flow/fsb_quad/clock.tcl flow/fsb_quad/post_cts.tcl flow/common/post_cts.tcl
+
 cts-quad: place-quad
 	$(call stage,clock tree of fsb_quad,$(QUAD)/stamps/cts, \
-	  $(call content_hash,$(QUAD)/stamps/place flow/common/clock.tcl flow/common/post_cts.tcl), \
+	  $(call content_hash,$(QUAD)/stamps/place $(QUAD_CTS_FILES)), \
 	  $(call flow,fsb_quad) do-cts)
+	@cat $(QUAD)/reports/asap7/fsb_quad/base/4_clock_tree.rpt
 
-# LEF and timing view of the placed quad, for the top. The view's SDC has no
-# driving cells, which would count into every arc of the model.
-abstract-quad: place-quad
+# Global and detailed routing, antenna repair and filler cells
+route-quad: cts-quad
+	$(call stage,routing of fsb_quad,$(QUAD)/stamps/route, \
+	  $(call content_hash,$(QUAD)/stamps/cts), \
+	  $(call flow,fsb_quad) do-route)
+
+# Extraction, timing at each corner, the GDS and the DEF for sign-off
+final-quad: route-quad
+	$(call stage,final views of fsb_quad,$(QUAD)/stamps/final, \
+	  $(call content_hash,$(QUAD)/stamps/route flow/common/final_timing.tcl), \
+	  $(call flow,fsb_quad) do-finish do-gds)
+	@head -4 $(QUAD)/reports/asap7/fsb_quad/base/6_timing.rpt
+
+# LEF and a timing view for each corner of the routed quad, for the top. Each
+# view is written in a session of its own, since with several corners loaded
+# every view gets the slow clock-to-output. The views' SDC has no driving
+# cells, which would count into every arc of the model.
+QUAD_VIEW_LIBS_slow = $(CELL_LIBS)
+QUAD_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(CELL_LIBS))
+QUAD_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS))
+
+abstract-quad: final-quad
 	$(call stage,abstract of fsb_quad,$(QUAD)/stamps/abstract, \
-	  $(call content_hash,$(QUAD)/stamps/place flow/common/abstract.tcl), \
+	  $(call content_hash,$(QUAD)/stamps/final flow/common/abstract.tcl), \
 	  $(MAKE) --no-print-directory do-abstract-quad)
 
 do-abstract-quad:
 	@mkdir -p $(QUAD)/abstract
-	@grep -v set_driving_cell $(QUAD_RESULTS)/3_place.sdc > $(QUAD)/abstract/fsb_quad.sdc
-	@ABSTRACT_DB=$(QUAD_RESULTS)/3_place.odb ABSTRACT_SDC=$(QUAD)/abstract/fsb_quad.sdc \
-	  ABSTRACT_LIBS="$(CELL_LIBS) $(macro_libs)" ABSTRACT_RC=$(PLATFORM_DIR)/setRC.tcl ABSTRACT_DIR=$(QUAD)/abstract \
-	  $(PNR_CMD) flow/common/abstract.tcl > $(QUAD)/abstract/abstract.log 2>&1 || { tail $(QUAD)/abstract/abstract.log; exit 1; }
+	@grep -v set_driving_cell $(QUAD_RESULTS)/6_final.sdc > $(QUAD)/abstract/fsb_quad.sdc
+	@for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs="$(QUAD_VIEW_LIBS_slow)" ;; \
+	    typical) libs="$(QUAD_VIEW_LIBS_typical)" ;; \
+	    fast) libs="$(QUAD_VIEW_LIBS_fast)" ;; \
+	  esac; \
+	  ABSTRACT_DB=$(QUAD_RESULTS)/6_final.odb ABSTRACT_SDC=$(QUAD)/abstract/fsb_quad.sdc \
+	  ABSTRACT_SPEF=$(QUAD_RESULTS)/6_final.spef ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_LIBS="$$libs $(macro_libs)" ABSTRACT_DIR=$(QUAD)/abstract \
+	  $(PNR_CMD) flow/common/abstract.tcl > $(QUAD)/abstract/abstract_$$corner.log 2>&1 \
+	    || { tail $(QUAD)/abstract/abstract_$$corner.log; exit 1; }; \
+	done
+	@cp $(QUAD)/abstract/fsb_quad_slow.lib $(QUAD)/abstract/fsb_quad.lib
 
 # ---- fsb_link
 
@@ -185,9 +218,34 @@ clean-link:
 
 # ---- checks
 
-flow-checks-quad: place-quad
-	@FLOW_CHECK_DB=$(QUAD_RESULTS)/3_place.odb FLOW_CHECK_SDC=$(QUAD_SDC) \
+# The flow checks judge the database that CI's flow ends on
+flow-checks-quad: gp-quad
+	@FLOW_CHECK_DB=$(QUAD_RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=$(QUAD_SDC) \
 	  FLOW_CHECK_LIBS="$(CELL_LIBS) $(macro_libs)" $(PNR_CMD) flow/common/flow_checks.tcl
+
+# Equivalence of that database's netlist with the RTL. The RTL ties the scan
+# outputs low until the chains are stitched, so both sides lose them, and
+# scan_en is held low.
+QUAD_EQUIV = $(QUAD)/equiv
+
+equiv-quad: gp-quad
+	@rm -rf $(QUAD_EQUIV) && mkdir -p $(QUAD_EQUIV)/in
+	@NETLIST_FROM=$(QUAD_RESULTS)/3_3_place_gp.odb NETLIST_TO=$(QUAD_EQUIV)/placed.v \
+	  $(PNR_CMD) flow/common/write_netlist.tcl > $(QUAD_EQUIV)/netlist.log 2>&1
+	@sed -e '/^ *scan_out,$$/d' -e '/^ *output \[3:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
+	  $(QUAD_EQUIV)/placed.v > $(QUAD_EQUIV)/in/netlist.v
+	@$(call equiv_check,$(QUAD_EQUIV),fsb_quad,$(call list_files,$(QUAD_RTL)),$(CELL_LIBS) $(macro_libs), \
+	  $(MACROS),scan_out,scan_en,link_clk rx_clk)
+
+# Early sign-off of constraints and taps: the quad on its placed DEF, the top
+# on its synthesized netlist
+early-quad: place-quad
+	@DEF_FROM=$(QUAD_RESULTS)/3_place.odb DEF_TO=$(QUAD)/fsb_quad_placed.def \
+	  $(PNR_CMD) flow/common/write_def.tcl > $(QUAD)/placed_def.log 2>&1
+	signoff run signoff/fsb_quad.toml -j $(THREADS) --early $(QUAD)/fsb_quad_placed.def --out build/signoff/ci_quad_early
+
+early-link: synth-link
+	signoff run signoff/fsb_link.toml -j $(THREADS) --early $(LINK)/synth/fsb_link.v --out build/signoff/ci_link_early
 
 # $(1) level, $(2) placed database, $(3) its SDC, $(4) libraries
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(4)" \
@@ -204,25 +262,51 @@ check-floorplan: place-quad
 
 ci-flow: flow-checks-quad check-floorplan
 
-# ---- pictures of the placed levels
+# Continuous integration: every step runs, and any failure fails the whole
+CI_STEPS = \
+  "signoff run signoff/fsb_link.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_link" \
+  "$(MAKE) --no-print-directory flow-checks-quad" \
+  "$(MAKE) --no-print-directory equiv-quad" \
+  "$(MAKE) --no-print-directory early-quad" \
+  "$(MAKE) --no-print-directory early-link" \
+  "$(MAKE) --no-print-directory check-floorplan"
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if eval "$$step"; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: failed: $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---- pictures
 
 OPENROAD ?= openroad
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# $(1) level, $(2) further LEFs, $(3) um per pixel
+# $(1) level, $(2) DEF, $(3) further LEFs, $(4) um per pixel, $(5) picture
 define picture
-	@DEF_FROM=build/$(1)/results/asap7/$(1)/base/3_place.odb DEF_TO=build/$(1)/$(1)_placed.def \
-	  $(PNR_CMD) flow/common/write_def.tcl > build/$(1)/picture.log 2>&1
-	@PICTURE_LEFS="$(CELL_LEFS) $(2)" PICTURE_DEF=build/$(1)/$(1)_placed.def PICTURE_PNG=build/$(1)/$(1)_placed.png \
-	  PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/picture.tcl >> build/$(1)/picture.log 2>&1
-	@echo "picture in build/$(1)/$(1)_placed.png"
+	@PICTURE_LEFS="$(CELL_LEFS) $(3)" PICTURE_DEF=$(2) PICTURE_PNG=$(5) PICTURE_RESOLUTION=$(4) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/picture.tcl >> build/$(1)/picture.log 2>&1
+	@echo "picture in $(5)"
 endef
 
-picture-quad: place-quad
-	$(call picture,fsb_quad,$(shell sed -n 's/^MACRO_LEFS = //p' build/macros/macros.mk),0.1)
+# The routed quad
+picture-quad: final-quad
+	@rm -f $(QUAD)/picture.log
+	$(call picture,fsb_quad,$(QUAD_RESULTS)/6_final.def,$(macro_lefs),0.05,$(QUAD)/fsb_quad.png)
 
+# The placed top
 picture-link: place-link
-	$(call picture,fsb_link,$(QUAD)/abstract/fsb_quad.lef,0.4)
+	@DEF_FROM=$(LINK_RESULTS)/3_place.odb DEF_TO=$(LINK)/fsb_link_placed.def \
+	  $(PNR_CMD) flow/common/write_def.tcl > $(LINK)/picture.log 2>&1
+	$(call picture,fsb_link,$(LINK)/fsb_link_placed.def,$(QUAD)/abstract/fsb_quad.lef,0.4,$(LINK)/fsb_link_placed.png)
 
 # ---- other parts of the project
 

@@ -41,3 +41,8 @@ The first scan-chain trace also failed on the real quad, where repair had
 buffered the flops' outputs: the trace stopped at the first buffer, and then
 at the last flop of a chain that also drives an output port. It now follows
 buffer trees and picks the ``scan_out`` port among the ports it reaches.
+
+The equivalence step of CI (``make equiv-quad``) on a copy of the placed
+netlist in which one AND2 of the replay stripe's enable logic was turned
+into an OR2. The checker found the memory's enable pin different and exited
+with 1 (its lines are in ``tools/logs/equivalence.txt``).

@@ -11,3 +11,7 @@ check_floorplan_bad_input,fsb_quad,check (failed as intended),,,,,,,,worktree
 flow_checks_bad_input,fsb_quad,check (failed as intended),,,,,,,,worktree
 quad_rtl2_cts,fsb_quad,4_1 clock tree (trial),201.2,0.0,10.5,,,,,worktree
 link_standin_place2,fsb_link stand-in,3_5 detailed placement,103.3,0.0,18.5,,,,,worktree
+quad_rtl2_cts_bound40,fsb_quad,4_1 clock tree (two corners; skew 46.9 ps),213.1,0.0,10.3,,,,,worktree
+quad_rtl2_final_gates_moved_back,fsb_quad,6 final (gates among their registers),222.8,0.0,6.2,0,0,3554,9455,worktree
+quad_rtl2_final,fsb_quad,6 final (gates under the clock pin),182.1,0.0,6.6,0,0,3564,9573,worktree
+quad_rtl2_signoff,fsb_quad,sign-off (bench waits for the top),201.1,0.0,6.7,0,0,3564,9569,worktree

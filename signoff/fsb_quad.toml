@@ -5,6 +5,8 @@ design = "designs/fsb_quad.json"
 
 [files]
 synth = "build/fsb_quad/synth/fsb_quad.v"
+def = "build/fsb_quad/results/asap7/fsb_quad/base/6_final.def"
+gds = "build/fsb_quad/results/asap7/fsb_quad/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -68,3 +70,21 @@ output_ns = [-0.03, 5.55]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Crossings between rx_clk and link_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray"]
+reason = "the elastic FIFO's Gray-coded write pointer, two stages into link_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the link reset register, synchronized into rx_clk for the FIFO's write side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].word"]
+to = ["g_lane[*].u_deskew.g_slot[*].word"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"

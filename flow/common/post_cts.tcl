@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 0.005
+
+repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

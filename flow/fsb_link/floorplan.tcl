@@ -1,16 +1,27 @@
 # Top outline: the quads in a row along the south edge, the band of top logic above
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The band holds the top's cells as placed, so every flop counts at the size
+# of the scan flop that replaces it after the floorplan.
 set quads {}
 set cell_area 0.0
+set scan_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getName] eq "fsb_quad" } {
     lappend quads $inst
-  } else {
-    set cell_area [expr { $cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+    continue
   }
+  if { [regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive threshold] } {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+    set scan_growth [expr { $scan_growth + [ord::dbu_to_microns [expr { [$twin getWidth] - [$master getWidth] }]] \
+      * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+  set cell_area [expr { $cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
 }
+set cell_area [expr { $cell_area + $scan_growth }]
 if { [llength $quads] != 8 } {
   error "floorplan: expected eight quads, found [llength $quads]"
 }
@@ -66,5 +77,5 @@ set margin $::env(CORE_MARGIN)
 set ::env(DIE_AREA) [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]]
 set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 
-puts [format "Top floorplan: %d nets along the row (%.1f um), top cells %.1f um2 (%.1f um), band %.2f um, core %.2f x %.2f um" \
+puts [format "Top floorplan: %d nets along the row (%.1f um), top cells with scan %.1f um2 (%.1f um), band %.2f um, core %.2f x %.2f um" \
   $crossing $wire_height $cell_area $cell_height $band_height $core_width $core_height]

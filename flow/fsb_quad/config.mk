@@ -49,9 +49,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_report.tcl
 
-# Clock tree: LVT buffers like the flops, repair after the SDC is read again
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/clock.tcl
+# Corners: setup at the slow one, hold at both. The memories have only a
+# typical view, which the SDC derates by 10%.
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 8
+
+# Clock tree: LVT buffers like the flops, gates under the clock pin, repair
+# after the SDC is read again. With a bound of 40 ps the builder left 47 ps;
+# 30 keeps the port registers within 30 ps of the mean arrival. Gates are
+# never copied.
+export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+  -max_skew 30 -no_gate_clones
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/fsb_quad/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/fsb_quad/post_cts.tcl
+
+# Routing: clocks from M4 up, antenna repair after each router
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Final: timing with the extracted parasitics at each corner
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl

@@ -159,13 +159,14 @@ cycle when the latest lane has bit offset 0. It also checks every share and
 ``rx_crc_partial`` against a bit-serial CRC, a receive-stripe write and read,
 a hunt over random flits that finds nothing and one over training periods
 that finds the marker, and the three-cycle transmit path for data, idle beats,
-training words and replay reads. It has three runs:
+training words and replay reads. It has four runs:
 
 ================== ===================================== ============
 run                lane skew in bits                     front cycles
 ================== ===================================== ============
 (default)          3, 179, 18, 100 (eleven words apart)  6
 ``+skew=narrow``   0, 175, 18, 100 (ten words apart)     6
+``+skew=small``    0, 21, 40, 63                         6
 ``+no_skew``       0, 0, 0, 0                            7
 ================== ===================================== ============
 

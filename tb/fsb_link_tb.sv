@@ -1,0 +1,901 @@
+`timescale 1ns/1ps
+// Self-checking bench of fsb_link against the peer model
+module fsb_link_tb;
+  import fsb_tb_pkg::*;
+  import fsb_peer_pkg::*;
+
+  // The link domain is in reset from the fourth link cycle after link_rst_n falls
+  localparam int RESET_ASSERT_CYCLES = 4;
+  localparam int APB_TIMEOUT = 50;
+  // Flits after the last stall within which queues drain and slots fill again
+  localparam int DRAIN_FLITS = 100;
+  localparam int WATCHDOG_CYCLES = 60000;
+  // Headers stay stale from our NAK until the replay it starts reaches its idle flit
+  localparam int FRESH_GAP_MAX = FRONT_CYCLES + NAK_ACCEPT_CYCLES + REPLAY_LATENCY_BOUND + 2 * (IDLE_EVERY + 1) + 4;
+
+  // Clocks and resets
+  real period_ns = 1.0;
+  logic link_clk = 0;
+  logic apb_clk = 0;
+  logic [7:0] rx_clk = '0;
+  logic link_rst_n = 0;
+  logic apb_rst_n = 0;
+
+  // PHY side
+  logic [511:0] phy_rx_data = '0;
+  wire [511:0] phy_tx_data;
+
+  // Fabric channels, index 0 to 4 for classes A to E
+  logic tx_valid [CLASSES];
+  wire tx_ready [CLASSES];
+  logic [127:0] tx_cmd [CLASSES];
+  logic tx_has_data [CLASSES];
+  logic [511:0] tx_data [CLASSES];
+  wire rx_valid [CLASSES];
+  logic rx_ready [CLASSES];
+  wire [127:0] rx_cmd [CLASSES];
+  wire rx_has_data [CLASSES];
+  wire [511:0] rx_data [CLASSES];
+
+  // APB
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [40:0] scan_out;
+
+  fsb_link dut (
+    .link_clk(link_clk),
+    .link_rst_n(link_rst_n),
+    .rx_clk_0(rx_clk[0]),
+    .rx_clk_1(rx_clk[1]),
+    .rx_clk_2(rx_clk[2]),
+    .rx_clk_3(rx_clk[3]),
+    .rx_clk_4(rx_clk[4]),
+    .rx_clk_5(rx_clk[5]),
+    .rx_clk_6(rx_clk[6]),
+    .rx_clk_7(rx_clk[7]),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(41'd0),
+    .scan_out(scan_out),
+    .phy_rx_data(phy_rx_data),
+    .phy_tx_data(phy_tx_data),
+    .fab_tx_a_valid(tx_valid[0]),
+    .fab_tx_a_ready(tx_ready[0]),
+    .fab_tx_a_cmd(tx_cmd[0]),
+    .fab_tx_b_valid(tx_valid[1]),
+    .fab_tx_b_ready(tx_ready[1]),
+    .fab_tx_b_cmd(tx_cmd[1]),
+    .fab_tx_c_valid(tx_valid[2]),
+    .fab_tx_c_ready(tx_ready[2]),
+    .fab_tx_c_cmd(tx_cmd[2]),
+    .fab_tx_c_has_data(tx_has_data[2]),
+    .fab_tx_c_data(tx_data[2]),
+    .fab_tx_d_valid(tx_valid[3]),
+    .fab_tx_d_ready(tx_ready[3]),
+    .fab_tx_d_cmd(tx_cmd[3]),
+    .fab_tx_d_has_data(tx_has_data[3]),
+    .fab_tx_d_data(tx_data[3]),
+    .fab_tx_e_valid(tx_valid[4]),
+    .fab_tx_e_ready(tx_ready[4]),
+    .fab_tx_e_cmd(tx_cmd[4]),
+    .fab_rx_a_valid(rx_valid[0]),
+    .fab_rx_a_ready(rx_ready[0]),
+    .fab_rx_a_cmd(rx_cmd[0]),
+    .fab_rx_b_valid(rx_valid[1]),
+    .fab_rx_b_ready(rx_ready[1]),
+    .fab_rx_b_cmd(rx_cmd[1]),
+    .fab_rx_c_valid(rx_valid[2]),
+    .fab_rx_c_ready(rx_ready[2]),
+    .fab_rx_c_cmd(rx_cmd[2]),
+    .fab_rx_c_has_data(rx_has_data[2]),
+    .fab_rx_c_data(rx_data[2]),
+    .fab_rx_d_valid(rx_valid[3]),
+    .fab_rx_d_ready(rx_ready[3]),
+    .fab_rx_d_cmd(rx_cmd[3]),
+    .fab_rx_d_has_data(rx_has_data[3]),
+    .fab_rx_d_data(rx_data[3]),
+    .fab_rx_e_valid(rx_valid[4]),
+    .fab_rx_e_ready(rx_ready[4]),
+    .fab_rx_e_cmd(rx_cmd[4]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // A and B, E have no data port
+  assign rx_has_data[0] = 1'b0;
+  assign rx_has_data[1] = 1'b0;
+  assign rx_has_data[4] = 1'b0;
+  assign rx_data[0] = '0;
+  assign rx_data[1] = '0;
+  assign rx_data[4] = '0;
+
+  // Bench state
+  fsb_peer peer;
+  string test_name;
+  int seed = 1;
+  int errors = 0;
+  int messages_printed = 0;
+  int unsigned cycle = 0;
+  int link_resets = 0;
+  int unsigned link_reset_fall = 0;
+  realtime link_fall_time = 0;
+  realtime link_rise_time = 0;
+  bit link_in_reset = 1;
+  bit apb_in_reset = 1;
+  bit apb_dropped;
+  int link_reset_min_cycles;
+  int apb_reset_min_cycles;
+
+  // Sources at fab_tx: 0 off, 1 always, 2 random, 3 a budget of messages
+  int source_mode [CLASSES];
+  int source_rate [CLASSES];
+  int source_data_pct [CLASSES];
+  int source_budget [CLASSES];
+  int unsigned source_serial [CLASSES];
+  bit source_busy [CLASSES];
+  message_t source_message [CLASSES];
+
+  // Sinks at fab_rx: 0 ready, 1 stalled, 2 random
+  int sink_mode [CLASSES];
+  int sink_rate [CLASSES];
+  int unsigned ready_drop_at [CLASSES];
+
+  // Peer-side sources
+  int peer_mode [CLASSES];
+  int peer_data_pct [CLASSES];
+  int unsigned peer_serial [CLASSES];
+  message_t peer_pattern;
+  bit peer_use_pattern;
+
+  // Scoreboards
+  fsb_fifo #(sent_t) expect_at_dut [CLASSES];
+  fsb_fifo #(sent_t) expect_at_peer [CLASSES];
+  int delivered_at_dut [CLASSES];
+  int delivered_at_peer [CLASSES];
+  int delivered_since_up [CLASSES];
+  int lost_at_dut;
+  int lost_at_peer;
+  int dut_pool [CLASSES];
+
+  // Previous cycle at fab_rx
+  bit last_valid [CLASSES];
+  bit last_ready [CLASSES];
+  message_t last_message [CLASSES];
+  int unsigned valid_since [CLASSES];
+
+  // Latency
+  bit measure_latency;
+  int rx_latency_max = -1;
+  int rx_latency_count;
+  int unsigned last_latency [CLASSES];
+
+  // Framing of the DUT's own lanes: a message leaves the ingress register with beat 0 of its first flit
+  bit monitor_framing;
+  bit monitor_beat;
+  int monitor_countdown;
+  int monitor_session;
+  int unsigned monitor_next_seq;
+
+  // Credit returns seen in the DUT's headers
+  int unsigned dut_credit_seen [CLASSES];
+  bit dut_credit_valid;
+
+  // Receive clocks
+  int unsigned generated = 0;
+  logic [511:0] peer_words [0:7];
+  int unsigned next_drive [QUADS];
+  int unsigned driven [QUADS];
+
+  function automatic void fail(string text);
+    errors++;
+    if (messages_printed < 40)
+      $display("ERROR cycle %0d: %s", cycle, text);
+    messages_printed++;
+  endfunction
+
+  // Messages the peer sent before a retrain of its own may be lost
+  function automatic int current_epoch();
+    return peer.epoch + link_resets;
+  endfunction
+
+
+  // Clocks: receive clocks at the link period with their own phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) link_clk = ~link_clk;
+    end
+  end
+
+  initial begin
+    #(period_ns * 3.0 + 0.3);
+    forever begin
+      #(period_ns * 5.0) apb_clk = ~apb_clk;
+    end
+  end
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_rx_clock
+    localparam int PHASE_TWENTIETHS = q < 4 ? 2 * q + 1 : 2 * q + 3;
+
+    initial begin
+      #(period_ns / 2.0 + period_ns * PHASE_TWENTIETHS / 20.0);
+      forever begin
+        rx_clk[q] = 1'b1;
+        #(period_ns / 2.0);
+        rx_clk[q] = 1'b0;
+        #(period_ns / 2.0);
+      end
+    end
+
+    // Each receive clock takes the peer's words in order, one a cycle
+    always @(negedge rx_clk[q]) begin
+      if (next_drive[q] <= generated && next_drive[q] != 0) begin
+        phy_rx_data[64 * q +: 64] = peer_words[next_drive[q] % 8][64 * q +: 64];
+        driven[q] = next_drive[q];
+        next_drive[q]++;
+      end
+    end
+
+    always @(posedge rx_clk[q]) begin
+      if (driven[q] != 0 && peer != null)
+        peer.capture_offset[q] = cycle - driven[q];
+    end
+  end
+
+  // Per-cycle work of the bench, in a fixed order
+  always @(posedge link_clk) begin
+    if (peer != null) begin
+      logic [511:0] word;
+      cycle <= cycle + 1;
+      check_reset_outputs();
+
+      // Outputs are judged once the first reset has acted
+      if (cycle >= RESET_ASSERT_CYCLES) begin
+        monitor_fab_tx();
+        monitor_dut_tx();
+        monitor_fab_rx();
+      end
+      word = peer.step(phy_tx_data, cycle);
+      generated = cycle + 1;
+      peer_words[generated % 8] = word;
+      for (int q = 0; q < QUADS; q++)
+        if (next_drive[q] == 0)
+          next_drive[q] = generated;
+      score_peer();
+      check_dut_headers();
+      feed_peer();
+      plan_sources();
+      plan_sinks();
+    end
+  end
+
+  // Drives of the next cycle
+  logic next_tx_valid [CLASSES];
+  logic next_rx_ready [CLASSES];
+
+  always @(negedge link_clk) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      tx_valid[c] = next_tx_valid[c];
+      tx_cmd[c] = source_message[c].cmd;
+      tx_has_data[c] = source_message[c].has_data;
+      tx_data[c] = source_message[c].data;
+      rx_ready[c] = next_rx_ready[c];
+    end
+  end
+
+  // Link reset tracking
+  always @(negedge link_rst_n) begin
+    link_reset_fall = cycle;
+    link_fall_time = $realtime;
+    link_in_reset = 1;
+  end
+
+  always @(posedge link_rst_n) begin
+    link_rise_time = $realtime;
+    link_in_reset = 0;
+  end
+
+  function automatic bit link_domain_in_reset();
+    return link_in_reset && cycle >= link_reset_fall + RESET_ASSERT_CYCLES;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (!link_domain_in_reset())
+      return;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (tx_ready[c] !== 1'b0)
+        fail($sformatf("fab_tx_%s_ready is %b in link reset", class_name(c), tx_ready[c]));
+      if (rx_valid[c] !== 1'b0)
+        fail($sformatf("fab_rx_%s_valid is %b in link reset", class_name(c), rx_valid[c]));
+    end
+  endfunction
+
+  // Messages taken at fab_tx go to the peer's scoreboard
+  function automatic void monitor_fab_tx();
+    for (int c = 0; c < CLASSES; c++) begin
+      if (!link_in_reset && tx_ready[c] === 1'bx)
+        fail($sformatf("fab_tx_%s_ready is unknown", class_name(c)));
+      if (tx_valid[c] && tx_ready[c] === 1'b1) begin
+        sent_t record;
+        if (link_domain_in_reset())
+          fail($sformatf("fab_tx_%s takes a message in link reset", class_name(c)));
+        record.message = source_message[c];
+        record.sent_cycle = cycle;
+        record.epoch = 0;
+        record.last_word_cycle = 0;
+        record.seq = 0;
+        record.left_ingress = 0;
+        record.session = 0;
+        record.resets = link_in_reset ? link_resets - 1 : link_resets;
+        expect_at_peer[c].push(record);
+        source_busy[c] = 0;
+      end
+    end
+  endfunction
+
+  // A message taken at fab_tx may be lost only after its first flit went out in an earlier session,
+  // or at a link reset. Flits can still leave in the first cycles of a link reset.
+  function automatic bit loss_allowed(sent_t e);
+    return (e.left_ingress && e.session < monitor_session) || e.resets < link_resets;
+  endfunction
+
+  function automatic void mark_sent(flit_t f);
+    header_t h;
+    h = header_unpack(f.hdr);
+    if (type_copies(f.hdr) != 8'hFF || h.seq != monitor_next_seq)
+      return;
+    monitor_next_seq = (monitor_next_seq + 1) % SEQ_MOD;
+    for (int s = 0; s < 3; s++) begin
+      int c;
+      int first;
+      int found;
+      sent_t e;
+      if (h.slot[s] == 0 || h.slot[s] > CLASSES)
+        continue;
+      c = h.slot[s] - 1;
+      first = -1;
+      found = -1;
+      for (int i = 0; i < expect_at_peer[c].size() && found < 0; i++) begin
+        e = expect_at_peer[c].at(i);
+        if (!e.left_ingress && e.resets >= link_resets - link_in_reset) begin
+          if (first < 0)
+            first = i;
+          if (e.message.cmd === f.cmd[s])
+            found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("DUT sends class %s message %h that was never taken at fab_tx", class_name(c),
+                       f.cmd[s][31:0]));
+        continue;
+      end
+
+      // Messages skipped over were dropped from the ingress register; they are reported once
+      if (found != first) begin
+        e = expect_at_peer[c].at(first);
+        fail($sformatf("DUT sends class %s message %h; %0d taken before it at fab_tx from cycle %0d on (%h) never left",
+                       class_name(c), f.cmd[s][31:0], found - first, e.sent_cycle, e.message.cmd[31:0]));
+      end
+      for (int i = first; i <= found; i++) begin
+        e = expect_at_peer[c].at(i);
+        if (!e.left_ingress && e.resets >= link_resets - link_in_reset) begin
+          e.left_ingress = 1;
+          e.session = i == found ? monitor_session : -1;
+          expect_at_peer[c].set(i, e);
+        end
+      end
+    end
+  endfunction
+
+  // The DUT's flits start 32 words after its end marker and stop at the first that fails the CRC
+  logic [511:0] monitor_beat0;
+
+  function automatic void monitor_dut_tx();
+    logic [511:0] word;
+    word = phy_tx_data;
+    if (monitor_framing) begin
+      if (!monitor_beat) begin
+        monitor_beat0 = word;
+        monitor_beat = 1;
+        mark_sent(flit_from_beats(word, '0));
+      end else begin
+        monitor_beat = 0;
+        if (!crc_ok(flit_from_beats(monitor_beat0, word)))
+          monitor_framing = 0;
+      end
+    end else if (monitor_countdown > 0) begin
+      monitor_countdown--;
+      if (monitor_countdown == 0) begin
+        monitor_framing = 1;
+        monitor_beat = 0;
+        monitor_next_seq = 0;
+        monitor_session++;
+      end
+    end else if (word === {LANES{END_MARKER}})
+      monitor_countdown = TRAIN_PERIOD - 1;
+  endfunction
+
+  function automatic message_t rx_message(int c);
+    message_t m;
+    m.cmd = rx_cmd[c];
+    m.has_data = class_has_data_port(c) ? rx_has_data[c] : 1'b0;
+    m.data = rx_data[c];
+    return m;
+  endfunction
+
+  // Messages delivered at fab_rx against what the peer sent
+  function automatic void monitor_fab_rx();
+    for (int c = 0; c < CLASSES; c++) begin
+      message_t m;
+      bit valid;
+      valid = rx_valid[c] === 1'b1;
+      if (!link_domain_in_reset() && rx_valid[c] === 1'bx && cycle > link_reset_fall + link_reset_min_cycles)
+        fail($sformatf("fab_rx_%s_valid is unknown", class_name(c)));
+      m = rx_message(c);
+      if (last_valid[c] && !last_ready[c]) begin
+        if (!valid)
+          fail($sformatf("fab_rx_%s_valid fell before the transfer", class_name(c)));
+        else if (!message_equal(last_message[c], m, c))
+          fail($sformatf("fab_rx_%s changed its message before the transfer", class_name(c)));
+      end
+      if (valid && (!last_valid[c] || last_ready[c]))
+        valid_since[c] = cycle;
+      if (valid && rx_ready[c])
+        take_dut_delivery(c, m);
+      last_valid[c] = valid;
+      last_ready[c] = rx_ready[c];
+      last_message[c] = m;
+    end
+  endfunction
+
+  function automatic void take_dut_delivery(int c, message_t m);
+    bit matched;
+    sent_t e;
+    matched = 0;
+    delivered_at_dut[c]++;
+    delivered_since_up[c]++;
+    while (expect_at_dut[c].size() > 0 && !matched) begin
+      e = expect_at_dut[c].head();
+      if (message_equal(e.message, m, c)) begin
+        matched = 1;
+        void'(expect_at_dut[c].pop());
+      end else if (e.epoch < current_epoch()) begin
+        lost_at_dut++;
+        void'(expect_at_dut[c].pop());
+      end else
+        break;
+    end
+    if (!matched) begin
+      int later;
+      later = find_message(expect_at_dut[c], m, c);
+      fail($sformatf("fab_rx_%s delivers %h (has_data %b), not the next message sent (%s)", class_name(c),
+                     m.cmd[31:0], m.has_data, later < 0 ? "never sent" : $sformatf("%0d before it lost", later)));
+      repeat (later + 1)
+        void'(expect_at_dut[c].pop());
+      return;
+    end
+    last_latency[c] = valid_since[c] - e.last_word_cycle - FRONT_CYCLES;
+    if (measure_latency) begin
+      int latency;
+      latency = int'(valid_since[c]) - int'(e.last_word_cycle) - FRONT_CYCLES;
+      rx_latency_count++;
+      if (latency > rx_latency_max)
+        rx_latency_max = latency;
+      if (latency > RX_LATENCY_BOUND)
+        fail($sformatf("receive latency %0d cycles at fab_rx_%s", latency, class_name(c)));
+    end
+  endfunction
+
+  // Position of a message further down a scoreboard, so that one loss is reported once
+  function automatic int find_message(fsb_fifo #(sent_t) fifo, message_t m, int c);
+    for (int i = 0; i < fifo.size(); i++)
+      if (message_equal(fifo.at(i).message, m, c))
+        return i;
+    return -1;
+  endfunction
+
+  // Messages the peer sent and delivered
+  function automatic void score_peer();
+    for (int c = 0; c < CLASSES; c++) begin
+      while (peer.sent[c].size() > 0) begin
+        sent_t record;
+        record = peer.sent[c].pop();
+        record.epoch = current_epoch();
+        expect_at_dut[c].push(record);
+      end
+      while (peer.delivered[c].size() > 0) begin
+        delivery_t d;
+        sent_t e;
+        bit matched;
+        matched = 0;
+        d = peer.delivered[c].pop();
+        delivered_at_peer[c]++;
+        while (expect_at_peer[c].size() > 0 && !matched) begin
+          e = expect_at_peer[c].head();
+          if (message_equal(e.message, d.message, c)) begin
+            matched = 1;
+            void'(expect_at_peer[c].pop());
+          end else if (loss_allowed(e)) begin
+            lost_at_peer++;
+            void'(expect_at_peer[c].pop());
+          end else
+            break;
+        end
+        if (!matched) begin
+          int later;
+          later = find_message(expect_at_peer[c], d.message, c);
+          fail($sformatf("peer receives class %s message %h (has_data %b), not the next one taken at fab_tx (%s)",
+                         class_name(c), d.message.cmd[31:0], d.message.has_data,
+                         later < 0 ? "never taken" : $sformatf("%0d before it lost", later)));
+          repeat (later + 1)
+            void'(expect_at_peer[c].pop());
+        end
+      end
+    end
+  endfunction
+
+  // Credit returns never run ahead of the messages the DUT delivered
+  function automatic void check_dut_headers();
+    while (peer.far_headers.size() > 0) begin
+      header_record_t record;
+      record = peer.far_headers.pop_front();
+      if (!record.fresh)
+        continue;
+      for (int c = 0; c < CLASSES; c++) begin
+        int unsigned allowed;
+        allowed = (dut_pool[c] + delivered_since_up[c]) % 256;
+        if (mod_distance(allowed, record.header.credit[c], 8) > 127)
+          fail($sformatf("DUT returns class %s credit %0d with pool %0d and %0d delivered", class_name(c),
+                         record.header.credit[c], dut_pool[c], delivered_since_up[c]));
+        dut_credit_seen[c] = record.header.credit[c];
+      end
+      dut_credit_valid = 1;
+    end
+  endfunction
+
+  // The DUT's link state restarts when our transmitter comes up
+  int unsigned peer_tx_up_seen = 0;
+
+  function automatic void feed_peer();
+    if (peer.tx_state == TX_UP && peer.tx_up_cycle != peer_tx_up_seen) begin
+      peer_tx_up_seen = peer.tx_up_cycle;
+      for (int c = 0; c < CLASSES; c++)
+        delivered_since_up[c] = 0;
+      dut_credit_valid = 0;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      if (peer_mode[c] == 0)
+        continue;
+      while (peer.ingress[c].size() < 3) begin
+        message_t m;
+        m = random_message(c, peer_serial[c], $urandom_range(1, 100) <= peer_data_pct[c]);
+        if (peer_use_pattern) begin
+          m.cmd[127:32] = peer_pattern.cmd[127:32];
+          m.data = peer_pattern.data;
+          m.has_data = class_has_data_port(c);
+        end
+        peer.ingress[c].push(m);
+        peer_serial[c]++;
+        if (peer_mode[c] == 3) begin
+          peer_mode[c] = 0;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void plan_sources();
+    for (int c = 0; c < CLASSES; c++) begin
+      bit offer;
+      if (!source_busy[c]) begin
+        case (source_mode[c])
+          1: offer = 1;
+          2: offer = $urandom_range(1, 100) <= source_rate[c];
+          3: offer = source_budget[c] > 0;
+          default: offer = 0;
+        endcase
+        if (offer) begin
+          source_message[c] = random_message(c, source_serial[c], $urandom_range(1, 100) <= source_data_pct[c]);
+          source_serial[c]++;
+          source_busy[c] = 1;
+          if (source_mode[c] == 3)
+            source_budget[c]--;
+        end
+      end
+      next_tx_valid[c] = source_busy[c];
+    end
+  endfunction
+
+  function automatic void plan_sinks();
+    for (int c = 0; c < CLASSES; c++) begin
+      case (sink_mode[c])
+        1: next_rx_ready[c] = 0;
+        2: next_rx_ready[c] = $urandom_range(1, 100) <= sink_rate[c];
+        default: next_rx_ready[c] = 1;
+      endcase
+      if (ready_drop_at[c] == cycle + 1)
+        next_rx_ready[c] = 0;
+    end
+  endfunction
+
+  // APB master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int waited;
+    realtime started;
+    @(negedge apb_clk);
+    started = $realtime;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    waited = 0;
+    apb_dropped = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_in_reset) begin
+        apb_dropped = 1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      waited++;
+      if (waited > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h never completes", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (apb_dropped) begin
+      apb_psel = 0;
+      apb_penable = 0;
+      error = 1;
+      return;
+    end
+    if (apb_pslverr === 1'bx || (!write && ^apb_prdata === 1'bx))
+      fail($sformatf("APB access to %h completes with unknown bits", address));
+    if (error && !write && rdata !== 32'd0)
+      fail($sformatf("APB read of %h with error returns %h", address, rdata));
+    if (address[11:2] != 0 && !error && link_in_reset && started >= link_fall_time + APB_LINK_RESET_SEEN_NS)
+      fail($sformatf("APB access to %h completes without error in link reset", address));
+    @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_read_expect(input logic [11:0] address, input logic [31:0] expected, input bit error_expected);
+    logic [31:0] data;
+    bit error;
+    apb_access(0, address, 0, data, error);
+    if (error != error_expected)
+      fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, error_expected));
+    else if (!error && data !== expected)
+      fail($sformatf("APB read of %h returns %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic apb_write_expect(input logic [11:0] address, input logic [31:0] data, input bit error_expected);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1, address, data, unused, error);
+    if (error != error_expected)
+      fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", data, address, error, error_expected));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, 0, data, error);
+    if (error)
+      fail($sformatf("APB read of %h fails", address));
+  endtask
+
+  // Sequencing helpers
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge link_clk);
+  endtask
+
+  task automatic wait_up(int limit);
+    int start;
+    start = cycle;
+    while (!peer.up() || cycle < peer.rx_up_cycle + 40 || cycle < peer.tx_up_cycle + 40) begin
+      @(posedge link_clk);
+      if (cycle - start > limit) begin
+        fail("the link does not come up");
+        return;
+      end
+    end
+  endtask
+
+  task automatic link_reset(int cycles);
+    @(negedge link_clk);
+    link_rst_n = 0;
+    link_resets++;
+    repeat (cycles) @(negedge link_clk);
+    link_rst_n = 1;
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(negedge apb_clk);
+    apb_rst_n = 0;
+    apb_in_reset = 1;
+    repeat (cycles) @(negedge apb_clk);
+    apb_rst_n = 1;
+    apb_in_reset = 0;
+  endtask
+
+  task automatic set_sources(int mode, int data_pct);
+    for (int c = 0; c < CLASSES; c++) begin
+      source_mode[c] = mode;
+      source_rate[c] = 50;
+      source_data_pct[c] = data_pct;
+    end
+  endtask
+
+  task automatic set_peer_sources(int mode, int data_pct);
+    for (int c = 0; c < CLASSES; c++) begin
+      peer_mode[c] = mode;
+      peer_data_pct[c] = data_pct;
+    end
+  endtask
+
+  task automatic set_sinks(int mode);
+    for (int c = 0; c < CLASSES; c++) begin
+      sink_mode[c] = mode;
+      sink_rate[c] = 60;
+      peer.sink_ready[c] = 1;
+    end
+  endtask
+
+  function automatic int waiting_total();
+    int total;
+    total = 0;
+    for (int c = 0; c < CLASSES; c++)
+      total += expect_at_dut[c].size() + expect_at_peer[c].size() + peer.ingress[c].size() + source_busy[c];
+    return total;
+  endfunction
+
+  // Everything offered is delivered, then the counters of both ends agree
+  task automatic drain(int limit);
+    int start;
+    start = cycle;
+    set_sources(0, 0);
+    set_peer_sources(0, 0);
+    set_sinks(0);
+    while (cycle - start < limit) begin
+      @(posedge link_clk);
+      if (waiting_total() == 0 && peer.outstanding() == 0 && cycle - start > 60)
+        break;
+    end
+    wait_cycles(40);
+    for (int c = 0; c < CLASSES; c++) begin
+      int old_dut;
+      int old_peer;
+      old_dut = older_entries(expect_at_dut[c], current_epoch());
+      old_peer = lost_entries(expect_at_peer[c]);
+      if (expect_at_dut[c].size() > old_dut)
+        fail($sformatf("class %s: %0d messages from the peer never delivered at fab_rx", class_name(c),
+                       expect_at_dut[c].size() - old_dut));
+      if (expect_at_peer[c].size() > old_peer)
+        fail($sformatf("class %s: %0d messages taken at fab_tx never reach the peer", class_name(c),
+                       expect_at_peer[c].size() - old_peer));
+      lost_at_dut += old_dut;
+      lost_at_peer += old_peer;
+      expect_at_dut[c].clear();
+      expect_at_peer[c].clear();
+      if (source_busy[c])
+        fail($sformatf("fab_tx_%s never takes its message", class_name(c)));
+    end
+    if (peer.outstanding() != 0)
+      fail($sformatf("%0d peer flits never acknowledged", peer.outstanding()));
+    check_settled();
+  endtask
+
+  function automatic int lost_entries(fsb_fifo #(sent_t) fifo);
+    int count;
+    count = 0;
+    for (int i = 0; i < fifo.size(); i++)
+      if (loss_allowed(fifo.at(i)))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int older_entries(fsb_fifo #(sent_t) fifo, int epoch);
+    int count;
+    count = 0;
+    for (int i = 0; i < fifo.size(); i++) begin
+      sent_t e;
+      e = fifo.at(i);
+      if (e.epoch < epoch)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // At rest the DUT's header counters match what it received and delivered
+  function automatic void check_settled();
+    if (!peer.up())
+      return;
+    for (int c = 0; c < CLASSES; c++)
+      if (dut_credit_valid && dut_credit_seen[c] != (dut_pool[c] + delivered_since_up[c]) % 256)
+        fail($sformatf("DUT credit return of class %s is %0d at rest, expected %0d", class_name(c),
+                       dut_credit_seen[c], (dut_pool[c] + delivered_since_up[c]) % 256));
+    if (peer.far_ack_record != peer.next_seq)
+      fail($sformatf("DUT acknowledges %0d at rest, %0d sent", peer.far_ack_record, peer.next_seq));
+    if (peer.far_nak_record != peer.far_rx.nak_count)
+      fail($sformatf("DUT NAK count %0d at rest, our copy of its receiver has %0d",
+                     peer.far_nak_record, peer.far_rx.nak_count));
+  endfunction
+
+  task automatic finish();
+    errors += peer.errors;
+    $display("delivered at fab_rx %0d %0d %0d %0d %0d, at the peer %0d %0d %0d %0d %0d, lost %0d and %0d at retrains",
+             delivered_at_dut[0], delivered_at_dut[1], delivered_at_dut[2], delivered_at_dut[3], delivered_at_dut[4],
+             delivered_at_peer[0], delivered_at_peer[1], delivered_at_peer[2], delivered_at_peer[3], delivered_at_peer[4],
+             lost_at_dut, lost_at_peer);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish(0);
+  endtask
+
+  initial begin
+    #(period_ns * WATCHDOG_CYCLES);
+    fail("watchdog");
+    finish();
+  end
+
+  // Tests
+  `include "fsb_link_tests.svh"
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    link_reset_min_cycles = $rtoi($ceil(LINK_RESET_MIN_NS / period_ns));
+    apb_reset_min_cycles = $rtoi($ceil(APB_RESET_MIN_NS / (10.0 * period_ns)));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "sustained_workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int c = 0; c < CLASSES; c++) begin
+      expect_at_dut[c] = new;
+      expect_at_peer[c] = new;
+      dut_pool[c] = POOL_DEFAULT;
+      tx_valid[c] = 0;
+      tx_cmd[c] = '0;
+      tx_has_data[c] = 0;
+      tx_data[c] = '0;
+      rx_ready[c] = 1;
+      next_tx_valid[c] = 0;
+      next_rx_ready[c] = 1;
+      source_message[c] = '0;
+    end
+    for (int q = 0; q < QUADS; q++) begin
+      next_drive[q] = 0;
+      driven[q] = 0;
+    end
+    peer = new("peer");
+    void'($value$plusargs("verbose=%d", peer.verbose));
+    $display("test %s seed %0d", test_name, seed);
+    run_test(test_name);
+    finish();
+  end
+
+endmodule

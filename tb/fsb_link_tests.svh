@@ -1,0 +1,664 @@
+// Runs of fsb_link_tb, one task each, chosen by +test=NAME
+
+task automatic start(int link_cycles, int apb_cycles);
+  fork
+    begin
+      repeat (link_cycles) @(negedge link_clk);
+      link_rst_n = 1;
+    end
+    begin
+      repeat (apb_cycles) @(negedge apb_clk);
+      apb_rst_n = 1;
+      apb_in_reset = 0;
+    end
+  join
+endtask
+
+task automatic bring_up();
+  set_sinks(0);
+  start(2 * link_reset_min_cycles, 2 * apb_reset_min_cycles);
+  wait_up(3000);
+endtask
+
+task automatic wait_quiet(int limit);
+  int start_cycle;
+  start_cycle = cycle;
+  while (cycle - start_cycle < limit && (waiting_total() != 0 || peer.outstanding() != 0))
+    @(posedge link_clk);
+  wait_cycles(20);
+endtask
+
+function automatic int fill_tenths(int slots, int flits);
+  return flits == 0 ? 0 : (1000 * slots) / (4 * flits);
+endfunction
+
+// Saturating traffic for the slot fill, the receive latency and the power of full load
+task automatic test_sustained();
+  int to_peer;
+  int to_dut;
+  int lower;
+  bring_up();
+  set_sources(1, 90);
+  set_peer_sources(1, 90);
+  wait_cycles(150);
+  peer.count_slots = 1;
+  measure_latency = 1;
+  $display("FIGURE load_from_ns %0d", $rtoi($realtime));
+  wait_cycles(800);
+
+  // Data slot pressure: A, B, E and D with data always valid, C idle
+  source_mode[2] = 0;
+  peer_mode[2] = 0;
+  source_data_pct[3] = 100;
+  peer_data_pct[3] = 100;
+  wait_cycles(800);
+  peer.count_slots = 0;
+  measure_latency = 0;
+  $display("FIGURE load_to_ns %0d", $rtoi($realtime));
+
+  to_peer = fill_tenths(peer.slots_received, peer.flits_received);
+  to_dut = fill_tenths(peer.slots_sent, peer.flits_sent);
+  lower = to_peer < to_dut ? to_peer : to_dut;
+  $display("slot fill %0d.%0d%% towards the peer, %0d.%0d%% towards the DUT", to_peer / 10, to_peer % 10,
+           to_dut / 10, to_dut % 10);
+  $display("FIGURE slot_fill_pct %0d.%0d", lower / 10, lower % 10);
+  $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+  if (rx_latency_count == 0)
+    fail("no receive latency measured");
+  if (lower < 950)
+    fail($sformatf("slot fill %0d.%0d%% under saturating traffic", lower / 10, lower % 10));
+  drain(2000);
+endtask
+
+// Trained link sending idle flits only
+task automatic test_idle();
+  bring_up();
+  wait_cycles(50);
+  $display("FIGURE idle_from_ns %0d", $rtoi($realtime));
+  wait_cycles(400);
+  $display("FIGURE idle_to_ns %0d", $rtoi($realtime));
+  if (peer.far_next_new != 0)
+    fail($sformatf("DUT sent %0d payload flits with nothing offered", peer.far_next_new));
+  for (int c = 0; c < CLASSES; c++)
+    if (delivered_at_dut[c] != 0)
+      fail($sformatf("fab_rx_%s delivered with nothing sent", class_name(c)));
+  check_settled();
+  drain(200);
+endtask
+
+// CRC errors both ways, crossing errors, long and stale replays
+task automatic test_errors();
+  int retrains_before;
+
+  // A larger class A pool at the peer keeps class A flowing through the stale-header case
+  peer.pool = '{45, 20, 20, 20, 20};
+  bring_up();
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(100);
+
+  // Errors into the DUT's receiver, one field at a time
+  for (int field = FIELD_DATA; field <= FIELD_CRC; field++) begin
+    peer.tx_fault_field = field;
+    peer.tx_fault_payload = 1;
+    wait_cycles(120);
+  end
+
+  // The peer NAKs the DUT, which replays
+  for (int field = FIELD_DATA; field <= FIELD_CRC; field++) begin
+    peer.rx_fault_field = field;
+    peer.rx_fault_payload = 1;
+    wait_cycles(120);
+  end
+  if (peer.replay_latency_count == 0)
+    fail("no replay latency measured");
+  $display("FIGURE replay_latency_cycles %0d", peer.replay_latency_max);
+
+  // Long replay: the first replayed flit fails three times while the DUT keeps adding flits
+  peer.rx_fault_field = -1;
+  peer.fresh_gap_max = 0;
+  peer.last_fresh_cycle = cycle;
+  peer.measure_fresh_gap = 1;
+  peer.rx_fault_replay_first = 3;
+  peer.rx_fault_payload = 1;
+  wait_cycles(500);
+  peer.measure_fresh_gap = 0;
+  $display("longest gap between fresh DUT headers %0d cycles", peer.fresh_gap_max);
+  if (peer.fresh_gap_max > FRESH_GAP_MAX)
+    fail($sformatf("%0d cycles without a fresh header from the DUT during a replay, up to cycle %0d",
+                   peer.fresh_gap_max, peer.fresh_gap_end));
+
+  // Stale headers: one flit fails on seven sends, then the next, then the next, while class A credits
+  // come back from the peer, so the credit returns in the flits replayed behind them fall more than
+  // half the counter range behind. Class A then stalls at the peer: a DUT that took a stale return
+  // as fresh sends beyond the peer's pool.
+  set_sources(0, 0);
+  set_peer_sources(0, 0);
+  wait_quiet(1000);
+  source_mode[0] = 1;
+  peer.tx_fault_field = -1;
+  peer.tx_fault_seq = peer.next_seq;
+  peer.tx_fault_seq_sends = RETRAIN_NAKS - 1;
+  peer.tx_fault_seq_count = RETRAIN_NAKS - 1;
+  peer.tx_fault_seq_chain = 3;
+  peer.stale_lag_hits = 0;
+  peer.stale_lag_max = 0;
+  peer.max_messages = 1;
+  for (int i = 0; i < 2 * POOL_DEFAULT - 4; i++) begin
+    int c;
+    c = i % 2 == 0 ? 1 : 4;
+    peer.ingress[c].push(random_message(c, peer_serial[c], 0));
+    peer_serial[c]++;
+  end
+  retrains_before = peer.retrains;
+  while ((peer.tx_fault_seq_chain > 1 || peer.tx_fault_seq_count > 0) && peer.up()) begin
+    @(posedge link_clk);
+    if (peer.stale_lag_max >= 128 + IDLE_EVERY)
+      peer.sink_ready[0] = 0;
+  end
+  wait_cycles(100);
+  $display("stale class A credit returns up to %0d behind, %0d replayed headers past half the range",
+           peer.stale_lag_max, peer.stale_lag_hits);
+  if (peer.sink_ready[0])
+    fail("no replayed header falls more than half the credit range behind");
+  if (peer.retrains != retrains_before)
+    fail("the link retrained after seven NAKs in each of three discard states");
+  peer.sink_ready[0] = 1;
+  peer.tx_fault_seq = -1;
+  peer.max_messages = 3;
+  wait_cycles(100);
+
+  // Crossing errors with an idle far end, both ways round
+  set_sources(0, 0);
+  set_peer_sources(0, 0);
+  wait_quiet(1500);
+  peer_mode[1] = 3;
+  peer.tx_fault_payload = 1;
+  peer.rx_fault_idle = 1;
+  wait_quiet(600);
+  source_mode[4] = 3;
+  source_budget[4] = 1;
+  peer.rx_fault_payload = 1;
+  peer.tx_fault_idle = 1;
+  wait_quiet(600);
+
+  // Four failing flits and no marker: the DUT searches and stays up
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(50);
+  retrains_before = peer.retrains;
+  peer.tx_fault_any = HUNT_FAILS;
+  wait_cycles(300);
+  if (peer.retrains != retrains_before)
+    fail("the link retrained after four failing flits without markers");
+
+  // Eight NAKs in one discard state take the DUT back to training
+  peer.allow_far_retrain = 1;
+  peer.tx_fault_payload = 1;
+  peer.tx_fault_replay_first = RETRAIN_NAKS - 1;
+  wait_cycles(600);
+  if (peer.retrains == retrains_before)
+    fail("no retrain after eight NAKs in one discard state");
+  wait_up(2000);
+  peer.tx_fault_replay_first = 0;
+  peer.allow_far_retrain = 0;
+  wait_cycles(200);
+  drain(3000);
+endtask
+
+// Lane skew at both edges of the window, bit slips, retrain while up, marker-like payload
+task automatic test_training();
+  logic [31:0] data;
+  for (int l = 0; l < LANES; l++)
+    case (l % 4)
+      0: peer.skew[l] = 0;
+      1: peer.skew[l] = SKEW_MAX_BITS;
+      2: peer.skew[l] = 15;
+      default: peer.skew[l] = 4 * 16;
+    endcase
+  set_sinks(0);
+  fork
+    start(2 * link_reset_min_cycles, 2 * apb_reset_min_cycles);
+    begin
+      wait_cycles(2 * link_reset_min_cycles + 24);
+      for (int l = 0; l < LANES; l++)
+        peer.skew[l] += peer.skew[l] == SKEW_MAX_BITS ? -1 : 1;
+      wait_cycles(11);
+      for (int l = 0; l < LANES; l++)
+        peer.skew[l] += l % 2 == 0 ? -1 : 1;
+    end
+  join
+  wait_up(3000);
+  set_sources(2, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(300);
+
+  // The peer retrains with the skew reversed; the DUT must train again
+  peer.allow_far_retrain = 1;
+  peer.request_retrain();
+  for (int l = 0; l < LANES; l++)
+    peer.skew[l] = SKEW_MAX_BITS - peer.skew[l];
+  wait_cycles(30);
+  wait_up(3000);
+  peer.allow_far_retrain = 0;
+  wait_cycles(300);
+
+  // Payload whose lane words are training markers
+  peer_pattern = '0;
+  for (int q = 0; q < QUADS; q++) begin
+    peer_pattern.data[64 * q + 4 +: 48] = {MARKER, END_MARKER, MARKER};
+    peer_pattern.data[64 * q +: 4] = MARKER[15:12];
+    peer_pattern.cmd[16 * q +: 16] = MARKER;
+  end
+  peer_use_pattern = 1;
+  begin
+    int retrains_before;
+    retrains_before = peer.retrains;
+    wait_cycles(400);
+    if (peer.retrains != retrains_before)
+      fail("marker-like payload retrained the link");
+  end
+  peer_use_pattern = 0;
+  apb_read_expect(REG_STATUS, 32'hF, 0);
+  apb_read_expect(REG_RETRAINS, 32'd1, 0);
+  drain(2000);
+endtask
+
+// Stalls at fab_rx, single-cycle ready drops, staggered stalls, a full receive stripe
+task automatic test_backpressure();
+  int baseline;
+  int delivered_before [CLASSES];
+  bring_up();
+  set_sources(1, 50);
+  set_peer_sources(1, 80);
+  wait_cycles(100);
+  measure_latency = 1;
+  wait_cycles(200);
+  measure_latency = 0;
+  baseline = rx_latency_max;
+  $display("cut-through latency %0d cycles", baseline);
+
+  // One class stalled, the others flow
+  for (int s = 0; s < CLASSES; s++) begin
+    sink_mode[s] = 1;
+    wait_cycles(60);
+    for (int c = 0; c < CLASSES; c++)
+      delivered_before[c] = delivered_at_dut[c];
+    wait_cycles(200);
+    for (int c = 0; c < CLASSES; c++)
+      if (c != s && delivered_at_dut[c] - delivered_before[c] < 40)
+        fail($sformatf("class %s delivers %0d messages in 200 cycles while %s is stalled", class_name(c),
+                       delivered_at_dut[c] - delivered_before[c], class_name(s)));
+    sink_mode[s] = 0;
+    wait_cycles(60);
+  end
+
+  // One-cycle ready drop between two messages of one class in consecutive flits
+  set_peer_sources(0, 0);
+  wait_quiet(500);
+  for (int c = 0; c < CLASSES; c++)
+    for (int offset = 0; offset < 8; offset++) begin
+      sent_t first;
+      for (int i = 0; i < 3; i++)
+        peer.ingress[c].push(random_message(c, peer_serial[c] + i, i % 2));
+      peer_serial[c] += 3;
+      while (peer.sent[c].size() == 0 && expect_at_dut[c].size() == 0)
+        @(posedge link_clk);
+      @(posedge link_clk);
+      first = expect_at_dut[c].head();
+      ready_drop_at[c] = first.last_word_cycle + FRONT_CYCLES + 3 + offset;
+      wait_cycles(40);
+    end
+  wait_quiet(500);
+
+  // Staggered stalls, then saturation
+  set_peer_sources(1, 80);
+  for (int c = 0; c < CLASSES; c++) begin
+    sink_mode[c] = 1;
+    wait_cycles(40);
+  end
+  for (int c = 0; c < CLASSES; c++) begin
+    sink_mode[c] = 0;
+    wait_cycles(40);
+  end
+  wait_cycles(2 * DRAIN_FLITS);
+  peer.flits_sent = 0;
+  peer.slots_sent = 0;
+  rx_latency_max = -1;
+  peer.count_slots = 1;
+  measure_latency = 1;
+  wait_cycles(64);
+  peer.count_slots = 0;
+  measure_latency = 0;
+  if (fill_tenths(peer.slots_sent, peer.flits_sent) < 950)
+    fail($sformatf("slot fill %0d per mille %0d flits after the stalls",
+                   fill_tenths(peer.slots_sent, peer.flits_sent), DRAIN_FLITS));
+  if (rx_latency_max > baseline)
+    fail($sformatf("latency %0d, not back to cut-through %0d, %0d flits after the stalls", rx_latency_max, baseline,
+                   DRAIN_FLITS));
+
+  // Every class stalled with one message a flit until the credits run out
+  peer.max_messages = 1;
+  set_sinks(1);
+  wait_cycles(500);
+  begin
+    int held;
+    held = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      held += expect_at_dut[c].size();
+      if (peer.credits_available(c) != 0)
+        fail($sformatf("class %s still has %0d credits with fab_rx stalled", class_name(c),
+                       peer.credits_available(c)));
+    end
+    $display("%0d messages held by the DUT with every class stalled", held);
+    if (held != POOL_TOTAL_MAX)
+      fail($sformatf("%0d messages held with every class stalled, the pools hold %0d", held, POOL_TOTAL_MAX));
+  end
+
+  // Ready dropping while the stored path drains
+  for (int c = 0; c < CLASSES; c++) begin
+    sink_mode[c] = 2;
+    sink_rate[c] = 50;
+  end
+  wait_cycles(400);
+  peer.max_messages = 3;
+  drain(2000);
+endtask
+
+// Clock gates: payload after long idle, alternating idle flits, quiet replays, data behind a stall
+task automatic test_gating();
+  bring_up();
+  wait_cycles(300);
+  for (int c = 0; c < CLASSES; c++) begin
+    peer_mode[c] = 3;
+    peer_data_pct[c] = 100;
+    source_mode[c] = 3;
+    source_budget[c] = 1;
+    source_data_pct[c] = 100;
+  end
+  wait_quiet(400);
+
+  // Payload and idle flits alternating, both ways
+  peer.idle_between = 1;
+  set_peer_sources(1, 60);
+  set_sources(2, 60);
+  for (int c = 0; c < CLASSES; c++)
+    source_rate[c] = 8;
+  wait_cycles(300);
+  peer.idle_between = 0;
+  set_peer_sources(0, 0);
+  set_sources(0, 0);
+  wait_quiet(600);
+
+  // One message, a quiet link, and its flit corrupted
+  wait_cycles(200);
+  peer_mode[3] = 3;
+  peer.tx_fault_payload = 1;
+  wait_quiet(600);
+  wait_cycles(200);
+  source_mode[2] = 3;
+  source_budget[2] = 1;
+  source_data_pct[2] = 100;
+  peer.rx_fault_payload = 1;
+  wait_quiet(600);
+
+  // D messages behind a low ready while the link goes idle
+  sink_mode[3] = 1;
+  for (int i = 0; i < 5; i++)
+    peer.ingress[3].push(random_message(3, peer_serial[3] + i, i % 2));
+  peer_serial[3] += 5;
+  wait_cycles(400);
+  sink_mode[3] = 0;
+  wait_quiet(400);
+  drain(1000);
+endtask
+
+// Resets alone and together, at minimum length, and within an APB transfer
+task automatic test_resets();
+  logic [31:0] data;
+  bit error;
+  // Minimum lengths from the start, both together
+  set_sinks(0);
+  start(link_reset_min_cycles, apb_reset_min_cycles);
+  apb_read_expect(REG_ID, ID_VALUE, 0);
+  wait_up(3000);
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(200);
+
+  // One error counted before the APB reset
+  peer.tx_fault_payload = 1;
+  wait_cycles(100);
+  apb_read_expect(REG_CRC_ERRORS, 32'd1, 0);
+
+  // APB reset alone in mid-traffic, an access right after
+  begin
+    int retrains_before;
+    retrains_before = peer.retrains;
+    apb_reset(2 * apb_reset_min_cycles);
+    apb_access(0, REG_ID, 0, data, error);
+    if (!error && data !== ID_VALUE)
+      fail($sformatf("ID reads %h right after the APB reset", data));
+    apb_read_expect(REG_CRC_ERRORS, 32'd1, 0);
+    apb_reset(apb_reset_min_cycles);
+    apb_read_expect(REG_ID, ID_VALUE, 0);
+
+    // An APB reset in each cycle of a CTRL write; the next access starts right after it
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        apb_access(1, REG_CTRL, CTRL_RESET, data, error);
+        begin
+          repeat (offset) @(negedge apb_clk);
+          apb_reset(apb_reset_min_cycles);
+        end
+      join
+      apb_read_expect(REG_CTRL, CTRL_RESET, 0);
+    end
+    apb_read_expect(REG_CRC_ERRORS, 32'd1, 0);
+    if (peer.retrains != retrains_before)
+      fail("the link retrained at an APB reset");
+  end
+
+  // Link reset alone in mid-traffic: ID stays readable, link-domain accesses fail until it ends
+  peer.allow_far_retrain = 1;
+  fork
+    link_reset(2 * link_reset_min_cycles);
+    begin
+      @(negedge link_rst_n);
+      #(APB_LINK_RESET_SEEN_NS);
+      apb_read_expect(REG_CTRL, 32'h0, 1);
+      apb_read_expect(REG_ID, ID_VALUE, 0);
+    end
+  join
+
+  // An access in the first cycle after the reset may still fail; one 40 ns later may not
+  apb_access(0, REG_CTRL, 0, data, error);
+  if (!error && data !== CTRL_RESET)
+    fail($sformatf("CTRL reads %h right after the link reset", data));
+  if ($realtime < link_rise_time + APB_LINK_RESET_LAG_NS)
+    #(link_rise_time + APB_LINK_RESET_LAG_NS - $realtime);
+  apb_read_expect(REG_CTRL, CTRL_RESET, 0);
+  wait_up(3000);
+  apb_read_expect(REG_CRC_ERRORS, 32'd0, 0);
+  wait_cycles(200);
+
+  // The far end goes silent for longer than one marker search, then trains
+  peer.silent = 1;
+  wait_cycles(4 * HUNT_CYCLES);
+  peer.request_retrain();
+  peer.silent = 0;
+  wait_cycles(30);
+  wait_up(3000);
+  wait_cycles(100);
+
+  // Link reset at its minimum length, then both resets at their minimum together
+  link_reset(link_reset_min_cycles);
+  wait_up(3000);
+  wait_cycles(100);
+  fork
+    link_reset(link_reset_min_cycles);
+    apb_reset(apb_reset_min_cycles);
+  join
+  apb_read_expect(REG_ID, ID_VALUE, 0);
+  wait_up(3000);
+  wait_cycles(100);
+
+  // A link reset in each APB cycle of a CTRL write
+  set_sources(2, 50);
+  set_peer_sources(2, 50);
+  for (int offset = 0; offset < 10; offset++) begin
+    int unsigned done_cycle;
+    int unsigned fall_cycle;
+    int unsigned rise_cycle;
+    fork
+      begin
+        apb_access(1, REG_CTRL, 32'h0, data, error);
+        done_cycle = cycle;
+      end
+      begin
+        repeat (offset) @(negedge apb_clk);
+        fall_cycle = cycle;
+        link_reset(link_reset_min_cycles);
+        rise_cycle = cycle;
+      end
+    join
+    wait_cycles(60);
+    apb_access(0, REG_CTRL, 0, data, error);
+    if (error)
+      fail("CTRL read fails after the link reset");
+    else if (data == 32'h0 && done_cycle < rise_cycle)
+      fail($sformatf("a CTRL write finished in link reset (offset %0d) and took effect", offset));
+    if (data == 32'h0)
+      apb_write_expect(REG_CTRL, CTRL_RESET, 0);
+    wait_up(3000);
+  end
+  peer.allow_far_retrain = 0;
+  drain(2000);
+endtask
+
+// Registers
+task automatic test_apb();
+  logic [31:0] data;
+  logic [11:0] unknown [6] = '{12'h00C, 12'h024, 12'h028, 12'h02C, 12'h040, 12'hFFC};
+  logic [11:0] read_only [6] = '{REG_ID, REG_STATUS, REG_CRC_ERRORS, REG_NAKS, REG_REPLAYS, REG_RETRAINS};
+  bit error;
+
+  // Reset values with the peer silent, so the link stays down
+  peer.silent = 1;
+  set_sinks(0);
+  start(2 * link_reset_min_cycles, 2 * apb_reset_min_cycles);
+  wait_cycles(100);
+  apb_read_expect(REG_ID, ID_VALUE, 0);
+  apb_read_expect(REG_CTRL, CTRL_RESET, 0);
+  apb_read_expect(REG_STATUS, 32'h0, 0);
+  for (int c = 0; c < CLASSES; c++)
+    apb_read_expect(REG_POOL_A + 4 * c, POOL_DEFAULT, 0);
+  for (int i = 0; i < 4; i++)
+    apb_read_expect(REG_CRC_ERRORS + 4 * i, 32'h0, 0);
+  apb_read_expect(REG_CTRL | 12'h3, CTRL_RESET, 0);
+
+  // Unknown offsets and read-only registers
+  foreach (unknown[i]) begin
+    apb_read_expect(unknown[i], 32'h0, 1);
+    apb_write_expect(unknown[i], 32'hFFFF_FFFF, 1);
+  end
+  foreach (read_only[i])
+    apb_write_expect(read_only[i], 32'hFFFF_FFFF, 1);
+  apb_read_expect(REG_ID, ID_VALUE, 0);
+  apb_read_expect(REG_STATUS, 32'h0, 0);
+  apb_read_expect(REG_NAKS, 32'h0, 0);
+
+  // Pools: writes while down, the sum rule, unused bits
+  apb_write_expect(REG_POOL_A, 32'd10, 0);
+  apb_write_expect(REG_POOL_A + 4, 32'd41, 1);
+  apb_read_expect(REG_POOL_A + 4, POOL_DEFAULT, 0);
+  apb_write_expect(REG_POOL_A + 4, 32'd40, 0);
+  apb_write_expect(REG_POOL_A + 8, 32'hFFFF_FF00 | 32'd20, 0);
+  apb_read_expect(REG_POOL_A + 8, 32'd20, 0);
+  apb_write_expect(REG_POOL_A + 12, 32'd31, 1);
+  apb_write_expect(REG_POOL_A + 16, 32'd0, 0);
+  apb_read_expect(REG_POOL_A, 32'd10, 0);
+  apb_read_expect(REG_POOL_A + 4, 32'd40, 0);
+  apb_read_expect(REG_POOL_A + 12, POOL_DEFAULT, 0);
+  apb_read_expect(REG_POOL_A + 16, 32'd0, 0);
+  dut_pool = '{10, 40, 20, POOL_DEFAULT, 0};
+
+  // Up with those pools; class E has no credit towards the DUT
+  peer.silent = 0;
+  wait_up(3000);
+  apb_read_expect(REG_STATUS, 32'hF, 0);
+  apb_write_expect(REG_POOL_A, 32'd5, 1);
+  apb_read_expect(REG_POOL_A, 32'd10, 0);
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  sink_mode[0] = 1;
+  wait_cycles(300);
+  if (expect_at_dut[0].size() != 10)
+    fail($sformatf("%0d class A messages held by the DUT with a pool of 10", expect_at_dut[0].size()));
+  if (expect_at_dut[4].size() != 0 || delivered_at_dut[4] != 0)
+    fail("class E sent with a pool of 0");
+  sink_mode[0] = 0;
+
+  // Counters after isolated errors
+  for (int i = 0; i < 3; i++) begin
+    peer.tx_fault_payload = 1;
+    wait_cycles(150);
+  end
+  for (int i = 0; i < 2; i++) begin
+    peer.rx_fault_payload = 1;
+    wait_cycles(150);
+  end
+  apb_read_expect(REG_CRC_ERRORS, 32'd3, 0);
+  apb_read_expect(REG_NAKS, 32'd3, 0);
+  apb_read_expect(REG_REPLAYS, 32'd2, 0);
+  apb_read_expect(REG_RETRAINS, 32'd0, 0);
+
+  // link_enable cleared holds the DUT in training, not ready
+  set_sources(0, 0);
+  set_peer_sources(0, 0);
+  wait_quiet(1000);
+  peer.allow_far_retrain = 1;
+  apb_write_expect(REG_CTRL, 32'h0, 0);
+  wait_cycles(200);
+  peer.expect_far_not_ready = 1;
+  apb_read_expect(REG_CTRL, 32'h0, 0);
+  apb_access(0, REG_STATUS, 0, data, error);
+  if (data[31:1] != 0)
+    fail($sformatf("STATUS %h with link_enable cleared", data));
+  if (peer.up())
+    fail("the peer is up with the DUT's link_enable cleared");
+  wait_cycles(300);
+  apb_write_expect(REG_POOL_A + 16, 32'd5, 0);
+  dut_pool[4] = 5;
+  peer.expect_far_not_ready = 0;
+  apb_write_expect(REG_CTRL, 32'h1, 0);
+  wait_up(3000);
+  apb_read_expect(REG_RETRAINS, 32'd1, 0);
+
+  // A retrain request while up, once
+  apb_write_expect(REG_CTRL, 32'h3, 0);
+  apb_read_expect(REG_CTRL, CTRL_RESET, 0);
+  wait_cycles(50);
+  wait_up(3000);
+  apb_read_expect(REG_RETRAINS, 32'd2, 0);
+  apb_read_expect(REG_STATUS, 32'hF, 0);
+  peer.allow_far_retrain = 0;
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(200);
+  drain(2000);
+endtask
+
+task automatic run_test(string name);
+  case (name)
+    "sustained_workload": test_sustained();
+    "idle": test_idle();
+    "errors": test_errors();
+    "training": test_training();
+    "backpressure": test_backpressure();
+    "gating": test_gating();
+    "resets": test_resets();
+    "apb": test_apb();
+    default: fail($sformatf("unknown test %s", name));
+  endcase
+endtask

@@ -70,7 +70,9 @@ port                    dir   width   description
 
 A transfer takes place at a rising edge of ``link_clk`` where valid and ready
 are both high. Valid, once high, stays high with its command and data
-unchanged until the transfer, at both directions of the interface. ``ready``
+unchanged until the transfer, at both directions of the interface. The one
+exception is ``fab_rx_x_valid`` at a retrain or a link reset, when the egress
+buffers are emptied and valid falls without a transfer. ``ready``
 may rise and fall at any time. Data bits of a message without data are
 undefined at ``fab_rx`` and ignored at ``fab_tx``.
 

@@ -97,17 +97,18 @@ fewer messages in the pools.
 Results
 -------
 
-Runs of the final models on four threads:
+The table gives the last runs of the final models on four threads. A failing
+run stops at its first error, so its state count varies from run to run.
 
 =========================== ============ ========= ======= =====================
 run                          states       rules     time    result
 =========================== ============ ========= ======= =====================
-link_messages                26,044,047   100.8 M   197 s   pass
-link_drain (one bad flit)    2,275,944    8.6 M     74 s    pass
-rx_pipeline                  829,293      7.4 M     88 s    pass
-link_no_fresh                10,834,741   39.3 M    64 s    fails as expected
-link_no_idle_seq             4,321        8,736     0 s     fails as expected
-rx_no_flight_check           3,835        26,069    0 s     fails as expected
+link_messages                26,044,047   100.8 M   177 s   pass
+link_drain (one bad flit)    2,275,944    8.6 M     59 s    pass
+rx_pipeline                  829,293      7.4 M     72 s    pass
+link_no_fresh                12,645,138   47.1 M    86 s    fails as expected
+link_no_idle_seq             2,174        4,329     0 s     fails as expected
+rx_no_flight_check           3,194        20,149    0 s     fails as expected
 =========================== ============ ========= ======= =====================
 
 What the models leave out

@@ -199,7 +199,7 @@ Replay
   oldest, unchanged. A new NAK during a replay restarts it from the oldest
   unacknowledged flit.
 * During a replay the TX inserts an idle flit with a fresh header after every
-  16 replayed flits, so that the other direction keeps receiving acknowledges
+  16 replayed flits (a restarted replay counts afresh), so that the other direction keeps receiving acknowledges
   and credits. New payload flits wait while a replay runs.
 
 Credits
@@ -243,6 +243,12 @@ its next marker, so the search settles within two periods without a restart.
 With a 16-word period a skew above 7 words could line the lanes up a whole
 period apart.
 
+The largest skew the link takes is ``DESKEW_WORDS - 2`` whole words plus any
+bit offset between the earliest and the latest lane's marker start, 175 bits at
+``DESKEW_WORDS`` 12. A single search can settle on a wrong alignment when the
+marker reaches the pins within a cycle of the FIFO's start; the confirmation
+step then restarts the search.
+
 1. After reset, or when training is entered, the RX searches for the marker on
    every lane at every bit position. When all 32 lanes have found it, every
    lane's word offset is set so that all lanes line up with the latest one.
@@ -251,8 +257,11 @@ period apart.
 2. The TX sends status *not ready* until its own RX is aligned, and *ready*
    after that.
 3. When its RX is aligned and has seen status *ready* on all lanes, the TX
-   completes the current period, sends one period with the end marker, and
-   then sends flits, idle flits first. The TX is up from its first flit.
+   completes the current period, sends one period with the end marker and
+   status *ready*, and then sends flits, idle flits first. The TX is up from
+   its first flit. If ``CTRL.link_enable`` is cleared during the end period,
+   the period still ends with status *ready* and the end drops to training
+   after it.
 4. The RX is up when it has seen the end marker on all lanes; the first flit's
    beat 0 follows the end period.
 5. The TX clears its link state when it leaves training (next sequence 0,
@@ -278,7 +287,9 @@ Messages lost at a retrain
 
 Messages accepted at a ``fab_tx`` port and still in the ingress registers
 wait there and are sent after link-up. Messages already packed into a flit
-that has not left are dropped. Messages in the replay stripe and in the
+that has not left are dropped; a message is packed within ten cycles of being
+taken, so only messages taken fewer than ten cycles before the first training
+word leaves at ``phy_tx_data`` can be lost this way. Messages in the replay stripe and in the
 receive stripe, class queues and egress buffers are dropped. A message that
 was sent but not acknowledged before the retrain may or may not have been
 delivered by the peer. Per class, the messages delivered at ``fab_rx`` are

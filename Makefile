@@ -182,8 +182,8 @@ LINK_RESULTS = $(LINK)/results/asap7/fsb_link/base
 LINK_SDC_FILES = $(LINK_SDC) $(filter-out $(LINK_SDC) %.shift.sdc,$(wildcard constraints/fsb_link.*))
 LINK_FLOORPLAN_FILES = flow/fsb_link/config.mk flow/fsb_link/floorplan.tcl flow/fsb_link/pins.tcl \
   flow/fsb_link/pdn.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
-LINK_PLACE_FILES = flow/fsb_link/config.mk flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
-  flow/common/place_report.tcl
+LINK_PLACE_FILES = flow/fsb_link/config.mk flow/fsb_link/phy_ports.tcl flow/common/scan_stitch.tcl \
+  flow/common/place_repair.tcl flow/common/place_report.tcl
 
 macro-list-link:
 	@$(call macro_list,$(LINK_RTL) $(wildcard constraints/fsb_link.*) flow/fsb_link/config.mk)

@@ -15,3 +15,8 @@ quad_rtl2_cts_bound40,fsb_quad,4_1 clock tree (two corners; skew 46.9 ps),213.1,
 quad_rtl2_final_gates_moved_back,fsb_quad,6 final (gates among their registers),222.8,0.0,6.2,0,0,3554,9455,worktree
 quad_rtl2_final,fsb_quad,6 final (gates under the clock pin),182.1,0.0,6.6,0,0,3564,9573,worktree
 quad_rtl2_signoff,fsb_quad,sign-off (bench waits for the top),201.1,0.0,6.7,0,0,3564,9569,worktree
+link_rtl1_synth,fsb_link,synthesis,,,,,,40844,68992,worktree
+link_rtl1_place_port_buffers,fsb_link,3_5 detailed placement (PHY port buffers and cells in the channels),53.6,0.0,18.3,0.098,,66550,100616,worktree
+link_rtl2_synth,fsb_link,synthesis (APB and launch fixes),,,,,,40847,68839,worktree
+link_rtl2_place_channel_blockage,fsb_link,3_5 detailed placement failed: end caps under the channel blockages,,,,0.099,,,,worktree
+link_rtl2_place,fsb_link,3_5 detailed placement,78.6,0.0,18.3,0.099,,64958,81503,worktree

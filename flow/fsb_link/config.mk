@@ -10,7 +10,7 @@ export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = $(PROJECT_ROOT)/$(LINK_SDC)
 
 # Libraries: slow corner, three thresholds, flops in LVT; the quads by the
-# views of the placed quad
+# views of the routed quad
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 include $(PROJECT_ROOT)/build/macros/macros.mk
@@ -27,7 +27,9 @@ export TOP_GATHER_PINS       = rx_crc_partial rx_share_valid rx_share_payload rx
 export CORE_MARGIN           = 2.16
 export PRE_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/fsb_link/floorplan.tcl
 export FOOTPRINT_TCL         = $(PROJECT_ROOT)/flow/fsb_link/pins.tcl
-export MACRO_ROWS_HALO_X     = 1.08
+# Rows end half a channel from each quad, so that the channels hold no cells:
+# a cell there would sit up to 110 um below the band it joins.
+export MACRO_ROWS_HALO_X     = 2.16
 export MACRO_ROWS_HALO_Y     = 1.08
 export TAPCELL_TCL           = $(PROJECT_ROOT)/flow/common/tapcell.tcl
 export PDN_TCL               = $(PROJECT_ROOT)/flow/fsb_link/pdn.tcl
@@ -47,6 +49,7 @@ export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
 # Placement
 export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/fsb_link/phy_ports.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/common/place_repair.tcl

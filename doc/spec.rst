@@ -539,3 +539,28 @@ accepts any placement. A NAK with nothing unacknowledged starts no replay; the
 next flit carries the new ``echo``. Messages already packed into a flit that
 has not left when training is entered are dropped with the link state, so the
 gap at a retrain can include them (see `Messages lost at a retrain`_).
+
+Size
+----
+
+The plan estimated 22,000 cells per quad and 20,000 for the top's own logic.
+The first syntheses set the planned sizes below (runs ``quad_rtl2_synth`` and
+``link_rtl1_synth`` in the run table). ``DESKEW_WORDS`` is 12, the value
+nearest the quad estimate; every value from 6 to 12 gives about a third of it.
+
+=================== ======== ===============================================
+block               cells    what sets it
+=================== ======== ===============================================
+``fsb_quad``        6,700    deskew windows (16 x 12 bits per lane), FIFO, share registers
+``fsb_tx``          17,800   ingress registers and slot muxes in eight columns (15,500)
+``fsb_rx``          50,200   egress buffers (about 10,000 flops), class queues, columns
+``fsb_apb``         840      registers and handshake
+``fsb_train``       200      training state machine
+top, all            69,000   3.4 times the plan
+=================== ======== ===============================================
+
+The receive block is the largest because each class has a six-entry egress
+buffer in every column, which the stored path needs to drain at full rate, and
+a queue that can hold every stripe entry. After placement the quad holds about
+9,500 cells and the top about 81,500, so the whole design is near 157,000
+placed cells against the plan's 196,000.

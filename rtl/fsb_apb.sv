@@ -13,10 +13,10 @@ module fsb_apb (
   input  logic        test_mode,
 
   input  logic        apb_psel,
-  input  logic        apb_penable,
   input  logic        apb_pwrite,
-  // Byte-address bits and the upper write data are ignored
+  // The enable, byte-address bits and upper write data are ignored
   // verilator lint_off UNUSEDSIGNAL
+  input  logic        apb_penable,
   input  logic [11:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
   // verilator lint_on UNUSEDSIGNAL
@@ -130,8 +130,10 @@ module fsb_apb (
       apb_prdata <= '0;
     end else begin
       case (state)
+        // An access whose setup phase fell in our reset is taken in its
+        // access phase, so the first access after an APB reset still ends.
         IDLE: begin
-          if (apb_psel && !apb_penable) begin
+          if (apb_psel) begin
             request_index <= decode_index;
             request_write <= apb_pwrite;
             request_data <= apb_pwdata[6:0];

@@ -71,11 +71,11 @@ module fsb_tx_launch (
           mode_next = END_PERIOD;
         end
       end
+      // The end period always runs to its end with status ready, because the
+      // peer may already count on the flits after it; only then do we leave.
       END_PERIOD: begin
-        if (leave) begin
-          mode_next = TRAIN;
-        end else if (word == 5'd31) begin
-          mode_next = UP;
+        if (word == 5'd31) begin
+          mode_next = leave ? TRAIN : UP;
         end
       end
       default: begin
@@ -128,7 +128,7 @@ module fsb_tx_launch (
       quad_tx_index <= plan_index;
       quad_tx_train <= !flit;
       quad_tx_train_position <= word;
-      quad_tx_train_status <= (mode == END_PERIOD && !leave) ? STATUS_END : train_status;
+      quad_tx_train_status <= (mode == END_PERIOD) ? STATUS_END : train_status;
     end
   end
 

@@ -259,9 +259,10 @@ step then restarts the search.
 3. When its RX is aligned and has seen status *ready* on all lanes, the TX
    completes the current period, sends one period with the end marker and
    status *ready*, and then sends flits, idle flits first. The TX is up from
-   its first flit. If ``CTRL.link_enable`` is cleared during the end period,
-   the period still ends with status *ready* and the end drops to training
-   after it.
+   its first flit. Whatever drops the end back to training during its end
+   period (``CTRL.link_enable`` cleared, a retrain request), the period still
+   runs to its last word with status *ready* and the end drops to training
+   after it. Only a link reset cuts it short.
 4. The RX is up when it has seen the end marker on all lanes; the first flit's
    beat 0 follows the end period.
 5. The TX clears its link state when it leaves training (next sequence 0,
@@ -495,7 +496,10 @@ accesses complete with ``PSLVERR``. The APB side's view of the link reset lags
 the pin by up to 40 ns after release, and accesses in that time still see the
 error. ``ID`` stays readable.
 
-An APB reset alone drops the transfer in flight. A write whose request had
+An APB reset alone drops the transfer in flight. An access may start in the
+first ``apb_clk`` cycle after ``apb_rst_n`` rises: the slave starts an access
+on ``apb_psel`` alone, so a setup phase that falls inside the synchronizer's
+release is still taken when the slave leaves reset. A write whose request had
 already reached the link side takes effect; software cannot see the result,
 because the APB side has no record of it. The link is not affected. The link
 side's acknowledge, left high by the dropped request, falls within five link

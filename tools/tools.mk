@@ -15,6 +15,11 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # simulation
 SIM_CMD = $(SIMULATOR) sim
 
+# simulation of $(1) with seed $(2), in four states; gate netlists run with
+# the kit's cell models, without their timing, and files without a time unit
+# count in nanoseconds
+sim_run = $(SIM_CMD) --top $(1) --seed $(2) --threads $(THREADS) --build-threads $(THREADS) -nospecify --timescale 1ns/1ps
+
 # equivalence: a flat reference of the RTL, and a job that compares the
 # netlist in FOLDER/in/netlist.v with it. The checker refuses paths through
 # links and inputs in its own folder, so it runs in the real folder with its

@@ -54,7 +54,7 @@ define stage
 	fi
 endef
 
-.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad final-quad abstract-quad synth-link floorplan-link place-link \
+.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad final-quad abstract-quad synth-link floorplan-link place-link cts-link route-link final-link \
   picture-quad picture-link model test ci ci-flow check-floorplan flow-checks-quad equiv-quad early-quad early-link macro-list-quad macro-list-link clean-quad clean-link
 all: place-quad place-link
 
@@ -213,6 +213,32 @@ place-link: floorplan-link
 	  $(call flow,fsb_link) do-place)
 	@sed -n '1,12p' $(LINK)/reports/asap7/fsb_link/base/3_place_timing.rpt
 
+# Clock trees of the top, balanced against the quads' insertion delay
+LINK_CTS_FILES = flow/fsb_link/clock.tcl flow/fsb_link/post_cts.tcl flow/common/clock.tcl flow/common/post_cts.tcl
+
+cts-link: place-link
+	$(call stage,clock tree of fsb_link,$(LINK)/stamps/cts, \
+	  $(call content_hash,$(LINK)/stamps/place $(LINK_CTS_FILES)), \
+	  $(call flow,fsb_link) do-cts)
+	@cat $(LINK)/reports/asap7/fsb_link/base/4_clock_tree.rpt
+
+# Global and detailed routing and filler cells
+route-link: cts-link
+	$(call stage,routing of fsb_link,$(LINK)/stamps/route, \
+	  $(call content_hash,$(LINK)/stamps/cts), \
+	  $(call flow,fsb_link) do-route)
+
+# Extraction, timing at each corner, the GDS with the quads' merged in, the
+# DEF for sign-off and the picture
+final-link: route-link
+	$(call stage,final views of fsb_link,$(LINK)/stamps/final, \
+	  $(call content_hash,$(LINK)/stamps/route $(QUAD)/stamps/abstract flow/fsb_link/layer_rc.tcl \
+	  flow/common/final_timing.tcl), \
+	  $(call flow,fsb_link) do-finish do-gds)
+	@head -4 $(LINK)/reports/asap7/fsb_link/base/6_timing.rpt
+	@rm -f $(LINK)/picture.log
+	$(call picture,fsb_link,$(LINK_RESULTS)/6_final.def,$(QUAD)/abstract/fsb_quad.lef,0.4,$(LINK)/fsb_link.png)
+
 clean-link:
 	rm -rf $(LINK)
 
@@ -318,3 +344,6 @@ test:
 
 clean-quad:
 	rm -rf $(QUAD)
+
+# Own checks that the sign-off command does not make
+include checks.mk

@@ -288,9 +288,11 @@ Messages lost at a retrain
 
 Messages accepted at a ``fab_tx`` port and still in the ingress registers
 wait there and are sent after link-up. Messages already packed into a flit
-that has not left are dropped; a message is packed within ten cycles of being
-taken, so only messages taken fewer than ten cycles before the first training
-word leaves at ``phy_tx_data`` can be lost this way. Messages in the replay stripe and in the
+that has not left are dropped. A message is packed within twelve cycles of
+being taken, so only messages taken fewer than twelve cycles before the first
+word after the last flit leaves at ``phy_tx_data`` can be lost this way. That
+word belongs to the training period, which continues from the transmitter's
+word counter, so the marker itself can follow up to 31 words later. Messages in the replay stripe and in the
 receive stripe, class queues and egress buffers are dropped. A message that
 was sent but not acknowledged before the retrain may or may not have been
 delivered by the peer. Per class, the messages delivered at ``fab_rx`` are

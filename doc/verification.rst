@@ -32,8 +32,10 @@ Every constant that comes from the specification is defined once in
 has bit offset 0), the 32-word training period, the reset minimum lengths
 (50 ns for ``link_rst_n``, 30 ns for ``apb_rst_n``) and the 40 ns for which
 the APB side may still report a link reset after its release. The largest lane
-skew spread is ``SKEW_MAX_BITS``, eleven words at the quad's default
-``DESKEW_WORDS`` of 12.
+skew spread is ``SKEW_MAX_BITS``: ``DESKEW_WORDS - 2`` whole words plus any bit
+offset, from bit 0 of one word to bit 15 of the last, which is 175 bits at the
+quad's default ``DESKEW_WORDS`` of 12. ``PACK_CYCLES`` (10) bounds how long
+before a training start a message can still be lost unsent.
 
 ``tb/run.sh`` builds into ``build/tb/`` and prints one line per run and a
 final count; ``tb/run.sh --sim=other`` also runs every run in the simulator
@@ -50,14 +52,19 @@ These checks are always on:
   ``has_data`` is set). Every message the peer receives equals the next one
   taken at ``fab_tx_x``. Nothing is lost or duplicated, except at a retrain or
   a link reset, where a class may lose messages sent before it but never
-  reorder or duplicate them (Messages lost at a retrain).
+  reorder or duplicate them (Messages lost at a retrain). No message that the
+  peer sent before the DUT's training start is delivered after it.
 * A monitor frames the DUT's own lanes from its end period on. A message
   counts as sent when beat 0 of its first flit is at ``phy_tx_data``, and the
-  DUT sends the messages of each class in the order taken. A retrain may only
-  lose messages that were sent before it. One still in the ingress register
-  must be sent after link-up, and only a link reset may drop it.
+  DUT sends the messages of each class in the order taken. The DUT's training
+  starts with the first word after its last flit. A retrain may lose messages
+  that were sent before it, and unsent ones taken fewer than ten cycles before
+  the first training word. Any older unsent message must be sent after
+  link-up; only a link reset may drop it.
 * ``fab_rx_x_valid``, once high, stays high with an unchanged message until the
-  transfer. Every ``fab_tx_x_ready`` and ``fab_rx_x_valid`` is low from the
+  transfer. It may fall without a transfer only in a link reset or a retrain:
+  from 16 cycles before the DUT's training start until both directions are up
+  again. Every ``fab_tx_x_ready`` and ``fab_rx_x_valid`` is low from the
   fourth link cycle of a link reset until it ends.
 * Every flit from the DUT passes its CRC, has equal type copies and a zero
   reserved bit. Idle flits carry zero data and commands, empty slots, and the
@@ -67,10 +74,11 @@ These checks are always on:
   data owner of class C or D. The first flit after training is idle.
 * New payload flits are numbered in order with at most 255 unacknowledged.
   A replay starts only after a NAK from the peer, starts no later than the
-  peer's expected flit, resends each flit unchanged and has an idle flit at
-  least after every 16 replayed flits. No new flit is sent while a replay
-  runs. A header that answers a NAK of the peer without a replay is an error
-  while the peer is missing flits. The DUT's NAK count never runs ahead of a
+  peer's expected flit, resends each flit unchanged and has an idle flit
+  after every 16 replayed flits, neither earlier nor later, counted afresh
+  from a restart. No new flit is sent while a replay runs. A header that
+  answers a NAK of the peer without a replay is an error while the peer is
+  missing flits. The DUT's NAK count never runs ahead of a
   copy of its receiver that the peer feeds with the flits it sent, and its echo
   never runs ahead of the peer's NAK count. The receiver counters in the DUT's
   headers are checked from the peer's first flit after training on.
@@ -78,7 +86,8 @@ These checks are always on:
   messages it delivered, and the peer never holds more messages of a class
   than its own pool (Credits).
 * The DUT's training words have identical lanes, zero filler, a status of
-  0x0000 or 0x5555 and status *ready* in the end period.
+  0x0000 or 0x5555, and the end period runs to its last word with status
+  *ready*.
 * At the end of a run all traffic drains, every peer flit is acknowledged, and
   the DUT's credit returns, acknowledge and NAK count equal the values the peer
   expects.
@@ -112,10 +121,11 @@ run                         what it does                                        
                             crossing errors with an idle far end both ways;
                             four failing flits without markers (no retrain);
                             eight NAKs in one discard state (retrain)
-``test=training``           lane skew of 0, 15, 64 and 176 bits, bit slips on    Training; review case R9
-                            every lane during training; the peer retrains with
-                            the skew reversed; payload whose lane words are
-                            markers (no retrain)
+``test=training``           lane skew of 0, 15, 64 and 175 bits, bit slips on    Training, Messages lost at a retrain,
+                            every lane during training; the peer retrains with   Fabric channels; review case R9
+                            the skew reversed while ``fab_rx_d`` holds a
+                            message, which must be dropped; payload whose lane
+                            words are markers (no retrain)
 ``test=backpressure``       each class stalled alone; one-cycle ready drops in   Receive stripe reserve; review cases R2,
                             eight positions between two messages of a class in   R6, R7
                             consecutive flits, every class; staggered stalls
@@ -137,22 +147,26 @@ run                         what it does                                        
                             for four marker searches; resets at minimum length
                             alone and together; a link reset in each of ten APB
                             cycles of a ``CTRL`` write
-``test=apb``                reset values, unknown offsets, read-only writes,     Registers
+``test=apb``                reset values, unknown offsets, read-only writes,     Registers, Training
                             pool writes and the sum rule, the pools advertised
                             as credits (a pool of 0 stops the class), pool
                             writes refused while up, counters after isolated
-                            errors, ``link_enable`` and ``retrain``
+                            errors, ``link_enable`` and ``retrain``;
+                            ``link_enable`` cleared inside the DUT's end period
+                            (the period ends with status *ready*, then
+                            training)
 =========================== ==================================================== =========================================
 
 ``fsb_quad_front_tb`` trains one quad as the top does (``train_align`` two
 cycles after ``train_found``, ``train_search`` cleared when ``train_end`` is
 seen). It trains once from reset and then restarts the search at eight points
 of the 32-word period, several of them inside the lanes' skew spread. Every
-search must raise ``train_found`` within two periods, and after
-``train_align`` the marker must come once a period at the aligned position.
-A search that aligns wrongly is reported and restarted once, as the top
-would. After each training, 12 flits pass through the quad, and the bench
-measures from the cycle in which a flit's last word is taken from
+restarted search must raise ``train_found`` within two periods. Like the top,
+the bench confirms each alignment by ``train_mark`` within the next period
+and otherwise drops ``train_search`` for one cycle, which starts the search
+again; three such restarts at most are allowed. Once confirmed, the marker
+must come once a period at the aligned position. After each training, 12
+flits pass through the quad, and the bench measures from the cycle in which a flit's last word is taken from
 ``phy_rx_data`` on the latest lane to ``rx_share_valid``, less three cycles.
 It prints ``front_cycles`` and checks it against ``FRONT_CYCLES``, plus one
 cycle when the latest lane has bit offset 0. It also checks every share and
@@ -164,8 +178,8 @@ training words and replay reads. It has four runs:
 ================== ===================================== ============
 run                lane skew in bits                     front cycles
 ================== ===================================== ============
-(default)          3, 179, 18, 100 (eleven words apart)  6
-``+skew=narrow``   0, 175, 18, 100 (ten words apart)     6
+(default)          0, 175, 18, 100 (the largest spread)  6
+``+skew=narrow``   0, 160, 18, 100 (ten whole words)     7
 ``+skew=small``    0, 21, 40, 63                         6
 ``+no_skew``       0, 0, 0, 0                            7
 ================== ===================================== ============
@@ -183,33 +197,86 @@ and the replay figure also the five cycles to NAK acceptance.
 Decisions where the specification is silent
 -------------------------------------------
 
-* The end period carries status *ready*.
 * ``rx_crc_partial`` is the register after the share's 124 bits from zero,
   without the final inversion.
 * A payload flit with no message is an error.
-* The DUT may start an idle flit inside a replay after fewer than 16 replayed
-  flits (after a restart), but never after more. From a NAK of the peer until
+* A replay restart that begins at the flit the replay would have sent next
+  cannot be seen at the pins. Within the replay latency bound after a new NAK
+  reaches the DUT, any replayed flit may be that restart, and an idle flit
+  there may come early. From a NAK of the peer until
   the replay's first idle flit, the DUT's headers are stale for at most the
   NAK's way to the DUT, the replay latency bound and 16 replayed flits (57
   cycles).
 * A replay may pass over flits that the peer acknowledged after it began.
-* A far end that stays silent past one 48-cycle marker search is searched for
+* A far end that stays silent past one 80-cycle marker search is searched for
   again after every further four failing flits.
+* An unselected quad sends zero, like training filler, so the first training
+  word is any word from the first one after the DUT's last flit up to its
+  first marker. A lost unsent message passes if it was taken fewer than ten
+  cycles before any of them.
+* ``fab_rx_x_valid`` may fall up to 16 cycles before the first word after the
+  DUT's last flit, for the pipeline from the training decision to the pins.
+* The ``link_enable`` clear inside the end period is aimed by the latency of a
+  clear while up (the first training word 24 cycles after the APB access
+  began), and counts as inside when it falls 4 or more cycles from either end
+  of the period.
 * An APB reset alone leaves the link up and the link-domain registers as they
   were.
 * The stored path must reach full slot fill and cut-through latency within
   100 flits after the last stall.
 
+Results
+-------
+
+Two passes of ``tb/run.sh`` on RTL commit ``035245a``, seed 1 as the script
+runs it. Both passes gave the same result and figures; times are wall-clock
+seconds of the first and second pass.
+
+===================== ======= =========== ==================================================
+run                   result  time (s)    figures
+===================== ======= =========== ==================================================
+quad_front wide       pass    0.1, 0.0    ``front_cycles`` 6
+quad_front narrow     pass    0.1, 0.0    ``front_cycles`` 7
+quad_front small      pass    0.0, 0.0    ``front_cycles`` 6
+quad_front no_skew    pass    0.1, 0.0    ``front_cycles`` 7
+sustained_workload    pass    1.2, 1.8    ``slot_fill_pct`` 99.8, ``rx_latency_cycles`` 7,
+                                          ``load_from_ns`` 446, ``load_to_ns`` 2046
+idle                  pass    0.7, 0.8    ``idle_from_ns`` 346, ``idle_to_ns`` 746
+errors                pass    2.5, 4.4    ``replay_latency_cycles`` 7
+training              fail    1.1, 1.7
+backpressure          pass    3.8, 6.5
+gating                pass    1.1, 1.9
+resets                fail    3.9, 4.5
+apb                   pass    7.2, 6.2
+===================== ======= =========== ==================================================
+
+The twelve runs take 21.8 s and 27.8 s in all. The two failures:
+
+* ``training``: the DUT drops class A message ``0x66``, taken at ``fab_tx``
+  in cycle 795, at the peer's retrain. Its last flit ends in cycle 804; from
+  cycle 805 ``phy_tx_data`` carries zero words and from 811 the training
+  period, so the message was taken ten or more cycles before the first
+  training word, and only messages taken fewer than ten cycles before it may
+  be lost unsent. Reported in cycle 971, when the next message of the
+  class leaves.
+* ``resets``: after the link reset at its minimum length, the DUT's end
+  period carries status 0x0000 instead of 0x5555 (seen by the peer in
+  cycle 3062).
+
+The stale-credit check was tried on a stand-in: the same errors run with the
+peer's replayed headers marked fresh once their class A return lags by more
+than half the range, and the DUT's own assertions off. The peer then reports
+class A sent beyond its pool (46 held, pool 45) from cycle 2336, so a DUT
+that takes a stale credit return as fresh fails the run.
+
 Known misses
 ------------
 
-* A DUT that takes a stale credit return as fresh is caught only if it then
-  sends class A beyond the peer's pool while class A is stalled at the peer.
-  A stale acknowledge cannot lag by half its 10-bit range within the eight
-  NAKs of one discard state, so it is not tried.
+* A stale acknowledge cannot lag by half its 10-bit range within the eight
+  NAKs of one discard state, so a DUT that takes one as fresh is not tried.
 * The 16-bit saturation of the error counters and the bound on NAK counts
   above 255 are not reached.
-* ``fab_rx_x_valid`` is never held high across a retrain, so the dropping of
-  an egress buffer at link-up is not seen.
+* ``CTRL.retrain`` written inside the end period is not tried; only the
+  ``link_enable`` clear is.
 * Scan is not exercised; ``scan_en``, ``test_mode`` and ``scan_in`` are held
   at 0.

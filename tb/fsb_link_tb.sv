@@ -10,6 +10,8 @@ module fsb_link_tb;
   // Flits after the last stall within which queues drain and slots fill again
   localparam int DRAIN_FLITS = 100;
   localparam int WATCHDOG_CYCLES = 60000;
+  // Valid drop ahead of the first training word
+  localparam int FALL_LEAD_CYCLES = 16;
   // Headers stay stale from our NAK until the replay it starts reaches its idle flit
   localparam int FRESH_GAP_MAX = FRONT_CYCLES + NAK_ACCEPT_CYCLES + REPLAY_LATENCY_BOUND + 2 * (IDLE_EVERY + 1) + 4;
 
@@ -137,6 +139,7 @@ module fsb_link_tb;
   bit link_in_reset = 1;
   bit apb_in_reset = 1;
   bit apb_dropped;
+  int unsigned apb_started_cycle;
   int link_reset_min_cycles;
   int apb_reset_min_cycles;
 
@@ -189,6 +192,24 @@ module fsb_link_tb;
   int monitor_countdown;
   int monitor_session;
   int unsigned monitor_next_seq;
+  int unsigned framing_since;
+
+  // The DUT's training starts at phy_tx_data: the first word after its last flit, and the first
+  // nonzero training word. Filler and an unselected quad both send zero, so either can be the first.
+  int unsigned dut_train_starts [$];
+  int unsigned dut_pattern_starts [$];
+  bit awaiting_pattern;
+  bit dut_retrain_open;
+  int unsigned dut_marker_cycle;
+  int unsigned dut_end_cycle;
+  int valid_drops [CLASSES];
+
+  // Valid drops awaiting a verdict
+  typedef struct {
+    int c;
+    int unsigned cycle;
+  } valid_fall_t;
+  valid_fall_t valid_falls [$];
 
   // Credit returns seen in the DUT's headers
   int unsigned dut_credit_seen [CLASSES];
@@ -268,6 +289,8 @@ module fsb_link_tb;
         monitor_fab_tx();
         monitor_dut_tx();
         monitor_fab_rx();
+        close_retrain();
+        judge_valid_falls();
       end
       word = peer.step(phy_tx_data, cycle);
       generated = cycle + 1;
@@ -347,10 +370,23 @@ module fsb_link_tb;
     end
   endfunction
 
-  // A message taken at fab_tx may be lost only after its first flit went out in an earlier session,
-  // or at a link reset. Flits can still leave in the first cycles of a link reset.
+  // Packed but unsent at training
+  function automatic bit packed_at_training(sent_t e);
+    foreach (dut_train_starts[i]) begin
+      int unsigned latest;
+      latest = i < dut_pattern_starts.size() ? dut_pattern_starts[i] : cycle;
+      if (e.sent_cycle + PACK_CYCLES > dut_train_starts[i] && e.sent_cycle < latest)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // A message taken at fab_tx may be lost after its first flit went out in an earlier session, when
+  // it was taken just before a training start, or at a link reset. Flits can still leave in the
+  // first cycles of a link reset.
   function automatic bit loss_allowed(sent_t e);
-    return (e.left_ingress && e.session < monitor_session) || e.resets < link_resets;
+    return (e.left_ingress && e.session < monitor_session) || (!e.left_ingress && packed_at_training(e))
+           || e.resets < link_resets;
   endfunction
 
   function automatic void mark_sent(flit_t f);
@@ -384,11 +420,24 @@ module fsb_link_tb;
         continue;
       end
 
-      // Messages skipped over were dropped from the ingress register; they are reported once
-      if (found != first) begin
-        e = expect_at_peer[c].at(first);
-        fail($sformatf("DUT sends class %s message %h; %0d taken before it at fab_tx from cycle %0d on (%h) never left",
-                       class_name(c), f.cmd[s][31:0], found - first, e.sent_cycle, e.message.cmd[31:0]));
+      // Messages skipped over may only have been packed when training began; others are reported once
+      begin
+        int kept;
+        sent_t oldest;
+        kept = 0;
+        for (int i = first; i < found; i++) begin
+          e = expect_at_peer[c].at(i);
+          if (!e.left_ingress && e.resets >= link_resets - link_in_reset && !packed_at_training(e)) begin
+            if (kept == 0)
+              oldest = e;
+            kept++;
+          end
+        end
+        if (kept > 0)
+          fail($sformatf("DUT sends class %s message %h; %0d taken before it at fab_tx from cycle %0d on (%h) never left%s",
+                         class_name(c), f.cmd[s][31:0], kept, oldest.sent_cycle, oldest.message.cmd[31:0],
+                         dut_train_starts.size() == 0 ? "" :
+                         $sformatf(", the DUT's flits stopping at cycle %0d", dut_train_starts[$])));
       end
       for (int i = first; i <= found; i++) begin
         e = expect_at_peer[c].at(i);
@@ -407,6 +456,10 @@ module fsb_link_tb;
   function automatic void monitor_dut_tx();
     logic [511:0] word;
     word = phy_tx_data;
+    if (awaiting_pattern && word !== '0) begin
+      dut_pattern_starts.push_back(cycle);
+      awaiting_pattern = 0;
+    end
     if (monitor_framing) begin
       if (!monitor_beat) begin
         monitor_beat0 = word;
@@ -414,8 +467,23 @@ module fsb_link_tb;
         mark_sent(flit_from_beats(word, '0));
       end else begin
         monitor_beat = 0;
-        if (!crc_ok(flit_from_beats(monitor_beat0, word)))
+        if (!crc_ok(flit_from_beats(monitor_beat0, word))) begin
           monitor_framing = 0;
+          if (training_word(monitor_beat0)) begin
+            dut_train_starts.push_back(cycle - 1);
+            awaiting_pattern = monitor_beat0 === '0;
+          end else begin
+            dut_train_starts.push_back(cycle);
+            awaiting_pattern = 1;
+          end
+          if (!awaiting_pattern)
+            dut_pattern_starts.push_back(cycle - 1);
+          else if (word !== '0 && training_word(word)) begin
+            dut_pattern_starts.push_back(cycle);
+            awaiting_pattern = 0;
+          end
+          dut_retrain_open = 1;
+        end
       end
     end else if (monitor_countdown > 0) begin
       monitor_countdown--;
@@ -424,9 +492,50 @@ module fsb_link_tb;
         monitor_beat = 0;
         monitor_next_seq = 0;
         monitor_session++;
+        framing_since = cycle + 1;
       end
-    end else if (word === {LANES{END_MARKER}})
+    end else if (word === {LANES{END_MARKER}}) begin
       monitor_countdown = TRAIN_PERIOD - 1;
+      dut_end_cycle = cycle;
+    end else if (word === {LANES{MARKER}})
+      dut_marker_cycle = cycle;
+  endfunction
+
+  function automatic bit training_word(logic [511:0] word);
+    return word === {LANES{MARKER}} || word === {LANES{END_MARKER}} || word === {LANES{STATUS_NOT_READY}}
+           || word === {LANES{STATUS_READY}};
+  endfunction
+
+  // End of a retrain
+  function automatic void close_retrain();
+    int unsigned start;
+    int unsigned peer_first_flit;
+    if (!dut_retrain_open || !monitor_framing || peer.tx_state != TX_UP)
+      return;
+    start = dut_train_starts[$];
+    peer_first_flit = peer.last_word_cycle(peer.tx_up_cycle + 1);
+    if (framing_since > start && peer.tx_up_cycle > start
+        && cycle > peer_first_flit + FRONT_CYCLES + BIT_ZERO_CYCLES + RX_LATENCY_BOUND)
+      dut_retrain_open = 0;
+  endfunction
+
+  // Valid drops only at retrains
+  function automatic void judge_valid_falls();
+    while (valid_falls.size() > 0) begin
+      valid_fall_t f;
+      bit allowed;
+      f = valid_falls[0];
+      allowed = 0;
+      foreach (dut_train_starts[i])
+        if (dut_train_starts[i] + FALL_LEAD_CYCLES >= f.cycle && dut_train_starts[i] <= f.cycle + FALL_LEAD_CYCLES)
+          allowed = 1;
+      if (!allowed && cycle <= f.cycle + FALL_LEAD_CYCLES)
+        return;
+      if (!allowed)
+        fail($sformatf("fab_rx_%s_valid fell before the transfer at cycle %0d, with no retrain", class_name(f.c),
+                       f.cycle));
+      void'(valid_falls.pop_front());
+    end
   endfunction
 
   function automatic message_t rx_message(int c);
@@ -447,9 +556,15 @@ module fsb_link_tb;
         fail($sformatf("fab_rx_%s_valid is unknown", class_name(c)));
       m = rx_message(c);
       if (last_valid[c] && !last_ready[c]) begin
-        if (!valid)
-          fail($sformatf("fab_rx_%s_valid fell before the transfer", class_name(c)));
-        else if (!message_equal(last_message[c], m, c))
+        if (!valid) begin
+          valid_drops[c]++;
+          if (!link_in_reset && !dut_retrain_open) begin
+            valid_fall_t f;
+            f.c = c;
+            f.cycle = cycle;
+            valid_falls.push_back(f);
+          end
+        end else if (!message_equal(last_message[c], m, c))
           fail($sformatf("fab_rx_%s changed its message before the transfer", class_name(c)));
       end
       if (valid && (!last_valid[c] || last_ready[c]))
@@ -479,6 +594,10 @@ module fsb_link_tb;
       end else
         break;
     end
+    if (matched && dut_pattern_starts.size() > 0 && e.sent_cycle < dut_train_starts[dut_pattern_starts.size() - 1]
+        && cycle > dut_pattern_starts[$])
+      fail($sformatf("fab_rx_%s delivers %h, sent at cycle %0d before the retrain at cycle %0d", class_name(c),
+                     m.cmd[31:0], e.sent_cycle, dut_pattern_starts[$]));
     if (!matched) begin
       int later;
       later = find_message(expect_at_dut[c], m, c);
@@ -639,6 +758,7 @@ module fsb_link_tb;
     realtime started;
     @(negedge apb_clk);
     started = $realtime;
+    apb_started_cycle = cycle;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;

@@ -233,13 +233,25 @@ task automatic test_training();
   set_peer_sources(1, 50);
   wait_cycles(300);
 
-  // The peer retrains with the skew reversed; the DUT must train again
-  peer.allow_far_retrain = 1;
-  peer.request_retrain();
-  for (int l = 0; l < LANES; l++)
-    peer.skew[l] = SKEW_MAX_BITS - peer.skew[l];
-  wait_cycles(30);
-  wait_up(3000);
+  // The peer retrains with the skew reversed while fab_rx_d holds a message; the DUT must train
+  // again and drop it
+  sink_mode[3] = 1;
+  wait_cycles(20);
+  begin
+    int drops_before;
+    drops_before = valid_drops[3];
+    if (rx_valid[3] !== 1'b1)
+      fail("fab_rx_d_valid is low with class D stalled");
+    peer.allow_far_retrain = 1;
+    peer.request_retrain();
+    for (int l = 0; l < LANES; l++)
+      peer.skew[l] = SKEW_MAX_BITS - peer.skew[l];
+    wait_cycles(30);
+    wait_up(3000);
+    if (valid_drops[3] == drops_before)
+      fail("fab_rx_d_valid stays high across the retrain");
+  end
+  sink_mode[3] = 0;
   peer.allow_far_retrain = 0;
   wait_cycles(300);
 
@@ -536,6 +548,70 @@ task automatic test_resets();
   drain(2000);
 endtask
 
+// link_enable cleared inside the DUT's end period. The end period follows the peer's ready after a
+// delay that each attempt narrows, and the clear is aimed by its latency while up.
+int clear_latency;
+
+task automatic clear_in_end_period();
+  bit hit;
+  int unsigned delay_low;
+  int unsigned delay_high;
+  hit = 0;
+  delay_low = 0;
+  delay_high = 2 * TRAIN_PERIOD;
+  for (int attempt = 0; attempt < 4 && !hit; attempt++) begin
+    int unsigned end_before;
+    int unsigned ready_sent;
+    int unsigned end_expected;
+    int unsigned landing;
+    peer.hold_not_ready = 1;
+    apb_write_expect(REG_CTRL, 32'h0, 0);
+    wait_cycles(300);
+    apb_write_expect(REG_CTRL, 32'h1, 0);
+    wait_cycles(2 * TRAIN_PERIOD);
+    end_before = dut_end_cycle;
+    while (peer.train_position != 0)
+      @(posedge link_clk);
+    peer.hold_not_ready = 0;
+    ready_sent = cycle + 2;
+    end_expected = dut_marker_cycle;
+    while (end_expected <= ready_sent + (delay_low + delay_high) / 2)
+      end_expected += TRAIN_PERIOD;
+    while (cycle + clear_latency + 5 < end_expected + TRAIN_PERIOD / 2)
+      @(posedge link_clk);
+    apb_write_expect(REG_CTRL, 32'h0, 0);
+    landing = apb_started_cycle + clear_latency;
+    wait_cycles(3 * TRAIN_PERIOD);
+    $display("end period from cycle %0d (expected %0d), link_enable clear due at cycle %0d", dut_end_cycle,
+             end_expected, landing);
+    if (dut_end_cycle == end_before)
+      continue;
+    if (dut_end_cycle - ready_sent > delay_low + TRAIN_PERIOD)
+      delay_low = dut_end_cycle - ready_sent - TRAIN_PERIOD;
+    if (dut_end_cycle - ready_sent < delay_high)
+      delay_high = dut_end_cycle - ready_sent;
+    if (landing >= dut_end_cycle + 4 && landing + 4 <= dut_end_cycle + TRAIN_PERIOD) begin
+      bit trained;
+      hit = 1;
+      trained = 0;
+      foreach (dut_train_starts[i])
+        if (dut_train_starts[i] == dut_end_cycle + TRAIN_PERIOD)
+          trained = 1;
+      if (!trained)
+        fail($sformatf("link_enable cleared in the end period from cycle %0d, yet no training word follows it",
+                       dut_end_cycle));
+    end
+  end
+  if (!hit)
+    fail("the link_enable clear never landed inside the DUT's end period");
+  wait_cycles(200);
+  peer.expect_far_not_ready = 1;
+  wait_cycles(2 * TRAIN_PERIOD);
+  peer.expect_far_not_ready = 0;
+  apb_write_expect(REG_CTRL, 32'h1, 0);
+  wait_up(3000);
+endtask
+
 // Registers
 task automatic test_apb();
   logic [31:0] data;
@@ -618,8 +694,18 @@ task automatic test_apb();
   set_peer_sources(0, 0);
   wait_quiet(1000);
   peer.allow_far_retrain = 1;
-  apb_write_expect(REG_CTRL, 32'h0, 0);
-  wait_cycles(200);
+  begin
+    int starts_before;
+    starts_before = dut_train_starts.size();
+    apb_write_expect(REG_CTRL, 32'h0, 0);
+    wait_cycles(200);
+    if (dut_train_starts.size() == starts_before)
+      fail("no training word from the DUT after link_enable is cleared");
+    else
+      clear_latency = dut_train_starts[starts_before] - apb_started_cycle;
+    $display("link_enable cleared while up: first training word %0d cycles after the APB access began",
+             clear_latency);
+  end
   peer.expect_far_not_ready = 1;
   apb_read_expect(REG_CTRL, 32'h0, 0);
   apb_access(0, REG_STATUS, 0, data, error);
@@ -642,6 +728,7 @@ task automatic test_apb();
   wait_up(3000);
   apb_read_expect(REG_RETRAINS, 32'd2, 0);
   apb_read_expect(REG_STATUS, 32'hF, 0);
+  clear_in_end_period();
   peer.allow_far_retrain = 0;
   set_sources(1, 50);
   set_peer_sources(1, 50);

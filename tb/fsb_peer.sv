@@ -137,6 +137,8 @@ package fsb_peer_pkg;
     int unsigned last_nak_sent;
     int unsigned nak_flit_last_cycle;
     bit nak_flit_pending;
+    int unsigned restart_window_start;
+    int unsigned restart_window_end;
     logic [HISTORY_BITS-1:0] out_history[LANES];
 
     // Receiver training
@@ -744,6 +746,12 @@ package fsb_peer_pkg;
         fail($sformatf("replayed flit %0d differs from its first send", seq));
     endfunction
 
+    // A far replay may restart at a flit we cannot tell from the next one; the count then starts afresh
+    function bit may_restart();
+      return far_replaying && nak_flit_pending && beat0_cycle > restart_window_start
+             && beat0_cycle <= restart_window_end;
+    endfunction
+
     // A replay may pass over flits that we acknowledged after it started
     function bit far_skip(int unsigned seq);
       int unsigned ahead;
@@ -762,6 +770,10 @@ package fsb_peer_pkg;
     function void check_far_idle(header_t h);
       int unsigned behind;
       if (far_replaying && far_skip(h.seq)) begin
+        if (h.seq == far_replay_next && h.seq != far_next_new && far_replay_since_idle < IDLE_EVERY
+            && !may_restart())
+          fail($sformatf("idle flit in a replay after %0d replayed flits, not %0d", far_replay_since_idle,
+                         IDLE_EVERY));
         far_replay_since_idle = 0;
         far_replay_advance(h.seq);
         return;
@@ -794,6 +806,8 @@ package fsb_peer_pkg;
         return;
       end
       if (far_replaying && far_skip(h.seq)) begin
+        if (may_restart())
+          far_replay_since_idle = 0;
         if (far_replay_since_idle >= IDLE_EVERY)
           fail("no idle flit after 16 replayed flits");
         store_or_compare(f, h.seq);
@@ -927,6 +941,8 @@ package fsb_peer_pkg;
         last_nak_sent = header_unpack(f.hdr).nak;
         nak_flit_last_cycle = last_word_cycle(cycle + 2);
         nak_flit_pending = 1;
+        restart_window_start = nak_flit_last_cycle + FRONT_CYCLES + NAK_ACCEPT_CYCLES;
+        restart_window_end = restart_window_start + BIT_ZERO_CYCLES + REPLAY_LATENCY_BOUND;
       end
 
       if (is_payload && tx_fault_seq >= 0 && seq == tx_fault_seq && tx_fault_seq_count > 0) begin

@@ -9,6 +9,7 @@ module fsb_quad_front_tb;
   localparam int STORED = 6;
   // A search settles within two periods; the margin covers the receive front and the detection
   localparam int FOUND_MARGIN = FRONT_CYCLES + 8;
+  localparam int SEARCH_RESTARTS = 3;
 
   real period_ns = 1.0;
   real rx_phase_ns = 0.35;
@@ -86,9 +87,10 @@ module fsb_quad_front_tb;
 
   int errors = 0;
   int unsigned cycle = 0;
-  // Spread of SKEW_MAX_BITS with the latest lane at bit offset 3; +skew=narrow keeps the markers
-  // within DESKEW_WORDS - 2 words of each other, +skew=small within four
-  int skew [4] = '{3, 3 + SKEW_MAX_BITS, 18, 100};
+  // The largest spread, SKEW_MAX_BITS, from bit 0 of one word to bit 15 of the last word the
+  // window takes; +skew=narrow is DESKEW_WORDS - 2 whole words, +skew=small within four words
+  int skew [4] = '{0, SKEW_MAX_BITS, 18, 100};
+  int restarts_total = 0;
   int expected_front;
 
   // Far-end stream: words of the four lanes and the link cycle each was made in
@@ -278,24 +280,22 @@ module fsb_quad_front_tb;
   end
 
   // Markers at the aligned position come once a period, from the first period after train_align
-  function automatic bit marks_regular(int unsigned align_cycle, int phase);
-    int errors_before;
-    errors_before = errors;
+  function automatic void check_marks(int unsigned align_cycle, int phase);
     if (mark_cycles.size() < 2) begin
       fail($sformatf("search from position %0d: train_mark rises %0d times in three periods after train_align",
                      phase, mark_cycles.size()));
-      return 0;
+      return;
     end
     if (mark_cycles[0] > align_cycle + TRAIN_PERIOD + FOUND_MARGIN)
       fail($sformatf("first train_mark %0d cycles after train_align", mark_cycles[0] - align_cycle));
     foreach (mark_cycles[i])
       if (mark_cycles[i] != mark_cycles[0] + TRAIN_PERIOD * i)
         fail($sformatf("train_mark at cycle %0d, not one period after the last", mark_cycles[i]));
-    return errors == errors_before;
   endfunction
 
   // Training as the top does it; a restarted search begins after the word at stream position phase.
-  // A search that aligns wrongly is restarted once, as the top would.
+  // The top confirms an alignment by a marker on all lanes within the next period and otherwise
+  // drops train_search for one cycle, which starts the search again.
   task automatic train(bit restart, int phase);
     bit aligned;
     int unsigned search_cycle;
@@ -307,8 +307,15 @@ module fsb_quad_front_tb;
           send_period(0);
       end
       begin
-        for (int attempt = 0; attempt < 2 && !aligned; attempt++) begin
-          if (restart || attempt > 0) begin
+        for (int attempt = 0; attempt <= SEARCH_RESTARTS && !aligned; attempt++) begin
+          if (attempt > 0) begin
+            restarts_total++;
+            $display("cycle %0d: alignment from position %0d not confirmed, search restarted", cycle, phase);
+            @(negedge link_clk);
+            train_search = 0;
+            @(negedge link_clk);
+            train_search = 1;
+          end else if (restart) begin
             @(negedge link_clk);
             train_search = 0;
             while (stream_position != phase)
@@ -322,7 +329,7 @@ module fsb_quad_front_tb;
             @(posedge link_clk);
           if (!seen_found)
             fail("train_found never rises");
-          else if (restart && found_cycle > search_cycle + 2 * TRAIN_PERIOD + FOUND_MARGIN)
+          else if ((restart || attempt > 0) && found_cycle > search_cycle + 2 * TRAIN_PERIOD + FOUND_MARGIN)
             fail($sformatf("search from position %0d: train_found %0d cycles after the search began", phase,
                            found_cycle - search_cycle));
           @(negedge link_clk);
@@ -330,11 +337,21 @@ module fsb_quad_front_tb;
           train_align = 1;
           align_cycle = cycle;
           mark_cycles.delete();
+          seen_mark = 0;
           @(negedge link_clk);
           train_align = 0;
-          repeat (3 * TRAIN_PERIOD) @(posedge link_clk);
-          aligned = marks_regular(align_cycle, restart ? phase : -1);
+          while (cycle <= align_cycle + TRAIN_PERIOD + FOUND_MARGIN && !seen_mark)
+            @(posedge link_clk);
+          if (seen_mark) begin
+            while (cycle < align_cycle + 3 * TRAIN_PERIOD)
+              @(posedge link_clk);
+            check_marks(align_cycle, restart ? phase : -1);
+            aligned = 1;
+          end
         end
+        if (!aligned)
+          fail($sformatf("search from position %0d: no alignment confirmed in %0d searches", phase,
+                         SEARCH_RESTARTS + 1));
         aligned = 1;
       end
     join
@@ -503,7 +520,7 @@ module fsb_quad_front_tb;
     if ($test$plusargs("no_skew"))
       skew = '{0, 0, 0, 0};
     if ($test$plusargs("skew=narrow"))
-      skew = '{0, SKEW_MAX_BITS - 1, 18, 100};
+      skew = '{0, 16 * (DESKEW_WORDS - 2), 18, 100};
     if ($test$plusargs("skew=small"))
       skew = '{0, 21, 40, 63};
     latest = 0;
@@ -524,6 +541,7 @@ module fsb_quad_front_tb;
     end
     check_hunt();
 
+    $display("searches restarted after an unconfirmed alignment: %0d", restarts_total);
     if (flits_in > 0) begin
       $display("front latency %0d to %0d cycles", front_min, front_max);
       $display("FIGURE front_cycles %0d", front_max);

@@ -35,7 +35,7 @@ package fsb_tb_pkg;
   localparam int IDLE_EVERY = 16;
   localparam int RETRAIN_NAKS = 8;
   localparam int HUNT_FAILS = 4;
-  localparam int HUNT_CYCLES = 48;
+  localparam int HUNT_CYCLES = 80;
   localparam int RECEIVE_STRIPE = 128;
 
   // Training period
@@ -45,9 +45,12 @@ package fsb_tb_pkg;
   localparam logic [15:0] STATUS_READY = 16'h5555;
   localparam int TRAIN_PERIOD = 32;
 
-  // Largest lane skew spread, DESKEW_WORDS - 1 words at the quad's default window
+  // Largest lane skew spread: DESKEW_WORDS - 2 whole words plus any bit offset, 175 bits at 12
   localparam int DESKEW_WORDS = 12;
-  localparam int SKEW_MAX_BITS = (DESKEW_WORDS - 1) * 16;
+  localparam int SKEW_MAX_BITS = (DESKEW_WORDS - 2) * 16 + 15;
+
+  // Only messages taken fewer than this many cycles before the first training word may be lost unsent
+  localparam int PACK_CYCLES = 10;
 
   // Registers
   localparam logic [11:0] REG_ID = 12'h000;

@@ -110,7 +110,9 @@
       "tb/fsb_peer.sv",
       "tb/fsb_link_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -129,7 +131,8 @@
   "model": "tb/fsb_peer.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fsb_quad"
   ],
   "platform": "asap7",
   "flow": {

@@ -63,7 +63,9 @@
       "tb/fsb_peer.sv",
       "tb/fsb_link_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

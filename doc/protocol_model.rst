@@ -20,9 +20,10 @@ asynchronously, so either end may run ahead of the other by the channel's
 flit. The model follows the Link protocol section of the Paducah-FSB link
 layer specification. It keeps serial comparison of all cumulative counters,
 the fresh-header rule, the NAK and re-NAK rules with the discard state, the
-``replay_end`` idle flit and idle insertion during a replay, replay restart on
-a new NAK, per-class credits and the retrain after NAKs in a row. Each end
-sends a message as soon as it holds the credit, up to three per class.
+next sequence number in idle flits, idle insertion during a replay, replay
+restart on a new NAK, no replay when nothing is unacknowledged, per-class
+credits and the retrain after NAKs within one discard state. Each end sends a
+message as soon as it holds the credit, up to three per class.
 
 Every message carries a per-class number. The receiver checks that each
 accepted message is the next one of its class, which covers loss,
@@ -45,7 +46,7 @@ credit return                    2 bits  8 bits
 pool per class                   1       up to 125 in total
 classes                          2       5
 idle flit during a replay        every   every 16 replayed flits
-NAKs in a row before retrain     4       8
+NAKs in one discard state        4       8
 messages per class and end       3       unbounded
 bad flits per run                2       unbounded
 =============================== ======= ==========================================
@@ -61,38 +62,48 @@ Receive pipeline model
 ----------------------
 
 ``rx_pipeline.m`` steps the receive control one clock cycle per rule, with a
-flit slot of two cycles. Each slot the free list hands out the lowest free
-stripe index, and the flit's messages are written speculatively to that
-entry. The CRC verdict of a flit comes three slots after its hand-out. A
-passing flit sends each of its messages straight to the class's egress buffer
-when the class has nothing queued, no stored read in flight and a free egress
-entry, and queues it in the stripe otherwise. A failing flit frees its entry
-and those of the younger unresolved flits, and the peer sends their messages
-again. The stored path reads one entry per cycle, picking the oldest entry
-that holds a queue head of a class with a free egress entry, and carries every
-such head in that entry. The read reserves the egress entries when it is
-issued and reaches the buffers ``READ_LATENCY`` cycles later. The fabric's
+flit slot of two cycles. It follows the Receive stripe reserve and Receive
+delivery sections of the specification. Each slot the free list hands out the
+lowest free stripe index, and the flit's messages are written speculatively
+to that entry. The CRC verdict of a flit comes three slots after its
+hand-out. A failing flit frees its entry and those of the younger unresolved
+flits, and the peer sends their messages again.
+
+Egress entries are handed out in message order. A passing message cuts
+through into a new egress entry of its class when no older message of the
+class waits in the stripe, the buffer has a free entry and no stored read of
+the class lands in that cycle. Otherwise it waits in the stripe. The stored
+path reads one stripe entry per cycle, the oldest queue head first, reserves
+an egress entry for every queue head in that entry and writes them
+``READ_LATENCY`` cycles later. The fabric takes the buffer's entries strictly
+in order. A stripe entry is freed at the verdict when the flit leaves nothing
+stored, and otherwise when the read of its last message lands. The fabric's
 ready may drop in any cycle, and each delivery returns its credit to the
 sender at once.
 
-The checks are that the free list is never empty at a hand-out, that no egress
-buffer overflows, that each delivered message is the next of its class, and
-that every message holds exactly one credit wherever it is. The drain property
-asks that from every reachable state all credits can come home.
+The checks are that the free list is never empty at a hand-out, that no
+egress buffer overflows or takes two writes of one class in a cycle, that each
+delivered message is the next of its class, and that every message holds
+exactly one credit wherever it is. The drain property asks that from every
+reachable state all credits can come home.
 
 =============================== ======= ==========================================
 parameter                        model   RTL
 =============================== ======= ==========================================
-stripe entries                   8       128
-pools                            4, 1    up to 125 in total
+stripe entries                   7       128
+pools                            3, 1    up to 125 in total
 classes                          2       5
-egress buffer per class          2       not yet fixed
-read loop latency                3       about 6
+egress buffer per class          2       6
+read loop latency                6       6
 =============================== ======= ==========================================
 
-The read loop is three cycles instead of about six. The structure is the
-same, and a shorter loop lets the model reach the ordering hazards below with
-fewer messages in the pools.
+The negative runs change two sizes. Stored reads of one class only queue up
+behind each other when the pool exceeds the egress buffer by two, so
+``rx_youngest_first`` runs with a one-entry buffer. A landing read only meets
+a cut-through of its class when the read loop is longer than the time from a
+delivery to the verdict of the next message of the class, which is eight
+cycles here because the model returns credits at once, so ``rx_two_writes``
+runs with a loop of eight cycles.
 
 Results
 -------
@@ -103,12 +114,13 @@ run stops at its first error, so its state count varies from run to run.
 =========================== ============ ========= ======= =====================
 run                          states       rules     time    result
 =========================== ============ ========= ======= =====================
-link_messages                26,044,047   100.8 M   177 s   pass
-link_drain (one bad flit)    2,275,944    8.6 M     59 s    pass
-rx_pipeline                  829,293      7.4 M     72 s    pass
-link_no_fresh                12,645,138   47.1 M    86 s    fails as expected
-link_no_idle_seq             2,174        4,329     0 s     fails as expected
-rx_no_flight_check           3,194        20,149    0 s     fails as expected
+link_messages                23,186,405   89.7 M    179 s   pass
+link_drain (one bad flit)    2,203,174    8.4 M     69 s    pass
+rx_pipeline                  749,761      7.0 M     85 s    pass
+link_no_fresh                9,324,721    34.2 M    56 s    fails as expected
+link_no_idle_seq             2,156,705    8.2 M     74 s    fails as expected
+rx_youngest_first            75,115       459,636   2 s     fails as expected
+rx_two_writes                21,817       148,055   1 s     fails as expected
 =========================== ============ ========= ======= =====================
 
 What the models leave out
@@ -125,78 +137,93 @@ What the models leave out
   unacknowledged flits below the window of three.
 * Three command slots, five classes and data beats.
 * The drain property runs with one bad flit. Its proof pass at two bad flits
-  did not finish within five minutes, so at two bad flits, which include the
+  does not finish within five minutes, so at two bad flits, which include the
   crossing errors of the specification, we check safety only. A crossing
   case that left both ends discarding forever would show there only if it
   led to a retrain.
 * In the pipeline, the stripe write port, beat timing within a flit and the
   credit return latency over the link. Messages resent after a failed flit
   may travel in different flits, which covers more than the replay allows.
-* The need for the free-list bypass below. A run without it found no error
-  and was stopped at 300 seconds, so we do not count it as a result.
+* Pools larger than the egress buffer by two in the passing pipeline run. A
+  run with a one-entry buffer, where stored reads of a class queue up, did
+  not finish within 300 seconds, so only its negative variant counts.
+* The need for the free-list forwarding below. The model always forwards.
 
 Counterexamples
 ---------------
 
-**Error on an idle flit never ends the discard state.** With both ends idle,
-one idle flit fails its CRC. The receiver enters the discard state and NAKs.
-The peer has nothing stored, so its replay is only the ``replay_end`` idle
-flit, which arrives while the receiver still discards and earns another NAK.
-The loop repeats until the NAK limit retrains the link after a single bad
-flit. We fixed it by sending the transmitter's next sequence number in the
-``seq`` field of idle flits, which the specification now sets to zero. A
-discarding receiver that gets a passing idle flit whose ``seq`` equals its
-expected number leaves the discard state, because nothing before that flit
-is missing. The run ``link_no_idle_seq`` removes this rule and fails after 14
-steps.
+**Error on an idle flit never ends the discard state.** We found this one
+against the earlier rule that re-NAKed on a ``replay_end`` idle flit while
+discarding. With both ends idle, one idle flit fails its CRC. The receiver
+enters the discard state and NAKs. The peer has nothing stored, so its replay
+is only the ``replay_end`` idle flit, which arrives while the receiver still
+discards and earns another NAK, and the loop retrains the link after a single
+bad flit. The specification now carries the next sequence number in idle
+flits, ends the discard state on an idle flit whose ``seq`` equals the
+expected number and starts no replay when nothing is unacknowledged, and the
+model follows it. The run ``link_no_idle_seq`` ignores the ``seq`` of idle
+flits. It fails the drain property, because a bad flit after the last message
+leaves the receiver discarding for good.
 
 **Stale credit return after a wrap.** This is the fault that the fresh-header
 rule prevents, shown by ``link_no_fresh``. End 0 holds two unacknowledged
-flits, sequence 1 with a class-0 credit return of 1 and sequence 2. Sequence
-1 fails at end 1, and its first replayed copy fails again. Meanwhile end 1
-sends class-0 messages that end 0 delivers, and later headers from end 0
-carry its class-0 return through 2, 3 and 0. The second replayed copy of sequence 1
-passes with its old return of 1, which is one ahead of 0 by serial
-comparison, so end 1 gains a credit that it already holds and has two for a
-pool of one. With the rule in place the copy's ``echo`` no longer matches end
-1's NAK count and its header is ignored.
+flits, sequences 1 and 2, whose headers carry a class-0 credit return of 1.
+Sequence 1 fails at end 1, and so does its first replayed copy. Meanwhile end
+1 sends class-0 messages that end 0 delivers, and idle flits from end 0 carry
+its return through 2, 3 and 0. The second replay brings sequence 1 through,
+and then the replayed copy of sequence 2 passes with its old return of 1,
+which is one ahead of 0 by serial comparison. End 1 gains a credit that it
+already holds and has two for a pool of one. With the rule in place the
+copy's ``echo`` no longer matches end 1's NAK count and its header is
+ignored.
 
-**Cut-through overtakes a stored read.** Class 0 has messages in four
-consecutive flits while ready is low. The first two cut through and fill the
-egress buffer, and the third is stored. Ready rises, the first message
-leaves, and the stored path issues the read of the third. In the next cycle
-the second message leaves and the fourth passes its CRC. Its class has
-nothing queued and a free egress entry, so without the in-flight condition it
-cuts through and reaches the fabric before the third. The run
-``rx_no_flight_check`` removes the condition and fails. With one egress entry
-per class the reservation alone blocks this case, so the condition matters
-from a buffer depth of two.
+**Cut-through overtakes a stored read.** We found this one against the
+earlier plan, in which a message cut through when its class had nothing
+queued, no stored read in flight and a free egress entry, with egress entries
+reserved when a read was issued. With two egress entries per class, class 0
+has messages in four consecutive flits while ready is low. The first two cut
+through, and the third is stored. Ready rises, the first message leaves and
+the stored path issues the read of the third. In the next cycle the second
+message leaves and the fourth passes its CRC with nothing queued and a free
+entry. Without the in-flight condition it cut through and reached the fabric
+before the third. The specification's in-order hand-out of egress entries
+removes this case by construction.
+
+**Stored reads out of order.** The run ``rx_youngest_first`` lets the stored
+path read the youngest entry first. With a one-entry egress buffer, class 0
+has messages in three consecutive flits while ready is low. The first fills
+the buffer and the other two are stored. When ready rises the read picks the
+third message, which reaches the fabric before the second.
+
+**Landing read meets a cut-through.** The run ``rx_two_writes`` drops the
+exception for a cycle in which a stored read of the class lands. Class 0
+fills both egress entries, and its third message is stored. Ready rises, the
+first message leaves, the read of the third is issued and the freed credit
+brings a fourth message. In the cycle in which the read lands, the second
+message leaves and the fourth passes its CRC with nothing older waiting and a
+free entry, so both write the buffer in one cycle.
 
 Decisions the specification does not state
 ------------------------------------------
 
 Link protocol:
 
-* Idle flits carry the transmitter's next sequence number in ``seq``, and a
-  passing idle flit with ``seq`` equal to the expected number ends the
-  discard state (counterexample above).
-* The count of NAKs in a row restarts when the discard state ends, by an
-  accepted flit or by such an idle flit. Otherwise isolated errors on a quiet
-  link would add up to a retrain.
 * A payload flit with the expected sequence number that passes its CRC ends
   the discard state and is accepted.
-* When the replay ends at the point where an idle flit is due, the
-  ``replay_end`` idle flit serves as both.
+* A replay ends without a marker flit. The slot after the last replayed flit
+  carries new traffic or an ordinary idle flit, even when an inserted idle
+  flit would be due.
 * Flits freed by an acknowledge during a replay are skipped, not resent.
 * The NAK is answered by any passing header whose ``echo`` equals the NAK
   count, including a replayed one.
 * The NAK count and ``echo`` compare for equality, so a stored flit's header
   turns fresh again once the count has gone once around. The limit of eight
-  NAKs in a row does not bound the count while one flit stays stored, since
-  every older flit that is finally accepted restarts the row. With 8 bits and
-  a window of 255 this needs about 256 bad flits during one flit's lifetime.
-  Our model cannot reach it. We propose that the specification also retrain
-  after 128 NAKs while the oldest unacknowledged flit stays the same.
+  NAKs within one discard state does not bound the count while one flit stays
+  stored, since every older flit that is finally accepted ends the state.
+  With 8 bits and a window of 255 this needs about 256 bad flits during one
+  flit's lifetime. Our model cannot reach it. We propose that the
+  specification also retrain after 128 NAKs while the oldest unacknowledged
+  flit stays the same.
 
 Receive pipeline:
 
@@ -204,13 +231,13 @@ Receive pipeline:
   in the same cycle, and an entry that the verdict frees serves that hand-out.
   Without this forwarding the three-entry reserve of the Receive stripe
   reserve section has no margin.
-* The stored path reads before the verdict's cut-through decision in the same
-  cycle, so a read issued in that cycle counts as in flight.
+* Within a cycle the fabric takes first, then a read lands, then the stored
+  path issues, then the verdict decides on cut-through. A read issued in a
+  cycle therefore holds its egress entry before a message that passes in the
+  same cycle.
 * A class whose egress buffer is full does not block the stored path for the
-  others. The read picks the oldest entry holding a head of a class with room.
-* A stripe entry is freed when the read of its last message is issued. The
-  read must capture the entry's data before the entry's next write, which the
-  hand-out puts at least two cycles later.
+  others. The read picks the oldest entry holding a head of a class with room
+  and serves only the classes with room.
 * Cut-through writes the egress buffer in the verdict cycle.
 
 Testbench cases to add
@@ -229,6 +256,11 @@ crossing_errors_idle      one flit fails in each direction within one round
 cut_through_after_read    one class in four consecutive flits, ready low then
                           high, the fourth passes while the third is read,
                           expect delivery in order
+stored_reads_in_order     one class in three consecutive flits with ready
+                          low, expect the two stored messages in order
+landing_and_cut_through   a stored read of a class lands in the cycle in which
+                          a new message of the class passes, expect one write
+                          a cycle and delivery in order
 ready_drop_one_cycle      one class in two consecutive flits with ready low
                           for one cycle between them, expect delivery in order
 ======================== ====================================================

@@ -570,3 +570,14 @@ buffer in every column, which the stored path needs to drain at full rate, and
 a queue that can hold every stripe entry. After placement the quad holds about
 9,500 cells and the top about 81,500, so the whole design is near 157,000
 placed cells against the plan's 196,000.
+
+Known limits
+------------
+
+``echo`` and the NAK count are compared for equality, so a header stored in a
+replay stripe becomes fresh again once the receiver's NAK count has gone all
+the way round (256 NAKs) while that flit is still unacknowledged. The rule of
+eight NAKs per discard state does not bound this when the link keeps making
+some progress while one flit fails again and again. The protocol model is too
+small to reach it. A retrain after 128 NAKs while the oldest unacknowledged
+flit stays the same would close it; it is not built.

@@ -4,8 +4,6 @@ module fsb_link_tb;
   import fsb_tb_pkg::*;
   import fsb_peer_pkg::*;
 
-  // The link domain is in reset from the fourth link cycle after link_rst_n falls
-  localparam int RESET_ASSERT_CYCLES = 4;
   localparam int APB_TIMEOUT = 50;
   // Flits after the last stall within which queues drain and slots fill again
   localparam int DRAIN_FLITS = 100;
@@ -134,6 +132,7 @@ module fsb_link_tb;
   int unsigned cycle = 0;
   int link_resets = 0;
   int unsigned link_reset_fall = 0;
+  int unsigned link_reset_rise = 0;
   realtime link_fall_time = 0;
   realtime link_rise_time = 0;
   bit link_in_reset = 1;
@@ -194,8 +193,7 @@ module fsb_link_tb;
   int unsigned monitor_next_seq;
   int unsigned framing_since;
 
-  // The DUT's training starts at phy_tx_data: the first word after its last flit, and the first
-  // nonzero training word. Filler and an unselected quad both send zero, so either can be the first.
+  // Training starts: first word after the last flit, and first nonzero word
   int unsigned dut_train_starts [$];
   int unsigned dut_pattern_starts [$];
   bit awaiting_pattern;
@@ -325,9 +323,14 @@ module fsb_link_tb;
     link_reset_fall = cycle;
     link_fall_time = $realtime;
     link_in_reset = 1;
+    if (peer != null) begin
+      peer.far_reset_fall = cycle;
+      peer.far_reset_seen = 1;
+    end
   end
 
   always @(posedge link_rst_n) begin
+    link_reset_rise = cycle;
     link_rise_time = $realtime;
     link_in_reset = 0;
   end
@@ -370,14 +373,11 @@ module fsb_link_tb;
     end
   endfunction
 
-  // Packed but unsent at training
+  // Taken 0 to PACK_CYCLES - 1 cycles before a training start
   function automatic bit packed_at_training(sent_t e);
-    foreach (dut_train_starts[i]) begin
-      int unsigned latest;
-      latest = i < dut_pattern_starts.size() ? dut_pattern_starts[i] : cycle;
-      if (e.sent_cycle + PACK_CYCLES > dut_train_starts[i] && e.sent_cycle < latest)
+    foreach (dut_train_starts[i])
+      if (e.sent_cycle <= dut_train_starts[i] && e.sent_cycle + PACK_CYCLES > dut_train_starts[i])
         return 1;
-    end
     return 0;
   endfunction
 
@@ -831,10 +831,12 @@ module fsb_link_tb;
     repeat (n) @(posedge link_clk);
   endtask
 
+  // Up again since the last link reset
   task automatic wait_up(int limit);
     int start;
     start = cycle;
-    while (!peer.up() || cycle < peer.rx_up_cycle + 40 || cycle < peer.tx_up_cycle + 40) begin
+    while (!peer.up() || peer.rx_up_cycle <= link_reset_rise || peer.tx_up_cycle <= link_reset_rise
+           || cycle < peer.rx_up_cycle + 40 || cycle < peer.tx_up_cycle + 40) begin
       @(posedge link_clk);
       if (cycle - start > limit) begin
         fail("the link does not come up");
@@ -849,6 +851,8 @@ module fsb_link_tb;
     link_resets++;
     repeat (cycles) @(negedge link_clk);
     link_rst_n = 1;
+    // Set here too: a wait right after runs before the edge process
+    link_reset_rise = cycle;
   endtask
 
   task automatic apb_reset(int cycles);

@@ -180,6 +180,11 @@ package fsb_peer_pkg;
     int far_extra_naks;
     bit far_resync;
     logic [15:0] far_status_last;
+    int unsigned end_marker_cycle;
+
+    // Far end's link resets, from the bench
+    bit far_reset_seen;
+    int unsigned far_reset_fall;
 
     function new(string name);
       this.name = name;
@@ -450,6 +455,7 @@ package fsb_peer_pkg;
             rx_state = RX_ALIGNED;
             period_position = 0;
             end_seen = lanes_equal(aligned, END_MARKER);
+            end_marker_cycle = cycle;
             far_status_last = STATUS_NOT_READY;
             note("receiver aligned");
           end else
@@ -481,9 +487,10 @@ package fsb_peer_pkg;
           take_beat(aligned);
           return;
         end
-        if (lanes_equal(aligned, END_MARKER))
+        if (lanes_equal(aligned, END_MARKER)) begin
           end_seen = 1;
-        else if (!lanes_equal(aligned, MARKER))
+          end_marker_cycle = cycle;
+        end else if (!lanes_equal(aligned, MARKER))
           lost_alignment();
       end else if (period_position == 1) begin
         if (lanes_equal(aligned, STATUS_READY)) begin
@@ -492,7 +499,7 @@ package fsb_peer_pkg;
             fail("far end sends status ready while it is held not ready");
           far_status_last = STATUS_READY;
         end else if (lanes_equal(aligned, STATUS_NOT_READY)) begin
-          if (end_seen)
+          if (end_seen && !end_cut_by_reset())
             fail("far end sends status not ready in its end period");
           if (far_status_last == STATUS_READY && !end_seen)
             note("far end status fell back to not ready");
@@ -501,6 +508,11 @@ package fsb_peer_pkg;
           fail($sformatf("far end status word %h is not a status", aligned[15:0]));
       end else if (!lanes_equal(aligned, 16'h0000))
         fail($sformatf("far end filler word at position %0d is not zero", period_position));
+    endfunction
+
+    // End period cut by a link reset
+    function bit end_cut_by_reset();
+      return far_reset_seen && far_reset_fall + RESET_ASSERT_CYCLES >= end_marker_cycle && far_reset_fall <= cycle;
     endfunction
 
     // Receiver, flit side

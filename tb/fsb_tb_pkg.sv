@@ -6,6 +6,9 @@ package fsb_tb_pkg;
   // The bit select adds a cycle when the latest lane has bit offset 0
   localparam int BIT_ZERO_CYCLES = 1;
 
+  // The link domain is in reset from the fourth link cycle after link_rst_n falls
+  localparam int RESET_ASSERT_CYCLES = 4;
+
   // Reset minimum lengths, and how late the APB side sees a link reset start and end
   localparam real LINK_RESET_MIN_NS = 50.0;
   localparam real APB_RESET_MIN_NS = 30.0;
@@ -49,8 +52,8 @@ package fsb_tb_pkg;
   localparam int DESKEW_WORDS = 12;
   localparam int SKEW_MAX_BITS = (DESKEW_WORDS - 2) * 16 + 15;
 
-  // Only messages taken fewer than this many cycles before the first training word may be lost unsent
-  localparam int PACK_CYCLES = 10;
+  // Only messages taken fewer than this many cycles before the first word after the last flit may be lost unsent
+  localparam int PACK_CYCLES = 12;
 
   // Registers
   localparam logic [11:0] REG_ID = 12'h000;

@@ -30,6 +30,11 @@
     "rtl/fsb_rx_column.sv",
     "rtl/fsb_rx_egress_control.sv",
     "rtl/fsb_rx_egress.sv",
+    "rtl/fsb_rx_link.sv",
+    "rtl/fsb_rx_free_list.sv",
+    "rtl/fsb_rx_class_queue.sv",
+    "rtl/fsb_rx_entry_table.sv",
+    "rtl/fsb_rx_store.sv",
     "rtl/fsb_rx.sv",
     "rtl/fsb_train.sv",
     "rtl/fsb_apb_pkg.sv",

@@ -1,0 +1,172 @@
+Own checks of the targets
+=========================
+
+Sign-off judges timing, the layout and IR drop of one level at a time. A
+few targets need more than that: the idle-to-load power ratio, the SLVT share,
+the quad's outline, the IR drop shared out between the levels, and timing of
+the top with the quads read flat. Each has a make target in ``metrics.mk``
+that fails when its limit is missed or when it cannot run (a missing file, a
+crash, a line it cannot parse or a time-out). ``make metrics`` runs them all
+and ends on ``N passed, N failed``. Their outputs go to ``build/metrics/``.
+
+Results
+-------
+
+The figures below come from the routed quad (its sign-off run
+``build/signoff/fsb_quad_full``, made from the current ``6_final.def``) and
+the first routed top, with the checkout at commit 3f603c7. Each was made by
+the make target named in the table, and its full output stands in
+``build/metrics/NAME.log``.
+
+=============================== =============== ================================ =========================
+target                          limit           measured                         run
+=============================== =============== ================================ =========================
+idle over full-load power       at most 18%     31.5% (24.64 over 78.17 mW)      ``metrics-power``, fails
+SLVT share, quad                at most 35%     0.0% of 9,569 cells              ``metrics-vt``
+SLVT share, top                 at most 35%     5.2% of 115,154 cells            ``metrics-vt``
+quad starting utilization       54%             53.58%                           ``metrics-outline``
+quad die, height over width     2               1.969 (55.944 x 110.160 um)      ``metrics-outline``, fails
+quad core, height over width    2               2.008 (53.784 x 108.000 um)      ``metrics-outline``
+IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``
+IR drop, top                    at most 2%      no sign-off report yet           ``metrics-ir``, fails
+IR drop, both levels            at most 3%      not known without the top        ``metrics-ir``, fails
+flat setup, worst mode/corner   at least 0      30.64 ps (func, slow)            ``metrics-flat-timing``
+flat hold, worst mode/corner    at least 0      6.43 ps (func and shift, fast)   ``metrics-flat-timing``
+nets without parasitics, flat   none            0                                ``metrics-flat-timing``
+=============================== =============== ================================ =========================
+
+Flat timing by mode and corner, in ps:
+
+====== ====== ======= =====
+mode   corner setup   hold
+====== ====== ======= =====
+func   slow   30.64   15.92
+func   fast   223.70  6.43
+shift  slow   708.29  15.92
+shift  fast   857.95  6.43
+====== ====== ======= =====
+
+The worst setup path runs from ``fab_rx_d_ready`` into the egress
+reservation registers of the top, and the worst hold path lies between two
+registers of the receive store. Inside the quads, the worst hold is 7.57 ps
+(``u_rx_fifo`` entry to entry), 0.9 ps better than the quad's own sign-off
+gave at the fast corner.
+
+Power by level at the typical corner, SRAMs left out:
+
+======== ======= ======= =========
+level    idle mW load mW idle/load
+======== ======= ======= =========
+u_quad0  1.909   5.121   37.3%
+u_quad1  1.994   5.053   39.5%
+u_quad2  1.905   5.212   36.6%
+u_quad3  2.415   5.221   46.3%
+u_quad4  2.483   5.235   47.4%
+u_quad5  2.485   5.217   47.6%
+u_quad6  2.330   5.222   44.6%
+u_quad7  1.995   5.236   38.1%
+top      7.122   36.656  19.4%
+sum      24.638  78.173  31.5%
+======== ======= ======= =========
+
+Flops whose clock pin toggles in the idle window:
+
+====== ======= =========== =======
+level  clocked not clocked clocked
+====== ======= =========== =======
+top    1,505   23,779      6.0%
+quads  14,520  4,960       74.5%
+====== ======= =========== =======
+
+The quads keep three quarters of their flops clocked at idle and burn 38 to
+48% of their full-load power there, so they set the miss. The windows were
+346 to 746 ns of ``+test=idle`` and 446 to 2,046 ns of
+``+test=sustained_workload``, both with ``BENCH PASS`` at gate level.
+
+Idle-to-load power
+------------------
+
+``make metrics-power`` (``scripts/power_ratio.sh``) measures standard-cell
+power at the typical corner, with the activity of the testbench's two runs.
+When the top is routed, the bench runs in the simulator on the routed top's
+netlist with the routed quad's netlist in its eight places, so every cell
+has gate-level activity. Before that, the top is simulated as RTL with the
+routed quads in it, only the quads are measured, and the check fails since
+the whole cannot be judged. That second path has not run since the top was
+routed.
+
+The bench prints its windows (``load_from_ns`` to ``load_to_ns`` in
+``+test=sustained_workload``, ``idle_from_ns`` to ``idle_to_ns`` in
+``+test=idle``). The simulator writes SAIF from time zero whatever scope is
+asked for, so each window is the difference of two runs stopped at its two
+ends, and a third, whole run gives the window and must say ``BENCH PASS``.
+The simulator traces the netlists' nets, and ``scripts/power_ratio.py`` gives
+each cell pin its net's activity, because tracing every cell pin made the
+build of the quads alone take 15 minutes. The simulator writes one name for
+nets of equal value, so a missing net takes the activity of the buffer input
+or quad port that it equals. The few pins left without activity (20 of
+721,521, on nets merged by logic optimization) get the power tool's default,
+and the check fails if they pass 0.1%. OpenSTA then reads both netlists, the top's
+SPEF and the quad's typical SPEF under each ``u_quadN``, the functional SDC
+and the SAIF, and sums ``instance_power`` over every cell, so each quad
+counts with its own activity. The SRAMs are left
+out of both figures. The ratio is the sum of idle standard-cell power over
+all levels divided by the same sum under load.
+
+Cell models for the simulation come from the typical Liberty through Yosys's
+``read_liberty``. The clock gates are state tables there, so they get a
+latch model of their own. Flops start at zero, as in the RTL runs.
+
+Outline, SLVT and IR drop
+-------------------------
+
+``make metrics-outline`` reads the quad's floorplan database and its final
+one in the router. The starting utilization is the synthesized netlist's
+area (cells and macros) over the core, as the flow sizes the core. The shape
+is judged on the die, which is the partition's outline at the top, and on the
+core, each within 1% of a height twice the width.
+
+``make metrics-vt`` counts SLVT cells among the standard cells of each level,
+without taps, fill and macros, in the latest netlist: the final one, else the
+placed DEF, else the synthesized netlist.
+
+``make metrics-ir`` takes the newest sign-off report of each level whose IR
+check ran, and requires that it was made from the level's current DEF. The
+quad may drop 1% and the top 2% on each rail, and the two drops on a rail
+may add up to 3% at most.
+
+Flat timing
+-----------
+
+``make metrics-flat-timing`` (``scripts/flat_timing.sh``) reads the top's
+final netlist with the quad's netlist linked under every ``u_quadN``, the
+top's SPEF, and the quad's sign-off SPEF of the same corner by
+``read_spef -path u_quadN``. It times the top's SDC of each mode at the slow
+and the fast corner in OpenSTA, and fails on negative setup or hold slack or
+on any loaded net without parasitics. The kit's clock gates pass an edge only
+when enabled, which leaves the registers behind an always-enabled gate
+untimed, so the script reads a run-time copy of the sequential Liberty
+without that condition. On the quad alone the same script gives 201.14 ps of
+setup and 15.92 ps of hold at the slow corner in func mode, as the quad's
+sign-off does. Paths through the SRAMs rest on their typical-only views and
+are estimates.
+
+Failure demonstrations
+----------------------
+
+Each script was run once on a bad input and failed as it should.
+
+=================== ===================================================== =========================================
+script              bad input                                             result
+=================== ===================================================== =========================================
+``power_ratio.sh``  a quad netlist that does not exist                    fails: missing file
+``power_ratio.py``  a SAIF file cut off inside a net's line               fails: unparsed line, with file and line
+``vt_share.py``     the top's netlist given as the quad's                 fails: no module ``fsb_quad``
+``outline.py``      a floorplan database that is not one                  fails: the router cannot read it
+``ir_split.py``     a copy of the quad's report with 1.2% on VDD          fails: over its share of 1%
+``flat_timing.sh``  a top netlist that does not exist                     fails: the top is not routed, could not run
+=================== ===================================================== =========================================
+
+``metrics-power`` and ``metrics-outline`` also fail on the design as it
+stands, and ``metrics-ir`` fails as long as the top has no sign-off report
+with an IR result.

@@ -1,0 +1,102 @@
+# Own checks of the targets that sign-off does not measure
+#
+# Each target fails when its limit is missed or when it cannot run.
+
+METRICS = build/metrics
+METRICS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+METRICS_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+METRICS_QUAD = build/fsb_quad/results/asap7/fsb_quad/base
+METRICS_LINK = build/fsb_link/results/asap7/fsb_link/base
+
+# Levels as sign-off read them: the quad's netlist and extracted parasitics
+# from its sign-off run, the top's from its routed database
+QUAD_SIGNOFF_RUN ?= build/signoff/fsb_quad_full
+QUAD_NETLIST ?= $(QUAD_SIGNOFF_RUN)/layout/final.v
+QUAD_SPEF_slow ?= $(QUAD_SIGNOFF_RUN)/parasitics/SS.spef
+QUAD_SPEF_typical ?= $(QUAD_SIGNOFF_RUN)/parasitics/TT.spef
+QUAD_SPEF_fast ?= $(QUAD_SIGNOFF_RUN)/parasitics/FF.spef
+LINK_NETLIST ?= $(METRICS_LINK)/6_final.v
+LINK_SPEF_slow ?= $(METRICS_LINK)/6_final.spef
+LINK_SPEF_typical ?= $(METRICS_LINK)/6_final.spef
+LINK_SPEF_fast ?= $(METRICS_LINK)/6_final.spef
+
+# A sign-off run serves only while it was made from the current layout
+run_is_current = grep -q "$$(sha256sum $(2) | cut -d' ' -f1)" $(1)/report.json 2>/dev/null \
+  || { echo "$(1) was not made from the current $(2)"; exit 1; }
+
+metrics_libs = $(foreach vt,RVT LVT SLVT, \
+  $(METRICS_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(METRICS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(METRICS_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(METRICS_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(METRICS_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+METRICS_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(METRICS_NLDM)/$(macro).lib)
+
+.PHONY: metrics metrics-power metrics-vt metrics-outline metrics-ir metrics-flat-timing
+
+# Idle-to-load standard-cell power
+metrics-power:
+	@$(call run_is_current,$(QUAD_SIGNOFF_RUN),$(METRICS_QUAD)/6_final.def)
+	@mkdir -p $(METRICS)
+	@POWER_QUAD_NETLIST=$(QUAD_NETLIST) POWER_QUAD_SPEF=$(QUAD_SPEF_typical) \
+	  POWER_LINK_NETLIST=$(LINK_NETLIST) POWER_LINK_SPEF=$(LINK_SPEF_typical) \
+	  POWER_CELL_LIBS="$(call metrics_libs,TT)" POWER_MACRO_LIBS="$(METRICS_MACRO_LIBS)" \
+	  POWER_MACRO_NAMES="fakeram_256x64 fakeregfile_128x64" \
+	  POWER_MACRO_MODELS="models/fakeram_256x64.v models/fakeregfile_128x64.v" \
+	  POWER_RTL_LIST=rtl/fsb_link.f POWER_BENCH_LIST=tb/fsb_link_tb.f \
+	  POWER_QUAD_SDC=constraints/fsb_quad.func.sdc POWER_LINK_SDC=constraints/fsb_link.func.sdc \
+	  POWER_LIMIT_PCT=18 THREADS=$(THREADS) \
+	  scripts/power_ratio.sh $(METRICS)/power > $(METRICS)/power.log 2>&1; \
+	  status=$$?; cat $(METRICS)/power.log; exit $$status
+
+# SLVT share of each level, latest netlist first
+metrics-vt:
+	@mkdir -p $(METRICS)
+	@scripts/vt_share.py --limit-pct 35 --level fsb_quad=$(METRICS_QUAD)/6_final.v,build/fsb_quad/synth/fsb_quad.v \
+	  --level fsb_link=$(METRICS_LINK)/6_final.v,build/fsb_link/fsb_link_placed.def,build/fsb_link/synth/fsb_link.v \
+	  > $(METRICS)/vt.log 2>&1; \
+	  status=$$?; cat $(METRICS)/vt.log; exit $$status
+
+# Quad outline and utilization
+metrics-outline:
+	@mkdir -p $(METRICS)
+	@scripts/outline.py --command "$(PNR_CMD)" --floorplan $(METRICS_QUAD)/2_floorplan.odb \
+	  --final $(METRICS_QUAD)/6_final.odb --netlist build/fsb_quad/synth/fsb_quad.v \
+	  --utilization-pct 54 --aspect 2 > $(METRICS)/outline.log 2>&1; \
+	  status=$$?; cat $(METRICS)/outline.log; exit $$status
+
+# IR drop of each level against its share of 3%
+metrics-ir:
+	@mkdir -p $(METRICS)
+	@scripts/ir_split.py --budget-pct 3 --share fsb_link=2 --share fsb_quad=1 \
+	  --layout fsb_link=$(METRICS_LINK)/6_final.def --layout fsb_quad=$(METRICS_QUAD)/6_final.def \
+	  > $(METRICS)/ir.log 2>&1; \
+	  status=$$?; cat $(METRICS)/ir.log; exit $$status
+
+# Flat timing of the top with the eight quads
+metrics-flat-timing:
+	@$(call run_is_current,$(QUAD_SIGNOFF_RUN),$(METRICS_QUAD)/6_final.def)
+	@mkdir -p $(METRICS)
+	@FLAT_QUAD_NETLIST=$(QUAD_NETLIST) FLAT_LINK_NETLIST=$(LINK_NETLIST) \
+	  FLAT_QUAD_SPEF_slow=$(QUAD_SPEF_slow) FLAT_QUAD_SPEF_fast=$(QUAD_SPEF_fast) \
+	  FLAT_LINK_SPEF_slow=$(LINK_SPEF_slow) FLAT_LINK_SPEF_fast=$(LINK_SPEF_fast) \
+	  FLAT_LIBS_slow="$(call metrics_libs,SS)" FLAT_LIBS_fast="$(call metrics_libs,FF)" \
+	  FLAT_MACRO_LIBS="$(METRICS_MACRO_LIBS)" FLAT_MODES="func shift" THREADS=$(THREADS) \
+	  scripts/flat_timing.sh $(METRICS)/flat_timing > $(METRICS)/flat_timing.log 2>&1; \
+	  status=$$?; cat $(METRICS)/flat_timing.log; exit $$status
+
+METRICS_TARGETS = metrics-power metrics-vt metrics-outline metrics-ir metrics-flat-timing
+
+# Every check runs, and any failure fails the whole
+metrics:
+	@passed=0; failed=0; \
+	for target in $(METRICS_TARGETS); do \
+	  if $(MAKE) --no-print-directory -f $(METRICS_MAKEFILE) $$target; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "metrics: failed: $$target"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

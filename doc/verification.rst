@@ -149,18 +149,38 @@ run                         what it does                                        
                             after it and one 40 ns later; the far end silent
                             for four marker searches; resets at minimum length
                             alone and together; a link reset in each of ten APB
-                            cycles of a ``CTRL`` write. After every link reset
-                            the run waits until both of the peer's directions
-                            have come up again after its release
-``test=apb``                reset values, unknown offsets, read-only writes,     Registers, Training
-                            pool writes and the sum rule, the pools advertised
-                            as credits (a pool of 0 stops the class), pool
-                            writes refused while up, counters after isolated
-                            errors, ``link_enable`` and ``retrain``;
-                            ``link_enable`` cleared inside the DUT's end period
-                            (the period ends with status *ready*, then
-                            training)
+                            cycles of a ``CTRL`` write; link resets one, two and
+                            three cycles past the minimum in mid-traffic. After
+                            every link reset the run waits until both of the
+                            peer's directions have come up again after its
+                            release
+``test=apb``                reset values, unknown offsets, read-only writes,     Registers, Training, Receive stripe
+                            pool writes and the sum rule (from the defaults      reserve
+                            each pool raised alone by one is refused and
+                            unchanged, and accepted once another is lowered),
+                            the pools advertised as credits (a pool of 0 stops
+                            the class), pool writes refused while up, counters
+                            after isolated errors, ``link_enable`` and
+                            ``retrain``; ``link_enable`` cleared inside the
+                            DUT's end period (the period ends with status
+                            *ready*, then training); deep receive queues (see
+                            below)
 =========================== ==================================================== =========================================
+
+The deep receive queues of ``test=apb`` take the pools to 96 for class A
+and 29 for class B with ``link_enable`` clear (lowered pools first, so the
+sum rule holds at every write), bring the link up with both classes stalled
+at ``fab_rx``, and let the peer send class A alone, one message a flit, until
+A leads by B's pool; then A and B share flits until all 125 credits are held,
+which the run checks. The stripe then holds about 90 entries, the shared ones
+at the top, and class A's queue more than 64. B is released first and keeps
+flowing while A still holds its half of the shared entries, so freed entries
+are reused while older ones are held. A is then released, and afterwards runs
+behind a ready of 50% while the peer keeps sending it and every other class
+is idle, which keeps its egress buffer near full while its queue empties. A
+second round does the same for class B with class C as partner and pools of
+102 and 23, which fills about 96 entries. The pools then return to their
+defaults.
 
 ``fsb_quad_front_tb`` trains one quad as the top does (``train_align`` two
 cycles after ``train_found``, ``train_search`` cleared when ``train_end`` is
@@ -245,41 +265,92 @@ Decisions where the specification is silent
 Results
 -------
 
-Two passes of ``tb/run.sh`` on RTL commit ``f5aa94d``, seed 1 as the script
-runs it. Both passes gave the same result and figures; times are wall-clock
-seconds of the first and second pass.
+One pass of ``tb/run.sh`` on RTL commit ``f5aa94d``, seed 1 as the script
+runs it, on a machine with a load of about 16 on 15 cores; times are
+wall-clock seconds.
 
 ===================== ======= =========== ==================================================
 run                   result  time (s)    figures
 ===================== ======= =========== ==================================================
-quad_front wide       pass    0.0, 0.0    ``front_cycles`` 6
-quad_front narrow     pass    0.0, 0.0    ``front_cycles`` 7
-quad_front small      pass    0.0, 0.0    ``front_cycles`` 6
-quad_front no_skew    pass    0.0, 0.0    ``front_cycles`` 7
-sustained_workload    pass    1.5, 1.6    ``slot_fill_pct`` 99.8, ``rx_latency_cycles`` 7,
+quad_front wide       pass    0.1         ``front_cycles`` 6
+quad_front narrow     pass    0.1         ``front_cycles`` 7
+quad_front small      pass    0.1         ``front_cycles`` 6
+quad_front no_skew    pass    0.1         ``front_cycles`` 7
+sustained_workload    pass    1.8         ``slot_fill_pct`` 99.8, ``rx_latency_cycles`` 7,
                                           ``load_from_ns`` 446, ``load_to_ns`` 2046,
                                           ``cycles`` 2147
-idle                  pass    0.8, 0.6    ``idle_from_ns`` 346, ``idle_to_ns`` 746,
+idle                  pass    0.7         ``idle_from_ns`` 346, ``idle_to_ns`` 746,
                                           ``cycles`` 847
-errors                pass    2.9, 3.3    ``replay_latency_cycles`` 7, ``cycles`` 4334
-training              pass    1.4, 1.5    ``cycles`` 1914
-backpressure          pass    4.9, 5.2    ``cycles`` 6581
-gating                pass    1.9, 1.4    ``cycles`` 1936
-resets                pass    4.8, 4.9    ``cycles`` 6299
-apb                   pass    6.8, 6.9    ``cycles`` 8705
+errors                pass    4.1         ``replay_latency_cycles`` 7, ``cycles`` 4334
+training              pass    1.9         ``cycles`` 1914
+backpressure          pass    5.8         ``cycles`` 6581
+gating                pass    1.5         ``cycles`` 1936
+resets                pass    5.3         ``cycles`` 7286
+apb                   pass    14.9        ``cycles`` 17721
 ===================== ======= =========== ==================================================
 
-The twelve runs take 25.0 s and 25.4 s in all, without the builds. In the
-``training`` run the DUT loses class A message ``0x66``, taken in cycle 795,
-at the peer's retrain; its last flit ends in cycle 804 and the first word
-after it is at ``phy_tx_data`` in cycle 805, ten cycles later, so the loss is
-allowed.
+The eight top-level runs take 36.0 s in all under that load, without the
+builds. In the ``training`` run the DUT loses class A message ``0x66``, taken
+in cycle 795, at the peer's retrain; its last flit ends in cycle 804 and the
+first word after it is at ``phy_tx_data`` in cycle 805, ten cycles later, so
+the loss is allowed.
 
 The stale-credit check was tried on a stand-in: the same errors run with the
 peer's replayed headers marked fresh once their class A return lags by more
 than half the range, and the DUT's own assertions off. The peer then reports
 class A sent beyond its pool (46 held, pool 45) from cycle 2336, so a DUT
 that takes a stale credit return as fresh fails the run.
+
+Mutant check
+~~~~~~~~~~~~
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in the
+control logic of the synthesised ``fsb_link`` and runs the bench on each. With
+the bench before the pool rule from the defaults and the deep receive queues,
+it caught 20 of 30 and 16 of 20. With them it catches 23 of 30 (76.7%, one
+more proved equivalent; the check asks for 85%) and 18 of 20, all five new
+catches in ``test=apb``: the pool rule catches the sum computed with the old
+value of the pool being written, and the deep queues catch class A's queue
+wrapping at 64, class A's egress reservation read from class E's count, and
+two faults in the per-entry remaining counts (entry 95 updated together with
+entry 91, entry 67 updated with every other entry), which free a shared entry
+while one of its messages still waits. The link resets past the minimum length
+catch none of the reset-term mutants.
+
+The survivors, and why the bench cannot show them at the pins:
+
+* A header bit of quad 0's receive-stripe write data inverted: the top never
+  reads that bit back from the stripe.
+* Quad 4's beat-1 payload gate open whenever out of reset instead of only in
+  reset: the register has no reset value, and it still holds the beat-1 data
+  in the cycle that ``rx_share_valid`` marks.
+* The oldest-first tag of the stored path (one bit of class D's second tag):
+  it changes which class the stored path serves first. The order across
+  classes is free, and the slot fill and latency after stalls stay within
+  their bounds.
+* A hunt request during a running marker search restarts its 80-cycle timer:
+  the search runs on while flits keep failing instead of stopping and
+  starting again four flits later, so a retraining peer is found at most one
+  training period sooner. Payload whose lane words are markers does not make
+  a search find them (tried with a search running), so the longer search
+  shows nothing.
+* The free list's hand-out compare of entry 57 matching entry 25: entry 57 is
+  marked taken at the first hand-out of entry 25 and never handed out, so one
+  of 128 entries is lost until the next clear. At most 125 messages are held
+  and the remaining entries still cover the flits awaiting their CRC verdict;
+  the ``backpressure`` run holds all 125 credits one message a flit without a
+  fault.
+* Row 87 of class E's queue clocked by the inverted link clock: the row takes
+  the same data half a cycle later, a timing change only.
+* The CRC check enabled while the receiver is held in training: a flit also
+  needs all eight columns valid, which the framers do not give in training.
+  A ``CRC_ERRORS`` read before and after the three link drops of the deep
+  queues was tried on this mutant and showed no change.
+* Quad 6 lane 3's marker age without its reset: the age is cleared whenever a
+  marker is taken and only used after one is.
+* Column 0's class E ingress gate not forced on in reset: the register behind
+  it holds command data only, without a reset value, and is loaded when a
+  message is taken, before it is sent.
 
 Known misses
 ------------

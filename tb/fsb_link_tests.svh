@@ -271,6 +271,7 @@ task automatic test_training();
       fail("marker-like payload retrained the link");
   end
   peer_use_pattern = 0;
+
   apb_read_expect(REG_STATUS, 32'hF, 0);
   apb_read_expect(REG_RETRAINS, 32'd1, 0);
   drain(2000);
@@ -544,6 +545,13 @@ task automatic test_resets();
       apb_write_expect(REG_CTRL, CTRL_RESET, 0);
     wait_up(3000);
   end
+
+  // Link resets one to three cycles past the minimum in mid-traffic
+  for (int extra = 1; extra <= 3; extra++) begin
+    link_reset(link_reset_min_cycles + extra);
+    wait_up(3000);
+    wait_cycles(100);
+  end
   peer.allow_far_retrain = 0;
   drain(2000);
 endtask
@@ -612,6 +620,76 @@ task automatic clear_in_end_period();
   wait_up(3000);
 endtask
 
+// Pools written while link_enable is clear, lowered ones first so that the sum rule holds throughout
+task automatic set_pools(int pools [CLASSES]);
+  set_sources(0, 0);
+  set_peer_sources(0, 0);
+  wait_quiet(1000);
+  apb_write_expect(REG_CTRL, 32'h0, 0);
+  wait_cycles(300);
+  peer.expect_far_not_ready = 1;
+  for (int c = 0; c < CLASSES; c++)
+    if (pools[c] < dut_pool[c])
+      apb_write_expect(REG_POOL_A + 4 * c, pools[c], 0);
+  for (int c = 0; c < CLASSES; c++)
+    if (pools[c] > dut_pool[c])
+      apb_write_expect(REG_POOL_A + 4 * c, pools[c], 0);
+  for (int c = 0; c < CLASSES; c++)
+    apb_read_expect(REG_POOL_A + 4 * c, pools[c], 0);
+  dut_pool = pools;
+  peer.expect_far_not_ready = 0;
+  apb_write_expect(REG_CTRL, 32'h1, 0);
+  wait_up(3000);
+endtask
+
+// Deep receive queues. One class with a pool of 96 and a partner with 29 are stalled; the deep class
+// comes one message a flit until it leads by the partner's pool, then the two share flits, so the
+// stripe fills to about 90 entries with shared entries at the top. The second round, with pools of
+// 102 and 23, fills about 96. The partner is released first and keeps flowing while the deep class
+// still holds its half of the shared entries; then the deep class drains and runs behind a ready of
+// 50% while the peer keeps sending it, every other class idle.
+task automatic deep_queues();
+  for (int deep = 0; deep < 2; deep++) begin
+    int partner;
+    int pools [CLASSES];
+    int start_cycle;
+    partner = deep + 1;
+    pools = '{default: 0};
+    pools[deep] = 96 + 6 * deep;
+    pools[partner] = POOL_TOTAL_MAX - pools[deep];
+    set_pools(pools);
+    sink_mode[deep] = 1;
+    sink_mode[partner] = 1;
+    peer.max_messages = 1;
+    peer_mode[deep] = 1;
+    start_cycle = cycle;
+    while (expect_at_dut[deep].size() < pools[deep] - pools[partner] && cycle - start_cycle < 1000)
+      @(posedge link_clk);
+    peer.max_messages = 2;
+    peer_mode[partner] = 1;
+    while ((peer.credits_available(deep) != 0 || peer.credits_available(partner) != 0)
+           && cycle - start_cycle < 2000)
+      @(posedge link_clk);
+    wait_cycles(50);
+    if (expect_at_dut[deep].size() + expect_at_dut[partner].size() != POOL_TOTAL_MAX)
+      fail($sformatf("%0d class %s and %0d class %s messages held with both stalled, the pools hold %0d",
+                     expect_at_dut[deep].size(), class_name(deep), expect_at_dut[partner].size(),
+                     class_name(partner), POOL_TOTAL_MAX));
+    sink_mode[partner] = 0;
+    wait_cycles(300);
+    sink_mode[deep] = 0;
+    wait_cycles(200);
+    sink_mode[deep] = 2;
+    sink_rate[deep] = 50;
+    wait_cycles(500);
+    peer.max_messages = 3;
+    set_peer_sources(0, 0);
+    sink_mode[deep] = 0;
+    wait_quiet(1000);
+  end
+  set_pools('{POOL_DEFAULT, POOL_DEFAULT, POOL_DEFAULT, POOL_DEFAULT, POOL_DEFAULT});
+endtask
+
 // Registers
 task automatic test_apb();
   logic [31:0] data;
@@ -643,6 +721,20 @@ task automatic test_apb();
   apb_read_expect(REG_ID, ID_VALUE, 0);
   apb_read_expect(REG_STATUS, 32'h0, 0);
   apb_read_expect(REG_NAKS, 32'h0, 0);
+
+  // The sum rule counts the written value in place of the old one: from the defaults no pool rises alone
+  for (int c = 0; c < CLASSES; c++) begin
+    int next;
+    next = (c + 1) % CLASSES;
+    apb_write_expect(REG_POOL_A + 4 * c, POOL_DEFAULT + 1, 1);
+    apb_read_expect(REG_POOL_A + 4 * c, POOL_DEFAULT, 0);
+    apb_write_expect(REG_POOL_A + 4 * c, POOL_DEFAULT - 1, 0);
+    apb_write_expect(REG_POOL_A + 4 * next, POOL_DEFAULT + 1, 0);
+    apb_read_expect(REG_POOL_A + 4 * next, POOL_DEFAULT + 1, 0);
+    apb_read_expect(REG_POOL_A + 4 * c, POOL_DEFAULT - 1, 0);
+    apb_write_expect(REG_POOL_A + 4 * next, POOL_DEFAULT, 0);
+    apb_write_expect(REG_POOL_A + 4 * c, POOL_DEFAULT, 0);
+  end
 
   // Pools: writes while down, the sum rule, unused bits
   apb_write_expect(REG_POOL_A, 32'd10, 0);
@@ -729,10 +821,11 @@ task automatic test_apb();
   apb_read_expect(REG_RETRAINS, 32'd2, 0);
   apb_read_expect(REG_STATUS, 32'hF, 0);
   clear_in_end_period();
-  peer.allow_far_retrain = 0;
   set_sources(1, 50);
   set_peer_sources(1, 50);
   wait_cycles(200);
+  deep_queues();
+  peer.allow_far_retrain = 0;
   drain(2000);
 endtask
 

@@ -225,7 +225,7 @@ cts-link: place-link
 # Global and detailed routing and filler cells
 route-link: cts-link
 	$(call stage,routing of fsb_link,$(LINK)/stamps/route, \
-	  $(call content_hash,$(LINK)/stamps/cts), \
+	  $(call content_hash,$(LINK)/stamps/cts flow/fsb_link/post_grt.tcl), \
 	  $(call flow,fsb_link) do-route)
 
 # Extraction, timing at each corner, the GDS with the quads' merged in, the
@@ -290,12 +290,12 @@ ci-flow: flow-checks-quad check-floorplan
 
 # Continuous integration: every step runs, and any failure fails the whole
 CI_STEPS = \
-  "signoff run signoff/fsb_link.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_link" \
   "$(MAKE) --no-print-directory flow-checks-quad" \
   "$(MAKE) --no-print-directory equiv-quad" \
   "$(MAKE) --no-print-directory early-quad" \
   "$(MAKE) --no-print-directory early-link" \
-  "$(MAKE) --no-print-directory check-floorplan"
+  "$(MAKE) --no-print-directory check-floorplan" \
+  "signoff run signoff/fsb_link.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_link"
 
 ci:
 	@passed=0; failed=0; \
@@ -347,3 +347,4 @@ clean-quad:
 
 # Own checks that the sign-off command does not make
 include checks.mk
+include metrics.mk

@@ -20,3 +20,12 @@ link_rtl1_place_port_buffers,fsb_link,3_5 detailed placement (PHY port buffers a
 link_rtl2_synth,fsb_link,synthesis (APB and launch fixes),,,,,,40847,68839,worktree
 link_rtl2_place_channel_blockage,fsb_link,3_5 detailed placement failed: end caps under the channel blockages,,,,0.099,,,,worktree
 link_rtl2_place,fsb_link,3_5 detailed placement,78.6,0.0,18.3,0.099,,64958,81503,worktree
+link_rtl2_place_band45_trial,fsb_link,3_5 detailed placement (trial: band at 45%; trial route 98 tracks over),32.2,0.0,1.3,0.098,,,,worktree
+link_rtl2_place_rc90_trial,fsb_link,3_5 detailed placement (trial: routability at 90% on four threads; trial route 52 tracks over),47.1,0.0,1.8,0.099,,,,worktree
+link_rtl2_place_rc90,fsb_link,3_5 detailed placement (two corners; routability at 90%; trial route 72 tracks over),84.3,0.0,1.3,0.0998,,,,worktree
+link_rtl2_cts,fsb_link,4_1 clock tree (16377 hold buffers; 512 PHY inputs miss hold),28.6,0.0,-80.6,,,,,worktree
+link_rtl2_final,fsb_link,6 final (first run),34.1,0.0,-80.2,114,0,18540,115154,worktree
+link_rtl2_signoff,fsb_link,sign-off (first run; stopped in the timing audit; drc fails in the grid's via stacks),34.1,0.0,-80.2,114,0,18540,115154,worktree
+link_rtl2_final_case_free,fsb_link,6 final (scan enable repaired; no timing repair after),-105.1,-1987.9,-80.2,105,0,,117279,worktree
+link_rtl2_final_fixed,fsb_link,6 final (scan enable repaired then timing),40.5,0.0,-80.2,92,0,18815,117884,worktree
+link_rtl2_signoff_fix1,fsb_link,sign-off --only (third layout; electrical and slack fail on the PHY ports),40.5,0.0,-80.2,92,0,18815,117884,worktree

@@ -16,7 +16,8 @@ export CORNER       = WC
 include $(PROJECT_ROOT)/build/macros/macros.mk
 export ADDITIONAL_LEFS = $(PROJECT_ROOT)/build/fsb_quad/abstract/fsb_quad.lef
 export ADDITIONAL_LIBS = $(PROJECT_ROOT)/build/fsb_quad/abstract/fsb_quad.lib $(MACRO_LIBS)
-export GDS_ALLOW_EMPTY = fake.*|fsb_quad
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/fsb_quad/results/asap7/fsb_quad/base/6_final.gds
 
 # Floorplan
 export TOP_CHANNEL           = 4.32
@@ -47,17 +48,44 @@ export SCAN_CHAINS           = link_clk:32 link_clk:33 link_clk:34 link_clk:35 l
 export SCAN_EXCLUDE          = *_sync.*
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
+# Corners: setup at the slow one, hold at both, the quads by each corner's view
+QUAD_VIEWS = $(PROJECT_ROOT)/build/fsb_quad/abstract
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(QUAD_VIEWS)/fsb_quad_slow.lib $(MACRO_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(QUAD_VIEWS)/fsb_quad_fast.lib $(MACRO_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 8
+export SKIP_REPORT_METRICS = 1
+
 # Placement
 export PLACE_DENSITY          = 0.60
 export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/fsb_link/phy_ports.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The rx store's entry-table select, 800 OA332 cells of nine pins each, packs
+# twice the pins of its neighbours at the foot of the band, and the placer
+# never swells cells by pin count. Aiming its routability at 90% of the
+# tracks spreads that cluster.
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_report.tcl
 
-# Clock tree: LVT buffers like the flops, repair after the SDC is read again
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/clock.tcl
+# Clock tree: LVT buffers like the flops, from the south-edge pin to the
+# top's registers and gates and the quads' link_clk pins, which it balances
+# by the quads' insertion delay. Gates are never copied. Only the root's nets
+# get double spacing, since the band is short of tracks along the row.
+export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+  -max_skew 30 -no_gate_clones -apply_ndr root_only
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/fsb_link/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/fsb_link/post_cts.tcl
+
+# Global route: the scan enable tree and the APB reset's port buffer are
+# repaired after the stock repairs
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fsb_link/post_grt.tcl
+
+# Final: M8 and M9 get the extraction rules' resistance, then timing with
+# the extracted parasitics at each corner
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/fsb_link/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl

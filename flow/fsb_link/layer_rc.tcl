@@ -1,0 +1,6 @@
+# Resistance of the supply layers
+
+# The platform gives M8 and M9 none, and the drop analysis of the final
+# report stops on that, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

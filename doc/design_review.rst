@@ -6,7 +6,8 @@ requirements and the plan, and later by a second reading of the plan. Each
 finding below came with a failing case; the plan and this specification carry
 the fix. The last column names the testbench run (``+test=NAME`` of the
 top-level bench), model or flow run that covers it. A run marked *planned* does
-not exist yet.
+not exist yet. The runs named here all pass on the current RTL unless the
+row says otherwise.
 
 First review
 ------------
@@ -50,14 +51,15 @@ First review
      - high
      - Every reset forces every gate enable on; reset minimum lengths cover the
        gate.
-     - ``resets``; four-state simulation after reset (planned with scan)
+     - ``resets``; the four-state check (``make four-state``), from power-up
+       and from an idle link
    * - R5
      - Idle power near 26% of full load with a shifting deskew window.
      - high
      - Deskew window written in place behind per-word gates, FIFO entries gated,
        training logic gated once trained.
-     - idle and sustained runs; power-ratio script on the final netlist
-       (planned)
+     - idle and sustained runs; ``make metrics-power`` on the routed
+       netlists: 31.5%, still over the 18% target (listed as open)
    * - R6
      - Receive-stripe reserve one entry short: three flits are unresolved
        between index hand-out and CRC verdict.

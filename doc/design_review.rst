@@ -1,12 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and later by a second reading of the plan. Each
-finding below came with a failing case; the plan and this specification carry
-the fix. The last column names the testbench run (``+test=NAME`` of the
-top-level bench), model or flow run that covers it. A run marked *planned* does
-not exist yet. The runs named here all pass on the current RTL unless the
+The plan was reviewed against the requirements before design work, and read a
+second time later. Each finding below came with a failing case; the plan and
+this specification carry the fix. The last column names the testbench run (``+test=NAME`` of the
+top-level bench), model or flow run that covers it. The runs named here all pass on the current RTL unless the
 row says otherwise.
 
 First review

@@ -56,9 +56,19 @@ set_output_delay {*}$link_outside -max $scan_port_delay $link_scan_out
 set_output_delay {*}$link_outside -min -30 $link_scan_out
 
 # rx_clk: PHY receive, with the same allowance as the transmit side
+# The PHY launches each word on the receive clock as that clock reaches our
+# pin, and the top has no register of its own on it. Hold therefore counts
+# from the clock's edge at the pin rather than from our registers' mean
+# arrival, so the quad delays each bit by its own rx_clk insertion.
+# The insertion is the largest over the corners that the session holds
+# (the flow loads two, sign-off one), so the flow errs towards more delay.
 set rx_outside [at_mean_arrival rx_clk]
+set rx_insertion 0.0
+foreach corner [expr { [info exists ::env(CORNERS)] ? $::env(CORNERS) : {{}} }] {
+    set rx_insertion [expr { max($rx_insertion, [mean_clock_arrival rx_clk $corner]) }]
+}
 set_input_delay {*}$rx_outside -max 390 [get_ports phy_rx_data]
-set_input_delay {*}$rx_outside -min 0 [get_ports phy_rx_data]
+set_input_delay {*}$rx_outside -min [expr { -$rx_insertion }] [get_ports phy_rx_data]
 
 # rx_clk: scan chain 3
 set_input_delay {*}$rx_outside -max $scan_port_delay [get_ports {scan_in[3]}]

@@ -77,6 +77,8 @@ if { [dict get $target utilization] ne {} } {
 if { [dict get $target aspect] ne {} } {
   set aspect [expr { $core_height / $core_width }]
   check [expr { abs($aspect / [dict get $target aspect] - 1) <= 0.01 }] [format "core aspect ratio %.3f" $aspect]
+  set die_aspect [expr { [um [$die dy]] / [um [$die dx]] }]
+  check [expr { abs($die_aspect / [dict get $target aspect] - 1) <= 0.01 }] [format "die aspect ratio %.3f" $die_aspect]
 }
 
 # Routing layers

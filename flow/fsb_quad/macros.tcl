@@ -43,9 +43,17 @@ if { $receive_y < $southern_third } {
     [expr { $southern_third - $receive_y }]]
 }
 
+# East copies stand on a site, flush with the core's edge, but no M5 track
+# (0.012 um plus a multiple of 0.048 um) may fall less than 0.03 um inside
+# their west edge: a via on it meets the ends of the M4 pins there, which the
+# router could not clear (342 violations with a track 0.006 um inside).
 proc east_x { width } {
   global core_left core_right site
-  return [expr { $core_left + floor(($core_right - $width - $core_left) / $site) * $site }]
+  set x [expr { $core_left + floor(($core_right - $width - $core_left) / $site) * $site }]
+  while { fmod($x - 0.012 + 1e-6, 0.048) > 0.018 + 1e-6 } {
+    set x [expr { $x - $site }]
+  }
+  return $x
 }
 
 place_macro -macro_name $replay_west -location [list $core_left $replay_y] -orientation MY

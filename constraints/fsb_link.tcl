@@ -91,25 +91,6 @@ constrain_scan_chain 40 $apb_outside
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {link_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {link_rst_n apb_rst_n}]
 
-# Crossings between each rx_clk and link_clk
-# Each quad's elastic FIFO Gray write pointer and its words cross from rx_clk
-# to link_clk, and the words are read only after their pointer has passed two
-# synchronizer stages. The link reset crosses the other way into the quad's
-# rx_clk reset synchronizer. Bounding every crossing at one 1 GHz period keeps
-# a pointer's bits within one cycle of each other and the words stable before
-# they are read. The clocks' phase is unknown, so hold is not checked.
-# These crossings lie inside the quads, so they exist here only where the
-# quads are read as netlists (flat timing). Their timing models hide them, and
-# rx_clk then reaches no register.
-foreach quad {0 1 2 3 4 5 6 7} {
-    if {[llength [all_registers -clock rx_clk_$quad]]} {
-        set_max_delay -ignore_clock_latency 1000 -from [get_clocks rx_clk_$quad] -to [get_clocks link_clk]
-        set_max_delay -ignore_clock_latency 1000 -from [get_clocks link_clk] -to [get_clocks rx_clk_$quad]
-        set_false_path -hold -from [get_clocks rx_clk_$quad] -to [get_clocks link_clk]
-        set_false_path -hold -from [get_clocks link_clk] -to [get_clocks rx_clk_$quad]
-    }
-}
-
 # Crossings between apb_clk and link_clk
 # The APB request and acknowledge and the link domain's reset state cross
 # through two-stage synchronizers, and the address, write data and read data

@@ -59,16 +59,16 @@ ports                                clock           max in / out  min
 ``phy_tx_data``                      ``link_clk``    350           0
 ``fab_tx_*``, ``fab_rx_*``           ``link_clk``    500           0
 ``apb_p*``                           ``apb_clk``     5000 (50%)    0
-``scan_in``, ``scan_out``, ``func``  chain's clock   0             0
+``scan_in``, ``scan_out``, ``func``  chain's clock   500 (50%)     0
 ``scan_in``, ``scan_out``, ``shift`` chain's clock   5000 (50%)    0
 ==================================== =============== ============= ===========
 
 Scan bits ``4q`` to ``4q+2`` carry quad ``q``'s ``link_clk`` chains and bit
 ``4q+3`` its ``rx_clk`` chain. Bits 32 to 39 are the top's own ``link_clk``
 chains and bit 40 its APB chain. In ``shift`` the tester drives and samples the
-scan pins at half the period. In ``func`` nothing drives or samples them, so
-they keep their clock and their hold check with no outside delay, and the
-whole cycle is left to the wire from the west edge.
+scan pins at half the period. In ``func`` nothing drives or samples them, but
+they keep the same half period of their clock, so their paths stay bounded in
+both modes.
 
 ``link_rst_n`` and ``apb_rst_n`` are asynchronous and have no input delay.
 They are bounded as described under `Exceptions`_.
@@ -151,6 +151,18 @@ wire, since the top's PHY pins lie directly under the quad's. With the derate
 this gives 390 at the quad's pins, so the quad has 1000 - 30 - 390 = 580 for
 its own part.
 
+Hold on ``phy_rx_data`` is different. The PHY launches each word on
+``rx_clk_q`` as that clock reaches the top's pin, and the top has no register
+on ``rx_clk_q`` whose arrival could stand in for the quad's. A word may
+therefore reach the quad's pin at the same moment as the clock edge, before
+the quad's own tree (about 50 to 80 ps) has brought that edge to the input
+registers. The quad's SDC sets the minimum input delay to minus its own
+``rx_clk`` insertion (measured by ``mean_clock_arrival``, the largest over the
+corners that the session holds), so the quad's hold repair delays every bit by
+at least that much and its timing views carry no hold requirement that the top
+would have to meet. With a minimum of 0 counted from the mean arrival, as in
+the first layout, the top missed hold by 80 ps on all 512 inputs.
+
 The scan ports are wired to the top's scan pins on the west edge, up to about
 600 um from the pins of quad 7. That wire (432), the top's port buffer (33) and
 the derate give about 490, so we budget 550 on top of the top's outside delay.
@@ -158,7 +170,7 @@ the derate give about 490, so we budget 550 on top of the top's outside delay.
 ===================================== ============== ========== ======== ===========
 ports                                 clock          max in     max out  min in / out
 ===================================== ============== ========== ======== ===========
-``phy_rx_data``                       ``rx_clk``     390                 0
+``phy_rx_data``                       ``rx_clk``     390                 minus insertion
 ``phy_tx_data``                       ``link_clk``              390      0
 top-interface inputs                  ``link_clk``   400                 0
 top-interface outputs                 ``link_clk``              400      -30
@@ -190,7 +202,7 @@ in the SDC.
      -
      - mode setting, 0 in ``func`` and 1 in ``shift``
    * - ``rx_clk`` to and from ``link_clk``
-     - quad, and top where the quads are netlists
+     - quad, and top in flat timing
      - 1000
      - Gray write pointer and words of the elastic FIFO, link reset into the
        ``rx_clk`` reset synchronizer
@@ -220,9 +232,9 @@ depend on the period, so it asks the same of the layout in both modes, and it
 is tighter than a 10 ns period would require.
 
 At the top, the FIFO crossings and the ``rx_clk`` reset synchronizer lie inside
-the quads. The quads' timing models hide them, so the top's SDC sets those
-bounds only where ``rx_clk_q`` reaches registers, which is when the quads are
-read as netlists for flat timing.
+the quads. The quads' timing models hide them, so the top's SDC leaves those
+bounds out, and ``constraints/fsb_link.flat.tcl`` adds them for flat timing,
+where the quads are read as netlists.
 
 Shift mode
 ----------

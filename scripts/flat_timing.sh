@@ -51,7 +51,7 @@ run() {
     spefs+=" $quad=$(eval echo "\$FLAT_QUAD_SPEF_$corner")"
   done
   FLAT_LIBS="$(cat "$out/libs.$corner")" FLAT_NETLISTS="$FLAT_QUAD_NETLIST $FLAT_LINK_NETLIST" FLAT_TOP=fsb_link \
-    FLAT_SDC="constraints/fsb_link.$mode.sdc" FLAT_SPEFS="$spefs" FLAT_OUT="$out/$mode.$corner" \
+    FLAT_SDC="constraints/fsb_link.$mode.sdc" FLAT_CROSSINGS_SDC=constraints/fsb_link.flat.tcl FLAT_SPEFS="$spefs" FLAT_OUT="$out/$mode.$corner" \
     timeout "$seconds" sta -no_init -threads "$threads" -exit "$here/flat_timing.tcl" > "$out/$mode.$corner.log" 2>&1
   [ $? = 124 ] && echo "flat_timing: error timed out after $seconds s" >> "$out/$mode.$corner.log"
   return 0
@@ -61,6 +61,7 @@ failures=0
 printf '%-6s %-5s %10s %10s %12s\n' mode corner "setup ps" "hold ps" unannotated
 for mode in $FLAT_MODES; do
   [ -f "constraints/fsb_link.$mode.sdc" ] || fail "missing constraints/fsb_link.$mode.sdc"
+  [ -f constraints/fsb_link.flat.tcl ] || fail "missing constraints/fsb_link.flat.tcl"
   for corner in slow fast; do
     run "$corner" "$mode"
     log="$out/$mode.$corner.log"

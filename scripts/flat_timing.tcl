@@ -11,6 +11,7 @@ if {[catch {
     link_design $::env(FLAT_TOP)
     set ::clock_tree_built 1
     read_sdc $::env(FLAT_SDC)
+    read_sdc $::env(FLAT_CROSSINGS_SDC)
     foreach pair $::env(FLAT_SPEFS) {
         lassign [split $pair =] path file
         if {$path eq ""} {

@@ -2,7 +2,7 @@
 include = "signoff/fsb_link.limits.toml"
 name = "fsb_link"
 design = "designs/fsb_link.json"
-patience = 4
+patience = 10
 
 [files]
 synth = "build/fsb_link/synth/fsb_link.v"
@@ -98,16 +98,10 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# Scan pins: no tester in func, half the period in shift
+# Scan pins: half the period of their clock in both modes
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 

@@ -29,3 +29,5 @@ link_rtl2_signoff,fsb_link,sign-off (first run; stopped in the timing audit; drc
 link_rtl2_final_case_free,fsb_link,6 final (scan enable repaired; no timing repair after),-105.1,-1987.9,-80.2,105,0,,117279,worktree
 link_rtl2_final_fixed,fsb_link,6 final (scan enable repaired then timing),40.5,0.0,-80.2,92,0,18815,117884,worktree
 link_rtl2_signoff_fix1,fsb_link,sign-off --only (third layout; electrical and slack fail on the PHY ports),40.5,0.0,-80.2,92,0,18815,117884,worktree
+quad_aspect_violations,fsb_quad,5_2 detailed routing failed: 342 violations beside the east receive macro's pins,,,,0,342,,,534ed6f
+quad_aspect_final,fsb_quad,6 final (2:1 die; PHY receive hold from the pin),88.3,0.0,6.3,0,0,3628,10203,76df9fa

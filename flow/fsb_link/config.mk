@@ -26,6 +26,9 @@ export TOP_GATHER_PINS       = rx_crc_partial rx_share_valid rx_share_payload rx
                                train_mark train_ready train_end rx_share:0-11 rx_share:124-127 \
                                tx_data:0-11 tx_data:60-63
 export CORE_MARGIN           = 2.16
+# Eight rows under the quads hold the PHY ports' buffers; the rows' halo
+# below each quad takes the rest of the band.
+export TOP_PORT_BAND         = 3.24
 export PRE_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/fsb_link/floorplan.tcl
 export FOOTPRINT_TCL         = $(PROJECT_ROOT)/flow/fsb_link/pins.tcl
 # Rows end half a channel from each quad, so that the channels hold no cells:

@@ -71,7 +71,8 @@ set tracks_per_um [expr { 0.5 * (1 / 0.048 + 1 / 0.064) }]
 set wire_height [expr { $crossing / $tracks_per_um }]
 set cell_height [expr { $cell_area / ($::env(TOP_BAND_UTILIZATION) * $core_width) }]
 set band_height [expr { ceil(max($wire_height, $cell_height) / 2.16) * 2.16 }]
-set core_height [expr { ceil(($quad_height + $halo + $band_height) / 0.54) * 0.54 }]
+set port_band $::env(TOP_PORT_BAND)
+set core_height [expr { ceil(($port_band + $quad_height + $halo + $band_height) / 0.54) * 0.54 }]
 
 set margin $::env(CORE_MARGIN)
 set ::env(DIE_AREA) [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]]

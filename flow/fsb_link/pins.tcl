@@ -1,4 +1,5 @@
-# Top: quads in a row on the south edge, then the pins around them
+# Top: quads in a row on the south edge above the PHY port buffers, then the
+# pins around them
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -24,7 +25,8 @@ set quad_x {}
 for { set q 0 } { $q < 8 } { incr q } {
   set x [expr { $core_left + $q * $stride }]
   dict set quad_x $q $x
-  place_macro -macro_name [[dict get $quads $q] getName] -location [list $x $core_bottom] -orientation R0
+  place_macro -macro_name [[dict get $quads $q] getName] -location [list $x [expr { $core_bottom + $::env(TOP_PORT_BAND) }]] \
+    -orientation R0
   [dict get $quads $q] setPlacementStatus LOCKED
 }
 

@@ -10,8 +10,9 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 # Scan shift and the clock gates' test enable are off in this mode.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# No tester drives or samples the scan pins in this mode. They keep the
-# shift mode's half period of their clock, so their paths stay bounded.
-set scan_share 0.5
+# No tester drives or samples the scan pins in this mode. They keep a tenth
+# of their clock's period, so their paths stay bounded, and the rest is left
+# to the wire from the west edge and the hold delay inside the quads.
+set scan_share 0.1
 
 source constraints/fsb_link.tcl

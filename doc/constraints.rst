@@ -59,7 +59,7 @@ ports                                clock           max in / out  min
 ``phy_tx_data``                      ``link_clk``    350           0
 ``fab_tx_*``, ``fab_rx_*``           ``link_clk``    500           0
 ``apb_p*``                           ``apb_clk``     5000 (50%)    0
-``scan_in``, ``scan_out``, ``func``  chain's clock   500 (50%)     0
+``scan_in``, ``scan_out``, ``func``  chain's clock   100 (10%)     0
 ``scan_in``, ``scan_out``, ``shift`` chain's clock   5000 (50%)    0
 ==================================== =============== ============= ===========
 
@@ -67,8 +67,11 @@ Scan bits ``4q`` to ``4q+2`` carry quad ``q``'s ``link_clk`` chains and bit
 ``4q+3`` its ``rx_clk`` chain. Bits 32 to 39 are the top's own ``link_clk``
 chains and bit 40 its APB chain. In ``shift`` the tester drives and samples the
 scan pins at half the period. In ``func`` nothing drives or samples them, but
-they keep the same half period of their clock, so their paths stay bounded in
-both modes.
+they keep a tenth of their clock's period, so their paths stay bounded. The
+rest of the cycle is left to the wire from the west edge and to the hold
+delay that each quad puts on its scan inputs. Half the period in ``func`` was
+tried first and missed setup by 100 ps at placement on quad 6's chains, which
+start 380 um from the west edge.
 
 ``link_rst_n`` and ``apb_rst_n`` are asynchronous and have no input delay.
 They are bounded as described under `Exceptions`_.

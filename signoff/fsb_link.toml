@@ -98,10 +98,16 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# Scan pins: half the period of their clock in both modes
+# Scan pins: a tenth of the period in func, half of it in shift
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 

@@ -99,7 +99,9 @@ These checks are always on:
   30 ns or more into a link reset, and ends before its release, ends with
   ``apb_pslverr``.
 * No output is judged before the first reset has had four link cycles to act,
-  so that a gate-level run may start from any state.
+  so that a gate-level run may start from any state. The design's own
+  assertions are likewise held off until the link domain has been in reset
+  once, and from then on they check as before.
 
 Runs
 ----

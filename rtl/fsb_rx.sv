@@ -292,11 +292,22 @@ module fsb_rx (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge link_clk) begin
-    if (link_reset_n) begin
+    if (reset_seen && link_reset_n) begin
       assert (quad_rx_read_valid == {8{read_return[2]}})
         else $error("stripe read returned out of step");
     end
   end
+`endif
 
 endmodule

@@ -117,14 +117,25 @@ module fsb_rx_class_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge link_clk) begin
-    if (link_reset_n && !clear) begin
+    if (reset_seen && link_reset_n && !clear) begin
       assert (!(push && !pop && count == 8'd128))
         else $error("class queue overflow");
       assert (!(pop && count == 8'd0))
         else $error("class queue popped while empty");
     end
   end
+`endif
 
 endmodule

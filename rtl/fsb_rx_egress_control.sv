@@ -127,10 +127,20 @@ module fsb_rx_egress_control #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   for (genvar class_index = 0; class_index < 5; class_index++) begin : g_check
     always_ff @(posedge link_clk) begin
-      if (link_reset_n && !clear) begin
+      if (reset_seen && link_reset_n && !clear) begin
         assert (reserved[class_index] <= COUNT_BITS'(DEPTH))
           else $error("egress %0d: %0d entries reserved", class_index, reserved[class_index]);
         assert (!(write[class_index] && (written[class_index] & write_position[DEPTH*class_index +: DEPTH]) != '0))
@@ -141,5 +151,6 @@ module fsb_rx_egress_control #(
       end
     end
   end
+`endif
 
 endmodule

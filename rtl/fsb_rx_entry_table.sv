@@ -65,14 +65,25 @@ module fsb_rx_entry_table (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge link_clk) begin
-    if (link_reset_n) begin
+    if (reset_seen && link_reset_n) begin
       assert (!(update && update_delivered > remaining[update_index]))
         else $error("entry %0d: more messages read than queued", update_index);
       assert (!(init && update && init_index == update_index))
         else $error("entry %0d queued while it is read", init_index);
     end
   end
+`endif
 
 endmodule

@@ -61,9 +61,19 @@ module fsb_rx_free_list (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge link_clk) begin
-    if (link_reset_n && !clear) begin
+    if (reset_seen && link_reset_n && !clear) begin
       assert (!hand_out || free[candidate])
         else $error("receive stripe free list empty at a hand-out");
       assert (!(verdict_free && free[verdict_index]) && !(read_free && free[read_index]))
@@ -72,5 +82,6 @@ module fsb_rx_free_list (
         else $error("entry freed by verdict and read together");
     end
   end
+`endif
 
 endmodule

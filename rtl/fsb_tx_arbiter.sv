@@ -126,12 +126,23 @@ module fsb_tx_arbiter (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every chosen message gets a slot of its own, at most one of each class
-  every_message_placed: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+  every_message_placed: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     $countones({slot_select(take, 2), slot_select(take, 1), slot_select(take, 0)}) == $countones(take));
 
-  data_owner_placed: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+  data_owner_placed: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     commit && |data_grant |-> |(data_grant & take));
+`endif
 
   // One-hot select of a slot over classes slot to slot+2. The chosen classes
   // keep their order, and one whose rank is below its class number less 2

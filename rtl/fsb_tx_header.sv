@@ -93,10 +93,21 @@ module fsb_tx_header (
     header <= header_next;
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // At most one message of each class in a flit
-  slot_classes_apart: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+  slot_classes_apart: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     (slot0_class == 3'd0 || (slot0_class != slot1_class && slot0_class != slot2_class))
     && (slot1_class == 3'd0 || slot1_class != slot2_class));
+`endif
 
   // Code of a one-hot select: base for its lowest bit, 0 when empty
   function automatic logic [2:0] slot_code(logic [2:0] select, logic [1:0] base);

@@ -147,8 +147,19 @@ module fsb_tx_launch (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Store and replay share each quad's single-port macros
-  store_replay_apart: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+  store_replay_apart: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     !(quad_tx_store && quad_tx_replay));
+`endif
 
 endmodule

@@ -174,14 +174,25 @@ module fsb_tx_replay (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never more than 255 flits unacknowledged, counting the packed one
-  window_limit: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+  window_limit: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     10'(outstanding + 10'(waiting)) <= WINDOW);
 
-  replay_within_window: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+  replay_within_window: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     replay_active |-> 10'(replay_seq - oldest) <= outstanding);
 
-  plan_one_hot: assert property (@(posedge link_clk) disable iff (!link_reset_n)
+  plan_one_hot: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     $onehot0({plan_idle, plan_payload, plan_replay}));
+`endif
 
 endmodule

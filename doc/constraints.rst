@@ -100,11 +100,14 @@ item                                              estimate
 buffered M4, a ``BUFx6f`` every 100 to 150 um, SS 72 per 100 um
 ================================================= ==========
 
-The quad is about 70 um wide and 140 um tall, and the top's band above the row
-is about 28 um tall. Column data come from the slice directly above the quad,
-but the controls, indices and reset copies come from the control block at the
-centre of a 590 um die, which is up to about 300 um from a quad's pin. We
-budget every top-interface port for that worst case. The top's tree is
+These budgets were set from the plan's outline, a quad about 70 um wide and
+140 um tall under a band about 28 um tall on a 590 um die. Column data come
+from the slice directly above the quad, but the controls, indices and reset
+copies come from the control block at the centre, which was then up to about
+300 um from a quad's pin. We budget every top-interface port for that worst
+case. The layout came out smaller (a quad of 56 x 112 um, a band of 63 um and
+a 484 um die, specification section Floorplan), so the farthest quad pin is
+about 260 um from the centre and the budgets keep some 30 ps of extra margin. The top's tree is
 balanced to the quads' insertion delay, and we allow its port registers 30 ps
 either side of the quad's mean arrival.
 

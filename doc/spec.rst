@@ -14,8 +14,8 @@ edge and a top (``fsb_link``) that holds the flit packer and unpacker, the CRC
 combine and check, the channel crossbar, the credit and replay control and the
 APB3 registers. The ports and registers are listed in the interface document
 (Paducah-FSB interface, all sections). This document gives the flit format,
-the link protocol, the pipeline of each unit, clocks, resets, power, floorplan
-and the derivation of the main sizes.
+the link protocol, the pipeline of each unit, resets, the floorplan, clocks,
+power and scan, and the derivation of the main sizes.
 
 Message channels
 ----------------
@@ -415,45 +415,154 @@ Top block ports
 Every top block has ``link_clk``, ``link_reset_n`` and ``test_mode`` (clock
 gate test enable). ``fsb_apb`` also has ``apb_clk`` and ``apb_reset_n``.
 
-========== ================================ ===== ==========================================
-block      port                             dir   width
-========== ================================ ===== ==========================================
-fsb_tx     ``fab_tx_*`` (all five classes)  in/out as at the top level
-fsb_tx     ``quad_tx_data``                 out   512
-fsb_tx     ``quad_tx_valid``, ``quad_tx_payload``, ``quad_tx_beat``, ``quad_tx_store``, ``quad_tx_replay``, ``quad_tx_train`` out 1 each
-fsb_tx     ``quad_tx_index``                out   8
-fsb_tx     ``quad_tx_train_position``       out   5
-fsb_tx     ``quad_tx_train_status``         out   2
-fsb_tx     ``train_send``, ``train_finish`` in    1 each
-fsb_tx     ``train_status``                 in    2
-fsb_tx     ``tx_up``, ``replay_started``    out   1 each
-fsb_tx     ``peer_ack``, ``local_ack``      in    10
-fsb_tx     ``peer_nak``, ``local_nak``      in    8
-fsb_tx     ``peer_credit``, ``local_credit`` in   40
-fsb_rx     ``quad_rx_share``, ``quad_rx_read_data`` in 1024 each
-fsb_rx     ``quad_rx_share_valid``, ``quad_rx_share_payload``, ``quad_rx_read_valid`` in 8 each
-fsb_rx     ``quad_rx_crc_partial``          in    256
-fsb_rx     ``quad_rx_write_index``, ``quad_rx_read_index`` out 7 each
-fsb_rx     ``quad_rx_read``                 out   1
-fsb_rx     ``fab_rx_*`` (all five classes)  in/out as at the top level
-fsb_rx     ``rx_enable``                    in    1
-fsb_rx     ``pool``                         in    35
-fsb_rx     ``peer_ack``, ``local_ack``      out   10
-fsb_rx     ``peer_nak``, ``local_nak``      out   8
-fsb_rx     ``peer_credit``, ``local_credit`` out  40
-fsb_rx     ``crc_error``, ``nak_issued``, ``hunt_request``, ``retrain_request`` out 1 each
-fsb_train  ``quad_train_found``, ``quad_train_mark``, ``quad_train_ready``, ``quad_train_end`` in 8 each
-fsb_train  ``train_search``, ``train_hunt``, ``train_align`` out 1 each
-fsb_train  ``train_send``, ``train_finish``, ``rx_enable`` out 1 each
-fsb_train  ``train_status``                 out   2
-fsb_train  ``tx_up``, ``hunt_request``, ``retrain_request``, ``link_enable``, ``retrain`` in 1 each
-fsb_train  ``rx_aligned``, ``rx_up``, ``link_up``, ``retrain_count`` out 1 each
-fsb_apb    ``apb_psel`` .. ``apb_pslverr``  in/out as at the top level
-fsb_apb    ``link_enable``, ``retrain``     out   1 each
-fsb_apb    ``pool``                         out   35
-fsb_apb    ``rx_aligned``, ``rx_up``, ``tx_up``, ``link_up`` in 1 each
-fsb_apb    ``crc_error``, ``nak_issued``, ``replay_started``, ``retrain_count`` in 1 each
-========== ================================ ===== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 10 26
+
+   * - block
+     - port
+     - direction
+     - width
+   * - fsb_tx
+     - ``fab_tx_*`` (all five classes)
+     - in/out
+     - as at the top level
+   * - fsb_tx
+     - ``quad_tx_data``
+     - out
+     - 512
+   * - fsb_tx
+     - ``quad_tx_valid``, ``quad_tx_payload``, ``quad_tx_beat``, ``quad_tx_store``, ``quad_tx_replay``, ``quad_tx_train``
+     - out
+     - 1 each
+   * - fsb_tx
+     - ``quad_tx_index``
+     - out
+     - 8
+   * - fsb_tx
+     - ``quad_tx_train_position``
+     - out
+     - 5
+   * - fsb_tx
+     - ``quad_tx_train_status``
+     - out
+     - 2
+   * - fsb_tx
+     - ``train_send``, ``train_finish``
+     - in
+     - 1 each
+   * - fsb_tx
+     - ``train_status``
+     - in
+     - 2
+   * - fsb_tx
+     - ``tx_up``, ``replay_started``
+     - out
+     - 1 each
+   * - fsb_tx
+     - ``peer_ack``, ``local_ack``
+     - in
+     - 10
+   * - fsb_tx
+     - ``peer_nak``, ``local_nak``
+     - in
+     - 8
+   * - fsb_tx
+     - ``peer_credit``, ``local_credit``
+     - in
+     - 40
+   * - fsb_rx
+     - ``quad_rx_share``, ``quad_rx_read_data``
+     - in
+     - 1024 each
+   * - fsb_rx
+     - ``quad_rx_share_valid``, ``quad_rx_share_payload``, ``quad_rx_read_valid``
+     - in
+     - 8 each
+   * - fsb_rx
+     - ``quad_rx_crc_partial``
+     - in
+     - 256
+   * - fsb_rx
+     - ``quad_rx_write_index``, ``quad_rx_read_index``
+     - out
+     - 7 each
+   * - fsb_rx
+     - ``quad_rx_read``
+     - out
+     - 1
+   * - fsb_rx
+     - ``fab_rx_*`` (all five classes)
+     - in/out
+     - as at the top level
+   * - fsb_rx
+     - ``rx_enable``
+     - in
+     - 1
+   * - fsb_rx
+     - ``pool``
+     - in
+     - 35
+   * - fsb_rx
+     - ``peer_ack``, ``local_ack``
+     - out
+     - 10
+   * - fsb_rx
+     - ``peer_nak``, ``local_nak``
+     - out
+     - 8
+   * - fsb_rx
+     - ``peer_credit``, ``local_credit``
+     - out
+     - 40
+   * - fsb_rx
+     - ``crc_error``, ``nak_issued``, ``hunt_request``, ``retrain_request``
+     - out
+     - 1 each
+   * - fsb_train
+     - ``quad_train_found``, ``quad_train_mark``, ``quad_train_ready``, ``quad_train_end``
+     - in
+     - 8 each
+   * - fsb_train
+     - ``train_search``, ``train_hunt``, ``train_align``
+     - out
+     - 1 each
+   * - fsb_train
+     - ``train_send``, ``train_finish``, ``rx_enable``
+     - out
+     - 1 each
+   * - fsb_train
+     - ``train_status``
+     - out
+     - 2
+   * - fsb_train
+     - ``tx_up``, ``hunt_request``, ``retrain_request``, ``link_enable``, ``retrain``
+     - in
+     - 1 each
+   * - fsb_train
+     - ``rx_aligned``, ``rx_up``, ``link_up``, ``retrain_count``
+     - out
+     - 1 each
+   * - fsb_apb
+     - ``apb_psel`` .. ``apb_pslverr``
+     - in/out
+     - as at the top level
+   * - fsb_apb
+     - ``link_enable``, ``retrain``
+     - out
+     - 1 each
+   * - fsb_apb
+     - ``pool``
+     - out
+     - 35
+   * - fsb_apb
+     - ``rx_aligned``, ``rx_up``, ``tx_up``, ``link_up``
+     - in
+     - 1 each
+   * - fsb_apb
+     - ``crc_error``, ``nak_issued``, ``replay_started``, ``retrain_count``
+     - in
+     - 1 each
 
 ``retrain`` and the event inputs of ``fsb_apb`` are one-cycle pulses on
 ``link_clk``. ``quad_tx_*`` and ``quad_rx_write_index``, ``quad_rx_read`` and
@@ -545,6 +654,234 @@ accepts any placement. A NAK with nothing unacknowledged starts no replay; the
 next flit carries the new ``echo``. Messages already packed into a flit that
 has not left when training is entered are dropped with the link state, so the
 gap at a retrain can include them (see `Messages lost at a retrain`_).
+
+Floorplan
+---------
+
+Both levels follow the data, which enters from the PHY on the south edge and
+leaves for the fabric on the north edge. Each quad carries a 128-bit
+column from its lanes to its fabric pins (see `Striping`_), so only the
+header, CRC, flag, training and control signals run along the row.
+
+Quad
+~~~~
+
+The quad is twice as tall as wide. Its core holds the synthesized cells and
+memories at a starting utilization of 54%, with the width rounded to 1.08 um
+steps so that the height is a whole number of row pairs. The margin above and
+below is twice the side margin, so the die is exactly 2:1 too. The current
+layout is run ``quad_aspect_final`` in the run table.
+
+============================ ==================================================
+item                         figure
+============================ ==================================================
+cell and memory area         3,112 um2
+core area at 54%             5,763 um2, 53.7 um wide at 2:1, rounded to 54.00 um
+core, utilization            54.00 x 108.00 um, 53.4%
+die (margins 1.08, 2.16 um)  56.16 x 112.32 um
+============================ ==================================================
+
+The lane logic (FIFO, deskew windows, framing, CRC partials and the transmit
+output register) is placed in the southern third, by the PHY pins, with no
+region constraint. The four memories stand flush with the west and east core
+edges in the northern two thirds, the replay stripe (``fakeram_256x64``,
+42 um tall) against the north edge and the receive stripe
+(``fakeregfile_128x64``, 33.6 um) under it. Their pins are on M4 along their
+west edge, so the west copies are mirrored (``MY``) to face the centre channel
+like the east ones. Note that the stack is 75.6 um tall, so it reaches
+3.7 um into the southern third. We kept the utilization and aspect ratio
+rather than grow the core by about 5%.
+
+The east memories are moved west from the core's edge one site at a time
+until no M5 track (0.012 um plus a multiple of 0.048 um) lies less than
+0.03 um inside their west edge. A via on such a track meets the ends of the M4
+pins, and with a track 6 nm inside, routing ended with 342 violations.
+
+Rows are cut 1.08 um beside each memory and 0.54 um above and below it, and a
+soft blockage 2.16 um deep in front of each pin edge leaves that room to the
+buffers on the memory nets. All pins are on M5 tracks. Signals route on M2 to
+M6 and clocks on M4 to M6, because M7 and above belong to the top.
+
+====== ====== ========= ======================================================
+edge   pins   spacing   order, west to east
+====== ====== ========= ======================================================
+south  129    0.42 um   lane by lane, received bits before transmitted bits,
+                        ``rx_clk`` between lanes 1 and 2
+north  410    0.132 um  beat 0 of the shares over the west memories, then
+                        receive, training and scan ports, ``link_clk``,
+                        transmit ports, and beat 1 over the east memories
+====== ====== ========= ======================================================
+
+Top
+~~~
+
+The eight quads stand in a row along the south edge, ``u_quad0`` at the west,
+at a stride rounded up to the M5 pitch so that their pins stay on tracks. The
+4.32 um channels have no rows, since a cell there would sit far below its band.
+
+The quads stand 3.24 um (12 rows) above the core's south edge, and their
+1.08 um row halo leaves eight full-width rows under them. Each PHY data pin
+lies directly under its quad's pin, and its one ``BUFx2`` is fixed at the
+nearest free site above it, in the second row for even bits and the third for
+odd bits. A soft blockage keeps other cells out of these rows. Each
+``rx_clk_q`` pin lies under its quad's ``rx_clk`` pin and has no buffer.
+
+The band of top logic above the row takes the larger of two heights, rounded
+up to 2.16 um (eight rows). One puts the nets along the row on half the tracks
+of M4 and M6 (18.2 per um). These are the nets that join quads of both halves
+and the header, CRC, flag and training bits of each quad. The other holds the
+top's cells, each flop at its scan flop's size, at 50% utilization. The cells
+decide it.
+
+============================ ==================================================
+item                         figure
+============================ ==================================================
+stride, channel              60.48 um, 4.32 um
+core width                   7 x 60.48 + 56.16 = 479.52 um
+nets along the row           610, which need 33.5 um
+top cells with scan flops    14,723 um2, which need 61.4 um
+band                         62.64 um
+core height                  3.24 + 112.32 + 1.08 (halo) + 62.64 = 179.28 um
+die (margin 2.16 um)         483.84 x 183.60 um
+============================ ==================================================
+
+After repair 1,040 to 1,196 nets cross the centre of the row, so placement
+aims its routability at 90% of the tracks to relieve the band's foot there.
+
+``link_clk`` enters on the south edge at the die's centre, in the channel
+between quads 3 and 4. On the north edge each column's fabric pins (416 at
+0.135 um) lie over their quad and the 24 handshakes over the centre channel.
+The west edge holds the scan pins, ``scan_en``, ``test_mode``, both resets,
+``apb_clk`` and the APB ports on M4. Signals route on M2 to M7 and clocks from
+M4, and M8 and M9 carry power. Over the quads only M7 is free, so the nets
+along the row have to find their tracks in the band.
+
+Clocks
+------
+
+All trees use LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``) like the flops,
+and gates are never cloned. Clock wires are estimated at M5's resistance,
+since the platform's price of about three times that overbuffers the tree.
+The skew bound of 30 ps at both levels is the port registers' window in the
+timing constraints document (section Partition port budgets).
+
+In the quad, ``link_clk`` enters at the centre of the north edge. Its 14 branch
+gates (replay and receive stripes, the top interface's wide registers,
+training) are placed in two rows right under the pin and held there, so a
+closed gate also stops its share of the tree. The ungated branch serves the
+lane paths (word and bit select, CRC partial, transmit output register) and
+the idle framing, which takes the header and CRC bits of each flit. The 48
+deskew slot gates stay with their registers. The memories' clock pins sit on
+their stripe's gated branch like any register, at 184 to 223 ps against the
+registers' 173 to 232 ps.
+
+``rx_clk`` enters on the south edge between lanes 1 and 2 and stays in the
+southern third, where it clocks the input register, the write pointer and the
+FIFO's eight entry gates. The PHY launches each word as ``rx_clk`` reaches the
+pin, so the quad delays each ``phy_rx_data`` bit by the insertion delay of
+its own ``rx_clk`` tree (the timing constraints document, section Partition
+port budgets). The quad's timing view then shows a hold requirement of -95 ps
+on these pins at the fast corner, so the top has nothing to meet there.
+
+At the top, the channel has no rows, so the first ``link_clk`` buffer stands
+at the foot of the band, about 119 um above the pin. The tree drives the 1,154
+gates of the column slices, receive store and egress buffers, 972 ungated
+registers and the quads' ``link_clk`` pins, which it reaches earlier by each
+quad's insertion delay as read from the quad's timing view. Only the root's
+nets get double spacing, since the band is short of tracks along the row.
+``apb_clk`` enters on the west edge and reaches only the APB block, and each
+``rx_clk_q`` is kept as a plain wire to its quad.
+
+The figures are from the run records Quad clock tree (before the 2:1 die) and
+Top clock trees (before the PHY port rows), at the slow corner. The top's
+16.7 ps leaves out routing and derates, with which the timer puts its
+registers up to 94.2 ps apart.
+
+================= ======== =================================== ======= ==============
+tree              buffers  sinks                               skew    latency
+================= ======== =================================== ======= ==============
+quad ``link_clk`` 138      14 branch gates, 48 slot gates,     25.5 ps 202.1-227.6 ps
+                           ungated registers
+quad ``rx_clk``   49       input, pointer, 8 entry gates       2.9 ps
+top ``link_clk``  2,578    1,154 gates, 972 registers, 8 quads 16.7 ps 251.9-489.0 ps
+                           (173.6-211.4 ps inside)
+top ``apb_clk``   15       55 registers                                189.5-190.8 ps
+top ``rx_clk_q``  0        one quad pin                                11.0 ps
+================= ======== =================================== ======= ==============
+
+Power and scan
+--------------
+
+The quad has 70 clock gates (14 branch gates, 48 deskew slot gates and 8 FIFO
+entry gates) and the top 1,154. A reset forces all gate enables on (see
+`Resets`_), and ``test_mode`` holds all gates open. At idle the quad's payload
+gates stay closed, because they open only from the quad's copy of the flit
+type in beat 0. What stays clocked is the ``rx_clk`` input register, one FIFO
+entry and one deskew slot per lane a cycle, and the ungated branch. The top
+keeps its ungated registers clocked and opens a column's gates only for
+payload. The target for idle power is 18% of full-load power at most. The
+last measurement gave 31.5%, so the target is not met, and the quads set the
+miss. The metrics document (Own checks of the targets, section Results)
+tabulates the flops clocked at idle.
+
+Power grid
+~~~~~~~~~~
+
+Every layer from M5 up joins only its neighbours, because a via stack over two
+layers leaves pads wider than M6 and M7 allow. V6 and above use a wider cut
+pitch, since the default via arrays there break the cut spacing rules. Sizes
+are in um.
+
+===== ========== ===== ======= ===== ==============================================
+level layer      width spacing pitch joined to
+===== ========== ===== ======= ===== ==============================================
+both  M1, M2     0.018         0.54  each other, M2 to M5
+both  M5         0.12  0.072   4.32  M2, M6 and the memories' M4 bars (quad)
+quad  M6 (pins)  0.288 0.096   4.32  M5 and the top's M7 straps
+top   M6         0.288 0.096   10.8  M5, M7 (V6 cut pitch 0.08)
+top   M7         0.544 1.0     10.8  M6, M8 and the quads' M6 pins
+top   M8         1.6   1.0     10.8  M7 (V7 cut pitch 0.114), M9
+top   M9 (pins)  1.6   1.0     10.8  M8 (V8 cut pitch 0.114), bumps
+===== ========== ===== ======= ===== ==============================================
+
+The IR drop is split between the levels, at most 1% in a quad and 2% at the
+top on each rail. No bump plan is specified, so sign-off feeds the M9 straps
+from an assumed array of bumps 50 um apart on each rail. The drops measured
+so far (metrics document, section Results) are from earlier layouts, and
+the top's leaves out the quads' current.
+
+Scan
+~~~~
+
+Every flop but the synchronizers' is a scan flop. Both stages of each two-flop
+synchronizer stay plain, so no chain starts or ends on a first stage. Chains
+are stitched after global placement, one clock to a chain, each through a
+vertical strip of its clock's flops.
+
+The interface has 41 chains. Each quad's ``rx_clk`` domain is one chain, and
+its ``link_clk`` flops are split into three of about that length. The top's
+``link_clk`` flops take eight chains and the APB domain one. At 100 MHz a
+load of the longest chain takes 3,154 x 10 ns = 31.5 us, while the quads'
+chains finish in 6.2 us. The lengths are from the last scan shift check.
+
+================ ======== ====== =============== ===============
+chains           clock    count  length          flops
+================ ======== ====== =============== ===============
+quad 0 to 2      link_clk 3      615             1,845 per quad
+quad 3           rx_clk   1      582             582 per quad
+top 4q to 4q+3   as quad  32     as quad         19,416
+top 32 to 39     link_clk 8      3,153 or 3,154  25,225
+top 40           apb_clk  1      49              49
+================ ======== ====== =============== ===============
+
+``scan_en`` reaches the scan flops through a buffer tree, at a fanout of at
+most 44 in the quad and 32 at the top. The SDC holds ``scan_en`` and
+``test_mode`` constant, so the timer gives their trees no slew, and the top's
+flow repairs both trees once after global route with the case analysis
+lifted. In shift, hold is the check that matters (the timing constraints
+document, section Shift mode). In the quad nearly all hold buffers sit between
+one flop's output and the next flop's scan input. We have not checked whether
+chains ordered by clock gate would save most of them.
 
 Size
 ----

@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells
-# The M6 straps are the pins that the top's M9 straps land on, so their pitch
+# The M6 straps are the pins that the top's M7 straps land on, so their pitch
 # is the quad's share of the top grid.
 define_pdn_grid -name quad -voltage_domains CORE -pins M6
 add_pdn_stripe -grid quad -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -151,43 +151,43 @@ Partition ports
 ``rx_clk`` are on ``link_clk``. Every output is driven by a register. Numbers
 in the timing column are ``link_clk`` cycles.
 
-============================= ===== ===== ==============================================
-port                          dir   width description
-============================= ===== ===== ==============================================
-``link_clk``                  in    1     link clock
-``link_rst_n``                in    1     link reset, synchronous to ``link_clk``, active low
-``rx_clk``                    in    1     receive word clock
-``scan_en``, ``test_mode``    in    1     scan enable, test mode
-``scan_in``, ``scan_out``     in/out 4    chains 0 to 2 on ``link_clk``, chain 3 on ``rx_clk``
-``phy_rx_data``               in    64    received words of the quad's four lanes
-``phy_tx_data``               out   64    transmitted words of the quad's four lanes
-``rx_share``                  out   128   received share, beat 0 in [63:0], beat 1 in [127:64]
-``rx_share_valid``            out   1     a whole share is on ``rx_share`` (one cycle in two while framing)
-``rx_share_payload``          out   1     the share's flit-type copy; payload bits of ``rx_share`` are valid only when it is high
-``rx_crc_partial``            out   32    local CRC of the share's 124 message bits, valid with ``rx_share_valid``
-``rx_write_index``            in    7     receive-stripe index for the next payload share
-``rx_read``                   in    1     read the receive stripe at ``rx_read_index``
-``rx_read_index``             in    7     receive-stripe read index
-``rx_read_data``              out   128   receive-stripe entry, beat 0 in [63:0], beat 1 in [127:64]
-``rx_read_valid``             out   1     ``rx_read_data`` is valid, three cycles after ``rx_read``
-``train_search``              in    1     RX training: search, align and watch markers; no framing
-``train_hunt``                in    1     search for the marker while up, framing continues
-``train_align``               in    1     set the lanes' word offsets from their marker ages
-``train_found``               out   1     all four lanes hold a marker detection no older than the window (in a hunt: found since the hunt began)
-``train_mark``                out   1     marker at the aligned position on all four lanes
-``train_ready``               out   1     status word *ready* on all four lanes after a marker
-``train_end``                 out   1     end marker at the aligned position on all four lanes
-``tx_data``                   in    64    transmit beat of the quad's share
-``tx_valid``                  in    1     ``tx_data`` is a beat to send
-``tx_payload``                in    1     the beat belongs to a payload flit
-``tx_beat``                   in    1     0 for beat 0 (replay macro A), 1 for beat 1 (macro B)
-``tx_store``                  in    1     write ``tx_data`` into the replay stripe at ``tx_index``
-``tx_replay``                 in    1     send the replay-stripe word of ``tx_beat`` at ``tx_index``
-``tx_index``                  in    8     replay-stripe index, ``seq mod 256``
-``tx_train``                  in    1     send the training pattern word
-``tx_train_position``         in    5     position of the word in the 32-word training period
-``tx_train_status``           in    2     0 not ready, 1 ready, 2 end period
-============================= ===== ===== ==============================================
+============================= ====== ===== ==============================================
+port                          dir    width description
+============================= ====== ===== ==============================================
+``link_clk``                  in     1     link clock
+``link_rst_n``                in     1     link reset, synchronous to ``link_clk``, active low
+``rx_clk``                    in     1     receive word clock
+``scan_en``, ``test_mode``    in     1     scan enable, test mode
+``scan_in``, ``scan_out``     in/out 4     chains 0 to 2 on ``link_clk``, chain 3 on ``rx_clk``
+``phy_rx_data``               in     64    received words of the quad's four lanes
+``phy_tx_data``               out    64    transmitted words of the quad's four lanes
+``rx_share``                  out    128   received share, beat 0 in [63:0], beat 1 in [127:64]
+``rx_share_valid``            out    1     a whole share is on ``rx_share`` (one cycle in two while framing)
+``rx_share_payload``          out    1     the share's flit-type copy; payload bits of ``rx_share`` are valid only when it is high
+``rx_crc_partial``            out    32    local CRC of the share's 124 message bits, valid with ``rx_share_valid``
+``rx_write_index``            in     7     receive-stripe index for the next payload share
+``rx_read``                   in     1     read the receive stripe at ``rx_read_index``
+``rx_read_index``             in     7     receive-stripe read index
+``rx_read_data``              out    128   receive-stripe entry, beat 0 in [63:0], beat 1 in [127:64]
+``rx_read_valid``             out    1     ``rx_read_data`` is valid, three cycles after ``rx_read``
+``train_search``              in     1     RX training: search, align and watch markers; no framing
+``train_hunt``                in     1     search for the marker while up, framing continues
+``train_align``               in     1     set the lanes' word offsets from their marker ages
+``train_found``               out    1     all four lanes hold a marker detection no older than the window (in a hunt: found since the hunt began)
+``train_mark``                out    1     marker at the aligned position on all four lanes
+``train_ready``               out    1     status word *ready* on all four lanes after a marker
+``train_end``                 out    1     end marker at the aligned position on all four lanes
+``tx_data``                   in     64    transmit beat of the quad's share
+``tx_valid``                  in     1     ``tx_data`` is a beat to send
+``tx_payload``                in     1     the beat belongs to a payload flit
+``tx_beat``                   in     1     0 for beat 0 (replay macro A), 1 for beat 1 (macro B)
+``tx_store``                  in     1     write ``tx_data`` into the replay stripe at ``tx_index``
+``tx_replay``                 in     1     send the replay-stripe word of ``tx_beat`` at ``tx_index``
+``tx_index``                  in     8     replay-stripe index, ``seq mod 256``
+``tx_train``                  in     1     send the training pattern word
+``tx_train_position``         in     5     position of the word in the 32-word training period
+``tx_train_status``           in     2     0 not ready, 1 ready, 2 end period
+============================= ====== ===== ==============================================
 
 Partition timing rules
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -68,7 +68,7 @@ figure                     placed       tree built
 ========================== ============ ============
 setup slack, SS            +84.3 ps     +28.6 ps
 hold slack, worst          +1.3 ps      -80.6 ps
-hold misses                            512
+hold misses                0            512
 hold buffers               0            16,377
 ========================== ============ ============
 

@@ -30,7 +30,7 @@ receive CRC logic                          1.50    4.62
 deskew select logic                        1.29    3.07
 receive column header and CRC registers                    0.52    0.80
 transmit column edge bits                                  0.21    0.26
-store control, link, credit, header, replay                0.72    1.04
+store, link, credit, header, replay flops                  0.72    1.04
 gated egress, ingress and queue flops                      0.05    11.0
 other logic and flops                      3.36    15.4    0.85    16.27
 **total**                                  17.52   41.52   7.12    36.66

@@ -54,7 +54,7 @@ define stage
 	fi
 endef
 
-.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad final-quad abstract-quad synth-link floorplan-link place-link cts-link route-link final-link \
+.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad final-quad abstract-quad abstract-link do-abstract-link handoff signoff synth-link floorplan-link place-link cts-link route-link final-link \
   picture-quad picture-link model test ci ci-flow check-floorplan flow-checks-quad equiv-quad early-quad early-link macro-list-quad macro-list-link clean-quad clean-link
 all: place-quad place-link
 
@@ -242,6 +242,73 @@ final-link: route-link
 clean-link:
 	rm -rf $(LINK)
 
+# Routed top's LEF and one corner's timing view a session, as for the quad
+LINK_VIEW_LIBS_slow = $(CELL_LIBS) $(QUAD)/abstract/fsb_quad_slow.lib
+LINK_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(CELL_LIBS)) $(QUAD)/abstract/fsb_quad_typical.lib
+LINK_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(QUAD)/abstract/fsb_quad_fast.lib
+
+abstract-link: final-link
+	$(call stage,abstract of fsb_link,$(LINK)/stamps/abstract, \
+	  $(call content_hash,$(LINK)/stamps/final flow/common/abstract.tcl), \
+	  $(MAKE) --no-print-directory do-abstract-link)
+
+do-abstract-link:
+	@mkdir -p $(LINK)/abstract
+	@grep -v set_driving_cell $(LINK_RESULTS)/6_final.sdc > $(LINK)/abstract/fsb_link.sdc
+	@for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs="$(LINK_VIEW_LIBS_slow)" ;; \
+	    typical) libs="$(LINK_VIEW_LIBS_typical)" ;; \
+	    fast) libs="$(LINK_VIEW_LIBS_fast)" ;; \
+	  esac; \
+	  ABSTRACT_DB=$(LINK_RESULTS)/6_final.odb ABSTRACT_SDC=$(LINK)/abstract/fsb_link.sdc \
+	  ABSTRACT_SPEF=$(LINK_RESULTS)/6_final.spef ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_LIBS="$$libs $(macro_libs)" ABSTRACT_DIR=$(LINK)/abstract \
+	  $(PNR_CMD) flow/common/abstract.tcl > $(LINK)/abstract/abstract_$$corner.log 2>&1 \
+	    || { tail $(LINK)/abstract/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ---- hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
+# SPEF and each mode's constraints written out whole
+
+HANDOFF = build/handoff
+
+# $(1) level, $(2) results folder, $(3) abstract folder, $(4) slow-corner libraries
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	@cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	@cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	@cp $(3)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	@for corner in slow typical fast; do cp $(3)/$(1)_$$corner.lib $(HANDOFF)/$(1)/; done
+	@for mode in func shift; do \
+	  VIEW_LIBS="$(4) $(macro_libs)" VIEW_NETLIST=$(2)/6_final.v VIEW_TOP=$(1) \
+	  VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=constraints/$(1).$$mode.sdc \
+	  VIEW_OUT=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
+	  $(PNR_CMD) flow/common/write_sdc.tcl > $(HANDOFF)/$(1)/sdc_$$mode.log 2>&1 \
+	    || { tail $(HANDOFF)/$(1)/sdc_$$mode.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)/$(1)
+endef
+
+handoff: abstract-quad abstract-link
+	$(call handoff_level,fsb_quad,$(QUAD_RESULTS),$(QUAD)/abstract,$(CELL_LIBS))
+	$(call handoff_level,fsb_link,$(LINK_RESULTS),$(LINK)/abstract,$(CELL_LIBS) $(QUAD)/abstract/fsb_quad_slow.lib)
+
+# ---- sign-off of every level from this checkout, then the project's own
+# checks. Every step runs, and any failure fails the whole. SIGNOFF_ARGS can
+# add --record.
+SIGNOFF_ARGS ?=
+
+signoff: handoff
+	@failed=0; \
+	signoff run signoff/fsb_quad.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fsb_quad_full || failed=1; \
+	signoff run signoff/fsb_link.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fsb_link_full || failed=1; \
+	for check in scan-shift-quad scan-shift-link four-state metrics; do \
+	  $(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
 # ---- checks
 
 # The flow checks judge the database that CI's flow ends on
@@ -288,18 +355,23 @@ check-floorplan: place-quad
 
 ci-flow: flow-checks-quad check-floorplan
 
-# Continuous integration: every step runs, and any failure fails the whole
-CI_STEPS = \
+# Continuous integration: every step runs, and any failure fails the whole.
+# The checks of the sources (bench, coverage, mutants) need no layout, so
+# they run beside the flow's steps, each with THREADS threads.
+CI_FLOW_STEPS = \
   "$(MAKE) --no-print-directory flow-checks-quad" \
   "$(MAKE) --no-print-directory equiv-quad" \
   "$(MAKE) --no-print-directory early-quad" \
   "$(MAKE) --no-print-directory early-link" \
-  "$(MAKE) --no-print-directory check-floorplan" \
-  "signoff run signoff/fsb_link.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_link"
+  "$(MAKE) --no-print-directory check-floorplan"
+CI_SOURCE_STEP = signoff run signoff/fsb_link.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_link
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p build/ci
+	@( $(CI_SOURCE_STEP) > build/ci/sources.log 2>&1; echo $$? > build/ci/sources.status ) & \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
 	  echo "ci: $$step"; \
 	  if eval "$$step"; then \
 	    passed=$$((passed + 1)); \
@@ -308,6 +380,15 @@ ci:
 	    echo "ci: failed: $$step"; \
 	  fi; \
 	done; \
+	wait; \
+	echo "ci: $(CI_SOURCE_STEP)"; \
+	tail -n 25 build/ci/sources.log; \
+	if [ "$$(cat build/ci/sources.status 2>/dev/null)" = 0 ]; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); \
+	  echo "ci: failed: $(CI_SOURCE_STEP)"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -131,31 +131,35 @@ run                         what it does                                        
                             the skew reversed while ``fab_rx_d`` holds a
                             message, which must be dropped; payload whose lane
                             words are markers (no retrain)
-``test=backpressure``       each class stalled alone; one-cycle ready drops in   Receive stripe reserve; review cases R2,
-                            eight positions between two messages of a class in   R6, R7
+``test=backpressure``       each class stalled alone; one-cycle ready drops in   Receive stripe reserve, Receive delivery;
+                            eight positions between two messages of a class in   review cases R2, R6, R7
                             consecutive flits, every class; staggered stalls
                             then saturation, with fill and cut-through latency
                             back within 100 flits; every class stalled with one
                             message a flit until all 125 credits are held; ready
-                            dropping while the stored path drains
+                            dropping while the stored path drains; D and E
+                            stalled and sent in groups of three flits, then
+                            released together (stored order, below)
 ``test=gating``             payload after a long idle run; payload alternating   Review case R1
                             with single idle flits both ways; one message on a
                             quiet link with its flit corrupted, both ways; D
                             messages behind a low ready while the link idles
-``test=resets``             both resets at minimum length from the start; APB    Resets, Meeting on one resource;
-                            reset alone in mid-traffic (no retrain, link         review cases R4, R9
+``test=resets``             both resets at minimum length from the start; APB    Resets, Training, Meeting on one
+                            reset alone in mid-traffic (no retrain, link         resource; review cases R4, R9
                             registers kept), and in each of six APB cycles of a
                             ``CTRL`` write with an access right after; link
                             reset alone in mid-traffic with ``ID`` read and a
                             ``CTRL`` access failing during it, an access right
-                            after it and one 40 ns later; the far end silent
-                            for four marker searches; resets at minimum length
-                            alone and together; a link reset in each of ten APB
-                            cycles of a ``CTRL`` write; link resets one, two and
-                            three cycles past the minimum in mid-traffic. After
-                            every link reset the run waits until both of the
-                            peer's directions have come up again after its
-                            release
+                            after it and one 40 ns later; the far end silent for
+                            four marker searches; the far end silent with one
+                            training period on quads 0 to 3 and, 192 cycles
+                            later, one on quads 4 to 7 (no retrain); resets at
+                            minimum length alone and together; a link reset in
+                            each of ten APB cycles of a ``CTRL`` write; link
+                            resets one, two and three cycles past the minimum in
+                            mid-traffic. After every link reset the run waits
+                            until both of the peer's directions have come up
+                            again after its release
 ``test=apb``                reset values, unknown offsets, read-only writes,     Registers, Training, Receive stripe
                             pool writes and the sum rule (from the defaults      reserve
                             each pool raised alone by one is refused and
@@ -183,6 +187,27 @@ is idle, which keeps its egress buffer near full while its queue empties. A
 second round does the same for class B with class C as partner and pools of
 102 and 23, which fills about 96 entries. The pools then return to their
 defaults.
+
+The stored order case of ``test=backpressure`` checks that the stored path
+reads the oldest queue head first. Classes D and E are stalled at ``fab_rx``
+while the peer sends them in groups of three flits: D and E together, then E
+alone, then D alone, until both pools of 25 are held. A read of the shared
+entry then takes both heads, and of the two heads behind them E's is the
+older. Both classes are released in the same cycle and stay ready. Each read
+takes the same path to its egress buffer, so once the buffers have drained
+the messages that were held there, the deliveries follow the read order. No
+delivery may then pass a message of the other class that arrived in an
+earlier flit. A DUT that reads D's younger head first delivers it a cycle
+ahead of E's. The case only shows such a fault for the queue tags that the
+groups happen to take after the buffers drain, which depend on the traffic
+since link-up.
+
+The split-marker case of ``test=resets`` holds every flit failing the CRC and
+puts one training period on the lanes of quads 0 to 3, then one on quads 4 to
+7 192 cycles later. A marker search lasts 80 cycles and each new search starts
+from nothing, so no search can see all 32 lanes and the DUT must stay up until
+the peer trains. A search that runs on while flits keep failing sees both
+halves and drops the DUT to training, which the case reports.
 
 ``fsb_quad_front_tb`` trains one quad as the top does (``train_align`` two
 cycles after ``train_found``, ``train_search`` cleared when ``train_end`` is
@@ -268,31 +293,32 @@ Results
 -------
 
 One pass of ``tb/run.sh`` on RTL commit ``f5aa94d``, seed 1 as the script
-runs it, on a machine with a load of about 16 on 15 cores; times are
+runs it, on a machine with a load of about 24 on 15 cores; times are
 wall-clock seconds.
 
 ===================== ======= =========== ==================================================
 run                   result  time (s)    figures
 ===================== ======= =========== ==================================================
-quad_front wide       pass    0.1         ``front_cycles`` 6
-quad_front narrow     pass    0.1         ``front_cycles`` 7
+quad_front wide       pass    0.0         ``front_cycles`` 6
+quad_front narrow     pass    0.0         ``front_cycles`` 7
 quad_front small      pass    0.1         ``front_cycles`` 6
 quad_front no_skew    pass    0.1         ``front_cycles`` 7
-sustained_workload    pass    1.8         ``slot_fill_pct`` 99.8, ``rx_latency_cycles`` 7,
+sustained_workload    pass    1.9         ``slot_fill_pct`` 99.8, ``rx_latency_cycles`` 7,
                                           ``load_from_ns`` 446, ``load_to_ns`` 2046,
                                           ``cycles`` 2147
-idle                  pass    0.7         ``idle_from_ns`` 346, ``idle_to_ns`` 746,
+idle                  pass    0.8         ``idle_from_ns`` 346, ``idle_to_ns`` 746,
                                           ``cycles`` 847
-errors                pass    4.1         ``replay_latency_cycles`` 7, ``cycles`` 4334
-training              pass    1.9         ``cycles`` 1914
-backpressure          pass    5.8         ``cycles`` 6581
-gating                pass    1.5         ``cycles`` 1936
-resets                pass    5.3         ``cycles`` 7286
-apb                   pass    14.9        ``cycles`` 17721
+errors                pass    3.1         ``replay_latency_cycles`` 7, ``cycles`` 4334
+training              pass    1.5         ``cycles`` 1914
+backpressure          pass    4.6         ``cycles`` 6871
+gating                pass    1.2         ``cycles`` 1936
+resets                pass    6.2         ``cycles`` 7896
+apb                   pass    11.5        ``cycles`` 17721
 ===================== ======= =========== ==================================================
 
-The eight top-level runs take 36.0 s in all under that load, without the
-builds. In the ``training`` run the DUT loses class A message ``0x66``, taken
+The eight top-level runs take 30.8 s in all under that load, without the
+builds. In the sign-off bench check they took 36.4 s together (run
+``mut_new``), against 32.6 s before the stored order and split-marker cases. In the ``training`` run the DUT loses class A message ``0x66``, taken
 in cycle 795, at the peer's retrain; its last flit ends in cycle 804 and the
 first word after it is at ``phy_tx_data`` in cycle 805, ten cycles later, so
 the loss is allowed.
@@ -309,48 +335,66 @@ Mutant check
 The sign-off mutant check draws 30 mutants over all modules and 20 in the
 control logic of the synthesised ``fsb_link`` and runs the bench on each. With
 the bench before the pool rule from the defaults and the deep receive queues,
-it caught 20 of 30 and 16 of 20. With them it catches 23 of 30 (76.7%, one
-more proved equivalent; the check asks for 85%) and 18 of 20, all five new
-catches in ``test=apb``: the pool rule catches the sum computed with the old
-value of the pool being written, and the deep queues catch class A's queue
-wrapping at 64, class A's egress reservation read from class E's count, and
-two faults in the per-entry remaining counts (entry 95 updated together with
-entry 91, entry 67 updated with every other entry), which free a shared entry
-while one of its messages still waits. The link resets past the minimum length
-catch none of the reset-term mutants.
+it caught 20 of 30 and 16 of 20. With them it caught 23 of 30 (one more proved
+equivalent) and 18 of 20, all five new catches in ``test=apb``: the pool rule
+catches the sum computed with the old value of the pool being written, and the
+deep queues catch class A's queue wrapping at 64, class A's egress reservation
+read from class E's count, and two faults in the per-entry remaining counts
+(entry 95 updated together with entry 91, entry 67 updated with every other
+entry), which free a shared entry while one of its messages still waits. The
+link resets past the minimum length catch none of the reset-term mutants.
+
+The stored order and split-marker cases were then added for two of the nine
+survivors, and the check was run again on the same draw (run ``mut_new``):
+
+============================== ============ ============
+bench                          all modules  control
+============================== ============ ============
+bar                            26 of 30     14 of 20
+before the two cases           23 of 30     18 of 20
+with them (``mut_new``)        25 of 30     18 of 20
+============================== ============ ============
+
+The two new catches:
+
+* D's second queue tag with bit 4 stuck at 0 where it is compared with E's
+  second tag, in the next-cycle age relation of the stored path. When one read
+  takes both heads, D's younger second head is then read before E's older
+  one. The stored order case sees a D message delivered a cycle ahead of an E
+  message that arrived a flit earlier.
+* A hunt request during a running marker search restarting its 80-cycle
+  timer. The search then never ends while flits keep failing, and collects the
+  two halves of the split-marker case into one find.
 
 The survivors, and why the bench cannot show them at the pins:
 
-* A header bit of quad 0's receive-stripe write data inverted: the top never
-  reads that bit back from the stripe.
-* Quad 4's beat-1 payload gate open whenever out of reset instead of only in
-  reset: the register has no reset value, and it still holds the beat-1 data
-  in the cycle that ``rx_share_valid`` marks.
-* The oldest-first tag of the stored path (one bit of class D's second tag):
-  it changes which class the stored path serves first. The order across
-  classes is free, and the slot fill and latency after stalls stay within
-  their bounds.
-* A hunt request during a running marker search restarts its 80-cycle timer:
-  the search runs on while flits keep failing instead of stopping and
-  starting again four flits later, so a retraining peer is found at most one
-  training period sooner. Payload whose lane words are markers does not make
-  a search find them (tried with a search running), so the longer search
-  shows nothing.
-* The free list's hand-out compare of entry 57 matching entry 25: entry 57 is
+* A header bit of quad 0's receive-stripe write data inverted. The stored path
+  takes only bits 12 to 123 of ``rx_read_data`` (commands and data), so the
+  header and CRC bits that the stripe keeps are never read by the top.
+* Quad 4's beat-1 payload gate open whenever out of reset, and closed in
+  reset. The register behind it has no reset value, and it still loads the
+  beat-1 word in the cycle before ``rx_share_valid``, which is when the
+  stripe and the top's column registers take the share. Its other loads
+  change payload bits that are only valid with ``rx_share_payload``.
+* The free list's hand-out compare of entry 57 matching entry 25. Entry 57 is
   marked taken at the first hand-out of entry 25 and never handed out, so one
-  of 128 entries is lost until the next clear. At most 125 messages are held
-  and the remaining entries still cover the flits awaiting their CRC verdict;
-  the ``backpressure`` run holds all 125 credits one message a flit without a
-  fault.
-* Row 87 of class E's queue clocked by the inverted link clock: the row takes
-  the same data half a cycle later, a timing change only.
-* The CRC check enabled while the receiver is held in training: a flit also
-  needs all eight columns valid, which the framers do not give in training.
-  A ``CRC_ERRORS`` read before and after the three link drops of the deep
-  queues was tried on this mutant and showed no change.
-* Quad 6 lane 3's marker age without its reset: the age is cleared whenever a
-  marker is taken and only used after one is.
-* Column 0's class E ingress gate not forced on in reset: the register behind
+  of 128 entries is lost until the next clear. A full stripe needs 128 entries
+  only with 125 messages in separate entries and three flits awaiting their
+  verdict. The first six messages of a stalled class are in its egress
+  buffer, which holds no stripe entry, so at most 119 entries are occupied
+  and 122 in use, under the 127 left.
+* Row 87 of class E's queue clocked by the inverted link clock. The row loads
+  the same data half a cycle early. A read of the row in the cycle of its
+  write happens only for the element three behind the head, and that read is
+  bypassed by the pushed element, so nothing changes in a zero-delay
+  simulation. The fault is one of timing only.
+* The CRC check's enable stuck on. The check then also passes on flits while
+  the receiver is held cleared, but the sequence logic, free list and store
+  are held cleared too and take nothing from them. Only the store's
+  clock-gate enable changes.
+* Quad 6 lane 3's marker age without its reset. The age is used only while
+  the lane holds a detection, and taking a detection clears it.
+* Column 0's class E ingress gate not forced on in reset. The register behind
   it holds command data only, without a reset value, and is loaded when a
   message is taken, before it is sent.
 

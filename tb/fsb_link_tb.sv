@@ -179,6 +179,14 @@ module fsb_link_tb;
   message_t last_message [CLASSES];
   int unsigned valid_since [CLASSES];
 
+  // Delivery cycles at fab_rx
+  typedef struct {
+    int c;
+    int unsigned cycle;
+  } logged_delivery_t;
+  bit log_deliveries;
+  logged_delivery_t delivery_log [$];
+
   // Latency
   bit measure_latency;
   int rx_latency_max = -1;
@@ -606,6 +614,12 @@ module fsb_link_tb;
       repeat (later + 1)
         void'(expect_at_dut[c].pop());
       return;
+    end
+    if (log_deliveries) begin
+      logged_delivery_t d;
+      d.c = c;
+      d.cycle = cycle;
+      delivery_log.push_back(d);
     end
     last_latency[c] = valid_since[c] - e.last_word_cycle - FRONT_CYCLES;
     if (measure_latency) begin

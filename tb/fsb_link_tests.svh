@@ -277,6 +277,89 @@ task automatic test_training();
   drain(2000);
 endtask
 
+// The stored path reads the oldest queue head first. D and E are stalled while the peer sends them in
+// groups of three flits (D and E together, E alone, D alone), so that a read often takes both heads and
+// the next two differ in age. Both are then released together, and with ready high throughout no
+// delivery may pass an older message of the other class.
+task automatic stored_order();
+  int classes [2] = '{3, 4};
+  int unsigned flit_of [2][POOL_DEFAULT];
+  int unsigned taken [2][2 * POOL_DEFAULT];
+  int count [2] = '{0, 0};
+  int sent [2] = '{0, 0};
+  int flits;
+  int passed_max;
+  int passed_at;
+  set_peer_sources(0, 0);
+  set_sinks(0);
+  wait_quiet(1000);
+  sink_mode[3] = 1;
+  sink_mode[4] = 1;
+  flits = 0;
+  while (sent[0] < POOL_DEFAULT || sent[1] < POOL_DEFAULT) begin
+    for (int step = 0; step < 3; step++) begin
+      bit both;
+      int only;
+      both = step == 0;
+      only = step == 1 ? 1 : 0;
+      peer.max_messages = both ? 2 : 1;
+      for (int x = 0; x < 2; x++)
+        if ((both || x == only) && sent[x] < POOL_DEFAULT) begin
+          int c;
+          c = classes[x];
+          peer.ingress[c].push(random_message(c, peer_serial[c], sent[x] % 3 == 0));
+          peer_serial[c]++;
+          flit_of[x][sent[x]] = flits;
+          sent[x]++;
+        end
+      while (peer.ingress[3].size() != 0 || peer.ingress[4].size() != 0)
+        @(posedge link_clk);
+      flits++;
+    end
+  end
+  wait_cycles(40);
+  if (expect_at_dut[3].size() != POOL_DEFAULT || expect_at_dut[4].size() != POOL_DEFAULT)
+    fail($sformatf("%0d D and %0d E messages held with both stalled, the pools hold %0d each",
+                   expect_at_dut[3].size(), expect_at_dut[4].size(), POOL_DEFAULT));
+
+  delivery_log.delete();
+  log_deliveries = 1;
+  sink_mode[3] = 0;
+  sink_mode[4] = 0;
+  wait_quiet(500);
+  log_deliveries = 0;
+  foreach (delivery_log[i])
+    for (int x = 0; x < 2; x++)
+      if (delivery_log[i].c == classes[x]) begin
+        if (count[x] < 2 * POOL_DEFAULT)
+          taken[x][count[x]] = delivery_log[i].cycle;
+        count[x]++;
+      end
+
+  passed_max = 0;
+  passed_at = 0;
+  if (count[0] != POOL_DEFAULT || count[1] != POOL_DEFAULT)
+    fail($sformatf("%0d D and %0d E messages delivered after the release, %0d each sent", count[0], count[1],
+                   POOL_DEFAULT));
+  for (int x = 0; x < 2; x++)
+    for (int k = 0; k < count[x] && k < POOL_DEFAULT; k++) begin
+      int passed;
+      passed = 0;
+      for (int j = 0; j < count[1 - x] && j < POOL_DEFAULT; j++)
+        if (flit_of[1 - x][j] < flit_of[x][k] && taken[1 - x][j] > taken[x][k])
+          passed++;
+      if (passed > passed_max) begin
+        passed_max = passed;
+        passed_at = taken[x][k];
+      end
+    end
+  $display("stored D and E deliveries pass at most %0d older messages of the other class", passed_max);
+  if (passed_max > 0)
+    fail($sformatf("a stored delivery at cycle %0d passes %0d older messages of the other class", passed_at,
+                   passed_max));
+  peer.max_messages = 3;
+endtask
+
 // Stalls at fab_rx, single-cycle ready drops, staggered stalls, a full receive stripe
 task automatic test_backpressure();
   int baseline;
@@ -376,6 +459,8 @@ task automatic test_backpressure();
   wait_cycles(400);
   peer.max_messages = 3;
   drain(2000);
+  stored_order();
+  drain(1000);
 endtask
 
 // Clock gates: payload after long idle, alternating idle flits, quiet replays, data behind a stall
@@ -503,6 +588,33 @@ task automatic test_resets();
   wait_cycles(30);
   wait_up(3000);
   wait_cycles(100);
+
+  // Markers on quads 0 to 3, and on quads 4 to 7 two searches later, while every flit fails. No one
+  // search sees all lanes, so the DUT stays up until the peer trains.
+  begin
+    int starts_before;
+    starts_before = dut_train_starts.size();
+    peer.silent = 1;
+    wait_cycles(40);
+    peer.silent_position = 0;
+    peer.silent_train_lanes = {{LANES / 2{1'b0}}, {LANES / 2{1'b1}}};
+    wait_cycles(TRAIN_PERIOD);
+    peer.silent_train_lanes = '0;
+    wait_cycles(2 * HUNT_CYCLES);
+    peer.silent_position = 0;
+    peer.silent_train_lanes = {{LANES / 2{1'b1}}, {LANES / 2{1'b0}}};
+    wait_cycles(TRAIN_PERIOD);
+    peer.silent_train_lanes = '0;
+    wait_cycles(HUNT_CYCLES);
+    if (dut_train_starts.size() != starts_before)
+      fail($sformatf("the DUT trains at cycle %0d from markers that no single search could see",
+                     dut_train_starts[starts_before]));
+    peer.request_retrain();
+    peer.silent = 0;
+    wait_cycles(30);
+    wait_up(3000);
+    wait_cycles(100);
+  end
 
   // Link reset at its minimum length, then both resets at their minimum together
   link_reset(link_reset_min_cycles);

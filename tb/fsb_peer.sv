@@ -49,6 +49,8 @@ package fsb_peer_pkg;
 
     // Knobs
     bit silent;
+    logic [LANES-1:0] silent_train_lanes;
+    int silent_position;
     bit hold_payload;
     bit idle_between;
     bit shuffle_slots;
@@ -193,6 +195,7 @@ package fsb_peer_pkg;
       tx_fault_seq = -1;
       tx_fault_field = -1;
       rx_fault_field = -1;
+      silent_train_lanes = '0;
       replay_latency_max = -1;
       for (int c = 0; c < CLASSES; c++) begin
         sink_ready[c] = 1;
@@ -863,7 +866,14 @@ package fsb_peer_pkg;
             far_rx = receiver_step(far_rx, '0, events);
           beat = 1 - beat;
         end
-        return '0;
+        word = '0;
+        if (silent_train_lanes != '0) begin
+          for (int l = 0; l < LANES; l++)
+            if (silent_train_lanes[l])
+              word[16 * l +: 16] = train_word(silent_position, 0);
+          silent_position = (silent_position + 1) % TRAIN_PERIOD;
+        end
+        return word;
       end
       if (tx_state == TX_TRAIN) begin
         int status;

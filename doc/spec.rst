@@ -813,16 +813,27 @@ Power and scan
 --------------
 
 The quad has 70 clock gates (14 branch gates, 48 deskew slot gates and 8 FIFO
-entry gates) and the top 1,154. A reset forces all gate enables on (see
+entry gates) and the top 1,181. A reset forces all gate enables on (see
 `Resets`_), and ``test_mode`` holds all gates open. At idle the quad's payload
 gates stay closed, because they open only from the quad's copy of the flit
 type in beat 0. What stays clocked is the ``rx_clk`` input register, one FIFO
-entry and one deskew slot per lane a cycle, and the ungated branch. The top
-keeps its ungated registers clocked and opens a column's gates only for
-payload. The target for idle power is 18% of full-load power at most. The
-last measurement gave 31.5%, so the target is not met, and the quads set the
-miss. The metrics document (Own checks of the targets, section Results)
-tabulates the flops clocked at idle.
+entry and one deskew slot per lane a cycle, and the ungated branch.
+
+In the top, root gates sit above groups of gates that are mostly closed
+together, so that the tree below them stops as well. One covers the receive
+store's class queues and entry table, one each receive column's egress
+buffers and one each transmit column's nine gates. A root gate is open
+whenever any gate below it can open, so no register sees a different clock
+edge. The store's root gate takes a flag registered a cycle ahead from the
+queues' fill and the messages joining them, because the read decision comes
+too late in the cycle for a gate near the root. It stays closed at idle and
+while every message cuts through. A receive column loads its header and CRC
+bits only with a share, idle flits included, and the sequence and NAK state
+is clocked only for checked flits. The target for idle power is 18% of
+full-load power at most. The last measurement, taken before the root gates,
+gave 31.5%, so the target is not met, and the quads set the miss. The
+metrics document (Own checks of the targets, section Results) tabulates the
+flops clocked at idle.
 
 Power grid
 ~~~~~~~~~~

@@ -172,7 +172,9 @@ module fsb_rx (
   fsb_rx_link u_link (
     .link_clk        (link_clk),
     .link_reset_n    (link_reset_n),
+    .test_mode       (test_mode),
     .clear           (clear),
+    .flit_valid      (flit_valid),
     .flit_payload    (flit_payload),
     .flit_seq        (flit_seq),
     .flit_ack        (flit_ack),

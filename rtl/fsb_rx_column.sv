@@ -48,16 +48,7 @@ module fsb_rx_column #(
   assign share_payload_bits = {share[123:64], share[63:60], share[59:12]};
   assign stored_payload = {read_data[123:64], read_data[63:60], read_data[59:12]};
 
-  // Ungated part, needed for idle flits too
-  logic [31:0] positioned;
-
-  fsb_rx_crc_position #(
-    .QUAD (QUAD)
-  ) u_crc_position (
-    .crc_partial    (crc_partial),
-    .crc_positioned (positioned)
-  );
-
+  // Flags, needed for idle flits too
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       flit_valid <= 1'b0;
@@ -68,7 +59,28 @@ module fsb_rx_column #(
     end
   end
 
-  always_ff @(posedge link_clk) begin
+  // Header slice and CRC bits, loaded with every share, idle flits included.
+  // The centre reads them only under flit_valid or check_valid, which need
+  // all eight columns loaded at the same edge, so a column that holds a
+  // stale share is never looked at.
+  logic        share_clk;
+  logic [31:0] positioned;
+
+  fsb_rx_crc_position #(
+    .QUAD (QUAD)
+  ) u_crc_position (
+    .crc_partial    (crc_partial),
+    .crc_positioned (positioned)
+  );
+
+  fsb_icg u_share_icg (
+    .clk         (link_clk),
+    .enable      (share_valid | !link_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (share_clk)
+  );
+
+  always_ff @(posedge share_clk) begin
     header <= share[11:0];
     crc_bits <= share[127:124];
     crc_positioned <= positioned;
@@ -104,6 +116,18 @@ module fsb_rx_column #(
     hold_payload <= input_payload;
   end
 
+  // Root gate over the five egress buffers' entry and pointer gates. Every
+  // one of those opens only on a write, a valid, the clear or reset, and all
+  // four arrive here from registers at the centre.
+  logic egress_clk;
+
+  fsb_icg u_egress_icg (
+    .clk         (link_clk),
+    .enable      ((|egress_write) | (|egress_valid) | clear | !link_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (egress_clk)
+  );
+
   // Slot select and egress buffers, classes A to E
   for (genvar class_index = 0; class_index < 5; class_index++) begin : g_class
     localparam bit HAS_DATA = (class_index == 2) || (class_index == 3);
@@ -127,7 +151,7 @@ module fsb_rx_column #(
       .WIDTH (WIDTH),
       .DEPTH (EGRESS_DEPTH)
     ) u_egress (
-      .link_clk       (link_clk),
+      .link_clk       (egress_clk),
       .link_reset_n   (link_reset_n),
       .test_mode      (test_mode),
       .clear          (clear),

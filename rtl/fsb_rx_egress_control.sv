@@ -114,8 +114,9 @@ module fsb_rx_egress_control #(
   assign has_data[0] = |(has_data_entry[0] & read_pointer[2]);
   assign has_data[1] = |(has_data_entry[1] & read_pointer[3]);
 
-  // Credit returns, loaded with the pools while the link is down
-  always_ff @(posedge link_clk) begin
+  // Credit returns, loaded with the pools while the link is down. They move
+  // only on take_q, clear or reset, all of which open the control gate.
+  always_ff @(posedge control_clk) begin
     if (!link_reset_n || clear) begin
       for (int class_index = 0; class_index < 5; class_index++) begin
         local_credit[8*class_index +: 8] <= {1'b0, pool[7*class_index +: 7]};

@@ -6,7 +6,9 @@
 module fsb_rx_link (
   input  logic        link_clk,
   input  logic        link_reset_n,
+  input  logic        test_mode,
   input  logic        clear,
+  input  logic        flit_valid,
   input  logic        flit_payload,
   input  logic [9:0]  flit_seq,
   input  logic [9:0]  flit_ack,
@@ -65,8 +67,17 @@ module fsb_rx_link (
   logic [9:0]  held_ack;
   logic [7:0]  held_nak;
   logic [39:0] held_credit;
+  logic        held_clk;
 
-  always_ff @(posedge link_clk) begin
+  // Cycle 4 results are read only under check_valid, a flit_valid registered.
+  fsb_icg u_held_icg (
+    .clk         (link_clk),
+    .enable      (flit_valid | !link_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     held_payload <= flit_payload;
     held_seq_equal <= seq_equal;
     held_seq_ahead <= seq_ahead;
@@ -102,7 +113,19 @@ module fsb_rx_link (
   assign error = bad | (good & held_seq_ahead);
   assign nak_now = error & (!discard | answered | answered_now);
 
-  always_ff @(posedge link_clk) begin
+  // State, peer counters and events change only on a checked flit, a clear
+  // or reset. The event flags drop in the cycle after their flit, so the gate
+  // stays open while one of them is set.
+  logic state_clk;
+
+  fsb_icg u_state_icg (
+    .clk         (link_clk),
+    .enable      (check_valid | crc_error | nak_issued | hunt_request | retrain_request | clear | !link_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!link_reset_n || clear) begin
       local_ack <= '0;
       local_nak <= '0;
@@ -125,7 +148,7 @@ module fsb_rx_link (
   end
 
   // Counters of the peer
-  always_ff @(posedge link_clk) begin
+  always_ff @(posedge state_clk) begin
     if (!link_reset_n || clear) begin
       peer_ack <= '0;
       peer_nak <= '0;
@@ -146,7 +169,7 @@ module fsb_rx_link (
   end
 
   // Events
-  always_ff @(posedge link_clk) begin
+  always_ff @(posedge state_clk) begin
     if (!link_reset_n || clear) begin
       crc_failures <= '0;
       crc_error <= 1'b0;

@@ -79,6 +79,26 @@ module fsb_rx_store #(
   logic [39:0] lookahead_tag;
   logic [4:0]  deliver;
 
+  // Root gate over the class queues and the entry table, ahead of their own
+  // row and pointer gates. A pop needs a queued message and a push or table
+  // write follows a join or a read of the cycle before, so the enable comes
+  // from a flag registered one cycle early and stays off the late decision.
+  logic [4:0] queue_filled;
+  logic [4:0] join_queue;
+  logic       stored_active;
+  logic       stored_clk;
+
+  always_ff @(posedge link_clk) begin
+    stored_active <= (|queue_filled) | (|join_queue) | (|enqueue);
+  end
+
+  fsb_icg u_stored_icg (
+    .clk         (link_clk),
+    .enable      (stored_active | clear | !link_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (stored_clk)
+  );
+
   for (genvar class_index = 0; class_index < 5; class_index++) begin : g_queue
     localparam bit HAS_DATA = (class_index == 2) || (class_index == 3);
     localparam int WIDTH = HAS_DATA ? 10 : 9;
@@ -97,7 +117,7 @@ module fsb_rx_store #(
     fsb_rx_class_queue #(
       .WIDTH (WIDTH)
     ) u_queue (
-      .link_clk        (link_clk),
+      .link_clk        (stored_clk),
       .link_reset_n    (link_reset_n),
       .test_mode       (test_mode),
       .clear           (clear),
@@ -120,7 +140,7 @@ module fsb_rx_store #(
 
   // Per entry tags and remaining counts
   fsb_rx_entry_table u_entry_table (
-    .link_clk         (link_clk),
+    .link_clk         (stored_clk),
     .link_reset_n     (link_reset_n),
     .test_mode        (test_mode),
     .init             (|enqueue),
@@ -172,7 +192,6 @@ module fsb_rx_store #(
   // buffer takes one write a cycle.
   logic [4:0] queued_after;
   logic [4:0] cut;
-  logic [4:0] join_queue;
   logic [1:0] join_count;
 
   always_comb begin
@@ -226,8 +245,6 @@ module fsb_rx_store #(
   // Control group, clocked while anything is queued, read or dispatched
   logic busy;
   logic control_clk;
-
-  logic [4:0] queue_filled;
 
   for (genvar class_index = 0; class_index < 5; class_index++) begin : g_filled
     assign queue_filled[class_index] = queue_count[class_index] != 8'd0;

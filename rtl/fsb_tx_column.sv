@@ -48,6 +48,7 @@ module fsb_tx_column #(
   localparam logic [31:0][BODY_BITS-1:0] BODY_MATRIX = body_matrix();
   localparam logic [31:0][31:0] POSITION_MATRIX = position_matrix(QUAD);
 
+  logic        column_clk;
   logic [4:0]  ingress_clk;
   logic        pack_clk;
   logic        partial_clk;
@@ -76,10 +77,19 @@ module fsb_tx_column #(
   logic [15:0] edge_bits;
   logic [47:0] middle_bits;
 
+  // Root gate over the column's nine gates below, each of which opens on one
+  // of these registered strobes or on reset
+  fsb_icg u_column_icg (
+    .clk         (link_clk),
+    .enable      ((|ingress_open) || pack || partial_load || send_beat0 || send_beat1 || !link_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (column_clk)
+  );
+
   // Ingress registers
   for (genvar class_index = 0; class_index < 5; class_index++) begin : g_ingress_gate
     fsb_icg u_ingress_icg (
-      .clk         (link_clk),
+      .clk         (column_clk),
       .enable      (ingress_open[class_index] || !link_reset_n),
       .test_enable (test_mode),
       .gated_clk   (ingress_clk[class_index])
@@ -123,7 +133,7 @@ module fsb_tx_column #(
 
   // Packed flit
   fsb_icg u_pack_icg (
-    .clk         (link_clk),
+    .clk         (column_clk),
     .enable      (pack || !link_reset_n),
     .test_enable (test_mode),
     .gated_clk   (pack_clk)
@@ -142,7 +152,7 @@ module fsb_tx_column #(
   end
 
   fsb_icg u_partial_icg (
-    .clk         (link_clk),
+    .clk         (column_clk),
     .enable      (partial_load || !link_reset_n),
     .test_enable (test_mode),
     .gated_clk   (partial_clk)
@@ -158,7 +168,7 @@ module fsb_tx_column #(
 
   // Beat 1 data, parked at launch
   fsb_icg u_hold_icg (
-    .clk         (link_clk),
+    .clk         (column_clk),
     .enable      (send_beat0 || !link_reset_n),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
@@ -178,7 +188,7 @@ module fsb_tx_column #(
 
   // Output register, command and data bits
   fsb_icg u_middle_icg (
-    .clk         (link_clk),
+    .clk         (column_clk),
     .enable      (send_beat0 || send_beat1 || !link_reset_n),
     .test_enable (test_mode),
     .gated_clk   (middle_clk)

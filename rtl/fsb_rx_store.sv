@@ -332,23 +332,21 @@ module fsb_rx_store #(
     end
   end
 
+`ifndef SYNTHESIS
   // Checks: per class, a message cuts through only when every older message
-  // holds its egress entry, and never in the cycle of a stored write.
+  // holds its egress entry, and never in the cycle of a stored write. They
+  // wait for a first reset, since a gate-level run starts from a random state.
+  bit         reset_seen = 1'b0;
   logic [7:0] dispatched [5];
   logic [7:0] reserved [5];
-
-`ifndef SYNTHESIS
-  // Checks wait for a first reset, since a gate-level run starts from a random state
-  bit reset_seen = 1'b0;
 
   always @(posedge link_clk) begin
     if (!link_reset_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
-  always_ff @(posedge link_clk) begin
+  always @(posedge link_clk) begin
     if (!link_reset_n || clear) begin
       for (int class_index = 0; class_index < 5; class_index++) begin
         dispatched[class_index] <= '0;
@@ -358,7 +356,6 @@ module fsb_rx_store #(
       for (int class_index = 0; class_index < 5; class_index++) begin
         dispatched[class_index] <= dispatched[class_index] + 8'(accept & check_present[class_index]);
         reserved[class_index] <= reserved[class_index] + 8'(deliver[class_index]) + 8'(cut[class_index]);
-`ifndef SYNTHESIS
         if (reset_seen) begin
           assert (!cut[class_index] || reserved[class_index] + 8'(deliver[class_index]) == dispatched[class_index])
             else $error("class %0d: cut-through passes %0d older messages", class_index,
@@ -366,9 +363,9 @@ module fsb_rx_store #(
           assert (!(cut[class_index] && stage_deliver[2][class_index]))
             else $error("class %0d: cut-through and stored write meet", class_index);
         end
-`endif
       end
     end
   end
+`endif
 
 endmodule

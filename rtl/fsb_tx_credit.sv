@@ -15,17 +15,6 @@ module fsb_tx_credit (
   logic [7:0] sent [CLASSES];
   logic [7:0] gain [CLASSES];
 
-`ifndef SYNTHESIS
-  // Checks wait for a first reset, since a gate-level run starts from a random state
-  bit reset_seen = 1'b0;
-
-  always @(posedge link_clk) begin
-    if (!link_reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_class
     // A return is taken only when it advances the record, as every
     // cumulative counter is, so a stale value never counts.
@@ -45,15 +34,26 @@ module fsb_tx_credit (
         end
       end
     end
+  end
 
 `ifndef SYNTHESIS
-    // Pools total at most 125, so a class never holds more credits than that
+  // Checks wait for a first reset, since a gate-level run starts from a random state
+  bit reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Pools total at most 125, so a class never holds more credits than that
+  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_check
     credit_bound: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
       8'(returned[class_index] - sent[class_index]) <= 8'd125);
 
     credit_before_send: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
       take[class_index] |-> credit_ok[class_index]);
-`endif
   end
+`endif
 
 endmodule

@@ -812,12 +812,18 @@ top ``rx_clk_q``  0        one quad pin                                11.0 ps
 Power and scan
 --------------
 
-The quad has 70 clock gates (14 branch gates, 48 deskew slot gates and 8 FIFO
-entry gates) and the top 1,181. A reset forces all gate enables on (see
+The quad has 94 clock gates (14 branch gates, 48 deskew slot gates and 32
+FIFO entry gates) and the top 1,181. A reset forces all gate enables on (see
 `Resets`_), and ``test_mode`` holds all gates open. At idle the quad's payload
 gates stay closed, because they open only from the quad's copy of the flit
-type in beat 0. What stays clocked is the ``rx_clk`` input register, one FIFO
-entry and one deskew slot per lane a cycle, and the ungated branch.
+type in beat 0.
+
+Each FIFO entry is gated lane by lane, and a lane's part is written only when
+the incoming word or the word it holds is non-zero. In idle flits lanes 1
+and 2 carry only zeros, so their FIFO parts stay closed, while lanes 0 and 3
+carry the header and CRC bits. What stays clocked at idle is therefore the
+``rx_clk`` input register, one FIFO entry of lanes 0 and 3 a cycle, one
+deskew slot per lane a cycle, and the ungated branch.
 
 In the top, root gates sit above groups of gates that are mostly closed
 together, so that the tree below them stops as well. One covers the receive

@@ -5,7 +5,9 @@
 // through Gray-coded synchronizers, starts reading once it sees two words ahead
 // of its read pointer, and from then on reads one word every cycle, so the fill
 // stays where it started while both clocks run at the same rate. Every search
-// restart puts the read pointer back at that fill.
+// restart puts the read pointer back at that fill. Each entry is gated lane by
+// lane, and a lane's part stays closed while both its word and its contents
+// are zero.
 module fsb_quad_rx_fifo (
   input  logic        rx_clk,
   input  logic        link_clk,
@@ -26,6 +28,7 @@ module fsb_quad_rx_fifo (
   logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] write_gray;
   logic [63:0]             entry [DEPTH];
+  logic [3:0]              word_zero;
 
   logic [POINTER_BITS-1:0] write_gray_seen;
   logic [POINTER_BITS-1:0] write_seen;
@@ -45,6 +48,10 @@ module fsb_quad_rx_fifo (
     rx_word <= phy_rx_data;
   end
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign word_zero[lane] = rx_word[16*lane +: 16] == '0;
+  end
+
   assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge rx_clk) begin
@@ -58,21 +65,26 @@ module fsb_quad_rx_fifo (
   end
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic        entry_clk;
-    logic [63:0] word;
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic        entry_clk;
+      logic [15:0] word;
+      logic        write;
 
-    fsb_icg u_gate (
-      .clk         (rx_clk),
-      .enable      (write_pointer == POINTER_BITS'(index) || !rx_rst_n),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
+      assign write = !word_zero[lane] || word != '0;
 
-    always_ff @(posedge entry_clk) begin
-      word <= rx_word;
+      fsb_icg u_gate (
+        .clk         (rx_clk),
+        .enable      ((write_pointer == POINTER_BITS'(index) && write) || !rx_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= rx_word[16*lane +: 16];
+      end
+
+      assign entry[index][16*lane +: 16] = word;
     end
-
-    assign entry[index] = word;
   end
 
   // Read side

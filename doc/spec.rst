@@ -925,6 +925,18 @@ a queue that can hold every stripe entry. After placement the quad holds about
 9,500 cells and the top about 81,500, so the whole design is near 157,000
 placed cells against the plan's 196,000.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d4f948c``. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit message
+names that reason. Four quad changes from the idle power breakdown (one
+deskew select index a lane, one window write counter a quad, the middle bits
+of ``phy_tx_data`` behind a gate, and lane gating while a lane carries only
+zeros) were written and simulated but left out at the freeze, because the
+equivalence check gave no answer on them (run record Quad idle gating and the
+equivalence check).
+
 Known limits
 ------------
 

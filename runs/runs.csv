@@ -31,3 +31,4 @@ link_rtl2_final_fixed,fsb_link,6 final (scan enable repaired then timing),40.5,0
 link_rtl2_signoff_fix1,fsb_link,sign-off --only (third layout; electrical and slack fail on the PHY ports),40.5,0.0,-80.2,92,0,18815,117884,worktree
 quad_aspect_violations,fsb_quad,5_2 detailed routing failed: 342 violations beside the east receive macro's pins,,,,0,342,,,534ed6f
 quad_aspect_final,fsb_quad,6 final (2:1 die; PHY receive hold from the pin),88.3,0.0,6.3,0,0,3628,10203,76df9fa
+quad_fifo_gating_final,fsb_quad,6 final (FIFO entries gated lane by lane),104.4,0.0,7.2,0,0,3635,10127,d4f948c

@@ -32,3 +32,4 @@ link_rtl2_signoff_fix1,fsb_link,sign-off --only (third layout; electrical and sl
 quad_aspect_violations,fsb_quad,5_2 detailed routing failed: 342 violations beside the east receive macro's pins,,,,0,342,,,534ed6f
 quad_aspect_final,fsb_quad,6 final (2:1 die; PHY receive hold from the pin),88.3,0.0,6.3,0,0,3628,10203,76df9fa
 quad_fifo_gating_final,fsb_quad,6 final (FIFO entries gated lane by lane),104.4,0.0,7.2,0,0,3635,10127,d4f948c
+link_root_gates_final,fsb_link,6 final (root clock gates; quads with FIFO entries gated by lane),36.9,0.0,6.1,47,0,81536,122655,cb0fdd7

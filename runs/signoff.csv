@@ -1,13 +1,22 @@
 name,figure,value
-fsb_quad,cell_area_um2,1569.48
-fsb_quad,core_area_um2,5808.67
-fsb_quad,die_area_um2,6162.79
+fsb_quad,bench_cycles,2147
+fsb_quad,bench_idle_from_ns,346
+fsb_quad,bench_idle_to_ns,746
+fsb_quad,bench_load_from_ns,446
+fsb_quad,bench_load_to_ns,2046
+fsb_quad,bench_replay_latency_cycles,7
+fsb_quad,bench_rx_latency_cycles,7
+fsb_quad,bench_slot_fill_pct,99.8
+fsb_quad,cell_area_um2,1640.29
+fsb_quad,core_area_um2,5832
+fsb_quad,die_area_um2,6307.89
 fsb_quad,excepted_endpoints,3092
 fsb_quad,exceptions,6
-fsb_quad,hold_slack_ns,0.00672
+fsb_quad,hold_slack_ns,0.007952
 fsb_quad,max_delays_ns,1
 fsb_quad,period_ns,1
-fsb_quad,setup_slack_ns,0.201145
-fsb_quad,synth_cells,6648
-fsb_quad,timed_endpoints,11208
-fsb_quad,wire_length_um,70951.5
+fsb_quad,power_mw,25.2241
+fsb_quad,setup_slack_ns,0.105749
+fsb_quad,synth_cells,6899
+fsb_quad,timed_endpoints,11256
+fsb_quad,wire_length_um,73269.6

@@ -14,37 +14,34 @@ integration step that proves the quad's placed netlist equal to its RTL did
 not, however, come to an answer.
 
 Each variant below was synthesized and placed to global placement and then
-checked against its own RTL. Only the equivalence job changed between the
-tries of one variant.
+checked against its own RTL. Only the settings of the equivalence job changed
+between the tries of one variant. The checker's own lines are kept with the
+tools (tools/logs/equivalence.txt).
 
 ================================ ======================================= ==============================
 quad RTL                         equivalence job                         verdict
 ================================ ======================================= ==============================
 Q8 alone                         as in CI                                equivalent (7 minutes)
-Q4 and Q8                        as in CI                                no answer (exit 2)
-Q1, Q1b, Q4 and Q8               as in CI                                no answer (exit 2)
-Q1, Q1b, Q4 and Q8               link reset named, unset registers       no answer, budget used
-                                 chosen after reset
-all five                         as in CI                                no answer (exit 2), 7 minutes
-all five                         link reset named (16 cycles)            no answer (exit 2)
-all five                         link reset named, unset registers       no answer, budget used
-                                 chosen after reset                      (1,283 s)
-all five                         registers settled after four ticks      no answer (exit 2)
+Q4 and Q8                        as in CI                                no answer
+Q1, Q1b, Q4 and Q8               as in CI                                no answer
+Q1, Q1b, Q4 and Q8               link reset named, registers without a   no answer, budget used
+                                 reset given any value after it
+all five                         as in CI                                no answer, 7 minutes
+all five                         link reset named (16 cycles)            no answer
+all five                         link reset named, registers without a   no answer, budget used
+                                 reset given any value after it          (1,283 s)
+all five                         registers compared after settling       no answer
 ================================ ======================================= ==============================
 
-The checker's own reasons were, for the job as in CI:
-
-::
-
-   points that differ, with registers paired by name or behaviour (1393): rx_share[100], rx_share[101], ...
-   no trace: runs made paired registers differ, but no port showed it
-   no relation between the registers was found; name the reset, if there is one
-
-and, with the reset named, that the reset leaves registers unset (the deskew
-window slots and the ``phy_tx_data`` data bits have no reset). Giving those
-registers a value chosen after the reset then used up the search budget.
-Q4 alone with Q8 was enough to lose the proof, so the cause lies in more
-than the lane gating. We have not found which pairing the checker misses.
+With the job as in CI, the checker paired the registers by name and
+behaviour, found runs in which 1,393 paired points differed (the
+``rx_share`` outputs among them) while no port showed a difference, and
+asked for the reset. With the reset named, it pointed at the registers that
+the reset leaves unset (the deskew window slots and the ``phy_tx_data`` data
+bits have no reset). Letting those take any value after the reset then used
+up the search budget. Q4 with Q8 was enough to lose the proof, so the cause
+lies in more than the lane gating. We have not found which pairing the
+checker misses.
 
 Decision: only Q8 goes into the design, since it is proven, and the other
 four stay proposals. The idle-to-load ratio target is therefore still

@@ -9,7 +9,10 @@ bit-serial CRC, runs the sequence, acknowledge, NAK, discard, replay and credit
 rules, and drives the DUT's receive lanes with per-lane skew, bit slips and
 injected bit errors. It was first debugged back to back against a second copy
 of itself. A unit bench, ``fsb_quad_front_tb``, trains one ``fsb_quad`` and
-measures the receive front latency that the top-level figures depend on.
+measures the receive front latency that the top-level figures depend on. A
+second quad bench, ``fsb_quad_internal_tb``, watches the quad's clock gates
+from inside and tries marker detection cases that a far end sending the
+training pattern never produces.
 
 Files
 -----
@@ -22,9 +25,11 @@ file                                  contents
 ``tb/fsb_link_tb.sv``                 top-level bench: clocks, resets, fabric, APB, scoreboards
 ``tb/fsb_link_tests.svh``             the runs of the top-level bench
 ``tb/fsb_quad_front_tb.sv``           unit bench of the quad
+``tb/fsb_quad_internal_tb.sv``        quad bench with clock gate watchers
 ``tb/fsb_link_tb.f``                  file list of the top-level bench
 ``tb/fsb_quad_front_tb.f``            file list of the unit bench
-``tb/run.sh``                         builds both benches and runs every run
+``tb/fsb_quad_internal_tb.f``         file list of the gate watcher bench
+``tb/run.sh``                         builds the three benches and runs every run
 ===================================== ==================================================
 
 Every constant that comes from the specification is defined once in
@@ -236,6 +241,58 @@ run                lane skew in bits                     front cycles
 ``+no_skew``       0, 0, 0, 0                            7
 ================== ===================================== ============
 
+``fsb_quad_internal_tb`` binds a small watcher into every clock gate cell of
+one ``fsb_quad``. Each watcher counts the edges that its cell passes and takes
+its role (FIFO entry, deskew slot, beat-0 or beat-1 payload gate) from the
+instance name. The flattened netlist of the mutant check keeps the cells under
+escaped names that still hold that path, so the same bench runs on the RTL and
+on every mutant. Because it reaches inside the quad, it is an extra bench of
+the quad's sign-off (mutant and coverage checks) and is not run on gate-level
+netlists. The far end drives the four lanes without skew, and ``rx_clk`` rises
+0.35 of a period after ``link_clk``, so we know which edges follow a reset
+release. The bench checks the following:
+
+* It finds 94 gates, 32 of them FIFO entry gates and 48 deskew slot gates.
+* In a link reset of minimum length every gate passes every edge, from the
+  second ``link_clk`` edge after ``link_rst_n`` falls to the edge that
+  releases the quad's reset register. The FIFO's ``rx_clk`` side is released
+  through two flops, so its 32 entry gates also pass the first two ``rx_clk``
+  edges after that release.
+* With ``test_mode`` high for 16 cycles every gate passes every edge.
+* Out of reset, exactly one deskew slot gate per lane passes each edge.
+* The beat-1 payload gate passes an edge exactly when ``rx_share_valid`` and
+  ``rx_share_payload`` are both high after it, and the beat-0 gate one cycle
+  before that. Each payload gate thus passes once per payload flit and never
+  for an idle flit, and both counts must equal the payload flits sent. While
+  idle flits arrive, no ``link_clk`` gate other than the deskew slots passes
+  an edge.
+* The first alignment is confirmed by ``train_mark`` within a period. A ready
+  pattern at a filler position does not raise ``train_ready``, and the first
+  ready status raises it in the cycle after ``train_mark``.
+* A hunt over training periods raises ``train_found``, and one with a lane held
+  at zero does not. Each silent-lane hunt follows a full one, so the silent
+  lane still holds a detection from before the hunt began.
+* In a search, a lane whose marker comes 11 words (``DESKEW_WORDS - 1``) ahead
+  of the other three lanes' is found with them, and one 12 words ahead is not.
+* ``train_found`` follows the marker at ``phy_rx_data`` by the same number of
+  cycles in every search, so each restart puts the FIFO back at the fill it
+  started with.
+
+=================== ==========================================================
+run                 what it does
+=================== ==========================================================
+``test=gates``      reset, 16 cycles in test mode, reset, training, 40 idle
+                    flits, then 32 flits of which 20 are payload (a run of
+                    eight, alternating with idle, and in pairs), and a last
+                    reset
+``test=detection``  reset, training, four full and four silent-lane hunts
+                    (each lane once), then for each lane a search with its
+                    marker 11 words ahead and one with it 12 words ahead, and
+                    a training from a restarted search. Each search starts one
+                    cycle later than the last, so the restarts meet the
+                    FIFO's write pointer at eight phases
+=================== ==========================================================
+
 Timing conventions
 ------------------
 
@@ -315,6 +372,10 @@ gating                pass    1.2         ``cycles`` 1936
 resets                pass    6.2         ``cycles`` 7896
 apb                   pass    11.5        ``cycles`` 17721
 ===================== ======= =========== ==================================================
+
+Both runs of ``fsb_quad_internal_tb`` pass on the frozen RTL (commit
+``d4f948c``) in under 0.1 s each. In the same pass of ``tb/run.sh`` the
+four unit runs and the eight top-level runs passed as well.
 
 The eight top-level runs take 30.8 s in all under that load, without the
 builds. In the sign-off bench check they took 36.4 s together (run
@@ -398,6 +459,52 @@ The survivors, and why the bench cannot show them at the pins:
   it holds command data only, without a reset value, and is loaded when a
   message is taken, before it is sent.
 
+The quad's own mutant check runs the top-level bench with the mutated quad
+in all eight places (``dut.u_quad0`` and its neighbours). It caught 25 of 30
+over all modules and 14 of 20 in control logic. Its survivors were gate
+enables, the FIFO's reset and pointer synchronizers, and marker detection
+faults that a peer sending the proper training pattern never shows. With
+``fsb_quad_internal_tb`` added as an extra bench, the check was run again on
+the same draw (run ``qmut_new``):
+
+============================================== ============ ============
+bench                                          all modules  control
+============================================== ============ ============
+bar                                            26 of 30     14 of 20
+top-level bench alone (run ``fsb_quad_full``)  25 of 30     14 of 20
+with ``fsb_quad_internal_tb`` (``qmut_new``)   29 of 30     20 of 20
+============================================== ============ ============
+
+Every one of the new catches comes from the quad gate bench:
+
+* The test pin of lane 0's deskew slot 1 gate tied low. In test mode that
+  gate passes one edge in twelve.
+* The first stage of the FIFO's reset synchronizer stuck high. The write side
+  then leaves reset one ``rx_clk`` edge early, and its entry gates miss the
+  second forced edge.
+* Bit 0 of the synchronized write pointer stuck high. A restart then puts the
+  read pointer one word off, depending on the write pointer's phase, and
+  ``train_found`` comes a cycle early or late.
+* The transmit index gate's enable not forced on in reset. The earlier run
+  set this one aside by the check's own rule and drew another in its place.
+  Now that a bench catches it, it counts, so ``qmut_new`` credits the
+  top-level bench alone with 24 of the 30.
+* The beat-1 payload gate open whenever out of reset, and open in beat 0 as
+  well when the last flit was payload.
+* The marker term of ``train_ready`` stuck high, which reports the ready
+  pattern at a filler position, and the term of activity, reporting and
+  marker stuck low, which never reports ready.
+* Lane 0's detection never dropped in a search, and lane 1's age with bit 2
+  stuck high, which never reaches the oldest age. Both hold a marker that came
+  12 words ahead of the other lanes'.
+* Lane 3's detection not cleared at the start of a search or hunt, which a
+  hunt with lane 3 silent finds.
+
+The one survivor is lane 1's bit offset without its reset. The offset is
+loaded at every alignment before anything that depends on it is valid, so its
+reset value shows only in the payload bits of ``rx_share`` and in
+``rx_crc_partial`` while neither is valid.
+
 Known misses
 ------------
 
@@ -410,4 +517,14 @@ Known misses
 * No link reset of the ``resets`` run falls inside the DUT's end period, so
   an end period cut short by a link reset is not seen.
 * Scan is not exercised; ``scan_en``, ``test_mode`` and ``scan_in`` are held
-  at 0.
+  at 0 in the top-level bench. Only ``fsb_quad_internal_tb`` raises
+  ``test_mode``, and it checks that every gate passes the clock, not what the
+  flops behind the gates load.
+* Extra benches do not count at a release. The quad's mutant check over all
+  modules then rests on the top-level bench alone, which catches 25 of 30, one
+  short of the bar. Three of the five it misses (the test pin, the FIFO's
+  reset synchronizer and the bit offset's reset) cannot be seen at the top's
+  pins. Lane 0's detection that is never dropped would need a search that
+  starts inside the skew spread with lane 0 among the late lanes, and a bound
+  on the time to align. The write pointer's synchronizer bit would need an
+  exact receive latency check after every retrain.

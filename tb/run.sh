@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the fsb_link bench and run each of its runs; --sim=other runs them in $SIM_CMD as well
+# Build the quad and fsb_link benches and run each of their runs; --sim=other runs the fsb_link runs in $SIM_CMD as well
 set -u
 cd "$(dirname "$0")/.."
 
@@ -87,6 +87,22 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module
   done
 else
   echo "the quad bench does not build, see $out/quad_build.log"
+  failed=$((failed + 1))
+fi
+
+# Quad bench with clock gate watchers
+internal_sources=(models/fakeram_256x64.v models/fakeregfile_128x64.v "$out/icg_cell.v" -f rtl/quad.f -f tb/fsb_quad_internal_tb.f)
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fsb_quad_internal_tb -Itb \
+    -Mdir "$out/quad_internal_obj" "${internal_sources[@]}" > "$out/quad_internal_build.log" 2>&1; then
+  for test in gates detection; do
+    log="$out/quad_internal.$test.log"
+    start=$(date +%s.%N)
+    "$out/quad_internal_obj/Vfsb_quad_internal_tb" "+test=$test" +period_ns=1 > "$log" 2>&1
+    stop=$(date +%s.%N)
+    judge "quad_internal $test" "$log" "$(printf '%.1f' "$(echo "$stop - $start" | bc)")"
+  done
+else
+  echo "the quad internal bench does not build, see $out/quad_internal_build.log"
   failed=$((failed + 1))
 fi
 

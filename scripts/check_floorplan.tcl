@@ -192,7 +192,9 @@ foreach macro $macros {
     set macro_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     check [expr { abs($pin_x - $centre_x) < abs($macro_x - $centre_x) }] \
       "$name ([$macro getOrient]) has its pins toward the centre"
-    set flush [expr { [$box xMin] == [$core xMin] || [$box xMax] >= [$core xMax] - [ord::microns_to_dbu 0.054] }]
+    # East copies step west off the edge by up to seven sites, until no M5
+    # track lies just inside their pin edge; the two grids repeat every 0.432 um
+    set flush [expr { [$box xMin] == [$core xMin] || [$box xMax] > [$core xMax] - [ord::microns_to_dbu 0.432] }]
     check $flush "$name is flush with the west or east core edge"
   }
   set intruders 0

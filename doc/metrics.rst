@@ -14,24 +14,24 @@ Results
 
 The figures below come from the routed quad (its sign-off run
 ``build/signoff/fsb_quad_full``, made from the current ``6_final.def``) and
-the first routed top, with the checkout at commit 3f603c7. Each was made by
-the make target named in the table, and its full output stands in
-``build/metrics/NAME.log``.
+the routed top of run ``link_root_gates_final``, with the checkout at commit
+``65e8531`` (RTL frozen at ``d4f948c``). Each was made by the make target
+named in the table, and its full output stands in ``build/metrics/NAME.log``.
 
 =============================== =============== ================================ =========================
 target                          limit           measured                         run
 =============================== =============== ================================ =========================
-idle over full-load power       at most 18%     31.5% (24.64 over 78.17 mW)      ``metrics-power``, fails
-SLVT share, quad                at most 35%     0.0% of 9,569 cells              ``metrics-vt``
-SLVT share, top                 at most 35%     5.2% of 115,154 cells            ``metrics-vt``
-quad starting utilization       54%             53.58%                           ``metrics-outline``
-quad die, height over width     2               1.969 (55.944 x 110.160 um)      ``metrics-outline``, fails
-quad core, height over width    2               2.008 (53.784 x 108.000 um)      ``metrics-outline``
+idle over full-load power       at most 18%     26.8% (21.14 over 78.89 mW)      ``metrics-power``, fails
+SLVT share, quad                at most 35%     0.0% of 10,123 cells             ``metrics-vt``
+SLVT share, top                 at most 35%     4.6% of 122,647 cells            ``metrics-vt``
+quad starting utilization       54%             53.86%                           ``metrics-outline``
+quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``metrics-outline``
+quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``metrics-outline``
 IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``
-IR drop, top                    at most 2%      no sign-off report yet           ``metrics-ir``, fails
-IR drop, both levels            at most 3%      not known without the top        ``metrics-ir``, fails
-flat setup, worst mode/corner   at least 0      30.64 ps (func, slow)            ``metrics-flat-timing``
-flat hold, worst mode/corner    at least 0      6.43 ps (func and shift, fast)   ``metrics-flat-timing``
+IR drop, top                    at most 2%      @IRTOP@
+IR drop, both levels            at most 3%      @IRBOTH@
+flat setup, worst mode/corner   at least 0      28.52 ps (func, slow)            ``metrics-flat-timing``
+flat hold, worst mode/corner    at least 0      6.13 ps (func and shift, fast)   ``metrics-flat-timing``
 nets without parasitics, flat   none            0                                ``metrics-flat-timing``
 =============================== =============== ================================ =========================
 
@@ -40,33 +40,32 @@ Flat timing by mode and corner, in ps:
 ====== ====== ======= =====
 mode   corner setup   hold
 ====== ====== ======= =====
-func   slow   30.64   15.92
-func   fast   223.70  6.43
-shift  slow   708.29  15.92
-shift  fast   857.95  6.43
+func   slow   28.52   18.88
+func   fast   233.44  6.13
+shift  slow   691.77  18.88
+shift  fast   849.30  6.13
 ====== ====== ======= =====
 
-The worst setup path runs from ``fab_rx_d_ready`` into the egress
-reservation registers of the top, and the worst hold path lies between two
-registers of the receive store. Inside the quads, the worst hold is 7.57 ps
-(``u_rx_fifo`` entry to entry), 0.9 ps better than the quad's own sign-off
-gave at the fast corner.
+The worst setup path runs from ``scan_in[27]``, which the functional SDC
+times against ``rx_clk_6`` with a tenth of the period, into a FIFO entry of
+``u_quad6``. The worst hold path runs from ``scan_in[40]`` into the APB
+request data register.
 
 Power by level at the typical corner, SRAMs left out:
 
 ======== ======= ======= =========
 level    idle mW load mW idle/load
 ======== ======= ======= =========
-u_quad0  1.909   5.121   37.3%
-u_quad1  1.994   5.053   39.5%
-u_quad2  1.905   5.212   36.6%
-u_quad3  2.415   5.221   46.3%
-u_quad4  2.483   5.235   47.4%
-u_quad5  2.485   5.217   47.6%
-u_quad6  2.330   5.222   44.6%
-u_quad7  1.995   5.236   38.1%
-top      7.122   36.656  19.4%
-sum      24.638  78.173  31.5%
+u_quad0  1.886   5.496   34.3%
+u_quad1  1.984   5.431   36.5%
+u_quad2  1.878   5.587   33.6%
+u_quad3  2.455   5.596   43.9%
+u_quad4  2.539   5.608   45.3%
+u_quad5  2.524   5.589   45.2%
+u_quad6  2.360   5.594   42.2%
+u_quad7  1.982   5.610   35.3%
+top      3.531   34.383  10.3%
+sum      21.141  78.894  26.8%
 ======== ======= ======= =========
 
 Flops whose clock pin toggles in the idle window:
@@ -74,14 +73,19 @@ Flops whose clock pin toggles in the idle window:
 ====== ======= =========== =======
 level  clocked not clocked clocked
 ====== ======= =========== =======
-top    1,505   23,779      6.0%
-quads  14,520  4,960       74.5%
+top    1,466   23,819      5.8%
+quads  11,192  8,288       57.5%
 ====== ======= =========== =======
 
-The quads keep three quarters of their flops clocked at idle and burn 38 to
-48% of their full-load power there, so they set the miss. The windows were
-346 to 746 ns of ``+test=idle`` and 446 to 2,046 ns of
-``+test=sustained_workload``, both with ``BENCH PASS`` at gate level.
+Against the first routed top (31.5%), the top's root gates halved its idle
+power (7.12 to 3.53 mW). The quads' idle power stayed where it was (17.52 to
+17.61 mW), although the lane-by-lane FIFO gates took the clocked share of
+their flops from 74.5% to 57.5%. We have not broken that result down by
+cell. The quads alone now use more than the whole
+idle budget (14.2 mW, 18% of 78.89 mW), so the target needs the quad changes
+that were left out at the RTL freeze. The windows were 346 to 746 ns of
+``+test=idle`` and 446 to 2,046 ns of ``+test=sustained_workload``, both with
+``BENCH PASS`` at gate level.
 
 Idle-to-load power
 ------------------

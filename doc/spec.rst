@@ -836,9 +836,9 @@ too late in the cycle for a gate near the root. It stays closed at idle and
 while every message cuts through. A receive column loads its header and CRC
 bits only with a share, idle flits included, and the sequence and NAK state
 is clocked only for checked flits. The target for idle power is 18% of
-full-load power at most. The last measurement, taken before the root gates,
-gave 31.5%, so the target is not met, and the quads set the miss. The
-metrics document (Own checks of the targets, section Results) tabulates the
+full-load power at most. On the frozen RTL it measures 26.8% (21.14 mW idle
+over 78.89 mW at load), so the target is not met, and the quads set the miss.
+The metrics document (Own checks of the targets, section Results) tabulates the
 flops clocked at idle.
 
 Power grid

@@ -71,3 +71,29 @@ the layout changes that follow are measured again.
 Not checked: the breakdown used the first routed top's netlist as
 sign-off read it (run ``link_rtl2_signoff_fix1``), since the flow's results
 were rewritten while it ran; the ratio itself is the script's, unchanged.
+
+Measured again on the frozen RTL
+--------------------------------
+
+Of the changes above, the three top ones (store root gate, receive column
+root gates with header loads only on a share, transmit column root gates)
+and a lane-by-lane gate on the quad's FIFO entries went into the RTL before
+the freeze. ``make metrics-power`` on the routed layouts of that RTL (runs
+``quad_fifo_gating_final`` and ``link_root_gates_final``):
+
+=================== ========== ========== ========== ==========
+figure              first top  first top  frozen RTL frozen RTL
+                    idle mW    load mW    idle mW    load mW
+=================== ========== ========== ========== ==========
+eight quads         17.52      41.52      17.61      44.51
+top                 7.12       36.66      3.53       34.38
+ratio               31.5%                 26.8%
+=================== ========== ========== ========== ==========
+
+The top's idle power halved, close to the estimate. The quads' did not move,
+although the share of their flops clocked at idle fell from 74.5% to 57.5%.
+Their load power rose by 3 mW, which we have not broken down by cell. The quads alone are now over the whole idle budget, so the
+lane path changes (one select index a lane, one write counter a quad, the
+``phy_tx_data`` middle gate and lane gating on zeros) are what remains, and
+their equivalence has to be proven first (run record Quad idle gating and the
+equivalence check).

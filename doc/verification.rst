@@ -12,7 +12,9 @@ of itself. A unit bench, ``fsb_quad_front_tb``, trains one ``fsb_quad`` and
 measures the receive front latency that the top-level figures depend on. A
 second quad bench, ``fsb_quad_internal_tb``, watches the quad's clock gates
 from inside and tries marker detection cases that a far end sending the
-training pattern never produces.
+training pattern never produces. A second top-level bench,
+``fsb_link_internal_tb``, checks power and stripe behaviour that the pins cannot show, through monitors bound to the clock gate
+cells and the receive stripe macros.
 
 Files
 -----
@@ -26,10 +28,12 @@ file                                  contents
 ``tb/fsb_link_tests.svh``             the runs of the top-level bench
 ``tb/fsb_quad_front_tb.sv``           unit bench of the quad
 ``tb/fsb_quad_internal_tb.sv``        quad bench with clock gate watchers
+``tb/fsb_link_internal_tb.sv``        internal bench of the top, with its bound monitors
 ``tb/fsb_link_tb.f``                  file list of the top-level bench
 ``tb/fsb_quad_front_tb.f``            file list of the unit bench
 ``tb/fsb_quad_internal_tb.f``         file list of the gate watcher bench
-``tb/run.sh``                         builds the three benches and runs every run
+``tb/fsb_link_internal_tb.f``         file list of the internal bench
+``tb/run.sh``                         builds the four benches and runs every run
 ===================================== ==================================================
 
 Every constant that comes from the specification is defined once in
@@ -46,8 +50,9 @@ link domain counts as in reset.
 
 ``tb/run.sh`` builds into ``build/tb/`` and prints one line per run and a
 final count; ``tb/run.sh --sim=other`` also runs every run in the simulator
-named by ``SIM_CMD``. The bench uses no DPI, writes no files and only touches
-the pins of ``dut``.
+named by ``SIM_CMD`` (the internal bench runs in Verilator only). The
+top-level bench uses no DPI, writes no files and only touches the pins of
+``dut``, so it also runs on the netlists.
 
 What every run checks
 ---------------------
@@ -293,6 +298,54 @@ run                 what it does
                     FIFO's write pointer at eight phases
 =================== ==========================================================
 
+Internal bench
+--------------
+
+``fsb_link_internal_tb`` drives the same pins with the same peer model and
+clocks, and scores the messages of both directions in order. Its checks live
+in monitors that it binds to every ``ICGx1_ASAP7_75t_R`` cell and every
+``fakeregfile_128x64`` macro. Those cells keep their instance names in the
+flattened netlist that the sign-off mutant check simulates, so the bench
+builds there as well as on the RTL. A gate counts as open in a cycle when its
+gated clock pulses. The monitors check three properties of the specification:
+
+* While ``link_rst_n`` is held, from ten link cycles after it falls until its
+  release, every gate opens in every cycle of its clock, because every reset
+  forces every clock-gate enable on (specification, section Resets). This
+  covers the receive FIFO's entry gates on ``rx_clk_q`` as well.
+* Through 400 idle cycles after link-up, and again after traffic has drained,
+  no gate of a quad opens except the deskew slot gates and the FIFO entry
+  gates, and neither do the top's root gates over the receive store, each
+  receive column's egress buffers and each transmit column (specification,
+  section Power and scan).
+* Every write into a quad's receive stripe is that quad's share of a flit the
+  peer sent, bit for bit, beat 0 into the lower macro and beat 1 into the
+  upper one, header and CRC bits included (specification, section Receive
+  stripe reserve).
+
+The ``fill`` run also stalls every class at ``fab_rx`` until all 125 credits
+are held, with one message a flit, which fills the stripe to about 94 entries.
+The free list hands out the lowest free entry (the protocol model document,
+section Receive pipeline model), so the entries written since link-up must
+form one run from entry 1. The bench fails if no monitor was bound, so a
+build that drops the binds cannot pass.
+
+================ ================================================================
+run              what it does
+================ ================================================================
+``test=resets``  both resets at twice their minimum from the start, then
+                 traffic, a link reset alone three cycles past its minimum in
+                 mid-traffic, and both resets at their minimum
+``test=idle``    link reset, link-up, 400 idle cycles, traffic both ways, drain,
+                 400 idle cycles
+``test=fill``    link reset, link-up, every class stalled until all credits are
+                 held, then released and drained
+================ ================================================================
+
+The three runs take about 7 s together. A check that each gate rises with
+``link_clk`` or its quad's receive clock was tried and dropped, because the
+extra time comparison in every monitor made the runs five times slower.
+
 Timing conventions
 ------------------
 
@@ -427,37 +480,62 @@ The two new catches:
   timer. The search then never ends while flits keep failing, and collects the
   two halves of the split-marker case into one find.
 
-The survivors, and why the bench cannot show them at the pins:
+The internal bench was then added for the survivors that only the inside of
+the design shows. The same draw, with the main bench at its state of
+``mut_base`` and the internal bench beside it (run ``mut_new2``), gave:
 
-* A header bit of quad 0's receive-stripe write data inverted. The stored path
-  takes only bits 12 to 123 of ``rx_read_data`` (commands and data), so the
-  header and CRC bits that the stripe keeps are never read by the top.
-* Quad 4's beat-1 payload gate open whenever out of reset, and closed in
-  reset. The register behind it has no reset value, and it still loads the
-  beat-1 word in the cycle before ``rx_share_valid``, which is when the
-  stripe and the top's column registers take the share. Its other loads
-  change payload bits that are only valid with ``rx_share_payload``.
-* The free list's hand-out compare of entry 57 matching entry 25. Entry 57 is
-  marked taken at the first hand-out of entry 25 and never handed out, so one
-  of 128 entries is lost until the next clear. A full stripe needs 128 entries
-  only with 125 messages in separate entries and three flits awaiting their
-  verdict. The first six messages of a stalled class are in its egress
-  buffer, which holds no stripe entry, so at most 119 entries are occupied
-  and 122 in use, under the 127 left.
-* Row 87 of class E's queue clocked by the inverted link clock. The row loads
-  the same data half a cycle early. A read of the row in the cycle of its
-  write happens only for the element three behind the head, and that read is
-  bypassed by the pushed element, so nothing changes in a zero-delay
-  simulation. The fault is one of timing only.
-* The CRC check's enable stuck on. The check then also passes on flits while
-  the receiver is held cleared, but the sequence logic, free list and store
-  are held cleared too and take nothing from them. Only the store's
-  clock-gate enable changes.
-* Quad 6 lane 3's marker age without its reset. The age is used only while
-  the lane holds a detection, and taking a detection clears it.
-* Column 0's class E ingress gate not forced on in reset. The register behind
-  it holds command data only, without a reset value, and is loaded when a
-  message is taken, before it is sent.
+======================================== ============ ============
+bench                                    all modules  control
+======================================== ============ ============
+bar                                      26 of 30     14 of 20
+before the two cases                     23 of 30     18 of 20
+with them (``mut_new``)                  25 of 30     18 of 20
+main bench again (``mut_base``)          25 of 30     18 of 20
+with the internal bench (``mut_new2``)   28 of 30     19 of 20
+======================================== ============ ============
+
+One mutant in each draw is proved equivalent and replaced. The main bench
+alone still catches 25 of 30 (83.3%) and 18 of 20, and only its own bench
+counts at a release, so the release bar for all modules is not met yet. All
+four new catches come from the internal bench, each first seen in its
+``fill`` run:
+
+* A header bit of quad 0's receive-stripe write data inverted (bit 1 of the
+  share). The stripe check finds a write that is no share of the peer's
+  flits.
+* Quad 4's beat-1 payload gate closed in reset and open whenever out of
+  reset. The reset check finds the gate closed while ``link_rst_n`` is held.
+* The free list's hand-out compare of entry 57 matching entry 25, which loses
+  entry 57. The fill writes entries 1 to 56 and 58 to 95, and the bench
+  reports entry 57 as never handed out.
+* Column 0's class E ingress gate not forced on in reset. The reset check
+  finds it closed.
+
+Every one of these also fails the internal bench on the mutant netlist when
+run by hand, and the idle check was shown on a copy of the RTL outside the
+repository with the store's root gate enable tied high, where ``test=idle``
+reports the gate open at idle in cycle 297 and the other two runs pass.
+
+The survivors, and why neither bench shows them:
+
+* Row 87 of class E's queue clocked by the inverted link clock. The row
+  loads the same data half a cycle early, and the read of a row in the cycle
+  of its write is bypassed by the pushed element, so nothing changes in a
+  zero-delay simulation. A monitor check that every gate rises with
+  ``link_clk`` or its quad's receive clock would catch it, but it made the
+  internal runs five times slower and was dropped.
+* The CRC check's enable stuck on. Flits are then checked while the receiver
+  is held cleared, in the cycles after the link drops while the quads still
+  frame. The sequence logic, free list and store are held cleared and take
+  nothing from them, so only the receive link's flit gate and the store's
+  control gate open in those cycles. The specification states no closed
+  gate for them at a retrain.
+* Quad 3 lane 0's marker age with bit 3 stuck at 0 outside reset, so the age
+  never reaches the window and the lane never drops a stale detection. The
+  search then restarts instead of settling within two periods, which the quad
+  bench's restarted searches would show on that lane. No top-level run starts
+  a search inside the lanes' skew spread with that lane late, and the extra
+  period of training is not judged at the pins.
 
 The quad's own mutant check runs the top-level bench with the mutated quad
 in all eight places (``dut.u_quad0`` and its neighbours). It caught 25 of 30

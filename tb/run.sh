@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the quad and fsb_link benches and run each of their runs; --sim=other runs the fsb_link runs in $SIM_CMD as well
+# Build the quad and fsb_link benches and run each of their runs; --sim=other runs the fsb_link main runs in $SIM_CMD as well
 set -u
 cd "$(dirname "$0")/.."
 
@@ -114,6 +114,22 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-modu
   exit 1
 fi
 run_all verilator "$out/obj/Vfsb_link_tb"
+
+# Internal bench: clock gates and receive stripe writes, seen through binds on the cells
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fsb_link_internal_tb -Itb \
+    -Mdir "$out/internal_obj" models/fakeram_256x64.v models/fakeregfile_128x64.v "$out/icg_cell.v" \
+    -f rtl/fsb_link.f -f tb/fsb_link_internal_tb.f > "$out/internal_build.log" 2>&1; then
+  for test in resets idle fill; do
+    log="$out/internal.$test.log"
+    start=$(date +%s.%N)
+    "$out/internal_obj/Vfsb_link_internal_tb" "+test=$test" +period_ns=1 > "$log" 2>&1
+    stop=$(date +%s.%N)
+    judge "internal $test" "$log" "$(printf '%.1f' "$(echo "$stop - $start" | bc)")"
+  done
+else
+  echo "the internal bench does not build, see $out/internal_build.log"
+  failed=$((failed + 1))
+fi
 
 if [ "$other" = 1 ]; then
   if [ -z "${SIM_CMD:-}" ]; then

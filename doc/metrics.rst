@@ -28,8 +28,8 @@ quad starting utilization       54%             53.86%                          
 quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``metrics-outline``
 quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``metrics-outline``
 IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``
-IR drop, top                    at most 2%      @IRTOP@
-IR drop, both levels            at most 3%      @IRBOTH@
+IR drop, top                    at most 2%      1.164% VDD, 2.206% VSS           ``metrics-ir``, fails
+IR drop, both levels            at most 3%      1.488% VDD, 2.525% VSS           ``metrics-ir``
 flat setup, worst mode/corner   at least 0      28.52 ps (func, slow)            ``metrics-flat-timing``
 flat hold, worst mode/corner    at least 0      6.13 ps (func and shift, fast)   ``metrics-flat-timing``
 nets without parasitics, flat   none            0                                ``metrics-flat-timing``

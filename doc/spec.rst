@@ -795,7 +795,8 @@ nets get double spacing, since the band is short of tracks along the row.
 The figures are from the run records Quad clock tree (before the 2:1 die) and
 Top clock trees (before the PHY port rows), at the slow corner. The top's
 16.7 ps leaves out routing and derates, with which the timer puts its
-registers up to 94.2 ps apart.
+registers up to 94.2 ps apart. Since then the quad's FIFO has 32 entry gates
+and the top 1,181 gates, and the trees have not been measured again.
 
 ================= ======== =================================== ======= ==============
 tree              buffers  sinks                               skew    latency

@@ -25,8 +25,9 @@ nothing failed under any more, and those rows were removed. The mutant
 survivors were gate enables, the FIFO's reset and pointer synchronizers and
 marker detection faults. A quad bench that watches every clock gate
 (verification document, section Mutant check) was written for them and
-catches 29 of 30 on the same draw (run ``qmut_new``). The whole run is not
-repeated with it.
+catches 29 of 30 on the same draw (run ``qmut_new``). The quad's whole run
+was then repeated with it on the same layout (commit ``7dd99d2``, 20 minutes
+on six jobs) and ends in SIGNOFF PASS, 27 checks passed.
 
 Top
 ---

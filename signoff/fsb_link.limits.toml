@@ -1,7 +1,9 @@
 # Top level of the front-side-bus link layer, from the specification
 kind = "block"
 kit = "asap7"
-cells = 40000
+# Size ceiling: twice the estimated size of about 75,000 cells (egress buffers and
+# class queues included), since synthesis settings alone move the count by half
+cells = 150000
 
 [limits]
 ir_drop_pct = 2.0
@@ -75,3 +77,8 @@ max = 10
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: the eight quads in a row on the south edge and the band above
+[[goal]]
+figure = "die_area_um2"
+max = 88900

@@ -16,12 +16,12 @@ proc check { ok text } {
 # Targets of each level
 set targets {
   fsb_quad {
-    utilization 0.54 aspect 2.0 top_layer M6 supply_layer M6
+    utilization 0.54 core {54.00 108.00} aspect 2.0 top_layer M6 supply_layer M6
     chains { link_clk {0 1 2} rx_clk {3} }
     sides { south {phy_rx_data* phy_tx_data* rx_clk} north {*} }
   }
   fsb_link {
-    utilization {} aspect {} top_layer M7 supply_layer M9
+    utilization {} core {479.52 179.28} aspect {} top_layer M7 supply_layer M9
     chains { link_clk {32 33 34 35 36 37 38 39} apb_clk {40} }
     sides { south {phy_rx_data* phy_tx_data* rx_clk_* link_clk} north {fab_*} west {apb_* scan_* test_mode link_rst_n} }
   }
@@ -52,12 +52,15 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 proc um { value } { return [ord::dbu_to_microns $value] }
 
-# Core size: utilization of the synthesized netlist and aspect ratio
+# Core size: the outline fixed at RTL freeze, and the synthesized netlist's
+# utilization of it. The freeze sized the quad's core for 54%; later netlists
+# may move it by two points before the outline has to be revisited.
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+lassign [dict get $target core] frozen_width frozen_height
+check [expr { abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001 }] \
+  [format "core %.2f x %.2f um, fixed at %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 if { [dict get $target utilization] ne {} } {
-  check [expr { [dict get $settings CORE_START_UTILIZATION] == [dict get $target utilization] }] \
-    "starting utilization setting [dict get $settings CORE_START_UTILIZATION]"
   set netlist_area 0.0
   set netlist [open $::env(CHECK_NETLIST)]
   foreach line [split [read $netlist] "\n"] {
@@ -70,7 +73,7 @@ if { [dict get $target utilization] ne {} } {
   }
   close $netlist
   set utilization [expr { $netlist_area / ($core_width * $core_height) }]
-  check [expr { abs($utilization - [dict get $target utilization]) <= 0.01 }] \
+  check [expr { abs($utilization - [dict get $target utilization]) <= 0.02 }] \
     [format "starting utilization %.3f (netlist %.1f um2 over core %.2f x %.2f um)" \
       $utilization $netlist_area $core_width $core_height]
 }

@@ -19,7 +19,9 @@ export ADDITIONAL_LIBS = $(PROJECT_ROOT)/build/fsb_quad/abstract/fsb_quad.lib $(
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/fsb_quad/results/asap7/fsb_quad/base/6_final.gds
 
-# Floorplan
+# Floorplan: core fixed at RTL freeze
+export CORE_WIDTH            = 479.52
+export CORE_HEIGHT           = 179.28
 export TOP_CHANNEL           = 4.32
 export TOP_BAND_UTILIZATION  = 0.5
 export TOP_GATHER_PINS       = rx_crc_partial rx_share_valid rx_share_payload rx_read_valid train_found \

@@ -62,17 +62,24 @@ foreach net [$block getNets] {
 }
 
 # Band height: the crossing nets on half the tracks of M4 and M6, or the
-# cells at the band's utilization, whichever needs more
+# cells at the band's utilization, whichever needs more. The core was fixed at
+# RTL freeze from this sum; a netlist that no longer fits it stops the flow.
 set channel $::env(TOP_CHANNEL)
 set halo $::env(MACRO_ROWS_HALO_Y)
 set stride [expr { ceil(($quad_width + $channel) / 0.048) * 0.048 }]
-set core_width [expr { ceil((7 * $stride + $quad_width) / 0.432) * 0.432 }]
+set row_width [expr { 7 * $stride + $quad_width }]
 set tracks_per_um [expr { 0.5 * (1 / 0.048 + 1 / 0.064) }]
 set wire_height [expr { $crossing / $tracks_per_um }]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set cell_height [expr { $cell_area / ($::env(TOP_BAND_UTILIZATION) * $core_width) }]
-set band_height [expr { ceil(max($wire_height, $cell_height) / 2.16) * 2.16 }]
+set band_needed [expr { max($wire_height, $cell_height) }]
 set port_band $::env(TOP_PORT_BAND)
-set core_height [expr { ceil(($port_band + $quad_height + $halo + $band_height) / 0.54) * 0.54 }]
+set band_height [expr { $core_height - $port_band - $quad_height - $halo }]
+if { $row_width > $core_width || $band_needed > $band_height } {
+  error [format "floorplan: the row needs %.2f um and the band %.2f um, the fixed core gives %.2f and %.2f" \
+    $row_width $band_needed $core_width $band_height]
+}
 
 set margin $::env(CORE_MARGIN)
 set ::env(DIE_AREA) [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]]

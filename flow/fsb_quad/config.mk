@@ -18,8 +18,11 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-export CORE_START_UTILIZATION = 0.54
-export CORE_ASPECT            = 2
+# Core fixed at RTL freeze: 54% utilization of the frozen netlist, height
+# twice the width; a netlist that would fill more than 60% stops the flow
+export CORE_WIDTH             = 54.00
+export CORE_HEIGHT            = 108.00
+export CORE_MAX_UTILIZATION   = 0.60
 export CORE_MARGIN            = 1.08
 export PRE_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/fsb_quad/floorplan.tcl
 export FOOTPRINT_TCL          = $(PROJECT_ROOT)/flow/fsb_quad/pins.tcl

@@ -54,7 +54,7 @@ define stage
 	fi
 endef
 
-.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad final-quad abstract-quad abstract-link do-abstract-link handoff signoff synth-link floorplan-link place-link cts-link route-link final-link \
+.PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad eco-quad final-quad abstract-quad abstract-link do-abstract-link handoff signoff synth-link floorplan-link place-link cts-link route-link eco-link final-link \
   picture-quad picture-link model test ci ci-flow check-floorplan flow-checks-quad equiv-quad early-quad early-link macro-list-quad macro-list-link clean-quad clean-link
 all: place-quad place-link
 
@@ -138,10 +138,26 @@ route-quad: cts-quad
 	  $(call content_hash,$(QUAD)/stamps/cts), \
 	  $(call flow,fsb_quad) do-route)
 
+# ECO on the routed database: what routing left of setup, hold and slew
+# misses, with the start written for the frozen comparison. The flow's run
+# target hides the script's exit status, so the stage passes only when the
+# script has written its database and its report's last line.
+define eco
+rm -f $(2)/5_route.odb $(3)/5_4_eco.rpt && \
+	  $(call flow,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
+	  test -s $(2)/5_route.odb && tail -1 $(3)/5_4_eco.rpt | grep -q -E '^(end|nothing to repair)'
+endef
+
+eco-quad: route-quad
+	$(call stage,ECO of fsb_quad,$(QUAD)/stamps/eco, \
+	  $(call content_hash,$(QUAD)/stamps/route flow/common/eco.tcl), \
+	  $(call eco,fsb_quad,$(QUAD_RESULTS),$(QUAD)/reports/asap7/fsb_quad/base))
+	@cat $(QUAD)/reports/asap7/fsb_quad/base/5_4_eco.rpt
+
 # Extraction, timing at each corner, the GDS and the DEF for sign-off
-final-quad: route-quad
+final-quad: eco-quad
 	$(call stage,final views of fsb_quad,$(QUAD)/stamps/final, \
-	  $(call content_hash,$(QUAD)/stamps/route flow/common/final_timing.tcl), \
+	  $(call content_hash,$(QUAD)/stamps/eco flow/common/final_timing.tcl), \
 	  $(call flow,fsb_quad) do-finish do-gds)
 	@head -4 $(QUAD)/reports/asap7/fsb_quad/base/6_timing.rpt
 
@@ -228,11 +244,17 @@ route-link: cts-link
 	  $(call content_hash,$(LINK)/stamps/cts flow/fsb_link/post_grt.tcl), \
 	  $(call flow,fsb_link) do-route)
 
+eco-link: route-link
+	$(call stage,ECO of fsb_link,$(LINK)/stamps/eco, \
+	  $(call content_hash,$(LINK)/stamps/route flow/common/eco.tcl), \
+	  $(call eco,fsb_link,$(LINK_RESULTS),$(LINK)/reports/asap7/fsb_link/base))
+	@cat $(LINK)/reports/asap7/fsb_link/base/5_4_eco.rpt
+
 # Extraction, timing at each corner, the GDS with the quads' merged in, the
 # DEF for sign-off and the picture
-final-link: route-link
+final-link: eco-link
 	$(call stage,final views of fsb_link,$(LINK)/stamps/final, \
-	  $(call content_hash,$(LINK)/stamps/route $(QUAD)/stamps/abstract flow/fsb_link/layer_rc.tcl \
+	  $(call content_hash,$(LINK)/stamps/eco $(QUAD)/stamps/abstract flow/fsb_link/layer_rc.tcl \
 	  flow/common/final_timing.tcl), \
 	  $(call flow,fsb_link) do-finish do-gds)
 	@head -4 $(LINK)/reports/asap7/fsb_link/base/6_timing.rpt

@@ -94,3 +94,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fsb_link/post_grt.tcl
 # the extracted parasitics at each corner
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/fsb_link/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl
+
+# ECO on the routed database: hold is repaired to zero slack, since the SDC's
+# uncertainty already holds the specification's 8 ps
+export ECO_HOLD_MARGIN = 0

@@ -77,3 +77,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Final: timing with the extracted parasitics at each corner
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl
+
+# ECO on the routed database: hold is repaired to zero slack, since the SDC's
+# uncertainty already holds the specification's 8 ps
+export ECO_HOLD_MARGIN = 0

@@ -666,11 +666,11 @@ header, CRC, flag, training and control signals run along the row.
 Quad
 ~~~~
 
-The quad is twice as tall as wide. Its core holds the synthesized cells and
-memories at a starting utilization of 54%, with the width rounded to 1.08 um
-steps so that the height is a whole number of row pairs. The margin above and
-below is twice the side margin, so the die is exactly 2:1 too. The current
-layout is run ``quad_aspect_final`` in the run table.
+The quad is twice as tall as wide. Its core was sized at RTL freeze for the
+synthesized cells and memories at a starting utilization of 54%, with the
+width rounded to 1.08 um steps so that the height is a whole number of row
+pairs, and that outline is now fixed (die area at most 6,310 um2). The margin
+above and below is twice the side margin, so the die is exactly 2:1 too.
 
 ============================ ==================================================
 item                         figure
@@ -744,6 +744,10 @@ band                         62.64 um
 core height                  3.24 + 112.32 + 1.08 (halo) + 62.64 = 179.28 um
 die (margin 2.16 um)         483.84 x 183.60 um
 ============================ ==================================================
+
+This outline was fixed at RTL freeze (die area 88,833 um2, at most 88,900),
+and the floorplan script now checks that the row and the band still fit it
+instead of sizing it again.
 
 After repair 1,040 to 1,196 nets cross the centre of the row, so placement
 aims its routability at 90% of the tracks to relieve the band's foot there.
@@ -905,9 +909,15 @@ Size
 ----
 
 The plan estimated 22,000 cells per quad and 20,000 for the top's own logic.
-The first syntheses set the planned sizes below (runs ``quad_rtl2_synth`` and
-``link_rtl1_synth`` in the run table). ``DESKEW_WORDS`` is 12, the value
-nearest the quad estimate; every value from 6 to 12 gives about a third of it.
+The first syntheses set the estimated sizes below (runs ``quad_rtl2_synth`` and
+``link_rtl1_synth`` in the run table), which are now the planned sizes: about
+7,000 cells for the quad and 75,000 for the top. The quad's is a third of the
+first plan with ``DESKEW_WORDS`` at 12, the end of its range nearest the
+estimate; every value from 6 to 12 gives about a third of it. The top's is
+3.7 times the plan, mostly in the receive block's egress buffers and class
+queues. Nothing was padded or cut to reach either size. Because synthesis
+settings alone move a count by half, the size limits are ceilings at twice
+the estimates, 14,000 cells for the quad and 150,000 for the top.
 
 =================== ======== ===============================================
 block               cells    what sets it

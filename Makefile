@@ -55,7 +55,7 @@ define stage
 endef
 
 .PHONY: all do-synth-quad do-floorplan-quad do-abstract-quad synth-quad floorplan-quad gp-quad place-quad cts-quad route-quad eco-quad final-quad abstract-quad abstract-link do-abstract-link handoff signoff synth-link floorplan-link place-link cts-link route-link eco-link final-link \
-  picture-quad picture-link model test ci ci-flow check-floorplan flow-checks-quad equiv-quad early-quad early-link macro-list-quad macro-list-link clean-quad clean-link
+  picture-quad picture-link model test ci ci-flow check-floorplan flow-checks-quad placed-def-quad rtl-quad early-quad early-link macro-list-quad macro-list-link clean-quad clean-link
 all: place-quad place-link
 
 # Memory views of the release, checked against the files that a level reads
@@ -317,15 +317,15 @@ handoff: abstract-quad abstract-link
 	$(call handoff_level,fsb_quad,$(QUAD_RESULTS),$(QUAD)/abstract,$(CELL_LIBS))
 	$(call handoff_level,fsb_link,$(LINK_RESULTS),$(LINK)/abstract,$(CELL_LIBS) $(QUAD)/abstract/fsb_quad_slow.lib)
 
-# ---- sign-off of every level from this checkout, then the project's own
-# checks. Every step runs, and any failure fails the whole. SIGNOFF_ARGS can
+# ---- sign-off of every level from this checkout under the release bars, then
+# the project's own checks. Every step runs, and any failure fails the whole. SIGNOFF_ARGS can
 # add --record.
 SIGNOFF_ARGS ?=
 
 signoff: handoff
 	@failed=0; \
-	signoff run signoff/fsb_quad.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fsb_quad_full || failed=1; \
-	signoff run signoff/fsb_link.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fsb_link_full || failed=1; \
+	signoff run signoff/fsb_quad.toml -j $(THREADS) --release $(SIGNOFF_ARGS) --out build/signoff/fsb_quad_full || failed=1; \
+	signoff run signoff/fsb_link.toml -j $(THREADS) --release $(SIGNOFF_ARGS) --out build/signoff/fsb_link_full || failed=1; \
 	for check in scan-shift-quad scan-shift-link four-state metrics; do \
 	  $(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: failed: $$check"; }; \
 	done; \
@@ -338,26 +338,22 @@ flow-checks-quad: gp-quad
 	@FLOW_CHECK_DB=$(QUAD_RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=$(QUAD_SDC) \
 	  FLOW_CHECK_LIBS="$(CELL_LIBS) $(macro_libs)" $(PNR_CMD) flow/common/flow_checks.tcl
 
-# Equivalence of that database's netlist with the RTL. The RTL ties the scan
-# outputs low until the chains are stitched, so both sides lose them, and
-# scan_en is held low.
-QUAD_EQUIV = $(QUAD)/equiv
-
-equiv-quad: gp-quad
-	@rm -rf $(QUAD_EQUIV) && mkdir -p $(QUAD_EQUIV)/in
-	@NETLIST_FROM=$(QUAD_RESULTS)/3_3_place_gp.odb NETLIST_TO=$(QUAD_EQUIV)/placed.v \
-	  $(PNR_CMD) flow/common/write_netlist.tcl > $(QUAD_EQUIV)/netlist.log 2>&1
-	@sed -e '/^ *scan_out,$$/d' -e '/^ *output \[3:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
-	  $(QUAD_EQUIV)/placed.v > $(QUAD_EQUIV)/in/netlist.v
-	@$(call equiv_check,$(QUAD_EQUIV),fsb_quad,$(call list_files,$(QUAD_RTL)),$(CELL_LIBS) $(macro_libs), \
-	  $(MACROS),scan_out,scan_en,link_clk rx_clk)
-
 # Early sign-off of constraints and taps: the quad on its placed DEF, the top
 # on its synthesized netlist
-early-quad: place-quad
-	@DEF_FROM=$(QUAD_RESULTS)/3_place.odb DEF_TO=$(QUAD)/fsb_quad_placed.def \
+QUAD_PLACED_DEF = $(QUAD)/fsb_quad_placed.def
+
+placed-def-quad: place-quad
+	@DEF_FROM=$(QUAD_RESULTS)/3_place.odb DEF_TO=$(QUAD_PLACED_DEF) \
 	  $(PNR_CMD) flow/common/write_def.tcl > $(QUAD)/placed_def.log 2>&1
-	signoff run signoff/fsb_quad.toml -j $(THREADS) --early $(QUAD)/fsb_quad_placed.def --out build/signoff/ci_quad_early
+
+early-quad: placed-def-quad
+	signoff run signoff/fsb_quad.toml -j $(THREADS) --early $(QUAD_PLACED_DEF) --out build/signoff/ci_quad_early
+
+# The sign-off's own comparison of the placed, scan-stitched quad with its
+# RTL: a proof, with random cycles where the proof is incomplete
+rtl-quad: placed-def-quad
+	signoff run signoff/fsb_quad.toml -j $(THREADS) -D layout_def=$(QUAD_PLACED_DEF) --only rtl \
+	  --out build/signoff/ci_quad_rtl
 
 early-link: synth-link
 	signoff run signoff/fsb_link.toml -j $(THREADS) --early $(LINK)/synth/fsb_link.v --out build/signoff/ci_link_early
@@ -382,8 +378,8 @@ ci-flow: flow-checks-quad check-floorplan
 # they run beside the flow's steps, each with THREADS threads.
 CI_FLOW_STEPS = \
   "$(MAKE) --no-print-directory flow-checks-quad" \
-  "$(MAKE) --no-print-directory equiv-quad" \
   "$(MAKE) --no-print-directory early-quad" \
+  "$(MAKE) --no-print-directory rtl-quad" \
   "$(MAKE) --no-print-directory early-link" \
   "$(MAKE) --no-print-directory check-floorplan"
 CI_SOURCE_STEP = signoff run signoff/fsb_link.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \

@@ -9,6 +9,13 @@ synth = "build/fsb_link/synth/fsb_link.v"
 def = "build/fsb_link/results/asap7/fsb_link/base/6_final.def"
 gds = "build/fsb_link/results/asap7/fsb_link/base/6_final.gds"
 
+# The ECO after routing starts from the router's database and may only add
+# and resize cells
+[frozen]
+start = "build/fsb_link/results/asap7/fsb_link/base/5_4_eco_start.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO stage repairs what routing left without changing the function, the clock tree, the pins or the outline"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fsb_link.func.sdc"]

@@ -3,10 +3,21 @@ include = "signoff/fsb_quad.limits.toml"
 name = "fsb_quad"
 design = "designs/fsb_quad.json"
 
+# CI checks the placed DEF against the RTL with -D layout_def=...
+[vars]
+layout_def = "build/fsb_quad/results/asap7/fsb_quad/base/6_final.def"
+
 [files]
 synth = "build/fsb_quad/synth/fsb_quad.v"
-def = "build/fsb_quad/results/asap7/fsb_quad/base/6_final.def"
+def = "$layout_def"
 gds = "build/fsb_quad/results/asap7/fsb_quad/base/6_final.gds"
+
+# The ECO after routing starts from the router's database and may only add
+# and resize cells
+[frozen]
+start = "build/fsb_quad/results/asap7/fsb_quad/base/5_4_eco_start.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO stage repairs what routing left without changing the function, the clock tree, the pins or the outline"
 
 [[mode]]
 name = "func"

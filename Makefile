@@ -447,3 +447,6 @@ clean-quad:
 # Own checks that the sign-off command does not make
 include checks.mk
 include metrics.mk
+
+# Tables and reports for the documents
+include doc.mk

@@ -46,3 +46,22 @@ The equivalence step of CI (``make equiv-quad``) on a copy of the placed
 netlist in which one AND2 of the replay stripe's enable logic was turned
 into an OR2. The checker found the memory's enable pin different and exited
 with 1 (its lines are in ``tools/logs/equivalence.txt``).
+
+The generators of the documents' tables were each run once on a bad input
+outside the repository, and each exits with 1:
+
+* ``scripts/macro_table.tcl`` on a copy of the routed quad's DEF with
+  ``u_replay_a`` on the withdrawn shape
+* ``scripts/pin_table.tcl`` on a copy of the routed top's DEF with
+  ``phy_rx_data[0]`` moved 5 um in from the south edge
+* ``scripts/macro_paths.tcl`` asked for the withdrawn shape on the quad's
+  sign-off netlist
+* ``scripts/power_table.py`` on a copy of the power check's output without
+  the top's rows.
+
+::
+
+   macro_table: u_replay_a.u_macro is the withdrawn fakeram_256x128
+   pin_table: phy_rx_data[0] does not touch the die's edge
+   macro_paths: no instance of fakeram_256x128
+   power_table: no power for the top: the check ran before the top was routed

@@ -1,0 +1,345 @@
+Chip integration notes
+======================
+
+``fsb_link`` is a hard block of 483.84 x 183.60 um that sits against the
+PHY on its south edge. Its eight lane quads (``u_quad0`` to ``u_quad7``,
+west to east) stand in a row along that edge, each under its own 64-bit
+column of fabric pins on the north edge, and the band of top logic lies
+above the row. APB, its clock, the resets and the scan ports enter on the
+west edge. The east edge has no pins.
+
+The ports and registers are specified in the Paducah-FSB interface
+document, and the port budgets are derived in the timing constraints
+document. Every figure here names the run that produced it. The layouts are
+the routed quad of run ``quad_fifo_gating_final`` and the routed top of run
+``link_root_gates_final`` on the frozen RTL, checked by the sign-off runs
+``fsb_quad_full`` and ``fsb_link_full``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``.
+The chip needs those of ``fsb_link``:
+
+============================================== ==================================================
+file                                           contents
+============================================== ==================================================
+``fsb_link.gds``                               layout with the quads merged in
+``fsb_link.lef``                               outline, pins, and obstructions on every layer
+``fsb_link_{slow,typical,fast}.lib``           timing view of each corner, with clock-tree arcs
+                                               on the clock pins
+``fsb_link.v``                                 routed netlist, quads as instances of ``fsb_quad``
+``fsb_link.spef``                              parasitics of the top's own nets
+``fsb_link.func.sdc``, ``fsb_link.shift.sdc``  the block's constraints of each mode, written out
+============================================== ==================================================
+
+A flat netlist or flat timing of the chip also needs the quad's views from
+``build/handoff/fsb_quad/``. The memory release has no GDS for its shapes,
+so the 32 memories are empty cells in the GDS and must be merged in by the
+chip when their layouts exist.
+
+Outline and blockages
+---------------------
+
+====================== ============================= ==================================
+item                   size (um)                     note
+====================== ============================= ==================================
+top die                483.84 x 183.60 (88,833 um2)  the outline fixed at RTL freeze
+top core               479.52 x 179.28               margin 2.16 on every side
+quad die               56.16 x 112.32                margins 1.08 at the sides, 2.16
+                                                     above and below
+quad core              54.00 x 108.00
+quad ``q`` origin      (2.16 + 60.48 q, 5.40)        unrotated, 4.32 um channels
+band of top logic      62.64 tall, from y = 118.80   above the quads' 1.08 um halo
+====================== ============================= ==================================
+
+The figures are those of the routed DEFs (``fsb_link_full`` reports the top
+die at 88,833.0 um2 and ``fsb_quad_full`` the quad die at 6,307.9 um2).
+
+For the chip the block is a full obstruction. Its LEF obstructs M1 to M9 and
+the threshold layers over the whole die, so the chip must not route over
+it. Inside the block the channels between quads have no rows. The rows from
+2.16 to 4.32 um above the die's south edge are kept for the PHY port buffers
+by a soft placement blockage. Over the quads only M7 is free for the top's
+signals, because the quads use M1 to M6 and M8 and M9 carry power.
+
+Pins
+----
+
+Every signal pin lies on the die edge on a routing track: M5 on the south
+and north edges, M4 on the west edge. Pins are 0.024 um wide and 0.288 um
+deep. ``make pin-table`` writes the full list of the 4,553 signal pins in
+order along each edge (``scripts/pin_table.tcl``, generated file
+``doc/generated/fsb_link_pins.rst``) and the summary below, both from the
+routed top of run ``link_root_gates_final``. Positions are along the edge in
+um from the die's south-west corner (x on the south and north edges, y on
+the west edge). A group's runs are its stretches of
+neighbouring pins.
+
+.. include:: generated/fsb_link_pin_groups.rst
+
+South edge
+~~~~~~~~~~
+
+The PHY pins follow the PHY's lane order, lane 0 at the west. Each PHY pin
+lies directly under the matching pin of its quad, so a quad's 129 pins span
+53.76 um over the quad, and the next quad's pins start 60.48 um further east.
+Within a quad the order is:
+
+#. lane 0: ``phy_rx_data`` bits 0 to 15, then ``phy_tx_data`` bits 0 to 15
+#. lane 1, the same
+#. ``rx_clk_q``
+#. lanes 2 and 3, the same.
+
+For example, quad 0 holds ``phy_rx_data[0]`` at x = 3.372, ``phy_tx_data[15]``
+at 16.380, ``rx_clk_0`` at 30.252 and ``phy_tx_data[63]`` at 57.132, and quad
+1 starts with ``phy_rx_data[64]`` at 63.852. ``link_clk`` is the only pin in
+a channel, at x = 241.932 between quads 3 and 4. Within a quad the pins are
+0.384 to 0.432 um apart.
+
+North edge
+~~~~~~~~~~
+
+Each quad's column of fabric pins lies over that quad, 416 pins on its
+56.16 um:
+
+#. data bits ``64q`` to ``64q+31``, four pins a bit in the order
+   ``fab_tx_c_data``, ``fab_tx_d_data``, ``fab_rx_c_data``, ``fab_rx_d_data``
+#. the command bits ``16q`` to ``16q+15`` of class A, B, C, D and E in turn,
+   ``fab_tx_x_cmd`` and ``fab_rx_x_cmd`` alternating bit by bit
+#. data bits ``64q+32`` to ``64q+63`` as in the first group.
+
+The 24 valid, ready and has-data pins of the ten channels lie over the
+channel between quads 3 and 4, from x = 239.868 to 243.996, in name order.
+Pins are 0.096 to 0.192 um apart, since 3,352 pins share 480 um of M5
+tracks.
+
+West edge
+~~~~~~~~~
+
+From the south: ``scan_in[i]`` and ``scan_out[i]`` alternating for chains 0
+to 40, then ``scan_en``, ``test_mode``, ``link_rst_n``, ``apb_rst_n``,
+``apb_clk`` and the APB signals in name order, spread evenly over the edge at
+about 1.08 um.
+
+Supply
+------
+
+The block is fed on its M9 straps, which are its supply pins (from the same
+``make pin-table`` run):
+
+====== ===== ====== ===== ===== =================== ==============================
+rail   layer straps width pitch first and last x    extent
+====== ===== ====== ===== ===== =================== ==============================
+VDD    M9    44     1.6   10.8  6.92 to 471.32      y = 2.15 to 181.45, vertical
+VSS    M9    45     1.6   10.8  4.32 to 479.52      y = 2.15 to 181.45, vertical
+====== ===== ====== ===== ===== =================== ==============================
+
+Each VDD strap lies 2.6 um east of a VSS strap. The grid below joins M9 to
+M8, M7 and down to the cells' M1 and M2 rails, and the M7 straps land on each
+quad's M6 supply pins (specification, section Power grid).
+
+No bump plan is specified, so sign-off feeds the straps from an assumed
+array of bumps, set in the ``[power]`` table of the top's sign-off
+configuration:
+
+====== ===== ================================ ================== ==================================
+rail   bumps grid                             feed points        distance to the die edges (um)
+====== ===== ================================ ================== ==================================
+VDD    30    50 um square, from (25, 25) um   135, on M9         25 west and south, 8.84 east,
+                                                                 58.6 north
+VSS    27    50 um square, from (50, 50) um   117, on M9         50 west and south, 33.84 east,
+                                                                 33.6 north
+====== ===== ================================ ================== ==================================
+
+Each bump is taken as a 16 um pad, fed at three points up each strap of its
+rail that it covers. The two grids are offset by half a pitch in both
+directions. The pattern is being changed so that both rails get the same
+pitch, interleaved and equally far from the die edges, which is meant to
+bring VSS under its limit (see `Known limits`_). The chip's bumps must then
+follow the new pattern, or the drop has to be analysed again.
+
+The static drop at the typical corner (0.7 V), with 2.5 mW per SRAM macro:
+
+============================== ======== ======== ======= ============================================
+level                          VDD      VSS      limit   run
+============================== ======== ======== ======= ============================================
+quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``
+top, the quads' current in     1.164%   2.206%   2%      ``fsb_link_full``, VSS fails
+both levels together           1.488%   2.525%   3%      ``make metrics-ir``
+============================== ======== ======== ======= ============================================
+
+The worst VSS node of the top lies over ``u_quad0`` at (30.24, 60.48) um,
+15.4 mV down, where the nearest VSS feed point is 18 um away. The worst VDD
+node lies over ``u_quad4``, 8.15 mV down. The block draws 232.8 mW at the
+typical corner in the sustained run (``fsb_link_full``, power check), memories
+included, about 330 mA on each rail.
+
+Clocks
+------
+
+============== ========== ================================= ===============================================
+clock          frequency  pin                               reaches
+============== ========== ================================= ===============================================
+``link_clk``   1.0 GHz    south, M5, x = 241.932            the top's registers and gates, and each quad's
+                                                            ``link_clk`` pin on its north edge
+``rx_clk_q``   1.0 GHz    south, M5, among quad ``q``'s     only quad ``q``'s ``rx_clk`` pin, as a plain
+               (8 pins)   lanes (x = 30.252 + 60.48 q)      wire, and inside the quad the FIFO write side
+``apb_clk``    100 MHz    west, M4, y = 94.524              only the APB block
+============== ========== ================================= ===============================================
+
+The receive clocks come from the PHY with each quad's lanes. They have the
+link clock's frequency and an unknown but steady phase, and the block treats
+them as asynchronous to ``link_clk``. ``apb_clk`` is asynchronous to both.
+Every clock input is timed as driven by ``BUFx2_ASAP7_75t_R``.
+
+Meeting ``link_clk``
+~~~~~~~~~~~~~~~~~~~~
+
+The top's tree starts at the pin and balances the top's registers against
+the quads' registers, reaching each quad's pin earlier by the quad's own
+insertion delay. The port budgets of the PHY and fabric pins count from the
+mean clock arrival at the top's registers, not from the pin. The chip's
+tree must therefore bring ``link_clk`` to the pin earlier than to the PHY's
+and the fabric's registers by the block's insertion delay, as the hand-off
+timing view gives it in its clock-tree arcs on ``link_clk``. At the slow
+corner, for a sharp edge at the pin, these are 403.3 ps (shortest) and
+486.0 ps (longest) for a rising edge (``fsb_link_slow.lib`` of
+``make handoff``). The sign-off run puts the mean arrival at the top's own
+registers at 462.7 ps at the slow corner, 340.0 ps at the typical and 269.3
+ps at the fast one (``fsb_link_full``).
+
+``rx_clk_q`` needs no balancing with ``link_clk``. The PHY launches each
+word on ``rx_clk_q`` as that clock reaches the top's pin, and each quad
+delays its received bits by its own ``rx_clk`` insertion delay, so the chip
+has no hold requirement to meet on ``phy_rx_data`` (timing constraints
+document, section Partition port budgets).
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of ``link_clk`` to every sink, the quads' registers
+included, and the skew over all of them are not measured yet. A measurement
+on the routed layouts of both levels is being written. So far the sign-off
+runs give only each level's own registers: a skew of 47.8 ps in the top and
+28.3 ps in a quad (``clock_skew_ns`` of ``fsb_link_full`` and
+``fsb_quad_full``), and the clock tree table of the specification, which
+predates the present gates.
+
+Resets
+------
+
+Both resets are active low and asynchronous at their pins, and each is
+released through a two-flop synchronizer in its own clock. Their minimum
+lengths are those of the specification (section Resets):
+
+=============== ======== =================================================
+reset           minimum  clocks that must run while it is low
+=============== ======== =================================================
+``link_rst_n``  50 ns    ``link_clk``, every ``rx_clk_q`` and ``apb_clk``
+``apb_rst_n``   30 ns    ``apb_clk`` and ``link_clk``
+=============== ======== =================================================
+
+The PHY must keep every ``rx_clk_q`` running during a link reset, since each
+quad synchronizes the link reset into its own ``rx_clk``. While the link
+domain is in reset every ``fab_tx_x_ready`` and ``fab_rx_x_valid`` is low,
+and APB accesses to link-domain registers end with ``apb_pslverr``. A link
+reset of one end retrains both ends of the link. Both resets together act as
+the link reset. The raw resets reach only their synchronizers, bounded at
+1,000 ps.
+
+Port budgets
+------------
+
+The block's constraints give the outside of each interface the share of the
+cycle below, counted from the mean clock arrival at the block's registers
+(timing constraints document, section Top-level port budgets). The chip's
+logic and wires on each interface must fit in that share.
+
+==================================== ============== ============== ==========
+ports                                clock          max in / out   min
+==================================== ============== ============== ==========
+``phy_rx_data`` of quad ``q``        ``rx_clk_q``   350 ps         0
+``phy_tx_data``                      ``link_clk``   350 ps         0
+``fab_tx_*``, ``fab_rx_*``           ``link_clk``   500 ps         0
+``apb_p*``                           ``apb_clk``    5,000 ps (50%) 0
+``scan_in``, ``scan_out``, func      chain's clock  100 ps (10%)   0
+``scan_in``, ``scan_out``, shift     chain's clock  5,000 ps (50%) 0
+``link_rst_n``, ``apb_rst_n``        none           asynchronous
+==================================== ============== ============== ==========
+
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
+driving 4 fF, with 30 ps of setup and 8 ps of hold uncertainty. The PHY
+abuts the south edge, so its 350 ps includes no wire on the chip's side. The
+block meets these budgets with setup slack of +53.2 ps at the slow corner
+and hold slack of +5.9 ps at the fast corner in func (``fsb_link_full``),
+and +28.5 ps and +6.1 ps with the quads read flat (``make
+metrics-flat-timing``).
+
+Scan and test
+-------------
+
+Every flop except the synchronizers is a scan flop. ``scan_en`` high selects
+the chains, and ``test_mode`` high holds every clock gate open. Both are 0
+in functional use. In shift every clock runs at 10 ns (100 MHz) with both at
+1, and each chain is clocked by one clock only, so no lockup latches are
+needed.
+
+===================== ============= ====== ====== =======
+chains                clock         count  length inverts
+===================== ============= ====== ====== =======
+``4q`` to ``4q+2``    ``link_clk``  24     615    yes
+``4q+3``              ``rx_clk_q``  8      582    no
+32 to 34, 36 to 38    ``link_clk``  6      3,153  yes
+35 and 39             ``link_clk``  2      3,154  no
+40                    ``apb_clk``   1      49     yes
+===================== ============= ====== ====== =======
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and ``q`` runs from
+0 to 7. The scan ports sit side by side at the south end of the west edge
+(y = 1.548 to 89.100 um), with ``scan_en`` and ``test_mode`` just above them.
+A chain inverts when it holds an odd number of scan flops, since each has
+only an inverted output. The lengths come from ``make scan-shift-link`` on
+the routed netlists of the layouts above, which shifted a pattern through
+all 41 chains at once with no mismatch and ended in ``SCAN PASS``. A full
+load takes 3,154 cycles, 31.5 us at 100 MHz. In shift mode the block has
+setup slack of +785.6 ps at the slow corner and hold slack of +5.9 ps at the
+fast corner (``fsb_link_full``).
+
+Power
+-----
+
+At the typical corner the block draws 78.89 mW in its standard cells at full
+load and 21.14 mW at idle, 26.8% of load against the target of 18% (``make
+metrics-power``). The 32 memories add an estimated 90.6 mW at load. The
+document Idle and full-load power gives the method, the figures by level
+and where the idle power goes.
+
+Known limits
+------------
+
+The block is not signed off. These misses stand in ``signoff/pending`` with
+their figures:
+
+* The static drop on VSS at the top is 2.21% against the top's share of 2%,
+  on the assumed bump array described above. Both levels together stay
+  within 3%.
+* The idle-to-load power ratio is 26.8% against 18%.
+* The top's cell count in its sign-off run (74,171) is above the ceiling
+  of that run's limits (60,000). The locked ceiling has since become
+  150,000, and the size check has not been run against it.
+
+Other limits that concern the chip:
+
+* The top's mutant check catches 25 of 30 mutants with the main bench, one
+  short of its bar, in run ``fsb_link_full`` (run record Whole sign-off of
+  both levels on the frozen RTL). Only the main bench counts at a release.
+* Timing through the memories rests on their typical-only views with a 10%
+  derate, and is an estimate (Memory macro mapping, section Figures on
+  typical-only views).
+* The IR drop rests on an assumed bump array, and will be analysed again
+  with the new pattern.
+* A header stored in a replay stripe can become fresh again after 256 NAKs
+  on one unacknowledged flit (specification, section Known limits).
+* The insertion delay and skew of ``link_clk`` over both levels are not
+  measured yet (see `Insertion delay and skew`_).

@@ -1,0 +1,153 @@
+# Table of every memory macro in the routed top, for the macro mapping document
+
+proc fail { message } {
+  puts "macro_table: $message"
+  exit 1
+}
+
+proc um { value } {
+  return [format %.3f [ord::dbu_to_microns $value]]
+}
+
+# Orientation of a transform, named by where it sends the two unit axes
+proc orientation_of { x_axis y_axis } {
+  set names {
+    {1 0 0 1} N     {0 1 -1 0} W    {-1 0 0 -1} S   {0 -1 1 0} E
+    {-1 0 0 1} FN   {1 0 0 -1} FS   {0 1 1 0} FW    {0 -1 -1 0} FE
+  }
+  set key [concat $x_axis $y_axis]
+  if { ![dict exists $names $key] } {
+    fail "no orientation sends the axes to $key"
+  }
+  return [dict get $names $key]
+}
+
+# Simple reStructuredText table of a header and rows
+proc simple_table { header rows } {
+  set widths [lmap cell $header { string length $cell }]
+  foreach row $rows {
+    set column 0
+    foreach cell $row {
+      lset widths $column [expr { max([lindex $widths $column], [string length $cell]) }]
+      incr column
+    }
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] " "]
+  set lines [list $rule]
+  foreach row [concat [list $header] [list __rule__] $rows] {
+    if { $row eq "__rule__" } {
+      lappend lines $rule
+      continue
+    }
+    set cells {}
+    set column 0
+    foreach cell $row {
+      lappend cells [format "%-*s" [lindex $widths $column] $cell]
+      incr column
+    }
+    lappend lines [string trimright [join $cells " "]]
+  }
+  lappend lines $rule
+  return [join $lines "\n"]
+}
+
+# Point through a transform, as {x y}
+proc moved { transform x y } {
+  set point [odb::new_Point $x $y]
+  $transform apply $point
+  return [list [$point getX] [$point getY]]
+}
+
+# Where a transform sends a unit vector, without its offset
+proc direction { transform x y } {
+  set origin [moved $transform 0 0]
+  set end [moved $transform [expr { $x * 1000 }] [expr { $y * 1000 }]]
+  return [list [expr { ([lindex $end 0] - [lindex $origin 0]) / 1000 }] [expr { ([lindex $end 1] - [lindex $origin 1]) / 1000 }]]
+}
+
+set withdrawn fakeram_256x128
+foreach lef $::env(MACRO_TABLE_LEFS) {
+  read_lef $lef
+}
+
+# Macros of the quad in its own coordinates
+if { [catch { read_def $::env(MACRO_TABLE_QUAD_DEF) } message] } {
+  fail "cannot read the quad's DEF: $message"
+}
+set quad_block [ord::get_db_block]
+set quad_name [$quad_block getName]
+set roles {replay "replay stripe" receive "receive stripe"}
+set beats {a 0 b 1}
+set macros {}
+foreach inst [$quad_block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+  set shape [$master getName]
+  if { $shape eq $withdrawn } {
+    fail "[$inst getName] is the withdrawn $withdrawn"
+  }
+  if { ![regexp {^u_(replay|receive)_([ab])[./]} [$inst getName] -> stripe copy] } {
+    fail "no role for macro [$inst getName] ($shape)"
+  }
+  set box [$inst getBBox]
+  set corner_low [list [$box xMin] [$box yMin]]
+  set corner_high [list [$box xMax] [$box yMax]]
+  set x_axis [direction [$inst getTransform] 1 0]
+  set y_axis [direction [$inst getTransform] 0 1]
+  lappend macros [list [$inst getName] $shape "[dict get $roles $stripe], beat [dict get $beats $copy]" \
+    $corner_low $corner_high $x_axis $y_axis]
+}
+if { [llength $macros] == 0 } {
+  fail "no macro in $::env(MACRO_TABLE_QUAD_DEF)"
+}
+set macros [lsort -index 0 $macros]
+
+# The top, with the quad read as its abstract
+odb::dbChip_destroy [[ord::get_db] getChip]
+if { [catch { read_def $::env(MACRO_TABLE_TOP_DEF) } message] } {
+  fail "cannot read the top's DEF: $message"
+}
+set top_block [ord::get_db_block]
+set quads {}
+foreach inst [$top_block getInsts] {
+  if { [[$inst getMaster] getName] eq $quad_name } {
+    if { ![regexp {(\d+)$} [$inst getName] -> index] } {
+      fail "quad [$inst getName] has no number"
+    }
+    lappend quads [list $index $inst]
+  } elseif { [[$inst getMaster] getName] eq $withdrawn } {
+    fail "[$inst getName] is the withdrawn $withdrawn"
+  }
+}
+if { [llength $quads] == 0 } {
+  fail "no instance of $quad_name in $::env(MACRO_TABLE_TOP_DEF)"
+}
+
+# Each macro through its quad's placement
+set rows {}
+foreach pair [lsort -integer -index 0 $quads] {
+  set quad [lindex $pair 1]
+  if { [$quad getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    fail "[$quad getName] is not fixed"
+  }
+  set transform [$quad getTransform]
+  foreach macro $macros {
+    lassign $macro name shape role corner_low corner_high x_axis y_axis
+    set low [moved $transform {*}$corner_low]
+    set high [moved $transform {*}$corner_high]
+    set x [expr { min([lindex $low 0], [lindex $high 0]) }]
+    set y [expr { min([lindex $low 1], [lindex $high 1]) }]
+    set axes [list [direction $transform {*}$x_axis] [direction $transform {*}$y_axis]]
+    lappend rows [list "``[$quad getName]/$name``" "``$shape``" $role [um $x] [um $y] [orientation_of {*}$axes]]
+  }
+}
+
+# Table as an include
+set out [open $::env(MACRO_TABLE_OUT) w]
+puts $out ".. Generated by scripts/macro_table.tcl (make macro-table) from the routed DEFs of $quad_name and [$top_block getName]. Do not edit."
+puts $out ""
+puts $out [simple_table {instance shape role "x (um)" "y (um)" orientation} $rows]
+close $out
+puts "macro_table: [llength $rows] macros in [llength $quads] quads written to $::env(MACRO_TABLE_OUT)"

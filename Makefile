@@ -291,13 +291,13 @@ do-abstract-link:
 	done
 
 # ---- hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
-# SPEF and each mode's constraints written out whole
+# SPEF and each mode's constraints written out whole, and their manifest
 
 HANDOFF = build/handoff
 
 # $(1) level, $(2) results folder, $(3) abstract folder, $(4) slow-corner libraries
 define handoff_level
-	@mkdir -p $(HANDOFF)/$(1)
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) build/$(1)/handoff
 	@cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	@cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	@cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
@@ -307,15 +307,18 @@ define handoff_level
 	  VIEW_LIBS="$(4) $(macro_libs)" VIEW_NETLIST=$(2)/6_final.v VIEW_TOP=$(1) \
 	  VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=constraints/$(1).$$mode.sdc \
 	  VIEW_OUT=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
-	  $(PNR_CMD) flow/common/write_sdc.tcl > $(HANDOFF)/$(1)/sdc_$$mode.log 2>&1 \
-	    || { tail $(HANDOFF)/$(1)/sdc_$$mode.log; exit 1; }; \
+	  $(PNR_CMD) flow/common/write_sdc.tcl > build/$(1)/handoff/sdc_$$mode.log 2>&1 \
+	    || { tail build/$(1)/handoff/sdc_$$mode.log; exit 1; }; \
 	done
 	@ls $(HANDOFF)/$(1)
 endef
 
+# The manifest's copy in doc/ is committed with each hand-off
 handoff: abstract-quad abstract-link
 	$(call handoff_level,fsb_quad,$(QUAD_RESULTS),$(QUAD)/abstract,$(CELL_LIBS))
 	$(call handoff_level,fsb_link,$(LINK_RESULTS),$(LINK)/abstract,$(CELL_LIBS) $(QUAD)/abstract/fsb_quad_slow.lib)
+	@scripts/handoff_manifest.py --handoff $(HANDOFF) --build build \
+	  --csv $(HANDOFF)/manifest.csv --rst doc/handoff_manifest.rst
 
 # ---- sign-off of every level from this checkout under the release bars, then
 # the project's own checks. Every step runs, and any failure fails the whole. SIGNOFF_ARGS can

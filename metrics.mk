@@ -32,7 +32,8 @@ metrics_libs = $(foreach vt,RVT LVT SLVT, \
   $(METRICS_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 METRICS_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(METRICS_NLDM)/$(macro).lib)
 
-.PHONY: metrics metrics-power metrics-vt metrics-outline metrics-ir metrics-flat-timing
+.PHONY: metrics metrics-power metrics-vt metrics-outline metrics-ir metrics-flat-timing metrics-clock \
+  check-liberty-quad
 
 # Idle-to-load standard-cell power
 metrics-power:
@@ -85,7 +86,37 @@ metrics-flat-timing:
 	  scripts/flat_timing.sh $(METRICS)/flat_timing > $(METRICS)/flat_timing.log 2>&1; \
 	  status=$$?; cat $(METRICS)/flat_timing.log; exit $$status
 
-METRICS_TARGETS = metrics-power metrics-vt metrics-outline metrics-ir metrics-flat-timing
+# Clock insertion delay and skew, flat, at both corners
+metrics-clock:
+	@$(call run_is_current,$(QUAD_SIGNOFF_RUN),$(METRICS_QUAD)/6_final.def)
+	@mkdir -p $(METRICS)
+	@CLOCK_QUAD_NETLIST=$(QUAD_NETLIST) CLOCK_LINK_NETLIST=$(LINK_NETLIST) \
+	  CLOCK_QUAD_SPEF_slow=$(QUAD_SPEF_slow) CLOCK_QUAD_SPEF_fast=$(QUAD_SPEF_fast) \
+	  CLOCK_LINK_SPEF_slow=$(LINK_SPEF_slow) CLOCK_LINK_SPEF_fast=$(LINK_SPEF_fast) \
+	  CLOCK_LIBS_slow="$(call metrics_libs,SS)" CLOCK_LIBS_fast="$(call metrics_libs,FF)" \
+	  CLOCK_MACRO_LIBS="$(METRICS_MACRO_LIBS)" CLOCK_MACROS="fakeram_256x64 fakeregfile_128x64" \
+	  CLOCK_SDC=constraints/fsb_link.func.sdc CLOCK_CLOCKS="link_clk $(foreach quad,0 1 2 3 4 5 6 7,rx_clk_$(quad))" \
+	  THREADS=$(THREADS) scripts/clock_insertion.sh $(METRICS)/clock > $(METRICS)/clock.log 2>&1; \
+	  status=$$?; cat $(METRICS)/clock.log; exit $$status
+
+# The quad's timing views against the routed quad, a sample of arcs per port
+# group at each corner, with the parasitics that the views were written from
+LIBERTY_CORNERS = slow typical fast
+liberty_corner_libs = $(call metrics_libs,$(word $(1),SS TT FF)) $(METRICS_MACRO_LIBS)
+
+check-liberty-quad:
+	@mkdir -p $(METRICS)
+	@LIBERTY_CORNERS="$(LIBERTY_CORNERS)" LIBERTY_TOP=fsb_quad LIBERTY_NETLIST=$(METRICS_QUAD)/6_final.v \
+	  LIBERTY_SDC=build/fsb_quad/abstract/fsb_quad.sdc \
+	  $(foreach corner,$(LIBERTY_CORNERS),LIBERTY_VIEW_$(corner)=$(or $(LIBERTY_VIEW_$(corner)),build/fsb_quad/abstract/fsb_quad_$(corner).lib) \
+	    LIBERTY_SPEF_$(corner)=$(or $(LIBERTY_SPEF_$(corner)),$(METRICS_QUAD)/6_final.spef)) \
+	  LIBERTY_LIBS_slow="$(call liberty_corner_libs,1)" LIBERTY_LIBS_typical="$(call liberty_corner_libs,2)" \
+	  LIBERTY_LIBS_fast="$(call liberty_corner_libs,3)" LIBERTY_PER_GROUP=4 LIBERTY_TOLERANCE_PCT=1 LIBERTY_TOLERANCE_PS=0.5 \
+	  THREADS=$(THREADS) scripts/liberty_check.sh $(METRICS)/liberty_quad > $(METRICS)/liberty_quad.log 2>&1; \
+	  status=$$?; cat $(METRICS)/liberty_quad.log; exit $$status
+
+METRICS_TARGETS = metrics-power metrics-vt metrics-outline metrics-ir metrics-flat-timing metrics-clock \
+  check-liberty-quad
 
 # Every check runs, and any failure fails the whole
 metrics:

@@ -3,11 +3,13 @@ Own checks of the targets
 
 Sign-off judges timing, the layout and IR drop of one level at a time. A
 few targets need more than that: the idle-to-load power ratio, the SLVT share,
-the quad's outline, the IR drop shared out between the levels, and timing of
-the top with the quads read flat. Each has a make target in ``metrics.mk``
-that fails when its limit is missed or when it cannot run (a missing file, a
-crash, a line it cannot parse or a time-out). ``make metrics`` runs them all
-and ends on ``N passed, N failed``. Their outputs go to ``build/metrics/``.
+the quad's outline, the IR drop shared out between the levels, timing of
+the top with the quads read flat, the clock trees measured across both levels,
+and the quad's timing views held against the quad itself. Each has a make
+target in ``metrics.mk`` that fails when its limit is missed or when it cannot
+run (a missing file, a crash, a line it cannot parse or a time-out). ``make
+metrics`` runs them all and ends on ``N passed, N failed``. Their outputs go to
+``build/metrics/``.
 
 Results
 -------
@@ -155,21 +157,104 @@ setup and 15.92 ps of hold at the slow corner in func mode, as the quad's
 sign-off does. Paths through the SRAMs rest on their typical-only views and
 are estimates.
 
+Clock insertion delay and skew
+------------------------------
+
+``make metrics-clock`` (``scripts/clock_insertion.sh``) reads the design as
+flat timing does, with the functional SDC, at the slow and the fast corner. For
+``link_clk`` from the top's pin and for each ``rx_clk_q``, it takes the arrival
+of the active edge at the clock pin of every register of the top and of the
+eight quads, and at every clock pin of the 32 SRAMs. It prints the sink count,
+the least and the most insertion delay and the skew between them for each
+group of sinks, and over all of them. These figures leave the derates out, so
+they describe the trees as built. The last column, the spread, is what the
+timer works with: the latest late arrival minus the earliest early one, with
+the SDC's derates. The table goes to ``build/metrics/clock/clock_insertion.txt``.
+
+The target has no limit. It fails when a clock reaches no register, a clock
+net has no parasitics, an SRAM clock pin is reached by more than one clock, a
+sink has no arrival, a file is missing, or a corner's log has an unparsed line
+or no closing line.
+
+Quad timing views
+-----------------
+
+The top is timed with the quad's abstract and its Liberty views
+(``fsb_quad_slow.lib``, ``_typical`` and ``_fast``). ``make check-liberty-quad``
+(``scripts/liberty_check.sh``) holds a sample of their arcs against the routed
+quad timed in OpenSTA at the same corner, with the SPEF and the SDC that the
+views were written from. Port delays and loads are taken out of that SDC, as
+the writer of the views does, and set afresh at each sampled point.
+
+The sample covers three groups of ports: the PHY (``phy_*``), the top interface
+(``tx_*``, ``rx_*``, ``train_*``) and scan (``scan_*``). In each group four
+inputs and four outputs are taken, spread evenly over the sorted names. Every
+setup, hold and clock-to-output table of those pins is read at three points,
+both ends and the middle of each axis, which gives 288 values a corner.
+
+* A setup or hold value is the largest margin over the registers that the
+  input reaches. The input starts at its clock's edge, with the table's slew
+  on the input and on the clock pin. The block's derates stay in, and its
+  clock uncertainty stays out.
+* A clock-to-output value is the arrival at the output, late for the plain
+  table and early for the one with ``sdf_cond``, without derates, since the
+  top derates the view's delays itself.
+
+A value passes when the Liberty and the quad agree within 1% or 0.5 ps,
+whichever is larger.
+
+Delays are read only at the quad's own load, the first point of the load axis.
+OpenSTA leaves an output port's pin load out of a net with parasitics until the
+load is larger than the net's own capacitance. On ``phy_tx_data[0]`` (6.26 fF
+of wire) a pin load of 0, 2 and 5 fF gives the same arrival, so the load axis
+cannot be checked this way.
+
+Results at SS, TT and FF, from ``make check-liberty-quad`` on the routed quad of
+sign-off run ``fsb_quad_full``:
+
+======= ====== ========== ======================================================
+corner  values worst      where
+======= ====== ========== ======================================================
+slow    288    +0.39 ps   ``scan_out[3]`` rise, late, clock slew 319 ps
+typical 288    +0.30 ps   ``rx_crc_partial[0]`` rise, late, clock slew 320 ps
+fast    288    +0.28 ps   ``rx_crc_partial[0]`` fall, late, clock slew 40 ps
+======= ====== ========== ======================================================
+
+The views are written from the flow's own extraction. With the sign-off
+extraction in its place (``LIBERTY_SPEF_slow`` and so on, run folder
+``build/checks/signoff_spef``) 280 of the 864 values miss. The clock-to-output
+delays of the views are then up to 8.3 ps later than the quad's at SS (5.2 ps
+at TT, 3.4 ps at FF, worst on ``rx_share[35]``), and the hold values up to
+2.6 ps lower (``scan_in[3]``, SS). Both errors favour hold at the top.
+
 Failure demonstrations
 ----------------------
 
 Each script was run once on a bad input and failed as it should.
 
-=================== ===================================================== =========================================
-script              bad input                                             result
-=================== ===================================================== =========================================
-``power_ratio.sh``  a quad netlist that does not exist                    fails: missing file
-``power_ratio.py``  a SAIF file cut off inside a net's line               fails: unparsed line, with file and line
-``vt_share.py``     the top's netlist given as the quad's                 fails: no module ``fsb_quad``
-``outline.py``      a floorplan database that is not one                  fails: the router cannot read it
-``ir_split.py``     a copy of the quad's report with 1.2% on VDD          fails: over its share of 1%
-``flat_timing.sh``  a top netlist that does not exist                     fails: the top is not routed, could not run
-=================== ===================================================== =========================================
+====================== ==================================================== ===========================================
+script                 bad input                                            result
+====================== ==================================================== ===========================================
+``power_ratio.sh``     a quad netlist that does not exist                   fails: missing file
+``power_ratio.py``     a SAIF file cut off inside a net's line              fails: unparsed line, with file and line
+``vt_share.py``        the top's netlist given as the quad's                fails: no module ``fsb_quad``
+``outline.py``         a floorplan database that is not one                 fails: the router cannot read it
+``ir_split.py``        a copy of the quad's report with 1.2% on VDD         fails: over its share of 1%
+``flat_timing.sh``     a top netlist that does not exist                    fails: the top is not routed, could not run
+``clock_insertion.sh`` a quad SPEF at FF that does not exist                fails: missing ``CLOCK_QUAD_SPEF_fast``
+``liberty_check.sh``   a copy of ``fsb_quad_slow.lib`` with the setup table fails: 3 mismatches, each off by +3.2 ps
+                       of ``tx_valid`` (rise) raised by 3 ps
+``liberty_check.sh``   a typical SPEF that does not exist                   fails: missing ``LIBERTY_SPEF_typical``
+====================== ==================================================== ===========================================
+
+The changed Liberty was checked with ``make check-liberty-quad
+LIBERTY_CORNERS=slow LIBERTY_VIEW_slow=build/checks/bad/fsb_quad_slow_one_arc.lib``:
+
+::
+
+   liberty_check: mismatch slow: setup tx_valid rise at clock slew 0.0 ps and slew 0.0: Liberty 65.03 ps, block 61.84 ps, +3.19 ps over the allowed 0.62 ps
+   liberty_check: slow: 288 values (phy 96, scan 96, top 96), worst +3.189 ps (setup tx_valid rise, clock slew 0.0, 0.0: Liberty 65.03, block 61.841)
+   liberty_check: FAIL
 
 ``metrics-power`` and ``metrics-outline`` also fail on the design as it
 stands, and ``metrics-ir`` fails as long as the top has no sign-off report

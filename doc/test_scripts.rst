@@ -152,3 +152,24 @@ target exited with 2; the RTL bench reported 6,290 unknown samples, the first
 ``fab_tx_a_ready = X at 55000 ps, cycle 55, after power-up reset`` and the same
 for the other four classes, while the two netlist benches passed. The link
 still came up, so only the sampling caught it.
+
+Hand-off manifest
+-----------------
+
+``make handoff`` ends with ``scripts/handoff_manifest.py``, which lists every
+file in ``build/handoff/fsb_quad`` and ``build/handoff/fsb_link`` with its
+size, its SHA-256, the commit of the checkout (with ``+changes`` when it has
+uncommitted changes) and the stage that wrote it. The stage is the make target
+(``final-quad``, ``abstract-link``, ``handoff`` for the SDC of each mode), and
+for the layout stages it comes with the first digits of the stage's stamp,
+which is the digest of that stage's inputs. The table goes to
+``build/handoff/manifest.csv`` and, with the same rows, to the Hand-off manifest
+document, which is committed with each hand-off.
+
+The script fails on a file that no stage is known to write, a level without
+one of its views (GDS, netlist, SPEF, LEF, Liberty, SDC), a missing or
+unparsed stamp, or when git cannot name the commit. The SDC logs therefore go
+to ``build/LEVEL/handoff/`` rather than next to the views. Failure run: on the
+hand-off folder as the previous ``make handoff`` had left it, with those logs
+in it, the script stopped with ``fsb_quad/sdc_func.log: no stage is known to
+write this file``.

@@ -1,4 +1,4 @@
-# Scan shift and four-state checks, which sign-off does not make
+# Scan shift, four-state and comparison checks, which sign-off does not make
 
 CHECKS = build/checks
 CHECK_MODELS = $(foreach macro,$(MACROS),models/$(macro).v)
@@ -9,7 +9,7 @@ SCAN_QUAD_NETLIST ?=
 SCAN_LINK_NETLIST ?=
 FOUR_STATE_RTL ?= $(LINK_RTL)
 
-.PHONY: scan-shift-quad scan-shift-link four-state
+.PHONY: scan-shift-quad scan-shift-link four-state compare-quad
 
 # Netlist of a saved layout stage: $(1) database, $(2) netlist
 check_netlist = test -f $(1) || { echo "$(1) is missing"; exit 1; }; \
@@ -59,3 +59,14 @@ four-state:
 	  --sources $(CHECK_MODELS) $(LINK_CHECK_NETLIST) $(QUAD_CHECK_NETLIST) --platform $(PLATFORM_DIR) \
 	  --out $(CHECKS)/four_state/link_netlist --sim "$(call sim_run,link_four_state_tb,$(CHECK_SEED))" || status=1; \
 	exit $$status
+
+# The quad's RTL against that of an earlier commit, cycle by cycle on the same
+# random stimulus. COMPARE_RTL may name a modified copy's file list.
+COMPARE_COMMIT ?= 204dd72
+COMPARE_CYCLES ?= 200000
+COMPARE_SEED ?= 1
+COMPARE_RTL ?= rtl/quad.f
+
+compare-quad:
+	@tests/compare/compare.sh $(COMPARE_COMMIT) build/compare/seed$(COMPARE_SEED) $(COMPARE_CYCLES) $(COMPARE_RTL) \
+	  "$(call sim_run,quad_compare_tb,$(COMPARE_SEED))"

@@ -769,19 +769,26 @@ since the platform's price of about three times that overbuffers the tree.
 The skew bound of 30 ps at both levels is the port registers' window in the
 timing constraints document (section Partition port budgets).
 
-In the quad, ``link_clk`` enters at the centre of the north edge. Its 14 branch
-gates (replay and receive stripes, the top interface's wide registers,
-training) are placed in two rows right under the pin and held there, so a
-closed gate also stops its share of the tree. The ungated branch serves the
-lane paths (word and bit select, CRC partial, transmit output register) and
-the idle framing, which takes the header and CRC bits of each flit. The 48
-deskew slot gates stay with their registers. The memories' clock pins sit on
-their stripe's gated branch like any register, at 184 to 223 ps against the
-registers' 173 to 232 ps.
+In the quad, ``link_clk`` enters at the centre of the north edge. It splits
+into an ungated branch and four gated ones, each headed by one branch gate:
+the replay stripe and its control (``u_replay_branch_gate``), the receive
+stripe and its control (``u_receive_branch_gate``), the wide registers of the
+top interface (``u_wide_branch_gate``, the payload bits of the received share
+and of the transmit path), and training (``u_training_branch_gate``, the
+receive and transmit sides). The four are placed in a row right under the pin
+and held there, so a closed branch also stops its share of the tree. The 15
+finer gates of these branches hang below their branch gate, whose enable is
+the union of theirs. The ungated branch serves the lane paths (each lane's
+gate with its 12 slot gates and select gate, the window write counter, CRC
+partial, header and CRC bits of the transmit output register) and the idle
+framing, which takes the header and CRC bits of each flit. The lane gates
+stay with their registers. The memories' clock pins sit on their stripe's
+gated branch like any register, at 184 to 223 ps against the registers' 173
+to 232 ps (measured before the branch gates were merged).
 
 ``rx_clk`` enters on the south edge between lanes 1 and 2 and stays in the
 southern third, where it clocks the input register, the write pointer and the
-FIFO's eight entry gates. The PHY launches each word as ``rx_clk`` reaches the
+FIFO's 32 entry gates. The PHY launches each word as ``rx_clk`` reaches the
 pin, so the quad delays each ``phy_rx_data`` bit by the insertion delay of
 its own ``rx_clk`` tree (the timing constraints document, section Partition
 port budgets). The quad's timing view then shows a hold requirement of -95 ps
@@ -796,18 +803,21 @@ nets get double spacing, since the band is short of tracks along the row.
 ``apb_clk`` enters on the west edge and reaches only the APB block, and each
 ``rx_clk_q`` is kept as a plain wire to its quad.
 
-The figures are from the run records Quad clock tree (before the 2:1 die) and
-Top clock trees (before the PHY port rows), at the slow corner. The top's
-16.7 ps leaves out routing and derates, with which the timer puts its
-registers up to 94.2 ps apart. Since then the quad's FIFO has 32 entry gates
-and the top 1,181 gates, and the trees have not been measured again.
+The quad's figures are the tree builder's own, from the run record Quad idle
+power, and the top's from the run record Top clock trees (before the PHY port
+rows), at the slow corner. The top's 16.7 ps leaves out routing and derates,
+with which the timer puts its registers up to 94.2 ps apart, and it predates
+the top's 1,181 gates. The quad's branch gates sit one or two buffers below
+the pin, and every register under a finer gate or a lane's select gate has
+two gates above it, which is why its ``link_clk`` latency is longer than
+before.
 
 ================= ======== =================================== ======= ==============
 tree              buffers  sinks                               skew    latency
 ================= ======== =================================== ======= ==============
-quad ``link_clk`` 138      14 branch gates, 48 slot gates,     25.5 ps 202.1-227.6 ps
+quad ``link_clk`` 171      4 branch gates, 4 lane gates,       15.1 ps 235.0-250.1 ps
                            ungated registers
-quad ``rx_clk``   49       input, pointer, 8 entry gates       2.9 ps
+quad ``rx_clk``   59       input, pointer, 32 entry gates      5.2 ps  140.9-146.2 ps
 top ``link_clk``  2,578    1,154 gates, 972 registers, 8 quads 16.7 ps 251.9-489.0 ps
                            (173.6-211.4 ps inside)
 top ``apb_clk``   15       55 registers                                189.5-190.8 ps
@@ -817,18 +827,55 @@ top ``rx_clk_q``  0        one quad pin                                11.0 ps
 Power and scan
 --------------
 
-The quad has 94 clock gates (14 branch gates, 48 deskew slot gates and 32
-FIFO entry gates) and the top 1,181. A reset forces all gate enables on (see
-`Resets`_), and ``test_mode`` holds all gates open. At idle the quad's payload
-gates stay closed, because they open only from the quad's copy of the flit
-type in beat 0.
+The quad has 107 clock gates and the top 1,181. In the quad, the four branch
+gates (see `Clocks`_) have 15 finer gates below them, each lane has a lane
+gate with its 12 slot gates and its select gate below it, and the FIFO has 32
+entry gates, one for each entry and lane. A reset forces all gate enables on
+(see `Resets`_), and ``test_mode`` holds all gates open. At idle the quad's
+payload gates stay closed, because they open only from the quad's copy of the
+flit type in beat 0.
 
-Each FIFO entry is gated lane by lane, and a lane's part is written only when
-the incoming word or the word it holds is non-zero. In idle flits lanes 1
-and 2 carry only zeros, so their FIFO parts stay closed, while lanes 0 and 3
-carry the header and CRC bits. What stays clocked at idle is therefore the
-``rx_clk`` input register, one FIFO entry of lanes 0 and 3 a cycle, one
-deskew slot per lane a cycle, and the ungated branch.
+The lanes are also gated by their content. A lane's part of a FIFO entry and
+a deskew slot are written only when the incoming word or the word they hold is
+non-zero. A lane whose words have been zero for ``DESKEW_WORDS + 3`` link
+cycles holds zeros in every slot and in its current, previous and aligned
+registers, so its lane gate stops them together with the slot gates. The
+first non-zero word opens its own slot in the cycle it arrives and the select
+registers from the next cycle, the first in which it can reach them, so every
+output stays the same cycle for cycle. In idle flits lanes 1 and 2 carry only
+zeros and go quiet. Lanes 0 and 3 carry the header and CRC bits, and because
+the FIFO and the window both have an even depth, each of their entries and
+slots always takes the same beat, so those of the all-zero beat stay closed
+as well.
+
+What is set in training is clocked only in training: each lane's word lag and
+the four copies of its bit offset, the marker records and the quad's training
+state. A lane reads the slot that lies its lag behind the quad's window write
+counter, so no per-lane index counts at idle. The marker comparators of the
+lanes and the quad's pattern comparators see zeros outside training, so they
+do not toggle with the data either.
+
+Registers that stay clocked at idle, in one quad:
+
+========================================= ======= ================================
+registers                                 flops   clocked
+========================================= ======= ================================
+``rx_clk`` input register                 64      every ``rx_clk`` cycle
+FIFO write pointer, reset synchronizer    8       every ``rx_clk`` cycle
+FIFO entry parts of lanes 0 and 3         16      each lane in its non-zero beat
+FIFO read side, reset register            11      every cycle
+window write counter                      4       every cycle
+zero counters of lanes 0 and 3            8       every cycle
+slots of lanes 0 and 3                    16      each lane in its non-zero beat
+current, previous, aligned, lanes 0 and 3 96      every cycle
+framing, header and CRC bits, share flags 26      every cycle
+receive CRC partial                       32      every cycle
+training request registers                3       every cycle
+transmit input, edge and send registers   61      every cycle
+========================================= ======= ================================
+
+That is about 345 of the quad's 2,392 flops in each cycle. Where a quad's
+idle header bits are all zero, lane 0 goes quiet as well.
 
 In the top, root gates sit above groups of gates that are mostly closed
 together, so that the tree below them stops as well. One covers the receive
@@ -840,11 +887,39 @@ queues' fill and the messages joining them, because the read decision comes
 too late in the cycle for a gate near the root. It stays closed at idle and
 while every message cuts through. A receive column loads its header and CRC
 bits only with a share, idle flits included, and the sequence and NAK state
-is clocked only for checked flits. The target for idle power is 18% of
-full-load power at most. On the frozen RTL it measures 26.8% (21.14 mW idle
-over 78.89 mW at load), so the target is not met, and the quads set the miss.
-The metrics document (Own checks of the targets, section Results) tabulates the
-flops clocked at idle.
+is clocked only for checked flits.
+
+Idle power budget
+~~~~~~~~~~~~~~~~~
+
+The target for idle power is 18% of full-load power at most, both as
+``make metrics-power`` measures them (standard cells, typical corner, the
+bench's idle and sustained windows). With 78.3 mW at load that allows
+14.1 mW. The budget below keeps 1.3 mW of it in reserve. A lane counts as
+active at idle when its idle words are not all zero, which is lane 3 of every
+quad and lane 0 of a quad whose idle header bits change, 12 of the 32 lanes
+in the bench's idle run. Quiet lanes are budgeted at nothing.
+
+====================================================== =========== ============
+part                                                   budget      measured
+====================================================== =========== ============
+one active lane (FIFO parts, slots, select registers,  0.15 mW     0.30 mW
+its zero counter and its tree below the lane gate)
+one quad's clock trees above the lane and entry gates  0.25 mW     0.30 mW
+rest of one quad (input register, CRC partial,         0.67 mW     0.74 mW
+framing, transmit output, FIFO pointers, gates)
+one quad with 1.5 active lanes                         1.15 mW     1.49 mW
+eight quads                                            9.2 mW      11.92 mW
+top                                                    3.6 mW      3.53 mW
+reserve                                                1.3 mW
+**total**                                              **14.1 mW** **15.45 mW**
+====================================================== =========== ============
+
+The measured column is from the run record Quad idle power, where the whole
+ratio is 19.7%, so the target is not met. The active lanes miss their budget
+by the widest margin, which is why their window is the next thing to go (see
+that run record). The metrics document (Own checks of the targets, section
+Results) tabulates the flops clocked at idle.
 
 Power grid
 ~~~~~~~~~~
@@ -944,9 +1019,13 @@ reason from a report, a review or a failing test, and its commit message
 names that reason. Four quad changes from the idle power breakdown (one
 deskew select index a lane, one window write counter a quad, the middle bits
 of ``phy_tx_data`` behind a gate, and lane gating while a lane carries only
-zeros) were written and simulated but left out at the freeze, because the
-equivalence check gave no answer on them (run record Quad idle gating and the
-equivalence check).
+zeros) were left out at the freeze, because the equivalence check gave no
+answer on them (run record Quad idle gating and the equivalence check). They
+went in after the freeze, for the idle power target of `Power and scan`_ and
+the run record Idle power by part, together with the training clock on the
+word lags, the merged branch gates and the lane gates (run record Quad idle
+power). In place of the proof, ``make compare-quad`` runs the new quad
+against the frozen one cycle by cycle.
 
 Known limits
 ------------

@@ -1,23 +1,28 @@
 Test scripts
 ============
 
-Two checks of the project's own, which sign-off does not make: a scan shift
-through every chain of the stitched netlists, and a four-state run from
-power-up in which no control output may be unknown. ``checks.mk`` holds their
-targets, and both write into ``build/checks/``.
+Three checks of the project's own, which sign-off does not make: a scan shift
+through every chain of the stitched netlists, a four-state run from power-up
+in which no control output may be unknown, and a cycle-by-cycle comparison of
+the quad's RTL with that of an earlier commit. ``checks.mk`` holds their
+targets. The first two write into ``build/checks/`` and the comparison into
+``build/compare/``.
 
 ============================================ ==========================================================
 file                                         contents
 ============================================ ==========================================================
-``checks.mk``                                ``scan-shift-quad``, ``scan-shift-link``, ``four-state``
+``checks.mk``                                ``scan-shift-quad``, ``scan-shift-link``, ``four-state``,
+                                             ``compare-quad``
 ``scripts/scan_shift.py``                    traces the chains, writes the shift bench, runs and judges it
 ``scripts/four_state.py``                    runs a four-state bench and judges its log
 ``tests/four_state/link_four_state_tb.sv``   ``fsb_link`` from power-up, PHY looped back
 ``tests/four_state/quad_four_state_tb.sv``   ``fsb_quad`` from power-up, driven as in training
 ``tests/scan/bad_netlist.py``                netlist copies with one scan fault, for the failure runs
+``tests/compare/compare.sh``                 builds the earlier quad under renamed modules, runs and judges
+``tests/compare/quad_compare_tb.sv``         both quads side by side on the same random stimulus
 ============================================ ==========================================================
 
-Both checks run the simulator through ``sim_run`` in ``tools/tools.mk``: four
+All three run the simulator through ``sim_run`` in ``tools/tools.mk``: four
 states, every register unknown at the start, and the kit's cell models without
 their timing. The kit ships its models for one threshold only, so the scripts
 copy them under each threshold's cell names into the run's folder.
@@ -173,3 +178,85 @@ to ``build/LEVEL/handoff/`` rather than next to the views. Failure run: on the
 hand-off folder as the previous ``make handoff`` had left it, with those logs
 in it, the script stopped with ``fsb_quad/sdc_func.log: no stage is known to
 write this file``.
+
+Comparison with an earlier RTL
+------------------------------
+
+``make compare-quad`` takes the quad's file list at ``COMPARE_COMMIT`` (by
+default ``204dd72``, whose quad RTL is the frozen one) from git, appends
+``_previous`` to every module name in those files and writes them to
+``build/compare/``. They are never committed. The bench instantiates the
+present quad and the renamed one, drives both from the same ports and
+compares all 363 output bits with ``!==`` at every falling edge of
+``link_clk``, from the release of the first reset on. ``COMPARE_RTL`` may name
+another file list for the present side, which is how the failure runs below
+were made.
+
+The stimulus is random and seeded by ``COMPARE_SEED``. ``rx_clk`` runs at the
+link rate at a random phase. Each phase of the bench picks one of these:
+
+* training as the top does it, with the 32-word pattern on every lane at a new
+  random bit offset (0 to 15) and word lag (0 to 5) per lane, ``train_align``
+  a few cycles after ``train_found``, status *ready* and the end marker, and
+  now and then a hunt on markers after the search;
+* a search with ``train_align`` pulsed at random times, on markers or payload;
+* lanes of zeros, idle-like words (non-zero on lanes 0 and 3 only), random
+  payload, and sparse single bits on a random subset of the lanes, which
+  wake quiet lanes at random points;
+* link resets, mostly of 50 to 70 cycles and one in eight of one to three
+  cycles, also in the middle of a phase.
+
+The transmit inputs, stripe reads and write indices change every cycle, with
+idle beats, payload and stores, replays and training words in turn. The bench
+prints ``COMPARE PASS`` only after exactly ``COMPARE_CYCLES`` (200,000 by
+default) compared cycles without a difference, and the script fails on a
+simulator exit other than 0, a time-out (an hour), a ``DIFFERENCE`` line or a
+missing pass line. The ``SEEN`` line counts resets, hunts, ``train_mark`` and
+``train_end`` cycles and payload shares, to show that the phases happened.
+
+Results, present RTL of the working tree against ``204dd72``, 200,000 cycles
+each, about 2 s a seed:
+
+==== ====== ===== ============== ============= ============== ======
+seed resets hunts ``train_mark`` ``train_end`` payload shares result
+==== ====== ===== ============== ============= ============== ======
+1    163    147   639            304           4,741          pass
+2    146    108   615            302           7,297          pass
+3    119    153   542            282           4,720          pass
+4    148    144   552            265           6,411          pass
+==== ====== ===== ============== ============= ============== ======
+
+Failure runs, each a copy of the present RTL with one change, seed 1. Every
+one printed ``DIFFERENCE`` lines and ``COMPARE FAIL``, and the target exited
+with 2:
+
+============================================================ ==================
+change                                                       cycles that differ
+============================================================ ==================
+bit 0 of the ``phy_tx_data`` edge register inverted          199,725
+quiet after ``DESKEW_WORDS + 1`` zero words, not ``+ 3``      26,928
+quiet after ``DESKEW_WORDS + 2`` zero words                  5,057
+slot written only while it holds a non-zero word             197,792
+lane gate open only while the lane is not quiet              196,396
+word lag reset to 0 instead of 1                             30,331
+word lag loaded from the write counter, not its next value   196,261
+``output_sent`` reset to 0 instead of 1                      9
+wide branch enable without the late payload flag             2,510
+wide branch enable without the framer's part                 56,173
+replay branch enable without ``replay``                      8,574
+receive branch enable without ``rx_read_valid``              125,782
+training branch enable without ``hunt_before``               3,190
+training branch enable without the transmit side's part      3,079
+FIFO lane part written only for a non-zero incoming word     192,139
+marker comparators enabled without the reset term            90,210
+marker comparators enabled by the search alone, not a hunt   5,955
+============================================================ ==================
+
+Three changes passed, and they are equivalent by construction: the window
+write counter reset to 3 instead of 0 (every lane reads relative to it), the
+lane select gate without its reset term (the quiet flag is cleared by the
+same reset), and the zero counter without its reset (any non-zero word
+clears it, and the slots take no other input). The last one matters only
+for a start from random register values, which a four-state run does not
+show. The ``output_sent`` change shows only after a reset of one cycle,
+which is why the bench also applies short resets.

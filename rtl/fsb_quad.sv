@@ -5,7 +5,9 @@
 // their partial CRC, while payload shares also go into the receive stripe. On
 // the transmit side the top's beats, the replay stripe and the training pattern
 // share one output register. The link clock splits into an ungated branch for
-// the lane paths and idle framing and gated branches for everything else.
+// the lane paths and idle framing and four gated branches (replay, receive
+// stripe, wide interface registers and training), each headed by one gate
+// right at the clock pin with any finer gates below it.
 module fsb_quad #(
   parameter int DESKEW_WORDS = 12
 ) (
@@ -59,7 +61,20 @@ module fsb_quad #(
   logic                  end_seen;
   logic [3:0]            lane_found;
   logic [63:0]           aligned;
+  logic [INDEX_BITS-1:0] window_slot;
   logic                  beat0;
+
+  logic                  replay_branch_clk;
+  logic                  receive_branch_clk;
+  logic                  wide_branch_clk;
+  logic                  training_branch_clk;
+  logic                  replay_branch_enable;
+  logic                  receive_branch_enable;
+  logic                  framer_wide_enable;
+  logic                  tx_wide_enable;
+  logic                  train_branch_enable;
+  logic                  tx_train_enable;
+  logic                  search_enable;
 
   logic                  stripe_clk;
   logic                  stripe_write;
@@ -91,6 +106,36 @@ module fsb_quad #(
     rst_n <= link_rst_n;
   end
 
+  // Branch gates
+
+  fsb_icg u_replay_branch_gate (
+    .clk         (link_clk),
+    .enable      (replay_branch_enable || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (replay_branch_clk)
+  );
+
+  fsb_icg u_receive_branch_gate (
+    .clk         (link_clk),
+    .enable      (receive_branch_enable || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (receive_branch_clk)
+  );
+
+  fsb_icg u_wide_branch_gate (
+    .clk         (link_clk),
+    .enable      (framer_wide_enable || tx_wide_enable || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (wide_branch_clk)
+  );
+
+  fsb_icg u_training_branch_gate (
+    .clk         (link_clk),
+    .enable      (train_branch_enable || tx_train_enable || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (training_branch_clk)
+  );
+
   // Elastic FIFO
 
   fsb_quad_rx_fifo u_rx_fifo (
@@ -102,6 +147,18 @@ module fsb_quad #(
     .phy_rx_data (phy_rx_data),
     .read_data   (fifo_word)
   );
+
+  // Deskew window write slot, one counter for all four lanes
+
+  always_ff @(posedge link_clk) begin
+    if (!rst_n) begin
+      window_slot <= '0;
+    end else if (window_slot == INDEX_BITS'(DESKEW_WORDS - 1)) begin
+      window_slot <= '0;
+    end else begin
+      window_slot <= window_slot + 1'b1;
+    end
+  end
 
   // Lanes
 
@@ -119,11 +176,13 @@ module fsb_quad #(
       .train_clk       (train_clk),
       .rst_n           (rst_n),
       .test_mode       (test_mode),
+      .write_slot      (window_slot),
       .word_in         (fifo_word[16*lane +: 16]),
       .offset_clear    (search_start),
       .offset_load     (offset_load),
       .offset_index    (offset_index),
       .offset_bit      (offset_bit),
+      .search_enable   (search_enable),
       .word_index      (word_index),
       .marker_hit      (marker_hit),
       .marker_position (marker_position),
@@ -150,40 +209,45 @@ module fsb_quad #(
   // Training
 
   fsb_quad_train u_train (
-    .link_clk     (link_clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .train_search (train_search),
-    .train_hunt   (train_hunt),
-    .train_align  (train_align),
-    .lane_found   (lane_found),
-    .aligned      (aligned),
-    .train_clk    (train_clk),
-    .search       (search),
-    .search_start (search_start),
-    .start        (start),
-    .detect       (detect),
-    .offset_load  (offset_load),
-    .end_seen     (end_seen),
-    .train_found  (train_found),
-    .train_mark   (train_mark),
-    .train_ready  (train_ready),
-    .train_end    (train_end)
+    .link_clk      (link_clk),
+    .branch_clk    (training_branch_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .train_search  (train_search),
+    .train_hunt    (train_hunt),
+    .train_align   (train_align),
+    .lane_found    (lane_found),
+    .aligned       (aligned),
+    .branch_enable (train_branch_enable),
+    .search_enable (search_enable),
+    .train_clk     (train_clk),
+    .search        (search),
+    .search_start  (search_start),
+    .start         (start),
+    .detect        (detect),
+    .offset_load   (offset_load),
+    .end_seen      (end_seen),
+    .train_found   (train_found),
+    .train_mark    (train_mark),
+    .train_ready   (train_ready),
+    .train_end     (train_end)
   );
 
   // Framing and partial CRC
 
   fsb_quad_framer u_framer (
-    .link_clk         (link_clk),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .search           (search),
-    .end_seen         (end_seen),
-    .aligned          (aligned),
-    .beat0            (beat0),
-    .rx_share         (rx_share),
-    .rx_share_valid   (rx_share_valid),
-    .rx_share_payload (rx_share_payload)
+    .link_clk           (link_clk),
+    .wide_branch_clk    (wide_branch_clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .search             (search),
+    .end_seen           (end_seen),
+    .aligned            (aligned),
+    .beat0              (beat0),
+    .wide_branch_enable (framer_wide_enable),
+    .rx_share           (rx_share),
+    .rx_share_valid     (rx_share_valid),
+    .rx_share_payload   (rx_share_payload)
   );
 
   fsb_quad_rx_crc u_rx_crc (
@@ -196,7 +260,7 @@ module fsb_quad #(
   // Receive stripe
 
   fsb_quad_rx_stripe u_rx_stripe (
-    .link_clk       (link_clk),
+    .branch_clk     (receive_branch_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .share          (rx_share),
@@ -204,6 +268,7 @@ module fsb_quad #(
     .rx_write_index (rx_write_index),
     .rx_read        (rx_read),
     .rx_read_index  (rx_read_index),
+    .branch_enable  (receive_branch_enable),
     .stripe_clk     (stripe_clk),
     .write          (stripe_write),
     .write_address  (stripe_write_address),
@@ -238,28 +303,34 @@ module fsb_quad #(
   // Transmit and replay stripe
 
   fsb_quad_tx u_tx (
-    .link_clk           (link_clk),
-    .rst_n              (rst_n),
-    .test_mode          (test_mode),
-    .tx_data            (tx_data),
-    .tx_valid           (tx_valid),
-    .tx_payload         (tx_payload),
-    .tx_beat            (tx_beat),
-    .tx_store           (tx_store),
-    .tx_replay          (tx_replay),
-    .tx_index           (tx_index),
-    .tx_train           (tx_train),
-    .tx_train_position  (tx_train_position),
-    .tx_train_status    (tx_train_status),
-    .replay_clk         (replay_clk),
-    .replay_enable_a    (replay_enable_a),
-    .replay_enable_b    (replay_enable_b),
-    .replay_write       (replay_write),
-    .replay_address     (replay_address),
-    .replay_write_data  (replay_write_data),
-    .replay_read_data_a (replay_read_data_a),
-    .replay_read_data_b (replay_read_data_b),
-    .phy_tx_data        (phy_tx_data)
+    .link_clk             (link_clk),
+    .replay_branch_clk    (replay_branch_clk),
+    .wide_branch_clk      (wide_branch_clk),
+    .train_branch_clk     (training_branch_clk),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .tx_data              (tx_data),
+    .tx_valid             (tx_valid),
+    .tx_payload           (tx_payload),
+    .tx_beat              (tx_beat),
+    .tx_store             (tx_store),
+    .tx_replay            (tx_replay),
+    .tx_index             (tx_index),
+    .tx_train             (tx_train),
+    .tx_train_position    (tx_train_position),
+    .tx_train_status      (tx_train_status),
+    .replay_branch_enable (replay_branch_enable),
+    .wide_branch_enable   (tx_wide_enable),
+    .train_branch_enable  (tx_train_enable),
+    .replay_clk           (replay_clk),
+    .replay_enable_a      (replay_enable_a),
+    .replay_enable_b      (replay_enable_b),
+    .replay_write         (replay_write),
+    .replay_address       (replay_address),
+    .replay_write_data    (replay_write_data),
+    .replay_read_data_a   (replay_read_data_a),
+    .replay_read_data_b   (replay_read_data_b),
+    .phy_tx_data          (phy_tx_data)
   );
 
   fsb_sram_sp_256x64 u_replay_a (

@@ -3,16 +3,18 @@
 // Framing starts with the word that follows the end period, provided the
 // search has stopped by then, and alternates beat 0 and beat 1 from there. The
 // share's header and CRC bits are taken for every flit on the ungated clock,
-// while its payload bits sit behind two clock gates that open from the quad's
-// own copy of the flit type in beat 0.
+// while its payload bits sit behind two clock gates on the quad's wide branch
+// that open from the quad's own copy of the flit type in beat 0.
 module fsb_quad_framer (
   input  logic         link_clk,
+  input  logic         wide_branch_clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         search,
   input  logic         end_seen,
   input  logic [63:0]  aligned,
   output logic         beat0,
+  output logic         wide_branch_enable,
   output logic [127:0] rx_share,
   output logic         rx_share_valid,
   output logic         rx_share_payload
@@ -29,6 +31,8 @@ module fsb_quad_framer (
   logic [51:0] beat0_payload;
   logic [59:0] beat1_payload;
   logic [3:0]  crc_bits;
+  logic        beat0_load;
+  logic        beat1_load;
 
   // End period and beat phase
 
@@ -80,16 +84,20 @@ module fsb_quad_framer (
 
   // Payload slices
 
+  assign beat0_load = framing && beat0 && aligned[0];
+  assign beat1_load = framing && !beat0 && payload;
+  assign wide_branch_enable = beat0_load || beat1_load;
+
   fsb_icg u_beat0_gate (
-    .clk         (link_clk),
-    .enable      ((framing && beat0 && aligned[0]) || !rst_n),
+    .clk         (wide_branch_clk),
+    .enable      (beat0_load || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (beat0_clk)
   );
 
   fsb_icg u_beat1_gate (
-    .clk         (link_clk),
-    .enable      ((framing && !beat0 && payload) || !rst_n),
+    .clk         (wide_branch_clk),
+    .enable      (beat1_load || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (beat1_clk)
   );

@@ -4,9 +4,10 @@
 // from rx_write_index a cycle later, and both beats are written in the cycle
 // after that. A read takes its index into a register, reads both macros and
 // registers their words, so rx_read_data follows rx_read by three cycles.
-// Every register here and the macros' clock sit behind clock gates.
+// Every register here and the macros' clock sit on the quad's receive branch,
+// which is open while a write or a read is under way.
 module fsb_quad_rx_stripe (
-  input  logic         link_clk,
+  input  logic         branch_clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic [127:0] share,
@@ -14,6 +15,7 @@ module fsb_quad_rx_stripe (
   input  logic [6:0]   rx_write_index,
   input  logic         rx_read,
   input  logic [6:0]   rx_read_index,
+  output logic         branch_enable,
   output logic         stripe_clk,
   output logic         write,
   output logic [6:0]   write_address,
@@ -34,7 +36,9 @@ module fsb_quad_rx_stripe (
 
   // Pipeline flags
 
-  always_ff @(posedge link_clk) begin
+  assign branch_enable = share_write || rx_read || index_pending || write || read || data_ready || rx_read_valid;
+
+  always_ff @(posedge branch_clk) begin
     if (!rst_n) begin
       index_pending <= 1'b0;
       write <= 1'b0;
@@ -53,7 +57,7 @@ module fsb_quad_rx_stripe (
   // Write data and index
 
   fsb_icg u_data_gate (
-    .clk         (link_clk),
+    .clk         (branch_clk),
     .enable      (share_write || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (data_clk)
@@ -64,7 +68,7 @@ module fsb_quad_rx_stripe (
   end
 
   fsb_icg u_write_index_gate (
-    .clk         (link_clk),
+    .clk         (branch_clk),
     .enable      (index_pending || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (write_index_clk)
@@ -77,7 +81,7 @@ module fsb_quad_rx_stripe (
   // Read index and data
 
   fsb_icg u_read_index_gate (
-    .clk         (link_clk),
+    .clk         (branch_clk),
     .enable      (rx_read || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (read_index_clk)
@@ -88,7 +92,7 @@ module fsb_quad_rx_stripe (
   end
 
   fsb_icg u_read_data_gate (
-    .clk         (link_clk),
+    .clk         (branch_clk),
     .enable      (data_ready || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (read_data_clk)
@@ -101,7 +105,7 @@ module fsb_quad_rx_stripe (
   // Macro clock
 
   fsb_icg u_stripe_gate (
-    .clk         (link_clk),
+    .clk         (branch_clk),
     .enable      (write || read || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (stripe_clk)

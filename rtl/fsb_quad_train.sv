@@ -5,9 +5,11 @@
 // first moves every lane to word offset zero and waits for the selects to
 // settle. At train_align the lanes take the offsets recorded at detection, and
 // once the aligned words have settled the quad reports marker, ready status
-// and end marker seen on all four lanes in the same cycle.
+// and end marker seen on all four lanes in the same cycle. Apart from the
+// request registers, everything here runs on the quad's training branch.
 module fsb_quad_train (
   input  logic        link_clk,
+  input  logic        branch_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        train_search,
@@ -15,6 +17,8 @@ module fsb_quad_train (
   input  logic        train_align,
   input  logic [3:0]  lane_found,
   input  logic [63:0] aligned,
+  output logic        branch_enable,
+  output logic        search_enable,
   output logic        train_clk,
   output logic        search,
   output logic        search_start,
@@ -35,21 +39,22 @@ module fsb_quad_train (
   // Cycles from an offset change until the aligned words reflect it
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
-  logic       hunt;
-  logic       align;
-  logic       search_before;
-  logic       hunt_before;
-  logic       active;
-  logic [1:0] settle;
-  logic       offsets_set;
-  logic       reporting;
-  logic       marker_before;
-  logic [3:0] lane_marker;
-  logic [3:0] lane_end;
-  logic [3:0] lane_ready;
-  logic       all_marker;
-  logic       all_end;
-  logic       all_ready;
+  logic        hunt;
+  logic        align;
+  logic        search_before;
+  logic        hunt_before;
+  logic        active;
+  logic [1:0]  settle;
+  logic        offsets_set;
+  logic        reporting;
+  logic        marker_before;
+  logic [3:0]  lane_marker;
+  logic [3:0]  lane_end;
+  logic [3:0]  lane_ready;
+  logic        all_marker;
+  logic        all_end;
+  logic        all_ready;
+  logic [63:0] pattern;
 
   // Input registers
 
@@ -58,27 +63,39 @@ module fsb_quad_train (
       search <= 1'b0;
       hunt <= 1'b0;
       align <= 1'b0;
-      search_before <= 1'b0;
-      hunt_before <= 1'b0;
     end else begin
       search <= train_search;
       hunt <= train_hunt;
       align <= train_align;
+    end
+  end
+
+  always_ff @(posedge branch_clk) begin
+    if (!rst_n) begin
+      search_before <= 1'b0;
+      hunt_before <= 1'b0;
+    end else begin
       search_before <= search;
       hunt_before <= hunt;
     end
   end
 
   assign active = search || hunt;
+
+  // The branch stays open for one cycle after training, so that the delayed
+  // requests and the status outputs return to zero.
+  assign branch_enable = active || search_before || hunt_before;
   assign search_start = search && !search_before;
   assign start = search_start || (hunt && !hunt_before);
   assign offset_load = align && search;
 
   // Training clock
 
+  assign search_enable = active || !rst_n;
+
   fsb_icg u_gate (
-    .clk         (link_clk),
-    .enable      (active || !rst_n),
+    .clk         (branch_clk),
+    .enable      (search_enable),
     .test_enable (test_mode),
     .gated_clk   (train_clk)
   );
@@ -102,11 +119,14 @@ module fsb_quad_train (
   assign reporting = settle == '0 && offsets_set && !start;
 
   // Aligned pattern on all four lanes
+  // Every user of the comparisons is clocked by the training clock or masked
+  // by active, so they see zeros outside training and stop toggling.
+  assign pattern = search_enable ? aligned : '0;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign lane_marker[lane] = aligned[16*lane +: 16] == MARKER;
-    assign lane_end[lane] = aligned[16*lane +: 16] == END_MARKER;
-    assign lane_ready[lane] = aligned[16*lane +: 16] == READY;
+    assign lane_marker[lane] = pattern[16*lane +: 16] == MARKER;
+    assign lane_end[lane] = pattern[16*lane +: 16] == END_MARKER;
+    assign lane_ready[lane] = pattern[16*lane +: 16] == READY;
   end
 
   assign all_marker = &lane_marker;
@@ -121,7 +141,7 @@ module fsb_quad_train (
 
   // Outputs
 
-  always_ff @(posedge link_clk) begin
+  always_ff @(posedge branch_clk) begin
     if (!rst_n) begin
       train_found <= 1'b0;
       train_mark <= 1'b0;

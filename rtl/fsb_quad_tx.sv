@@ -5,9 +5,13 @@
 // chosen source is registered onto phy_tx_data. Every source therefore reaches
 // the lanes three cycles after it is selected. The header and CRC bits of the
 // beat stay on the ungated clock because idle beats send them, and everything
-// else sits behind clock gates.
+// else sits behind clock gates on the quad's replay, wide and training
+// branches.
 module fsb_quad_tx (
   input  logic        link_clk,
+  input  logic        replay_branch_clk,
+  input  logic        wide_branch_clk,
+  input  logic        train_branch_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [63:0] tx_data,
@@ -20,6 +24,9 @@ module fsb_quad_tx (
   input  logic        tx_train,
   input  logic [4:0]  tx_train_position,
   input  logic [1:0]  tx_train_status,
+  output logic        replay_branch_enable,
+  output logic        wide_branch_enable,
+  output logic        train_branch_enable,
   output logic        replay_clk,
   output logic        replay_enable_a,
   output logic        replay_enable_b,
@@ -61,12 +68,18 @@ module fsb_quad_tx (
   logic [63:0] train_lanes;
   logic [63:0] data_word;
   logic [63:0] data_mask;
+  logic [63:0] output_next;
+  logic        output_send;
+  logic        output_sent;
+  logic [15:0] output_edge;
+  logic [47:0] output_middle;
 
   logic        middle_clk;
   logic        middle_late_clk;
   logic        index_clk;
   logic        train_clk;
   logic        train_late_clk;
+  logic        output_clk;
 
   // Input registers
 
@@ -93,7 +106,7 @@ module fsb_quad_tx (
   end
 
   fsb_icg u_middle_gate (
-    .clk         (link_clk),
+    .clk         (wide_branch_clk),
     .enable      ((tx_payload && (tx_valid || tx_store)) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (middle_clk)
@@ -104,7 +117,7 @@ module fsb_quad_tx (
   end
 
   fsb_icg u_index_gate (
-    .clk         (link_clk),
+    .clk         (replay_branch_clk),
     .enable      (tx_store || tx_replay || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (index_clk)
@@ -115,7 +128,7 @@ module fsb_quad_tx (
   end
 
   fsb_icg u_train_gate (
-    .clk         (link_clk),
+    .clk         (train_branch_clk),
     .enable      (tx_train || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (train_clk)
@@ -133,7 +146,7 @@ module fsb_quad_tx (
   assign replay_write_data = {edge_bits[15:12], middle_bits, edge_bits[11:0]};
 
   fsb_icg u_replay_gate (
-    .clk         (link_clk),
+    .clk         (replay_branch_clk),
     .enable      (replay_write || replay || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (replay_clk)
@@ -164,7 +177,7 @@ module fsb_quad_tx (
   end
 
   fsb_icg u_middle_late_gate (
-    .clk         (link_clk),
+    .clk         (wide_branch_clk),
     .enable      ((valid && payload) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (middle_late_clk)
@@ -175,7 +188,7 @@ module fsb_quad_tx (
   end
 
   fsb_icg u_train_late_gate (
-    .clk         (link_clk),
+    .clk         (train_branch_clk),
     .enable      (train || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (train_late_clk)
@@ -204,11 +217,45 @@ module fsb_quad_tx (
   assign data_mask = {{4{send_full || send_crc}}, {48{send_full}}, {12{send_full || send_header}}};
   assign train_lanes = {4{train_word}};
 
+  assign output_next = (data_mask & data_word)
+                     | ({64{send_replay_a}} & replay_read_data_a)
+                     | ({64{send_replay_b}} & replay_read_data_b)
+                     | ({64{send_train}} & train_lanes);
+  assign output_send = send_full || send_replay_a || send_replay_b || send_train;
+
   always_ff @(posedge link_clk) begin
-    phy_tx_data <= (data_mask & data_word)
-                 | ({64{send_replay_a}} & replay_read_data_a)
-                 | ({64{send_replay_b}} & replay_read_data_b)
-                 | ({64{send_train}} & train_lanes);
+    output_edge <= {output_next[63:60], output_next[11:0]};
   end
+
+  // Idle beats leave the command and data bits at zero, so their register is
+  // clocked only while a full, replayed or training beat is sent and for one
+  // cycle after, to clear it. The reset sets output_sent so that the cycle
+  // after even a one-cycle reset also clears it.
+  always_ff @(posedge link_clk) begin
+    if (!rst_n) begin
+      output_sent <= 1'b1;
+    end else begin
+      output_sent <= output_send;
+    end
+  end
+
+  fsb_icg u_output_gate (
+    .clk         (wide_branch_clk),
+    .enable      (output_send || output_sent || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_middle <= output_next[59:12];
+  end
+
+  assign phy_tx_data = {output_edge[15:12], output_middle, output_edge[11:0]};
+
+  // Branch enables, each the union of the gates below it
+
+  assign replay_branch_enable = tx_store || tx_replay || replay_write || replay;
+  assign wide_branch_enable = (tx_payload && (tx_valid || tx_store)) || (valid && payload) || output_send || output_sent;
+  assign train_branch_enable = tx_train || train;
 
 endmodule

@@ -33,3 +33,4 @@ quad_aspect_violations,fsb_quad,5_2 detailed routing failed: 342 violations besi
 quad_aspect_final,fsb_quad,6 final (2:1 die; PHY receive hold from the pin),88.3,0.0,6.3,0,0,3628,10203,76df9fa
 quad_fifo_gating_final,fsb_quad,6 final (FIFO entries gated lane by lane),104.4,0.0,7.2,0,0,3635,10127,d4f948c
 link_root_gates_final,fsb_link,6 final (root clock gates; quads with FIFO entries gated by lane),36.9,0.0,6.1,47,0,81536,122655,cb0fdd7
+quad_idle_power_final,fsb_quad,6 final (branch gates at the root; quiet lanes gated; word lags on the training clock),75.3,0.0,6.2,0,0,3612,9931,worktree

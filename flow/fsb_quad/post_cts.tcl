@@ -9,7 +9,12 @@ proc clock_depth { iterm } {
   set net [$iterm getNet]
   while { [llength [$net getBTerms]] == 0 } {
     incr depth
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
   }
   return $depth
 }

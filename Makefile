@@ -124,7 +124,7 @@ place-quad: floorplan-quad
 	@sed -n '1,12p' $(QUAD)/reports/asap7/fsb_quad/base/3_place_timing.rpt
 
 # Clock tree of the quad, ahead of routing
-QUAD_CTS_FILES = flow/fsb_quad/clock.tcl flow/fsb_quad/post_cts.tcl flow/common/post_cts.tcl
+QUAD_CTS_FILES = flow/fsb_quad/clock.tcl flow/fsb_quad/post_cts.tcl flow/common/post_cts.tcl flow/common/scan_restitch.tcl
 
 cts-quad: place-quad
 	$(call stage,clock tree of fsb_quad,$(QUAD)/stamps/cts, \
@@ -198,7 +198,7 @@ LINK_RESULTS = $(LINK)/results/asap7/fsb_link/base
 LINK_SDC_FILES = $(LINK_SDC) $(filter-out $(LINK_SDC) %.shift.sdc,$(wildcard constraints/fsb_link.*))
 LINK_FLOORPLAN_FILES = flow/fsb_link/config.mk flow/fsb_link/floorplan.tcl flow/fsb_link/pins.tcl \
   flow/fsb_link/pdn.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
-LINK_PLACE_FILES = flow/fsb_link/config.mk flow/fsb_link/phy_ports.tcl flow/common/scan_stitch.tcl \
+LINK_PLACE_FILES = flow/fsb_link/config.mk flow/fsb_link/phy_ports.tcl flow/common/scan_stitch.tcl tools/repair_settings.tcl \
   flow/common/place_repair.tcl flow/common/place_report.tcl
 
 macro-list-link:
@@ -230,7 +230,8 @@ place-link: floorplan-link
 	@sed -n '1,12p' $(LINK)/reports/asap7/fsb_link/base/3_place_timing.rpt
 
 # Clock trees of the top, balanced against the quads' insertion delay
-LINK_CTS_FILES = flow/fsb_link/clock.tcl flow/fsb_link/post_cts.tcl flow/common/clock.tcl flow/common/post_cts.tcl
+LINK_CTS_FILES = flow/fsb_link/clock.tcl flow/fsb_link/post_cts.tcl flow/common/clock.tcl flow/common/post_cts.tcl \
+  flow/common/scan_restitch.tcl
 
 cts-link: place-link
 	$(call stage,clock tree of fsb_link,$(LINK)/stamps/cts, \

@@ -34,3 +34,8 @@ quad_aspect_final,fsb_quad,6 final (2:1 die; PHY receive hold from the pin),88.3
 quad_fifo_gating_final,fsb_quad,6 final (FIFO entries gated lane by lane),104.4,0.0,7.2,0,0,3635,10127,d4f948c
 link_root_gates_final,fsb_link,6 final (root clock gates; quads with FIFO entries gated by lane),36.9,0.0,6.1,47,0,81536,122655,cb0fdd7
 quad_idle_power_final,fsb_quad,6 final (branch gates at the root; quiet lanes gated; word lags on the training clock),75.3,0.0,6.2,0,0,3612,9931,worktree
+link_buffering_first,fsb_link,6 final (scan chains by clock-tree leaf; router's crosstalk cures off from global route; hold margin 4 ps; M8 and M9 straps every 5.4 um),58.0,0.0,3.0,44,0,16892,95551,worktree
+quad_restitch_final,fsb_quad,6 final (scan chains by clock-tree leaf),111.4,0.0,7.0,0,0,3571,9580,worktree
+link_buffering,fsb_link,6 final (as link_buffering_first with the cures off from placement repair; hold margin 6 ps; quads of quad_restitch_final; kept buffer on link_rst_n),27.6,0.0,6.7,41,0,17227,100280,worktree
+link_buffering_margin4,fsb_link,6 final (trial: link_buffering's placement repaired with a hold margin of 4 ps; one end misses hold),55.6,0.0,-0.4,41,0,17275,100597,worktree
+link_buffering_signoff,fsb_link,sign-off --only slack electrical ir (drop 0.71% on VDD and 0.70% on VSS; the pending row of the old VSS drop fails as empty),31.9,0.0,6.3,41,0,17227,100280,worktree

@@ -125,69 +125,123 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# Supply: a bump array on the M9 straps, each rail on a 50 um grid and the
-# two offset by half a pitch, VDD from (25, 25) um and VSS from (50, 50) um.
-# Each bump is a 16 um pad, fed where it covers its rail's straps.
+# Supply: an assumed bump array on the M9 straps. Bumps stand in columns
+# 50 um apart, from x = 16.92 um, and each column holds VDD and VSS in turn
+# every 25 um, from y = 16.8 um, the next column starting on the other rail.
+# Each rail has one bump in 2,500 um2 and lies as far from every die edge as
+# the other. Each bump is a 16 um pad, fed where it covers its rail's
+# straps. The points are written by flow/fsb_link/bumps.tcl from the routed
+# top.
 [power]
 sources.VDD = [
-  ["M9", 17.72, 19], ["M9", 17.72, 25], ["M9", 17.72, 31], ["M9", 28.52, 19], ["M9", 28.52, 25],
-  ["M9", 28.52, 31], ["M9", 17.72, 69], ["M9", 17.72, 75], ["M9", 17.72, 81], ["M9", 28.52, 69],
-  ["M9", 28.52, 75], ["M9", 28.52, 81], ["M9", 17.72, 119], ["M9", 17.72, 125], ["M9", 17.72, 131],
-  ["M9", 28.52, 119], ["M9", 28.52, 125], ["M9", 28.52, 131], ["M9", 71.72, 19], ["M9", 71.72, 25],
-  ["M9", 71.72, 31], ["M9", 82.52, 19], ["M9", 82.52, 25], ["M9", 82.52, 31], ["M9", 71.72, 69],
-  ["M9", 71.72, 75], ["M9", 71.72, 81], ["M9", 82.52, 69], ["M9", 82.52, 75], ["M9", 82.52, 81],
-  ["M9", 71.72, 119], ["M9", 71.72, 125], ["M9", 71.72, 131], ["M9", 82.52, 119], ["M9", 82.52, 125],
-  ["M9", 82.52, 131], ["M9", 125.72, 19], ["M9", 125.72, 25], ["M9", 125.72, 31], ["M9", 125.72, 69],
-  ["M9", 125.72, 75], ["M9", 125.72, 81], ["M9", 125.72, 119], ["M9", 125.72, 125],
-  ["M9", 125.72, 131], ["M9", 168.92, 19], ["M9", 168.92, 25], ["M9", 168.92, 31],
-  ["M9", 179.72, 19], ["M9", 179.72, 25], ["M9", 179.72, 31], ["M9", 168.92, 69], ["M9", 168.92, 75],
-  ["M9", 168.92, 81], ["M9", 179.72, 69], ["M9", 179.72, 75], ["M9", 179.72, 81],
-  ["M9", 168.92, 119], ["M9", 168.92, 125], ["M9", 168.92, 131], ["M9", 179.72, 119],
-  ["M9", 179.72, 125], ["M9", 179.72, 131], ["M9", 222.92, 19], ["M9", 222.92, 25],
-  ["M9", 222.92, 31], ["M9", 222.92, 69], ["M9", 222.92, 75], ["M9", 222.92, 81],
-  ["M9", 222.92, 119], ["M9", 222.92, 125], ["M9", 222.92, 131], ["M9", 276.92, 19],
-  ["M9", 276.92, 25], ["M9", 276.92, 31], ["M9", 276.92, 69], ["M9", 276.92, 75], ["M9", 276.92, 81],
-  ["M9", 276.92, 119], ["M9", 276.92, 125], ["M9", 276.92, 131], ["M9", 320.12, 19],
-  ["M9", 320.12, 25], ["M9", 320.12, 31], ["M9", 330.92, 19], ["M9", 330.92, 25], ["M9", 330.92, 31],
-  ["M9", 320.12, 69], ["M9", 320.12, 75], ["M9", 320.12, 81], ["M9", 330.92, 69], ["M9", 330.92, 75],
-  ["M9", 330.92, 81], ["M9", 320.12, 119], ["M9", 320.12, 125], ["M9", 320.12, 131],
-  ["M9", 330.92, 119], ["M9", 330.92, 125], ["M9", 330.92, 131], ["M9", 374.12, 19],
-  ["M9", 374.12, 25], ["M9", 374.12, 31], ["M9", 374.12, 69], ["M9", 374.12, 75], ["M9", 374.12, 81],
-  ["M9", 374.12, 119], ["M9", 374.12, 125], ["M9", 374.12, 131], ["M9", 417.32, 19],
-  ["M9", 417.32, 25], ["M9", 417.32, 31], ["M9", 428.12, 19], ["M9", 428.12, 25], ["M9", 428.12, 31],
-  ["M9", 417.32, 69], ["M9", 417.32, 75], ["M9", 417.32, 81], ["M9", 428.12, 69], ["M9", 428.12, 75],
-  ["M9", 428.12, 81], ["M9", 417.32, 119], ["M9", 417.32, 125], ["M9", 417.32, 131],
-  ["M9", 428.12, 119], ["M9", 428.12, 125], ["M9", 428.12, 131], ["M9", 471.32, 19],
-  ["M9", 471.32, 25], ["M9", 471.32, 31], ["M9", 471.32, 69], ["M9", 471.32, 75], ["M9", 471.32, 81],
-  ["M9", 471.32, 119], ["M9", 471.32, 125], ["M9", 471.32, 131]
+  ["M9", 12.42, 10.8], ["M9", 12.42, 16.8], ["M9", 12.42, 22.8], ["M9", 17.82, 10.8], ["M9", 17.82, 16.8],
+  ["M9", 17.82, 22.8], ["M9", 23.22, 10.8], ["M9", 23.22, 16.8], ["M9", 23.22, 22.8], ["M9", 12.42, 60.8],
+  ["M9", 12.42, 66.8], ["M9", 12.42, 72.8], ["M9", 17.82, 60.8], ["M9", 17.82, 66.8], ["M9", 17.82, 72.8],
+  ["M9", 23.22, 60.8], ["M9", 23.22, 66.8], ["M9", 23.22, 72.8], ["M9", 12.42, 110.8], ["M9", 12.42, 116.8],
+  ["M9", 12.42, 122.8], ["M9", 17.82, 110.8], ["M9", 17.82, 116.8], ["M9", 17.82, 122.8], ["M9", 23.22, 110.8],
+  ["M9", 23.22, 116.8], ["M9", 23.22, 122.8], ["M9", 12.42, 160.8], ["M9", 12.42, 166.8], ["M9", 12.42, 172.8],
+  ["M9", 17.82, 160.8], ["M9", 17.82, 166.8], ["M9", 17.82, 172.8], ["M9", 23.22, 160.8], ["M9", 23.22, 166.8],
+  ["M9", 23.22, 172.8], ["M9", 61.02, 35.8], ["M9", 61.02, 41.8], ["M9", 61.02, 47.8], ["M9", 66.42, 35.8],
+  ["M9", 66.42, 41.8], ["M9", 66.42, 47.8], ["M9", 71.82, 35.8], ["M9", 71.82, 41.8], ["M9", 71.82, 47.8],
+  ["M9", 61.02, 85.8], ["M9", 61.02, 91.8], ["M9", 61.02, 97.8], ["M9", 66.42, 85.8], ["M9", 66.42, 91.8],
+  ["M9", 66.42, 97.8], ["M9", 71.82, 85.8], ["M9", 71.82, 91.8], ["M9", 71.82, 97.8], ["M9", 61.02, 135.8],
+  ["M9", 61.02, 141.8], ["M9", 61.02, 147.8], ["M9", 66.42, 135.8], ["M9", 66.42, 141.8], ["M9", 66.42, 147.8],
+  ["M9", 71.82, 135.8], ["M9", 71.82, 141.8], ["M9", 71.82, 147.8], ["M9", 115.02, 10.8], ["M9", 115.02, 16.8],
+  ["M9", 115.02, 22.8], ["M9", 120.42, 10.8], ["M9", 120.42, 16.8], ["M9", 120.42, 22.8], ["M9", 115.02, 60.8],
+  ["M9", 115.02, 66.8], ["M9", 115.02, 72.8], ["M9", 120.42, 60.8], ["M9", 120.42, 66.8], ["M9", 120.42, 72.8],
+  ["M9", 115.02, 110.8], ["M9", 115.02, 116.8], ["M9", 115.02, 122.8], ["M9", 120.42, 110.8], ["M9", 120.42, 116.8],
+  ["M9", 120.42, 122.8], ["M9", 115.02, 160.8], ["M9", 115.02, 166.8], ["M9", 115.02, 172.8], ["M9", 120.42, 160.8],
+  ["M9", 120.42, 166.8], ["M9", 120.42, 172.8], ["M9", 163.62, 35.8], ["M9", 163.62, 41.8], ["M9", 163.62, 47.8],
+  ["M9", 169.02, 35.8], ["M9", 169.02, 41.8], ["M9", 169.02, 47.8], ["M9", 163.62, 85.8], ["M9", 163.62, 91.8],
+  ["M9", 163.62, 97.8], ["M9", 169.02, 85.8], ["M9", 169.02, 91.8], ["M9", 169.02, 97.8], ["M9", 163.62, 135.8],
+  ["M9", 163.62, 141.8], ["M9", 163.62, 147.8], ["M9", 169.02, 135.8], ["M9", 169.02, 141.8], ["M9", 169.02, 147.8],
+  ["M9", 212.22, 10.8], ["M9", 212.22, 16.8], ["M9", 212.22, 22.8], ["M9", 217.62, 10.8], ["M9", 217.62, 16.8],
+  ["M9", 217.62, 22.8], ["M9", 223.02, 10.8], ["M9", 223.02, 16.8], ["M9", 223.02, 22.8], ["M9", 212.22, 60.8],
+  ["M9", 212.22, 66.8], ["M9", 212.22, 72.8], ["M9", 217.62, 60.8], ["M9", 217.62, 66.8], ["M9", 217.62, 72.8],
+  ["M9", 223.02, 60.8], ["M9", 223.02, 66.8], ["M9", 223.02, 72.8], ["M9", 212.22, 110.8], ["M9", 212.22, 116.8],
+  ["M9", 212.22, 122.8], ["M9", 217.62, 110.8], ["M9", 217.62, 116.8], ["M9", 217.62, 122.8], ["M9", 223.02, 110.8],
+  ["M9", 223.02, 116.8], ["M9", 223.02, 122.8], ["M9", 212.22, 160.8], ["M9", 212.22, 166.8], ["M9", 212.22, 172.8],
+  ["M9", 217.62, 160.8], ["M9", 217.62, 166.8], ["M9", 217.62, 172.8], ["M9", 223.02, 160.8], ["M9", 223.02, 166.8],
+  ["M9", 223.02, 172.8], ["M9", 260.82, 35.8], ["M9", 260.82, 41.8], ["M9", 260.82, 47.8], ["M9", 266.22, 35.8],
+  ["M9", 266.22, 41.8], ["M9", 266.22, 47.8], ["M9", 271.62, 35.8], ["M9", 271.62, 41.8], ["M9", 271.62, 47.8],
+  ["M9", 260.82, 85.8], ["M9", 260.82, 91.8], ["M9", 260.82, 97.8], ["M9", 266.22, 85.8], ["M9", 266.22, 91.8],
+  ["M9", 266.22, 97.8], ["M9", 271.62, 85.8], ["M9", 271.62, 91.8], ["M9", 271.62, 97.8], ["M9", 260.82, 135.8],
+  ["M9", 260.82, 141.8], ["M9", 260.82, 147.8], ["M9", 266.22, 135.8], ["M9", 266.22, 141.8], ["M9", 266.22, 147.8],
+  ["M9", 271.62, 135.8], ["M9", 271.62, 141.8], ["M9", 271.62, 147.8], ["M9", 314.82, 10.8], ["M9", 314.82, 16.8],
+  ["M9", 314.82, 22.8], ["M9", 320.22, 10.8], ["M9", 320.22, 16.8], ["M9", 320.22, 22.8], ["M9", 314.82, 60.8],
+  ["M9", 314.82, 66.8], ["M9", 314.82, 72.8], ["M9", 320.22, 60.8], ["M9", 320.22, 66.8], ["M9", 320.22, 72.8],
+  ["M9", 314.82, 110.8], ["M9", 314.82, 116.8], ["M9", 314.82, 122.8], ["M9", 320.22, 110.8], ["M9", 320.22, 116.8],
+  ["M9", 320.22, 122.8], ["M9", 314.82, 160.8], ["M9", 314.82, 166.8], ["M9", 314.82, 172.8], ["M9", 320.22, 160.8],
+  ["M9", 320.22, 166.8], ["M9", 320.22, 172.8], ["M9", 363.42, 35.8], ["M9", 363.42, 41.8], ["M9", 363.42, 47.8],
+  ["M9", 368.82, 35.8], ["M9", 368.82, 41.8], ["M9", 368.82, 47.8], ["M9", 363.42, 85.8], ["M9", 363.42, 91.8],
+  ["M9", 363.42, 97.8], ["M9", 368.82, 85.8], ["M9", 368.82, 91.8], ["M9", 368.82, 97.8], ["M9", 363.42, 135.8],
+  ["M9", 363.42, 141.8], ["M9", 363.42, 147.8], ["M9", 368.82, 135.8], ["M9", 368.82, 141.8], ["M9", 368.82, 147.8],
+  ["M9", 412.02, 10.8], ["M9", 412.02, 16.8], ["M9", 412.02, 22.8], ["M9", 417.42, 10.8], ["M9", 417.42, 16.8],
+  ["M9", 417.42, 22.8], ["M9", 422.82, 10.8], ["M9", 422.82, 16.8], ["M9", 422.82, 22.8], ["M9", 412.02, 60.8],
+  ["M9", 412.02, 66.8], ["M9", 412.02, 72.8], ["M9", 417.42, 60.8], ["M9", 417.42, 66.8], ["M9", 417.42, 72.8],
+  ["M9", 422.82, 60.8], ["M9", 422.82, 66.8], ["M9", 422.82, 72.8], ["M9", 412.02, 110.8], ["M9", 412.02, 116.8],
+  ["M9", 412.02, 122.8], ["M9", 417.42, 110.8], ["M9", 417.42, 116.8], ["M9", 417.42, 122.8], ["M9", 422.82, 110.8],
+  ["M9", 422.82, 116.8], ["M9", 422.82, 122.8], ["M9", 412.02, 160.8], ["M9", 412.02, 166.8], ["M9", 412.02, 172.8],
+  ["M9", 417.42, 160.8], ["M9", 417.42, 166.8], ["M9", 417.42, 172.8], ["M9", 422.82, 160.8], ["M9", 422.82, 166.8],
+  ["M9", 422.82, 172.8], ["M9", 460.62, 35.8], ["M9", 460.62, 41.8], ["M9", 460.62, 47.8], ["M9", 466.02, 35.8],
+  ["M9", 466.02, 41.8], ["M9", 466.02, 47.8], ["M9", 471.42, 35.8], ["M9", 471.42, 41.8], ["M9", 471.42, 47.8],
+  ["M9", 460.62, 85.8], ["M9", 460.62, 91.8], ["M9", 460.62, 97.8], ["M9", 466.02, 85.8], ["M9", 466.02, 91.8],
+  ["M9", 466.02, 97.8], ["M9", 471.42, 85.8], ["M9", 471.42, 91.8], ["M9", 471.42, 97.8], ["M9", 460.62, 135.8],
+  ["M9", 460.62, 141.8], ["M9", 460.62, 147.8], ["M9", 466.02, 135.8], ["M9", 466.02, 141.8], ["M9", 466.02, 147.8],
+  ["M9", 471.42, 135.8], ["M9", 471.42, 141.8], ["M9", 471.42, 147.8]
 ]
 sources.VSS = [
-  ["M9", 47.52, 44], ["M9", 47.52, 50], ["M9", 47.52, 56], ["M9", 47.52, 94], ["M9", 47.52, 100],
-  ["M9", 47.52, 106], ["M9", 47.52, 144], ["M9", 47.52, 150], ["M9", 47.52, 156], ["M9", 101.52, 44],
-  ["M9", 101.52, 50], ["M9", 101.52, 56], ["M9", 101.52, 94], ["M9", 101.52, 100],
-  ["M9", 101.52, 106], ["M9", 101.52, 144], ["M9", 101.52, 150], ["M9", 101.52, 156],
-  ["M9", 144.72, 44], ["M9", 144.72, 50], ["M9", 144.72, 56], ["M9", 155.52, 44], ["M9", 155.52, 50],
-  ["M9", 155.52, 56], ["M9", 144.72, 94], ["M9", 144.72, 100], ["M9", 144.72, 106],
-  ["M9", 155.52, 94], ["M9", 155.52, 100], ["M9", 155.52, 106], ["M9", 144.72, 144],
-  ["M9", 144.72, 150], ["M9", 144.72, 156], ["M9", 155.52, 144], ["M9", 155.52, 150],
-  ["M9", 155.52, 156], ["M9", 198.72, 44], ["M9", 198.72, 50], ["M9", 198.72, 56],
-  ["M9", 198.72, 94], ["M9", 198.72, 100], ["M9", 198.72, 106], ["M9", 198.72, 144],
-  ["M9", 198.72, 150], ["M9", 198.72, 156], ["M9", 252.72, 44], ["M9", 252.72, 50],
-  ["M9", 252.72, 56], ["M9", 252.72, 94], ["M9", 252.72, 100], ["M9", 252.72, 106],
-  ["M9", 252.72, 144], ["M9", 252.72, 150], ["M9", 252.72, 156], ["M9", 295.92, 44],
-  ["M9", 295.92, 50], ["M9", 295.92, 56], ["M9", 306.72, 44], ["M9", 306.72, 50], ["M9", 306.72, 56],
-  ["M9", 295.92, 94], ["M9", 295.92, 100], ["M9", 295.92, 106], ["M9", 306.72, 94],
-  ["M9", 306.72, 100], ["M9", 306.72, 106], ["M9", 295.92, 144], ["M9", 295.92, 150],
-  ["M9", 295.92, 156], ["M9", 306.72, 144], ["M9", 306.72, 150], ["M9", 306.72, 156],
-  ["M9", 349.92, 44], ["M9", 349.92, 50], ["M9", 349.92, 56], ["M9", 349.92, 94],
-  ["M9", 349.92, 100], ["M9", 349.92, 106], ["M9", 349.92, 144], ["M9", 349.92, 150],
-  ["M9", 349.92, 156], ["M9", 393.12, 44], ["M9", 393.12, 50], ["M9", 393.12, 56],
-  ["M9", 403.92, 44], ["M9", 403.92, 50], ["M9", 403.92, 56], ["M9", 393.12, 94],
-  ["M9", 393.12, 100], ["M9", 393.12, 106], ["M9", 403.92, 94], ["M9", 403.92, 100],
-  ["M9", 403.92, 106], ["M9", 393.12, 144], ["M9", 393.12, 150], ["M9", 393.12, 156],
-  ["M9", 403.92, 144], ["M9", 403.92, 150], ["M9", 403.92, 156], ["M9", 447.12, 44],
-  ["M9", 447.12, 50], ["M9", 447.12, 56], ["M9", 457.92, 44], ["M9", 457.92, 50], ["M9", 457.92, 56],
-  ["M9", 447.12, 94], ["M9", 447.12, 100], ["M9", 447.12, 106], ["M9", 457.92, 94],
-  ["M9", 457.92, 100], ["M9", 457.92, 106], ["M9", 447.12, 144], ["M9", 447.12, 150],
-  ["M9", 447.12, 156], ["M9", 457.92, 144], ["M9", 457.92, 150], ["M9", 457.92, 156]
+  ["M9", 9.72, 35.8], ["M9", 9.72, 41.8], ["M9", 9.72, 47.8], ["M9", 15.12, 35.8], ["M9", 15.12, 41.8],
+  ["M9", 15.12, 47.8], ["M9", 20.52, 35.8], ["M9", 20.52, 41.8], ["M9", 20.52, 47.8], ["M9", 9.72, 85.8],
+  ["M9", 9.72, 91.8], ["M9", 9.72, 97.8], ["M9", 15.12, 85.8], ["M9", 15.12, 91.8], ["M9", 15.12, 97.8],
+  ["M9", 20.52, 85.8], ["M9", 20.52, 91.8], ["M9", 20.52, 97.8], ["M9", 9.72, 135.8], ["M9", 9.72, 141.8],
+  ["M9", 9.72, 147.8], ["M9", 15.12, 135.8], ["M9", 15.12, 141.8], ["M9", 15.12, 147.8], ["M9", 20.52, 135.8],
+  ["M9", 20.52, 141.8], ["M9", 20.52, 147.8], ["M9", 63.72, 10.8], ["M9", 63.72, 16.8], ["M9", 63.72, 22.8],
+  ["M9", 69.12, 10.8], ["M9", 69.12, 16.8], ["M9", 69.12, 22.8], ["M9", 63.72, 60.8], ["M9", 63.72, 66.8],
+  ["M9", 63.72, 72.8], ["M9", 69.12, 60.8], ["M9", 69.12, 66.8], ["M9", 69.12, 72.8], ["M9", 63.72, 110.8],
+  ["M9", 63.72, 116.8], ["M9", 63.72, 122.8], ["M9", 69.12, 110.8], ["M9", 69.12, 116.8], ["M9", 69.12, 122.8],
+  ["M9", 63.72, 160.8], ["M9", 63.72, 166.8], ["M9", 63.72, 172.8], ["M9", 69.12, 160.8], ["M9", 69.12, 166.8],
+  ["M9", 69.12, 172.8], ["M9", 112.32, 35.8], ["M9", 112.32, 41.8], ["M9", 112.32, 47.8], ["M9", 117.72, 35.8],
+  ["M9", 117.72, 41.8], ["M9", 117.72, 47.8], ["M9", 123.12, 35.8], ["M9", 123.12, 41.8], ["M9", 123.12, 47.8],
+  ["M9", 112.32, 85.8], ["M9", 112.32, 91.8], ["M9", 112.32, 97.8], ["M9", 117.72, 85.8], ["M9", 117.72, 91.8],
+  ["M9", 117.72, 97.8], ["M9", 123.12, 85.8], ["M9", 123.12, 91.8], ["M9", 123.12, 97.8], ["M9", 112.32, 135.8],
+  ["M9", 112.32, 141.8], ["M9", 112.32, 147.8], ["M9", 117.72, 135.8], ["M9", 117.72, 141.8], ["M9", 117.72, 147.8],
+  ["M9", 123.12, 135.8], ["M9", 123.12, 141.8], ["M9", 123.12, 147.8], ["M9", 160.92, 10.8], ["M9", 160.92, 16.8],
+  ["M9", 160.92, 22.8], ["M9", 166.32, 10.8], ["M9", 166.32, 16.8], ["M9", 166.32, 22.8], ["M9", 171.72, 10.8],
+  ["M9", 171.72, 16.8], ["M9", 171.72, 22.8], ["M9", 160.92, 60.8], ["M9", 160.92, 66.8], ["M9", 160.92, 72.8],
+  ["M9", 166.32, 60.8], ["M9", 166.32, 66.8], ["M9", 166.32, 72.8], ["M9", 171.72, 60.8], ["M9", 171.72, 66.8],
+  ["M9", 171.72, 72.8], ["M9", 160.92, 110.8], ["M9", 160.92, 116.8], ["M9", 160.92, 122.8], ["M9", 166.32, 110.8],
+  ["M9", 166.32, 116.8], ["M9", 166.32, 122.8], ["M9", 171.72, 110.8], ["M9", 171.72, 116.8], ["M9", 171.72, 122.8],
+  ["M9", 160.92, 160.8], ["M9", 160.92, 166.8], ["M9", 160.92, 172.8], ["M9", 166.32, 160.8], ["M9", 166.32, 166.8],
+  ["M9", 166.32, 172.8], ["M9", 171.72, 160.8], ["M9", 171.72, 166.8], ["M9", 171.72, 172.8], ["M9", 214.92, 35.8],
+  ["M9", 214.92, 41.8], ["M9", 214.92, 47.8], ["M9", 220.32, 35.8], ["M9", 220.32, 41.8], ["M9", 220.32, 47.8],
+  ["M9", 214.92, 85.8], ["M9", 214.92, 91.8], ["M9", 214.92, 97.8], ["M9", 220.32, 85.8], ["M9", 220.32, 91.8],
+  ["M9", 220.32, 97.8], ["M9", 214.92, 135.8], ["M9", 214.92, 141.8], ["M9", 214.92, 147.8], ["M9", 220.32, 135.8],
+  ["M9", 220.32, 141.8], ["M9", 220.32, 147.8], ["M9", 263.52, 10.8], ["M9", 263.52, 16.8], ["M9", 263.52, 22.8],
+  ["M9", 268.92, 10.8], ["M9", 268.92, 16.8], ["M9", 268.92, 22.8], ["M9", 263.52, 60.8], ["M9", 263.52, 66.8],
+  ["M9", 263.52, 72.8], ["M9", 268.92, 60.8], ["M9", 268.92, 66.8], ["M9", 268.92, 72.8], ["M9", 263.52, 110.8],
+  ["M9", 263.52, 116.8], ["M9", 263.52, 122.8], ["M9", 268.92, 110.8], ["M9", 268.92, 116.8], ["M9", 268.92, 122.8],
+  ["M9", 263.52, 160.8], ["M9", 263.52, 166.8], ["M9", 263.52, 172.8], ["M9", 268.92, 160.8], ["M9", 268.92, 166.8],
+  ["M9", 268.92, 172.8], ["M9", 312.12, 35.8], ["M9", 312.12, 41.8], ["M9", 312.12, 47.8], ["M9", 317.52, 35.8],
+  ["M9", 317.52, 41.8], ["M9", 317.52, 47.8], ["M9", 322.92, 35.8], ["M9", 322.92, 41.8], ["M9", 322.92, 47.8],
+  ["M9", 312.12, 85.8], ["M9", 312.12, 91.8], ["M9", 312.12, 97.8], ["M9", 317.52, 85.8], ["M9", 317.52, 91.8],
+  ["M9", 317.52, 97.8], ["M9", 322.92, 85.8], ["M9", 322.92, 91.8], ["M9", 322.92, 97.8], ["M9", 312.12, 135.8],
+  ["M9", 312.12, 141.8], ["M9", 312.12, 147.8], ["M9", 317.52, 135.8], ["M9", 317.52, 141.8], ["M9", 317.52, 147.8],
+  ["M9", 322.92, 135.8], ["M9", 322.92, 141.8], ["M9", 322.92, 147.8], ["M9", 360.72, 10.8], ["M9", 360.72, 16.8],
+  ["M9", 360.72, 22.8], ["M9", 366.12, 10.8], ["M9", 366.12, 16.8], ["M9", 366.12, 22.8], ["M9", 371.52, 10.8],
+  ["M9", 371.52, 16.8], ["M9", 371.52, 22.8], ["M9", 360.72, 60.8], ["M9", 360.72, 66.8], ["M9", 360.72, 72.8],
+  ["M9", 366.12, 60.8], ["M9", 366.12, 66.8], ["M9", 366.12, 72.8], ["M9", 371.52, 60.8], ["M9", 371.52, 66.8],
+  ["M9", 371.52, 72.8], ["M9", 360.72, 110.8], ["M9", 360.72, 116.8], ["M9", 360.72, 122.8], ["M9", 366.12, 110.8],
+  ["M9", 366.12, 116.8], ["M9", 366.12, 122.8], ["M9", 371.52, 110.8], ["M9", 371.52, 116.8], ["M9", 371.52, 122.8],
+  ["M9", 360.72, 160.8], ["M9", 360.72, 166.8], ["M9", 360.72, 172.8], ["M9", 366.12, 160.8], ["M9", 366.12, 166.8],
+  ["M9", 366.12, 172.8], ["M9", 371.52, 160.8], ["M9", 371.52, 166.8], ["M9", 371.52, 172.8], ["M9", 414.72, 35.8],
+  ["M9", 414.72, 41.8], ["M9", 414.72, 47.8], ["M9", 420.12, 35.8], ["M9", 420.12, 41.8], ["M9", 420.12, 47.8],
+  ["M9", 414.72, 85.8], ["M9", 414.72, 91.8], ["M9", 414.72, 97.8], ["M9", 420.12, 85.8], ["M9", 420.12, 91.8],
+  ["M9", 420.12, 97.8], ["M9", 414.72, 135.8], ["M9", 414.72, 141.8], ["M9", 414.72, 147.8], ["M9", 420.12, 135.8],
+  ["M9", 420.12, 141.8], ["M9", 420.12, 147.8], ["M9", 463.32, 10.8], ["M9", 463.32, 16.8], ["M9", 463.32, 22.8],
+  ["M9", 468.72, 10.8], ["M9", 468.72, 16.8], ["M9", 468.72, 22.8], ["M9", 463.32, 60.8], ["M9", 463.32, 66.8],
+  ["M9", 463.32, 72.8], ["M9", 468.72, 60.8], ["M9", 468.72, 66.8], ["M9", 468.72, 72.8], ["M9", 463.32, 110.8],
+  ["M9", 463.32, 116.8], ["M9", 463.32, 122.8], ["M9", 468.72, 110.8], ["M9", 468.72, 116.8], ["M9", 468.72, 122.8],
+  ["M9", 463.32, 160.8], ["M9", 463.32, 166.8], ["M9", 463.32, 172.8], ["M9", 468.72, 160.8], ["M9", 468.72, 166.8],
+  ["M9", 468.72, 172.8]
 ]

@@ -52,6 +52,10 @@ export SCAN_CHAINS           = link_clk:32 link_clk:33 link_clk:34 link_clk:35 l
                                link_clk:38 link_clk:39 apb_clk:40
 export SCAN_EXCLUDE          = *_sync.*
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
+# After the tree each chain is ordered again by clock-tree leaf. A leaf's
+# flops more than this many places apart in the placed order stay apart,
+# since the chain passes such a leaf twice.
+export SCAN_LEAF_GAP         = 100
 
 # Corners: setup at the slow one, hold at both, the quads by each corner's view
 QUAD_VIEWS = $(PROJECT_ROOT)/build/fsb_quad/abstract
@@ -59,7 +63,10 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(QUAD_VIEWS)/fsb_quad_slow.lib $(MACRO_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(QUAD_VIEWS)/fsb_quad_fast.lib $(MACRO_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 8
+# Hold is repaired to 6 ps past the SDC's uncertainty. No end that the last
+# repair left under 16 ps lost more than 5.5 ps from global route to the
+# extracted layout, and the worst of them sit on the short APB tree.
+export HOLD_SLACK_MARGIN  = 6
 export SKIP_REPORT_METRICS = 1
 
 # Placement
@@ -72,6 +79,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # never swells cells by pin count. Aiming its routability at 90% of the
 # tracks spreads that cluster.
 export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9
+# The router's own repair settings (tools/) go in ahead of the first repair
+export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/tools/repair_settings.tcl
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_report.tcl
 

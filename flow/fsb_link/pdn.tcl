@@ -17,8 +17,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 7.56
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.16
+# M8 and M9 carry no signals, and most of the drop over the quads is the
+# spread of each bump's current along them. So both get a strap pair every
+# 5.4 um, half the pitch of M6 and M7, with straps of 1.6 um under the
+# deck's 2 um maximum width.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.16
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.16
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -1,4 +1,4 @@
-# Top tree report, then repair against the built tree
+# Top tree report, scan chains by leaf, then repair against the built tree
 
 set block [ord::get_db_block]
 
@@ -29,4 +29,5 @@ foreach clock { link_clk apb_clk rx_clk_0 rx_clk_7 } {
 close $report
 report_clock_skew -digits 1 >> $::env(REPORTS_DIR)/4_clock_tree.rpt
 
+source $::env(PROJECT_ROOT)/flow/common/scan_restitch.tcl
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl

@@ -34,12 +34,14 @@ foreach port { scan_en test_mode } {
 }
 repair_timing_helper
 
-# APB reset port buffer
-# The reset reaches its two synchronizer flops straight from the port, and
+# Reset port buffers
+# Each reset reaches its two synchronizer flops straight from the port, and
 # the repairs take out a lone buffer there, so it goes in last and is kept.
-set apb_reset_buffer [insert_buffer -net apb_rst_n -buffer_cell BUFx2_ASAP7_75t_L \
-  -buffer_name apb_rst_n_buffer -net_name apb_rst_n_buffered]
-set_dont_touch $apb_reset_buffer
+foreach reset { apb_rst_n link_rst_n } {
+  set reset_buffer [insert_buffer -net $reset -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name ${reset}_buffer -net_name ${reset}_buffered]
+  set_dont_touch $reset_buffer
+}
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hook.rpt

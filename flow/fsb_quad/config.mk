@@ -44,6 +44,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = link_clk:0 link_clk:1 link_clk:2 rx_clk:3
 export SCAN_EXCLUDE          = *_sync.*
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
+# After the tree each chain is ordered again by clock-tree leaf. A leaf's
+# flops more than this many places apart in the placed order stay apart.
+export SCAN_LEAF_GAP         = 100
 
 # Placement
 export PLACE_DENSITY          = 0.64

@@ -1,4 +1,4 @@
-# Quad tree report, then repair against the built tree
+# Quad tree report, scan chains by leaf, then repair against the built tree
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
@@ -69,4 +69,5 @@ foreach clock { link_clk rx_clk } {
 }
 close $report
 
+source $::env(PROJECT_ROOT)/flow/common/scan_restitch.tcl
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl

@@ -128,7 +128,8 @@
       "+test=backpressure",
       "+test=gating",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=detection"
     ],
     "timescale": "1ns/1ps"
   },

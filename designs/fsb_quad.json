@@ -81,7 +81,8 @@
       "+test=backpressure",
       "+test=gating",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=detection"
     ],
     "instance": "dut.u_quad0",
     "timescale": "1ns/1ps"

@@ -77,17 +77,34 @@ may rise and fall at any time. Data bits of a message without data are
 undefined at ``fab_rx`` and ignored at ``fab_tx``.
 
 While the link domain is in reset every ``fab_tx_x_ready`` and every
-``fab_rx_x_valid`` is low. ``fab_tx_x_ready`` is also low while the ingress
-register of class ``x`` is full, and while its column clock gates are closed:
-after an idle spell a valid opens them, and ready follows in a later cycle.
+``fab_rx_x_valid`` is low, and ``phy_tx_data`` is zero from the seventh
+``link_clk`` cycle after ``link_rst_n`` falls. ``fab_tx_x_ready`` is also low
+while the ingress register of class ``x`` is full, and while its column clock
+gates are closed: after an idle spell a valid opens them, and ready follows in
+a later cycle.
 
 APB
 ~~~
 
-APB3 on ``apb_clk``, with ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-``apb_paddr`` (12 bits, byte address), ``apb_pwdata`` (32 bits),
-``apb_prdata`` (32 bits), ``apb_pready`` and ``apb_pslverr``. Every access is
-a 32-bit word; ``apb_paddr[1:0]`` is ignored.
+=================== ===== ======= ================================================
+port                dir   width   description
+=================== ===== ======= ================================================
+``apb_psel``        in    1       select, starts an access
+``apb_penable``     in    1       access phase (not decoded, see below)
+``apb_pwrite``      in    1       write
+``apb_paddr``       in    12      byte address; bits [1:0] are ignored
+``apb_pwdata``      in    32      write data
+``apb_prdata``      out   32      read data, 0 on an error
+``apb_pready``      out   1       the access completes at this edge
+``apb_pslverr``     out   1       the access failed and changed nothing
+=================== ===== ======= ================================================
+
+The slave is APB3 on ``apb_clk`` and every access is a 32-bit word. It takes
+an access on ``apb_psel`` in its idle state, so the access phase follows from
+its own state and ``apb_penable`` is not read. Reads of ``ID`` and accesses
+refused on the APB side (unknown offset, write to a read-only register)
+complete with no wait state. The other accesses cross into the link domain
+and hold ``apb_pready`` low for several cycles.
 
 Registers
 ---------
@@ -124,31 +141,80 @@ these cases:
   one that would take the sum of the five pools above 125.
 
 ``CTRL.link_enable`` cleared holds the link in training with status *not
-ready*, so the pools can be written. Writing ``CTRL.retrain`` while up drops
-the link to training once.
+ready*, so the pools can be written. Every write of ``CTRL`` sets
+``link_enable`` from bit 0, so a retrain request that should leave the link
+enabled is written as 0x3. Writing ``CTRL.retrain`` while up drops the link to
+training once, and ``RETRAINS`` counts it. Written while the link trains, it
+restarts the marker search and is not counted. Written together with
+``link_enable`` clear (0x2) while up, it drops the link once and holds it in
+training.
+
+The credit-return counters are loaded from the pools while the receiver is
+down (``STATUS`` bit 1 clear), so a pool takes effect when RX comes up. Pool
+writes are refused only from ``STATUS`` bit 3 on, which rises once the
+transmitter is up too. A pool written while bit 1 is set and bit 3 is still
+clear is therefore taken by the register but reaches the credit returns only
+at the next training. The gap is a period or two at most, and
+longest when the peer's ready periods were lost, so that the end finished on
+the peer's end marker.
+
+``RETRAINS`` counts every return to training while up: a ``CTRL`` write, a
+cleared ``link_enable``, eight NAKs in one discard state and a marker hunt that
+finds the peer training. The counters count events of the link domain, and a
+read that meets an event of its own counter in the same cycle may return the
+count before or after it.
+
+A link reset returns ``CTRL``, ``STATUS``, the pools and the counters to their
+reset values. An APB reset leaves them as they are.
 
 Meeting on one resource
 -----------------------
 
-=========================================== =================================================
-case                                        outcome
-=========================================== =================================================
-two classes offered in the same cycle       both are taken; the slot arbiter orders them in one flit
-C and D messages with data both waiting     round robin between C and D for the data slot
-credit return and consumption in one cycle  both apply; the count changes by their difference
-NAK arriving during a replay                the replay restarts from the oldest unacknowledged flit
-APB write of a pool while the link trains   taken (the link is not up), subject to the sum rule
-APB write of a pool while the link is up    refused with ``apb_pslverr``
-APB access racing a link reset              completes with ``apb_pslverr``, or completes before the reset; never both
-read and write of one receive-stripe entry  cannot meet: an entry is written only while free and read only while queued
-read and write of the replay stripe         cannot meet: new flits wait while a replay runs
-=========================================== =================================================
+The table gives the outcome wherever two requests can meet on one register,
+counter, slot, buffer or state, and says where the order is free.
+
+=============================================== =================================================
+case                                            outcome
+=============================================== =================================================
+two classes offered in the same cycle           both are taken; the slot arbiter orders them in one flit
+C and D messages with data both waiting         the data slot alternates between C and D, flit by flit
+credit return and consumption in one cycle      both apply; the count changes by their difference
+credit return in a replayed (stale) header      ignored; only fresh headers move the record of the peer's returns
+NAK arriving during a replay                    the replay restarts from the oldest unacknowledged flit
+retrain during a replay                         the replay ends; its flits are dropped as at any retrain, and
+                                                messages still in the ingress registers are sent after link-up
+read and write of the replay stripe             cannot meet: new flits wait while a replay runs
+cut-through and stored path on one class        messages leave ``fab_rx`` in the order the peer sent them
+two class queue heads read together             the older message is delivered first
+every pool held and flits still unresolved      the three spare stripe entries take the unresolved flits
+read and write of one receive-stripe entry      cannot meet: an entry is written only while free and read only while queued
+``fab_rx_x_ready`` low at a retrain or reset    valid falls and the message is dropped
+APB write of a pool while RX is down            taken, subject to the sum rule; the credit returns start from it
+APB write of a pool with RX up, link down       taken by the register; the credit returns keep the old pool until the next training
+APB write of a pool while the link is up        refused with ``apb_pslverr``
+APB read of a counter and its event             order free: the read returns the count before or after the event
+``CTRL.retrain`` written while the link trains  the search restarts; ``RETRAINS`` unchanged
+retrain request during the end period           ``link_enable`` cleared or ``CTRL.retrain`` written: the end period
+                                                still runs to its last word with status *ready*, then the link trains
+APB access racing a link reset                  completes with ``apb_pslverr``, or completes before the reset; never both
+APB reset during a link-domain access           the access is dropped; a write whose request reached the link domain
+                                                takes effect; the next access completes normally
+link and APB reset together                     as a link reset
+peer's ready status and its end marker          the end finishes on whichever comes first
+peer's ready word away from the status position ignored
+peer ready, but no end period from it           the end sends its own end period, and drops back to training 255
+                                                cycles after it took the peer's ready
+search starting inside the lanes' skew spread   the early lanes drop their aged detection; the search settles on
+                                                the next period without a restart
+marker hunt with some lane never seeing it      no retrain; the hunt ends after 80 cycles
+=============================================== =================================================
 
 Partition ports
 ---------------
 
 ``fsb_quad`` has the ports below. All ports other than ``phy_rx_data`` and
-``rx_clk`` are on ``link_clk``. Every output is driven by a register. Numbers
+``rx_clk`` are on ``link_clk``. Every output is driven by a register, apart
+from ``scan_out``, which is tied to zero until the chains are stitched. Numbers
 in the timing column are ``link_clk`` cycles.
 
 ============================= ====== ===== ==============================================

@@ -14,7 +14,10 @@ second quad bench, ``fsb_quad_internal_tb``, watches the quad's clock gates
 from inside and tries marker detection cases that a far end sending the
 training pattern never produces. A second top-level bench,
 ``fsb_link_internal_tb``, checks power and stripe behaviour that the pins cannot show, through monitors bound to the clock gate
-cells and the receive stripe macros.
+cells and the receive stripe macros. Only the top-level bench counts at a
+release, so whatever the two internal benches find that can reach a port is
+checked again at the pins by its ``detection`` run and by cases in the other
+runs.
 
 Files
 -----
@@ -77,7 +80,8 @@ These checks are always on:
   transfer. It may fall without a transfer only in a link reset or a retrain:
   from 16 cycles before the DUT's training start until both directions are up
   again. Every ``fab_tx_x_ready`` and ``fab_rx_x_valid`` is low from the
-  fourth link cycle of a link reset until it ends.
+  fourth link cycle of a link reset until it ends, and ``phy_tx_data`` is zero
+  from the seventh.
 * Every flit from the DUT passes its CRC, has equal type copies and a zero
   reserved bit. Idle flits carry zero data and commands, empty slots, and the
   number of the next flit to be sent (the next replayed one during a replay).
@@ -135,7 +139,9 @@ run                         what it does                                        
                             the counter range, then class A stalled at the peer;
                             crossing errors with an idle far end both ways;
                             four failing flits without markers (no retrain);
-                            eight NAKs in one discard state (retrain)
+                            eight NAKs in one discard state (retrain); eight
+                            NAKs from the peer, which retrains while the DUT
+                            replays
 ``test=training``           lane skew of 0, 15, 64 and 175 bits, bit slips on    Training, Messages lost at a retrain,
                             every lane during training; the peer retrains with   Fabric channels; review case R9
                             the skew reversed while ``fab_rx_d`` holds a
@@ -146,14 +152,20 @@ run                         what it does                                        
                             consecutive flits, every class; staggered stalls
                             then saturation, with fill and cut-through latency
                             back within 100 flits; every class stalled with one
-                            message a flit until all 125 credits are held; ready
+                            message a flit until all 125 credits are held;
+                            six idle flits with their type copies set and a
+                            failing CRC while all 125 are held, which take the
+                            stripe's three spare entries; ready
                             dropping while the stored path drains; D and E
                             stalled and sent in groups of three flits, then
                             released together (stored order, below)
 ``test=gating``             payload after a long idle run; payload alternating   Review case R1
                             with single idle flits both ways; one message on a
                             quiet link with its flit corrupted, both ways; D
-                            messages behind a low ready while the link idles
+                            messages behind a low ready while the link idles;
+                            C and D alone, both always with data, where no
+                            two flits in a row may give the data slot to the
+                            same class
 ``test=resets``             both resets at minimum length from the start; APB    Resets, Training, Meeting on one
                             reset alone in mid-traffic (no retrain, link         resource; review cases R4, R9
                             registers kept), and in each of six APB cycles of a
@@ -163,7 +175,9 @@ run                         what it does                                        
                             after it and one 40 ns later; the far end silent for
                             four marker searches; the far end silent with one
                             training period on quads 0 to 3 and, 192 cycles
-                            later, one on quads 4 to 7 (no retrain); resets at
+                            later, one on quads 4 to 7 (no retrain); ``CTRL``
+                            and ``POOL_E`` back at their reset values after a
+                            link reset; resets at
                             minimum length alone and together; a link reset in
                             each of ten APB cycles of a ``CTRL`` write; link
                             resets one, two and three cycles past the minimum in
@@ -177,11 +191,32 @@ run                         what it does                                        
                             the pools advertised as credits (a pool of 0 stops
                             the class), pool writes refused while up, counters
                             after isolated errors, ``link_enable`` and
-                            ``retrain``; ``link_enable`` cleared inside the
-                            DUT's end period (the period ends with status
-                            *ready*, then training); deep receive queues (see
-                            below)
+                            ``retrain`` (written while training, not counted;
+                            0x2 while up, one retrain and held); a pool
+                            written with RX up and the link down (below);
+                            ``link_enable`` cleared inside the DUT's end period
+                            (the period ends with status *ready*, then
+                            training); deep receive queues (see below)
+``test=detection``          quad 0's lanes ten words behind the others; the      Training, Elastic FIFO, Latency;
+                            cut-through latency after four retrains, each a      Paducah-FSB interface, section Meeting
+                            cycle later in the FIFO's pointer cycle; link        on one resource
+                            resets released at words 0, 8, 16 and 24 of the
+                            peer's period, each with status *ready* within four
+                            periods; four hunts with one lane of quad 0
+                            silent (no retrain); a ready word at a filler
+                            position of a peer that reports not ready (no end
+                            period); the peer ready with its end period held
+                            back (the DUT ends, then trains again 255 cycles
+                            after it took the ready)
 =========================== ==================================================== =========================================
+
+The pool case of ``test=apb`` hides the peer's ready periods, so the DUT
+takes its end marker as the peer's ready and sends its own end period after
+it. ``STATUS`` then shows RX up with the link down for about a period, and the
+case starts a write of 20 to ``POOL_A`` 10 cycles into the peer's end period,
+which reaches the link domain after RX is up. The write must be taken, and
+class A must still get its old pool of 10 credits at link-up and 20 after the
+next retrain (Paducah-FSB interface, section Registers).
 
 The deep receive queues of ``test=apb`` take the pools to 96 for class A
 and 29 for class B with ``link_enable`` clear (lowered pools first, so the
@@ -297,6 +332,55 @@ run                 what it does
                     cycle later than the last, so the restarts meet the
                     FIFO's write pointer at eight phases
 =================== ==========================================================
+
+Interface outcomes
+------------------
+
+Each outcome that the Paducah-FSB interface document gives for requests that
+meet on one resource, and each register rule, is checked at the pins by the
+run below. The scoreboards of every run back up those that name no case of
+their own.
+
+=============================================== ======================================================
+outcome (Paducah-FSB interface)                 checked by
+=============================================== ======================================================
+two classes offered in the same cycle           every run (scoreboards); ``sustained_workload``
+C and D with data both waiting                  ``gating``, C and D alone
+credit return and consumption in one cycle      ``sustained_workload``, ``errors`` (peer holds no more
+                                                than its pool; credit returns at rest)
+stale credit return in a replayed header        ``errors``, stale headers
+NAK arriving during a replay                    ``errors``, long replay
+retrain during a replay                         ``errors``, the peer's eight NAKs
+cut-through and stored path on one class        ``backpressure`` (scoreboard order)
+two class queue heads read together             ``backpressure``, stored order
+every pool held and flits unresolved            ``backpressure``, type copies set on failing idle flits
+``fab_rx_x_ready`` low at a retrain or reset    ``training`` (``fab_rx_d`` held), ``resets``
+pool written while RX is down                   ``apb``, pools written with the link down
+pool written with RX up and the link down       ``apb``, pool case
+pool written while the link is up               ``apb``
+``CTRL.retrain`` written while training         ``apb`` (``RETRAINS`` read 0 afterwards)
+``CTRL`` written 0x2 while up                   ``apb`` (one retrain counted, held in training)
+``link_enable`` cleared in the end period       ``apb``, end period case
+APB access racing a link reset                  ``resets``, a link reset in each of ten APB cycles
+APB reset during a link-domain access           ``resets``, an APB reset in each of six APB cycles
+link and APB reset together                     ``resets``
+registers after a link reset and an APB reset   ``resets`` (``CTRL``, ``POOL_E``, ``CRC_ERRORS``)
+``ID`` and refused accesses without wait state  ``apb``
+``phy_tx_data`` zero in link reset              every run
+end finished on the peer's ready alone          ``detection``, end period held back
+end finished on the peer's end marker alone     ``apb``, pool case
+ready word away from the status position        ``detection``
+peer ready but no end period from it            ``detection`` (back to training 223 to 262 cycles
+                                                after the DUT's end marker)
+search starting inside the lanes' skew spread   ``detection``, resets at four words of the period
+marker hunt with a lane never seeing it         ``detection`` (each lane of quad 0), ``resets``
+=============================================== ======================================================
+
+Three outcomes are not checked. A counter read that meets its own event in the
+same cycle is free to return either count. Saturation at 0xFFFF would take
+65,535 events, far beyond the time of a run. A retrain written, rather than
+``link_enable`` cleared, inside the end period takes the same path in the
+training logic and is not tried separately.
 
 Internal bench
 --------------
@@ -436,6 +520,31 @@ builds. In the sign-off bench check they took 36.4 s together (run
 in cycle 795, at the peer's retrain; its last flit ends in cycle 804 and the
 first word after it is at ``phy_tx_data`` in cycle 805, ten cycles later, so
 the loss is allowed.
+
+The bench of the release runs adds ``test=detection`` and the interface cases.
+In the sign-off bench check of run ``tb_qmut`` the nine runs took 42 s
+together on a shared machine (45 s in ``tb_lmut``), against 30.2 s for the
+eight runs in
+``fsb_link_full``. Their cycles, the same in every run since the bench is
+deterministic, are:
+
+====================== ========== ============================================
+run                    cycles     change
+====================== ========== ============================================
+sustained_workload     2147       none
+idle                   847        none
+errors                 5134       the peer retrains during the DUT's replay
+training               1914       none
+backpressure           6911       failing idle flits with the stripe full
+gating                 2196       C and D alone for the data slot
+resets                 8696       registers after a link reset
+apb                    18361      retrain while training, pool case, wait states
+detection              4925       new run
+====================== ========== ============================================
+
+That is 51,131 cycles, 17% more than before, or about 35 s at the speed of
+``fsb_link_full``. Under the load of those runs the sum passes 40 s, and the
+check notes that this slows the gate-level and mutant runs.
 
 The stale-credit check was tried on a stand-in: the same errors run with the
 peer's replayed headers marked fresh once their class A return lags by more
@@ -583,6 +692,92 @@ loaded at every alignment before anything that depends on it is valid, so its
 reset value shows only in the payload bits of ``rx_share`` and in
 ``rx_crc_partial`` while neither is valid.
 
+Release figures
+~~~~~~~~~~~~~~~
+
+At a release only the top-level bench counts, so we moved what the two
+internal benches showed inside onto the pins, as far as it reaches a port.
+The ``detection`` run gives quad 0's lanes a lag of ten words, so that they
+are the latest lanes and a search can start between the other quads' marker
+and theirs. Detection faults then show as a training that takes too long or
+never ends, and a FIFO that restarts one word off shows as a receive latency
+that moves from one retrain to the next. Hunts with one lane of quad 0 silent,
+a ready word at a filler position and a peer that holds its end period back
+cover the rest of the quad's training outputs. The cases listed under
+Interface outcomes were added in the other runs at the same time.
+
+Both levels were run with ``--release`` on commit ``204dd72`` with these bench
+changes in the working tree (runs ``tb_qmut`` and ``tb_lmut``). The layout
+was not built in that tree, so the layout, timing and gate-level checks of
+those runs found no files and are not part of this result. Design, bench and
+coverage passed in both, and the figures of the mutant check are:
+
+========================================= ============ ============
+level and bench                           all modules  control
+========================================= ============ ============
+bar at a release                          26 of 30     14 of 20
+``fsb_quad``, before (``fsb_quad_full``)  25 of 30     14 of 20
+``fsb_quad``, now (``tb_qmut``)           27 of 30     18 of 20
+``fsb_link``, before (``fsb_link_full``)  25 of 30     18 of 20
+``fsb_link``, now (``tb_lmut``)           25 of 30     18 of 20
+========================================= ============ ============
+
+The quad's draw is the one of ``fsb_quad_full``, with the transmit index
+gate's reset term set aside by rule and replaced by a CRC tap, which is
+caught. All new catches are in ``test=detection``:
+
+* Lane 0's detection never dropped in a search, and lane 1's age with bit 2
+  stuck high. A link reset released at word 0 of the peer's period starts the
+  search between the markers, and status *ready* comes 168 cycles after the
+  release against at most 104 without the fault (bound 128).
+* Bit 0 of the synchronized write pointer stuck high. The receive latency
+  moves from 6 to 5 cycles after three of the four retrains.
+* Lane 3's detection not cleared at the start of a hunt. The hunt with lane 3
+  silent finds the marker and the DUT trains.
+* ``train_ready`` never raised. With the peer's end period held back the DUT
+  never sends its own.
+* The marker term of ``train_ready`` stuck high. The DUT takes the peer's
+  ready word at a filler position and sends its end period.
+
+Each of these was also tried by hand before the run, on a copy of the RTL
+outside the repository, and fails the run.
+
+The quad's survivors cannot reach a port of ``fsb_link``:
+
+* The test pin of lane 0's deskew slot 1 gate tied low. It differs only with
+  ``test_mode`` high, which no functional run can judge.
+* The first stage of the FIFO's reset synchronizer stuck high. The write side
+  leaves reset one ``rx_clk`` edge early, and every search restart puts the
+  read pointer back at its fill, so no word reaches the deskew any later.
+* Lane 1's bit offset without its reset, as above.
+* The beat-1 payload gate open in beat 0 as well, and open always. The share
+  holds the right beat-1 bits in the cycle of ``rx_share_valid``, where the
+  receive column and the stripe take it, and the extra loads are not seen.
+
+The top's draw is the one of ``fsb_link_full``. None of its five survivors in
+all modules and two in control logic changes a port in any cycle:
+
+* A header bit of quad 0's receive-stripe write data inverted. The stored
+  path reads only the payload bits back, so the stored header is never used.
+* Quad 4's beat-1 payload gate closed in reset and open whenever out of
+  reset, like the quad's own survivors above.
+* The free list's hand-out compare of one entry matching the entry 32 below
+  it. The draw does not say which entry. Entries below 64 would be handed
+  out twice and are caught when the stripe fills; the survivor is one of 96
+  to 127, which is marked taken when the lower entry is handed out and then
+  never used. The stripe then has one entry fewer, and the full-stripe case
+  with unresolved flits still passes with entry 100 lost in this way (tried
+  by hand).
+* Row 87 of class E's queue clocked by the inverted link clock, as before.
+* The CRC check's enable stuck on, as before.
+* Column 0's class E ingress gate not forced on in reset. The ingress
+  register is read only after a new message has loaded it.
+* Quad 3's FIFO entry 1 gate, lane 0, not forced on in reset. The entry is
+  loaded from the PHY before it is read.
+
+The top-level bench therefore stays one short of the bar over all modules at
+the top level, on this draw.
+
 Known misses
 ------------
 
@@ -598,11 +793,9 @@ Known misses
   at 0 in the top-level bench. Only ``fsb_quad_internal_tb`` raises
   ``test_mode``, and it checks that every gate passes the clock, not what the
   flops behind the gates load.
-* Extra benches do not count at a release. The quad's mutant check over all
-  modules then rests on the top-level bench alone, which catches 25 of 30, one
-  short of the bar. Three of the five it misses (the test pin, the FIFO's
-  reset synchronizer and the bit offset's reset) cannot be seen at the top's
-  pins. Lane 0's detection that is never dropped would need a search that
-  starts inside the skew spread with lane 0 among the late lanes, and a bound
-  on the time to align. The write pointer's synchronizer bit would need an
-  exact receive latency check after every retrain.
+* Extra benches do not count at a release. The top-level bench alone meets
+  the bars of the quad (27 of 30, 18 of 20) but catches 25 of 30 over all
+  modules of the top, one short, and the five it misses change no port
+  (Release figures above).
+* A counter read that meets its own event is free to return either count and
+  is not judged.

@@ -10,6 +10,15 @@ module fsb_link_tb;
   localparam int WATCHDOG_CYCLES = 60000;
   // Valid drop ahead of the first training word
   localparam int FALL_LEAD_CYCLES = 16;
+  // Lag of quad 0's lanes behind the others in the detection run, and its bound on training
+  localparam int QUAD0_LAG_BITS = 160;
+  localparam int READY_BOUND_CYCLES = 4 * TRAIN_PERIOD;
+  // The end falls back to training 255 cycles after it took the peer's ready, which precedes its own end
+  // marker by up to a period
+  localparam int FINISH_DROP_MIN = 255 - TRAIN_PERIOD;
+  localparam int FINISH_DROP_MAX = 255 + QUAD_TX_CYCLES + 4;
+  // Start of the pool write after the peer's end period begins, in the pool case of the APB run
+  localparam int END_WINDOW_DELAY = 10;
   // Headers stay stale from our NAK until the replay it starts reaches its idle flit
   localparam int FRESH_GAP_MAX = FRONT_CYCLES + NAK_ACCEPT_CYCLES + REPLAY_LATENCY_BOUND + 2 * (IDLE_EVERY + 1) + 4;
 
@@ -138,6 +147,7 @@ module fsb_link_tb;
   bit link_in_reset = 1;
   bit apb_in_reset = 1;
   bit apb_dropped;
+  int apb_wait_states;
   int unsigned apb_started_cycle;
   int link_reset_min_cycles;
   int apb_reset_min_cycles;
@@ -208,6 +218,7 @@ module fsb_link_tb;
   bit dut_retrain_open;
   int unsigned dut_marker_cycle;
   int unsigned dut_end_cycle;
+  int unsigned dut_ready_cycle;
   int valid_drops [CLASSES];
 
   // Valid drops awaiting a verdict
@@ -216,6 +227,10 @@ module fsb_link_tb;
     int unsigned cycle;
   } valid_fall_t;
   valid_fall_t valid_falls [$];
+
+  // Data slot owners of the DUT's new flits, by class
+  bit log_data_owners;
+  int data_owners [$];
 
   // Credit returns seen in the DUT's headers
   int unsigned dut_credit_seen [CLASSES];
@@ -350,6 +365,8 @@ module fsb_link_tb;
   function automatic void check_reset_outputs();
     if (!link_domain_in_reset())
       return;
+    if (cycle >= link_reset_fall + RESET_ASSERT_CYCLES + QUAD_TX_CYCLES && phy_tx_data !== '0)
+      fail("phy_tx_data is not zero in link reset");
     for (int c = 0; c < CLASSES; c++) begin
       if (tx_ready[c] !== 1'b0)
         fail($sformatf("fab_tx_%s_ready is %b in link reset", class_name(c), tx_ready[c]));
@@ -403,6 +420,8 @@ module fsb_link_tb;
     if (type_copies(f.hdr) != 8'hFF || h.seq != monitor_next_seq)
       return;
     monitor_next_seq = (monitor_next_seq + 1) % SEQ_MOD;
+    if (log_data_owners && h.owner != 0 && h.slot[h.owner - 1] != 0)
+      data_owners.push_back(h.slot[h.owner - 1] - 1);
     for (int s = 0; s < 3; s++) begin
       int c;
       int first;
@@ -507,6 +526,8 @@ module fsb_link_tb;
       dut_end_cycle = cycle;
     end else if (word === {LANES{MARKER}})
       dut_marker_cycle = cycle;
+    else if (word === {LANES{STATUS_READY}})
+      dut_ready_cycle = cycle;
   endfunction
 
   function automatic bit training_word(logic [511:0] word);
@@ -781,6 +802,7 @@ module fsb_link_tb;
     @(negedge apb_clk);
     apb_penable = 1;
     waited = 0;
+    apb_wait_states = 0;
     apb_dropped = 0;
     forever begin
       @(posedge apb_clk);
@@ -791,6 +813,7 @@ module fsb_link_tb;
       if (apb_pready === 1'b1)
         break;
       waited++;
+      apb_wait_states = waited;
       if (waited > APB_TIMEOUT) begin
         fail($sformatf("APB access to %h never completes", address));
         break;

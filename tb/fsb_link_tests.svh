@@ -201,6 +201,17 @@ task automatic test_errors();
     fail("no retrain after eight NAKs in one discard state");
   wait_up(2000);
   peer.tx_fault_replay_first = 0;
+  wait_cycles(200);
+
+  // Eight NAKs from the peer in one discard state: the peer retrains while the DUT replays
+  retrains_before = peer.retrains;
+  peer.rx_fault_payload = 1;
+  peer.rx_fault_replay_first = RETRAIN_NAKS - 1;
+  wait_cycles(600);
+  if (peer.retrains == retrains_before)
+    fail("the peer never retrained during the DUT's replay");
+  wait_up(2000);
+  peer.rx_fault_replay_first = 0;
   peer.allow_far_retrain = 0;
   wait_cycles(200);
   drain(3000);
@@ -451,6 +462,13 @@ task automatic test_backpressure();
       fail($sformatf("%0d messages held with every class stalled, the pools hold %0d", held, POOL_TOTAL_MAX));
   end
 
+  // With every pool's worth of messages held, idle flits that fail the CRC with their type copies set
+  // take the stripe's last three entries until their verdicts
+  peer.tx_fault_field = FIELD_TYPE;
+  peer.tx_fault_idle = 6;
+  wait_cycles(40);
+  peer.tx_fault_field = -1;
+
   // Ready dropping while the stored path drains
   for (int c = 0; c < CLASSES; c++) begin
     sink_mode[c] = 2;
@@ -508,6 +526,29 @@ task automatic test_gating();
   wait_cycles(400);
   sink_mode[3] = 0;
   wait_quiet(400);
+
+  // C and D with data always valid and nothing else: the data slot alternates between them
+  set_sources(0, 0);
+  source_mode[2] = 1;
+  source_mode[3] = 1;
+  source_data_pct[2] = 100;
+  source_data_pct[3] = 100;
+  wait_cycles(60);
+  data_owners.delete();
+  log_data_owners = 1;
+  wait_cycles(200);
+  log_data_owners = 0;
+  begin
+    int repeats;
+    repeats = 0;
+    for (int i = 1; i < data_owners.size(); i++)
+      if (data_owners[i] == data_owners[i - 1])
+        repeats++;
+    $display("%0d flits with data from C and D, %0d with the owner of the flit before", data_owners.size(), repeats);
+    if (data_owners.size() < 40 || repeats != 0)
+      fail($sformatf("data slot to the same class in %0d of %0d flits with C and D both waiting", repeats,
+                     data_owners.size()));
+  end
   drain(1000);
 endtask
 
@@ -615,6 +656,19 @@ task automatic test_resets();
     wait_up(3000);
     wait_cycles(100);
   end
+
+  // A link reset returns CTRL and the pools to their reset values
+  apb_write_expect(REG_CTRL, 32'h0, 0);
+  wait_cycles(300);
+  apb_write_expect(REG_POOL_A + 16, 32'd20, 0);
+  apb_read_expect(REG_POOL_A + 16, 32'd20, 0);
+  link_reset(link_reset_min_cycles);
+  if ($realtime < link_rise_time + APB_LINK_RESET_LAG_NS)
+    #(link_rise_time + APB_LINK_RESET_LAG_NS - $realtime);
+  apb_read_expect(REG_POOL_A + 16, POOL_DEFAULT, 0);
+  apb_read_expect(REG_CTRL, CTRL_RESET, 0);
+  wait_up(3000);
+  wait_cycles(100);
 
   // Link reset at its minimum length, then both resets at their minimum together
   link_reset(link_reset_min_cycles);
@@ -732,6 +786,35 @@ task automatic clear_in_end_period();
   wait_up(3000);
 endtask
 
+// A pool written while STATUS shows RX up and link down. The peer's ready periods are lost, so the DUT
+// finishes on the peer's end marker, and its own end period keeps the link down for a period after RX
+// is up. The write starts 10 cycles into the peer's end period and reaches the link domain about 25
+// cycles in, after RX is up. The register takes it at once, and the credits follow at the next training.
+task automatic pool_in_end_window();
+  set_sources(0, 0);
+  set_peer_sources(0, 0);
+  wait_quiet(1000);
+  peer.hide_ready = 1;
+  peer.request_retrain();
+  while (!peer.sending_end)
+    @(posedge link_clk);
+  wait_cycles(END_WINDOW_DELAY);
+  apb_write_expect(REG_POOL_A, 32'd20, 0);
+  wait_up(3000);
+  peer.hide_ready = 0;
+  apb_read_expect(REG_POOL_A, 32'd20, 0);
+  if (peer.credits_available(0) != dut_pool[0])
+    fail($sformatf("%0d class A credits after a pool write with RX up, %0d before it", peer.credits_available(0),
+                   dut_pool[0]));
+  apb_write_expect(REG_CTRL, 32'h3, 0);
+  dut_pool[0] = 20;
+  wait_cycles(50);
+  wait_up(3000);
+  if (peer.credits_available(0) != dut_pool[0])
+    fail($sformatf("%0d class A credits after the next training, the pool is %0d", peer.credits_available(0),
+                   dut_pool[0]));
+endtask
+
 // Pools written while link_enable is clear, lowered ones first so that the sum rule holds throughout
 task automatic set_pools(int pools [CLASSES]);
   set_sources(0, 0);
@@ -802,6 +885,12 @@ task automatic deep_queues();
   set_pools('{POOL_DEFAULT, POOL_DEFAULT, POOL_DEFAULT, POOL_DEFAULT, POOL_DEFAULT});
 endtask
 
+function automatic void expect_no_wait_state(logic [11:0] address);
+  if (apb_wait_states != 0)
+    fail($sformatf("APB access to %h completes after %0d wait states, answered on the APB side", address,
+                   apb_wait_states));
+endfunction
+
 // Registers
 task automatic test_apb();
   logic [31:0] data;
@@ -823,14 +912,23 @@ task automatic test_apb();
     apb_read_expect(REG_CRC_ERRORS + 4 * i, 32'h0, 0);
   apb_read_expect(REG_CTRL | 12'h3, CTRL_RESET, 0);
 
-  // Unknown offsets and read-only registers
+  // A retrain written while the link trains restarts the search and is not counted
+  apb_write_expect(REG_CTRL, 32'h3, 0);
+  apb_read_expect(REG_CTRL, CTRL_RESET, 0);
+
+  // Unknown offsets and read-only registers, answered with no wait state like ID
   foreach (unknown[i]) begin
     apb_read_expect(unknown[i], 32'h0, 1);
+    expect_no_wait_state(unknown[i]);
     apb_write_expect(unknown[i], 32'hFFFF_FFFF, 1);
+    expect_no_wait_state(unknown[i]);
   end
-  foreach (read_only[i])
+  foreach (read_only[i]) begin
     apb_write_expect(read_only[i], 32'hFFFF_FFFF, 1);
+    expect_no_wait_state(read_only[i]);
+  end
   apb_read_expect(REG_ID, ID_VALUE, 0);
+  expect_no_wait_state(REG_ID);
   apb_read_expect(REG_STATUS, 32'h0, 0);
   apb_read_expect(REG_NAKS, 32'h0, 0);
 
@@ -901,7 +999,7 @@ task automatic test_apb();
   begin
     int starts_before;
     starts_before = dut_train_starts.size();
-    apb_write_expect(REG_CTRL, 32'h0, 0);
+    apb_write_expect(REG_CTRL, 32'h2, 0);
     wait_cycles(200);
     if (dut_train_starts.size() == starts_before)
       fail("no training word from the DUT after link_enable is cleared");
@@ -932,6 +1030,7 @@ task automatic test_apb();
   wait_up(3000);
   apb_read_expect(REG_RETRAINS, 32'd2, 0);
   apb_read_expect(REG_STATUS, 32'hF, 0);
+  pool_in_end_window();
   clear_in_end_period();
   set_sources(1, 50);
   set_peer_sources(1, 50);
@@ -939,6 +1038,153 @@ task automatic test_apb();
   deep_queues();
   peer.allow_far_retrain = 0;
   drain(2000);
+endtask
+
+// Cut-through latency of one class A message from the peer, at rest
+task automatic one_message_latency(output int latency);
+  int earlier;
+  earlier = delivered_at_dut[0];
+  peer.ingress[0].push(random_message(0, peer_serial[0], 0));
+  peer_serial[0]++;
+  for (int i = 0; i < 400 && delivered_at_dut[0] == earlier; i++)
+    @(posedge link_clk);
+  latency = delivered_at_dut[0] == earlier ? -1 : int'(last_latency[0]);
+  if (latency < 0)
+    fail("a class A message from the peer is never delivered");
+  wait_quiet(200);
+endtask
+
+// Link reset released at a given word of the peer's training period. The peer trains without
+// reporting ready, so its period runs on through the reset.
+task automatic reset_at_position(int position, output int ready_cycles);
+  int unsigned released;
+  peer.hold_not_ready = 1;
+  peer.allow_far_retrain = 1;
+  peer.request_retrain();
+  @(negedge link_clk);
+  link_rst_n = 0;
+  link_resets++;
+  repeat (link_reset_min_cycles) @(negedge link_clk);
+  while (peer.train_position != position)
+    @(negedge link_clk);
+  link_rst_n = 1;
+  link_reset_rise = cycle;
+  released = cycle;
+  while (dut_ready_cycle <= released && cycle < released + 20 * TRAIN_PERIOD)
+    @(posedge link_clk);
+  ready_cycles = dut_ready_cycle > released ? dut_ready_cycle - released : -1;
+  peer.hold_not_ready = 0;
+  wait_up(3000);
+endtask
+
+// Detection and alignment seen at the pins. Quad 0 trails the other quads by ten words, so its lanes
+// are the latest: its elastic FIFO sets the receive latency, which must not move from one retrain to
+// the next, and a search that starts between the other quads' marker and its own must settle on the
+// next period. Hunts with one lane of quad 0 silent must not find the marker, and the DUT must end its
+// training on the peer's ready status alone.
+task automatic test_detection();
+  int latency_first;
+  int latency;
+  int ready_cycles;
+  int starts_before;
+  for (int l = 0; l < LANES; l++)
+    peer.skew[l] = l < 4 ? QUAD0_LAG_BITS + 2 * l : (3 * l) % 16;
+  bring_up();
+  one_message_latency(latency_first);
+
+  // Retrains by the peer, each a cycle later in the FIFO's pointer cycle than the last
+  peer.allow_far_retrain = 1;
+  for (int k = 0; k < 4; k++) begin
+    wait_cycles(41 + k);
+    peer.request_retrain();
+    wait_cycles(30);
+    wait_up(3000);
+    one_message_latency(latency);
+    if (latency != latency_first)
+      fail($sformatf("receive latency %0d cycles after retrain %0d, %0d after the first training", latency, k,
+                     latency_first));
+  end
+  $display("receive latency %0d cycles with quad 0 the latest", latency_first);
+
+  // Link resets released at every eighth word of the peer's period
+  for (int position = 0; position < TRAIN_PERIOD; position += 8) begin
+    reset_at_position(position, ready_cycles);
+    $display("status ready %0d cycles after a link reset released at word %0d of the peer's period", ready_cycles,
+             position);
+    if (ready_cycles < 0 || ready_cycles > READY_BOUND_CYCLES)
+      fail($sformatf("status ready %0d cycles after a link reset released at word %0d of the peer's period",
+                     ready_cycles, position));
+  end
+
+  // Hunts while every flit fails, each with one lane of quad 0 silent
+  peer.silent = 1;
+  wait_cycles(40);
+  for (int l = 0; l < 4; l++) begin
+    starts_before = dut_train_starts.size();
+    peer.silent_position = 0;
+    peer.silent_train_lanes = ~(LANES'(1) << l);
+    wait_cycles(2 * TRAIN_PERIOD);
+    peer.silent_train_lanes = '0;
+    wait_cycles(HUNT_CYCLES);
+    if (dut_train_starts.size() != starts_before)
+      fail($sformatf("the DUT trains at cycle %0d from a hunt with lane %0d silent", dut_train_starts[starts_before],
+                     l));
+  end
+  peer.request_retrain();
+  peer.silent = 0;
+  wait_cycles(30);
+  wait_up(3000);
+
+  // Status is the word after the marker: a ready word at a filler position, from a peer that reports
+  // not ready, must not end the DUT's training
+  begin
+    int unsigned end_before;
+    end_before = dut_end_cycle;
+    peer.hold_not_ready = 1;
+    peer.stray_ready_position = 9;
+    peer.request_retrain();
+    wait_cycles(8 * TRAIN_PERIOD);
+    if (dut_end_cycle != end_before)
+      fail($sformatf("the DUT sends its end period at cycle %0d on a ready word away from the status position",
+                     dut_end_cycle));
+    peer.stray_ready_position = 0;
+    peer.hold_not_ready = 0;
+    wait_up(3000);
+  end
+
+  // The peer reports ready and holds its end period back: the DUT must send its own, and drop back to
+  // training when the peer's end period never comes
+  begin
+    int unsigned end_before;
+    int unsigned started;
+    end_before = dut_end_cycle;
+    peer.hold_end = 1;
+    peer.request_retrain();
+    started = cycle;
+    while (dut_end_cycle == end_before && cycle < started + 8 * TRAIN_PERIOD)
+      @(posedge link_clk);
+    if (dut_end_cycle == end_before)
+      fail("no end period from the DUT while the peer reports ready and holds its own");
+    else begin
+      starts_before = dut_train_starts.size();
+      while (dut_train_starts.size() == starts_before && cycle < dut_end_cycle + 12 * TRAIN_PERIOD)
+        @(posedge link_clk);
+      if (dut_train_starts.size() == starts_before)
+        fail("the DUT stays out of training with no end period from the peer");
+      else if (dut_train_starts[starts_before] < dut_end_cycle + FINISH_DROP_MIN
+               || dut_train_starts[starts_before] > dut_end_cycle + FINISH_DROP_MAX)
+        fail($sformatf("the DUT drops back to training %0d cycles after its end marker, waiting for the peer's",
+                       dut_train_starts[starts_before] - dut_end_cycle));
+      else
+        $display("no end period from the peer: the DUT trains again %0d cycles after its end marker",
+                 dut_train_starts[starts_before] - dut_end_cycle);
+    end
+    peer.hold_end = 0;
+    wait_up(3000);
+  end
+  peer.allow_far_retrain = 0;
+  wait_cycles(100);
+  drain(1000);
 endtask
 
 task automatic run_test(string name);
@@ -951,6 +1197,7 @@ task automatic run_test(string name);
     "gating": test_gating();
     "resets": test_resets();
     "apb": test_apb();
+    "detection": test_detection();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

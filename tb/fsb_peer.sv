@@ -17,6 +17,8 @@ package fsb_peer_pkg;
   localparam int FIELD_COMMAND = 1;
   localparam int FIELD_HEADER = 2;
   localparam int FIELD_CRC = 3;
+  // Every type copy set: an idle flit that the far end takes for a payload flit until its CRC verdict
+  localparam int FIELD_TYPE = 4;
 
   typedef struct {
     message_t message;
@@ -59,6 +61,9 @@ package fsb_peer_pkg;
     int pool[CLASSES];
     bit allow_far_retrain;
     bit hold_not_ready;
+    bit hold_end;
+    int stray_ready_position;
+    bit hide_ready;
     bit expect_far_not_ready;
     int skew[LANES];
     int capture_offset[QUADS];
@@ -877,8 +882,10 @@ package fsb_peer_pkg;
       end
       if (tx_state == TX_TRAIN) begin
         int status;
-        status = sending_end ? 2 : (rx_state >= RX_ALIGNED && !hold_not_ready ? 1 : 0);
+        status = sending_end ? 2 : (rx_state >= RX_ALIGNED && !hold_not_ready && !hide_ready ? 1 : 0);
         word = {LANES{train_word(train_position, status)}};
+        if (stray_ready_position > 1 && train_position == stray_ready_position)
+          word = {LANES{STATUS_READY}};
         train_position++;
         if (train_position == TRAIN_PERIOD) begin
           train_position = 0;
@@ -888,7 +895,7 @@ package fsb_peer_pkg;
             tx_up_cycle = cycle + 1;
             clear_tx_link();
             note("transmitter up");
-          end else if (rx_state >= RX_ALIGNED && seen_ready && !hold_not_ready)
+          end else if (rx_state >= RX_ALIGNED && seen_ready && !hold_not_ready && !hold_end)
             sending_end = 1;
         end
         return word;
@@ -1147,6 +1154,10 @@ package fsb_peer_pkg;
         FIELD_HEADER: begin
           position = $urandom_range(0, 95);
           f.hdr[position] = ~f.hdr[position];
+        end
+        FIELD_TYPE: begin
+          for (int q = 0; q < QUADS; q++)
+            f.hdr[12 * q] = 1'b1;
         end
         default: begin
           position = $urandom_range(0, 31);

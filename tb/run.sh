@@ -21,6 +21,7 @@ runs=(
   "+test=gating"
   "+test=resets"
   "+test=apb"
+  "+test=detection"
 )
 
 out=build/tb

@@ -104,5 +104,6 @@ reason = "the link reset register, synchronized into rx_clk for the FIFO's write
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_fifo.g_entry[*].word"]
-to = ["g_lane[*].u_deskew.g_slot[*].word"]
-reason = "FIFO words, read only after the synchronized write pointer has passed them"
+to = ["g_lane[*].u_deskew.g_slot[*].word", "g_lane[*].u_deskew.g_slot[*].u_gate.u_cell.ENA",
+      "g_lane[*].u_deskew.u_lane_gate.u_cell.ENA", "g_lane[*].u_deskew.zero_run"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them; the zero test of each lane's word that drives its slot and lane gates and its zero count reads the same word"

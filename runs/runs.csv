@@ -39,3 +39,4 @@ quad_restitch_final,fsb_quad,6 final (scan chains by clock-tree leaf),111.4,0.0,
 link_buffering,fsb_link,6 final (as link_buffering_first with the cures off from placement repair; hold margin 6 ps; quads of quad_restitch_final; kept buffer on link_rst_n),27.6,0.0,6.7,41,0,17227,100280,worktree
 link_buffering_margin4,fsb_link,6 final (trial: link_buffering's placement repaired with a hold margin of 4 ps; one end misses hold),55.6,0.0,-0.4,41,0,17275,100597,worktree
 link_buffering_signoff,fsb_link,sign-off --only slack electrical ir (drop 0.71% on VDD and 0.70% on VSS; the pending row of the old VSS drop fails as empty),31.9,0.0,6.3,41,0,17227,100280,worktree
+quad_lane_structure_final,fsb_quad,6 final (trial not taken: deskew windows in the elastic FIFO; one lane gate a lane),22.6,0.0,3.8,0,0,3685,10532,worktree

@@ -207,7 +207,10 @@ run                         what it does                                        
                             position of a peer that reports not ready (no end
                             period); the peer ready with its end period held
                             back (the DUT ends, then trains again 255 cycles
-                            after it took the ready)
+                            after it took the ready); quad 0's lane 3 162 bits
+                            ahead of lane 2 with a near-marker filler before
+                            its marker, then payload between idle stretches
+                            (no replay, no retrain)
 =========================== ==================================================== =========================================
 
 The pool case of ``test=apb`` hides the peer's ready periods, so the DUT
@@ -777,6 +780,100 @@ all modules and two in control logic changes a port in any cycle:
 
 The top-level bench therefore stays one short of the bar over all modules at
 the top level, on this draw.
+
+Quad survivors after the lane gating change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad's RTL then gained the quiet-lane gating of the deskew, the word lag
+on the training clock and the FIFO's lane gates. Its release run
+(``fsb_quad_full``) caught 23 of 30 mutants over all modules with the
+top-level bench alone, against a bar of 26, and passed the control draw. All
+the survivors are in quad 0 (``dut.u_quad0``):
+
+===== ========================================================= =====================
+no.   mutant                                                    outcome
+===== ========================================================= =====================
+1     lane 1, slot 4 gate, reset term of the enable stuck at 0   no port shows it
+9     lane 1, lane gate, test pin stuck at 0                     no port shows it
+13    FIFO, first stage of the ``rx_clk`` reset synchronizer     no port shows it
+      stuck at 1
+15    lane 1, ``select_bit`` without its reset                   no port shows it
+16    lane 2, select gate, reset term of the enable inverted     no port shows it
+19    lane 0, ``zero_run`` without its reset                     no port shows it
+35    lane 3, marker compare at bit position 2, window bit 17    caught (``detection``)
+      stuck at 0
+100   lane 3, ``zero_run[1]`` inverted at the register output    equivalent
+      (control draw)
+===== ========================================================= =====================
+
+Mutant 35 sits in one comparator. Window bit 17 is bit 15 of the sixteen
+compared at bit position 2, and the marker's bit 15 is 0, so the fault never
+loses a marker. It finds a false one instead wherever the window holds
+0xFFFE at position 2. The ``detection`` run now ends with a retrain in which
+the peer sends 0xFFFE on quad 0's lane 3 as the filler word just before each
+marker, with that lane's skew at 2 bits. A lane that takes the filler records
+its marker one word early, and its alignment is then a word off. On a copy of
+the RTL outside the repository with this fault in quad 0's lane 3, the run
+reports that the link does not come up after the retrain (cycle 7755), and
+the messages sent after it are never delivered. The run passes on the RTL.
+
+The same retrain puts lane 3 162 bits ahead of lane 2 (164 bits), the latest
+lane of the link, so its word lag is 10 or 11 of the window's 12 slots. After
+link-up the peer sends three single messages, each followed by 36 idle cycles,
+then a burst of eight messages over all five classes and one message more.
+Every delivery is scored as usual, and the run fails on any replay the DUT
+asks for and on any retrain. A probe on a copy of the RTL outside the
+repository shows the lane's lag at 11 after this retrain and the lane going
+quiet after every status word of the training periods, so the training
+covers a quiet lane at the largest lag. While the link is up the lane never
+goes quiet, because quad 0's lanes carry header bits in every idle flit, so
+the payload part checks the data at that lag but not the gating.
+
+Mutant 100 inverts bit 1 of ``zero_run`` where it is read, and the increment
+reads it there too. From the reset value the read value steps 2, 1, 0, 3, 6,
+5, 4, 7, 10, 9, 8, 11, 14, 13, 12, 15, so the quiet flag still rises after
+exactly 15 zero words, and nothing else reads the register. No test can catch
+it. A copy of the RTL with this fault passes the ``detection`` run, and the
+probe shows the lane's quiet flag changing in the same cycles as on the RTL
+(190 changes).
+
+The other six change no port of ``fsb_link`` from a start of zeros:
+
+* Mutant 1 leaves lane 1's slot 4 unloaded in reset. After reset the word lag
+  is one, so slot 4 is read only after the write counter has passed it. In
+  that cycle the slot is written whenever the word or its contents are
+  non-zero, and otherwise holds zero in both designs, so both hold the same
+  word before it is first read.
+* Mutant 9 differs only with ``test_mode`` high, which the top-level bench
+  holds low. Even with it high, a quiet lane's registers would reload the
+  zeros they already hold.
+* Mutant 13 lets the FIFO's write side leave reset one ``rx_clk`` edge
+  early. The read side starts at a fill of two words behind the synchronized
+  write pointer and every search restart puts it back there, so each word
+  still spends the same number of cycles in the FIFO and reaches the deskew
+  in the same cycle as without the fault.
+* Mutant 15 is lane 1's bit offset without its reset. The offset is loaded at
+  every alignment before any output depends on it, as for the earlier draw.
+* Mutant 16 opens lane 2's select gate whenever the quad is out of reset, so
+  the select registers also load while the lane is quiet, where they reload
+  zeros. In reset ``zero_run`` is cleared, so the gate is open in both
+  designs.
+* Mutant 19 lets lane 0's zero run count during reset as well. It still
+  reaches 15 only after 15 zero words in a row, and in reset every slot loads
+  each word, so the window and select registers already hold zeros when the
+  lane goes quiet.
+
+Mutants 1, 9, 16 and 19 only move clock gate activity, which
+``fsb_quad_internal_tb`` watches but which does not count at a release.
+
+The new case takes the ``detection`` run from 4,925 to 5,562 cycles, and the
+nine runs from 51,131 to 51,768 cycles, about 1% more. In the sign-off bench
+check of the quad (run ``tb2_bench``) all nine runs pass, and they took 64 s
+together on a machine with a load of about 10 (``detection`` 8.0 s). The
+top's bench check (run ``tb2_bench_link``) passes as well, in 71 s under the
+same load. Neither figure is from an idle machine, so whether the runs stay
+under 40 s there was not measured. The mutant check was not run again with
+this bench.
 
 Known misses
 ------------

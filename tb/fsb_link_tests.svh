@@ -1182,6 +1182,40 @@ task automatic test_detection();
     peer.hold_end = 0;
     wait_up(3000);
   end
+
+  // Quad 0's lane 3 early by 162 bits, so its word lag is near the window's last slot, with a filler
+  // word ahead of its marker that differs from the marker in bit 15 only. The lane must train on the
+  // marker, and payload between idle stretches must cross it without a NAK.
+  begin
+    int replays_before;
+    int retrains_before;
+    peer.decoy_lanes = LANES'(1) << 3;
+    peer.decoy_position = TRAIN_PERIOD - 1;
+    peer.decoy_word = 16'hFFFE;
+    peer.request_retrain();
+    peer.skew[3] = 2;
+    wait_cycles(30);
+    wait_up(3000);
+    replays_before = peer.replays_started;
+    retrains_before = peer.retrains;
+    for (int k = 0; k < 3; k++) begin
+      one_message_latency(latency);
+      wait_cycles(3 * DESKEW_WORDS);
+    end
+    for (int k = 0; k < 8; k++) begin
+      int c = k % CLASSES;
+      peer.ingress[c].push(random_message(c, peer_serial[c], class_has_data_port(c)));
+      peer_serial[c]++;
+    end
+    wait_quiet(400);
+    one_message_latency(latency);
+    if (peer.replays_started != replays_before)
+      fail($sformatf("%0d replays asked by the DUT with quad 0 lane 3 early by 162 bits",
+                     peer.replays_started - replays_before));
+    if (peer.retrains != retrains_before)
+      fail("the link retrains with quad 0 lane 3 early by 162 bits");
+    peer.decoy_lanes = '0;
+  end
   peer.allow_far_retrain = 0;
   wait_cycles(100);
   drain(1000);

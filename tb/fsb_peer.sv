@@ -63,6 +63,9 @@ package fsb_peer_pkg;
     bit hold_not_ready;
     bit hold_end;
     int stray_ready_position;
+    logic [LANES-1:0] decoy_lanes;
+    int decoy_position;
+    logic [15:0] decoy_word;
     bit hide_ready;
     bit expect_far_not_ready;
     int skew[LANES];
@@ -201,6 +204,7 @@ package fsb_peer_pkg;
       tx_fault_field = -1;
       rx_fault_field = -1;
       silent_train_lanes = '0;
+      decoy_lanes = '0;
       replay_latency_max = -1;
       for (int c = 0; c < CLASSES; c++) begin
         sink_ready[c] = 1;
@@ -886,6 +890,10 @@ package fsb_peer_pkg;
         word = {LANES{train_word(train_position, status)}};
         if (stray_ready_position > 1 && train_position == stray_ready_position)
           word = {LANES{STATUS_READY}};
+        if (decoy_lanes != '0 && train_position == decoy_position)
+          for (int l = 0; l < LANES; l++)
+            if (decoy_lanes[l])
+              word[16 * l +: 16] = decoy_word;
         train_position++;
         if (train_position == TRAIN_PERIOD) begin
           train_position = 0;

@@ -11,9 +11,13 @@ west edge. The east edge has no pins.
 The ports and registers are specified in the Paducah-FSB interface
 document, and the port budgets are derived in the timing constraints
 document. Every figure here names the run that produced it. The layouts are
-the routed quad of run ``quad_fifo_gating_final`` and the routed top of run
-``link_root_gates_final`` on the frozen RTL, checked by the sign-off runs
-``fsb_quad_full`` and ``fsb_link_full``.
+those of ``make final-link`` at commit ``638a64a``, which lays out the quad
+and then the top. The quad was checked by the whole sign-off run
+``fsb_quad_full`` and the top by the two runs ``fsb_link_record`` (bench,
+size, placement, routing, slack, power) and ``fsb_link_checks`` (the other
+checks, DRC left out). At the end of the flow the quad has +96.2 ps of setup
+slack at the slow corner and +6.6 ps of hold slack at the fast one, and the
+top +86.5 ps and +7.1 ps (``6_timing.rpt`` of each level).
 
 Hand-off views
 --------------
@@ -53,8 +57,9 @@ quad ``q`` origin      (2.16 + 60.48 q, 5.40)        unrotated, 4.32 um channels
 band of top logic      62.64 tall, from y = 118.80   above the quads' 1.08 um halo
 ====================== ============================= ==================================
 
-The figures are those of the routed DEFs (``fsb_link_full`` reports the top
-die at 88,833.0 um2 and ``fsb_quad_full`` the quad die at 6,307.9 um2).
+The outline has not changed with the new layouts. The quad's figures are
+those of its routed DEF in run ``fsb_quad_full`` (die 56.16 x 112.32 um,
+6,307.9 um2, core 54.00 x 108.00 um).
 
 For the chip the block is a full obstruction. Its LEF obstructs M1 to M9 and
 the threshold layers over the whole die, so the chip must not route over
@@ -71,7 +76,7 @@ and north edges, M4 on the west edge. Pins are 0.024 um wide and 0.288 um
 deep. ``make pin-table`` writes the full list of the 4,553 signal pins in
 order along each edge (``scripts/pin_table.tcl``, generated file
 ``doc/generated/fsb_link_pins.rst``) and the summary below, both from the
-routed top of run ``link_root_gates_final``. Positions are along the edge in
+routed top at commit ``638a64a``. Positions are along the edge in
 um from the die's south-west corner (x on the south and north edges, y on
 the west edge). A group's runs are its stretches of
 neighbouring pins.
@@ -131,49 +136,69 @@ The block is fed on its M9 straps, which are its supply pins (from the same
 ====== ===== ====== ===== ===== =================== ==============================
 rail   layer straps width pitch first and last x    extent
 ====== ===== ====== ===== ===== =================== ==============================
-VDD    M9    44     1.6   10.8  6.92 to 471.32      y = 2.15 to 181.45, vertical
-VSS    M9    45     1.6   10.8  4.32 to 479.52      y = 2.15 to 181.45, vertical
+VDD    M9    88     1.6   5.4   7.02 to 476.82      y = 2.15 to 181.45, vertical
+VSS    M9    89     1.6   5.4   4.32 to 479.52      y = 2.15 to 181.45, vertical
 ====== ===== ====== ===== ===== =================== ==============================
 
-Each VDD strap lies 2.6 um east of a VSS strap. The grid below joins M9 to
-M8, M7 and down to the cells' M1 and M2 rails, and the M7 straps land on each
-quad's M6 supply pins (specification, section Power grid).
+The straps come in pairs, each VDD strap 2.7 um east of a VSS strap with
+1.1 um between them, and M8 has the same pairs running east to west. The grid below
+joins M9 to M8, M7 and down to the cells' M1 and M2 rails, and the M7 straps
+land on each quad's M6 supply pins (specification, section Power grid).
 
-No bump plan is specified, so sign-off feeds the straps from an assumed
-array of bumps, set in the ``[power]`` table of the top's sign-off
-configuration:
+Bumps
+~~~~~
 
-====== ===== ================================ ================== ==================================
-rail   bumps grid                             feed points        distance to the die edges (um)
-====== ===== ================================ ================== ==================================
-VDD    30    50 um square, from (25, 25) um   135, on M9         25 west and south, 8.84 east,
-                                                                 58.6 north
-VSS    27    50 um square, from (50, 50) um   117, on M9         50 west and south, 33.84 east,
-                                                                 33.6 north
-====== ===== ================================ ================== ==================================
+No bump plan is specified, so the block asks the chip for the pattern below,
+and sign-off feeds the straps from it through the ``[power]`` table of the
+top's sign-off configuration. ``flow/fsb_link/bumps.tcl`` writes that table
+from the routed top's M9 straps.
 
-Each bump is taken as a 16 um pad, fed at three points up each strap of its
-rail that it covers. The two grids are offset by half a pitch in both
-directions. The pattern is being changed so that both rails get the same
-pitch, interleaved and equally far from the die edges, which is meant to
-bring VSS under its limit (see `Known limits`_). The chip's bumps must then
-follow the new pattern, or the drop has to be analysed again.
+* Bump columns stand 50 um apart, the first at x = 16.92 um, ten across the
+  die.
+* Each column holds VDD and VSS in turn every 25 um, the first at
+  y = 16.8 um, seven up the die.
+* A column starts on the other rail than its neighbour, so column 0 starts
+  on VDD and column 1 on VSS.
+* Every bump is a 16 um pad, fed at three points 6 um apart up each M9 strap
+  of its rail that it covers whole.
+
+====== ===== ============ ============================================
+rail   bumps feed points  first bump (um)
+====== ===== ============ ============================================
+VDD    35    273, on M9   (16.92, 16.8), and (66.92, 41.8) in column 1
+VSS    35    261, on M9   (16.92, 41.8), and (66.92, 16.8) in column 1
+====== ===== ============ ============================================
+
+The array is centred, so the outer bumps sit 16.92 um from the west and east
+edges and 16.8 um from the south and north edges on both rails. Each rail
+has one bump in 2,500 um2, and along a column its bumps are 50 um apart. If
+the chip's bumps differ from this pattern, the drop has to be analysed
+again.
+
+Static drop
+~~~~~~~~~~~
 
 The static drop at the typical corner (0.7 V), with 2.5 mW per SRAM macro:
 
 ============================== ======== ======== ======= ============================================
 level                          VDD      VSS      limit   run
 ============================== ======== ======== ======= ============================================
-quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``
-top, the quads' current in     1.164%   2.206%   2%      ``fsb_link_full``, VSS fails
-both levels together           1.488%   2.525%   3%      ``make metrics-ir``
+quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, at ``638a64a``
+top, the quads' current in     0.71%    0.70%    2%      ``phys_ir3``, top of run ``link_buffering``
+both levels together           1.04%    1.02%    3%      sum of the two rows above
 ============================== ======== ======== ======= ============================================
 
-The worst VSS node of the top lies over ``u_quad0`` at (30.24, 60.48) um,
-15.4 mV down, where the nearest VSS feed point is 18 um away. The worst VDD
-node lies over ``u_quad4``, 8.15 mV down. The block draws 232.8 mW at the
-typical corner in the sustained run (``fsb_link_full``, power check), memories
-included, about 330 mA on each rail.
+The top's drop has not been measured on the layout of commit ``638a64a``.
+Its row comes from the run record Top supply grid and bump array, on the
+routed top of run ``link_buffering`` with the same grid and bumps, where the
+worst nodes lie over ``u_quad5`` (VDD, 4.98 mV) and ``u_quad3`` (VSS,
+4.91 mV). The IR check of run ``fsb_link_checks`` will give the figures on
+the present layout, and ``make metrics-ir`` the sum.
+
+The block draws about 229 mW at the typical corner in the sustained run,
+memories included, about 330 mA on each rail. That is the top's own 28.4 mW
+and eight quads at the 25.10 mW of their own run (power checks of
+``fsb_link_record`` and ``fsb_quad_full``).
 
 Clocks
 ------
@@ -203,11 +228,9 @@ mean clock arrival at the top's registers, not from the pin. The chip's
 tree must therefore bring ``link_clk`` to the pin earlier than to the PHY's
 and the fabric's registers by the block's insertion delay, as the hand-off
 timing view gives it in its clock-tree arcs on ``link_clk``. At the slow
-corner, for a sharp edge at the pin, these are 403.3 ps (shortest) and
-486.0 ps (longest) for a rising edge (``fsb_link_slow.lib`` of
-``make handoff``). The sign-off run puts the mean arrival at the top's own
-registers at 462.7 ps at the slow corner, 340.0 ps at the typical and 269.3
-ps at the fast one (``fsb_link_full``).
+corner, for a sharp edge at the pin, these are 410.6 ps (shortest) and
+484.1 ps (longest) for a rising edge (``fsb_link_slow.lib`` of
+``make handoff`` on the layouts of commit ``638a64a``).
 
 ``rx_clk_q`` needs no balancing with ``link_clk``. The PHY launches each
 word on ``rx_clk_q`` as that clock reaches the top's pin, and each quad
@@ -218,13 +241,15 @@ document, section Partition port budgets).
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The insertion delay of ``link_clk`` to every sink, the quads' registers
-included, and the skew over all of them are not measured yet. A measurement
-on the routed layouts of both levels is being written. So far the sign-off
-runs give only each level's own registers: a skew of 47.8 ps in the top and
-28.3 ps in a quad (``clock_skew_ns`` of ``fsb_link_full`` and
-``fsb_quad_full``), and the clock tree table of the specification, which
-predates the present gates.
+``make metrics-clock`` measures the insertion delay of each clock to every
+sink of both levels, the quads' registers and the SRAMs included, and the
+skew over them. It has not yet run on the layouts of commit ``638a64a``, so
+no figure over both levels is given here. The hand-off view's clock-tree
+arcs above bound the insertion delay of ``link_clk`` at the slow corner.
+Inside a quad, run ``fsb_quad_full`` puts the mean arrival at the quad's
+registers at 227.3 ps for ``link_clk`` and 132.0 ps for ``rx_clk`` at the
+slow corner, counted from the quad's own pins, with a skew of 13.7 ps over
+the quad's registers (``clock_skew_ns``).
 
 Resets
 ------
@@ -271,10 +296,12 @@ ports                                clock          max in / out   min
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 4 fF, with 30 ps of setup and 8 ps of hold uncertainty. The PHY
 abuts the south edge, so its 350 ps includes no wire on the chip's side. The
-block meets these budgets with setup slack of +53.2 ps at the slow corner
-and hold slack of +5.9 ps at the fast corner in func (``fsb_link_full``),
-and +28.5 ps and +6.1 ps with the quads read flat (``make
-metrics-flat-timing``).
+block meets these budgets with setup slack of +86.5 ps at the slow corner
+and hold slack of +7.1 ps at the fast corner at the end of the flow
+(``make final-link`` at commit ``638a64a``), and the slack check of run
+``fsb_link_record`` passes all 42 of its items on both modes and all three
+corners. Timing with the quads read flat (``make metrics-flat-timing``) has
+not yet run on these layouts.
 
 Scan and test
 -------------
@@ -300,46 +327,60 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and ``q`` runs from
 (y = 1.548 to 89.100 um), with ``scan_en`` and ``test_mode`` just above them.
 A chain inverts when it holds an odd number of scan flops, since each has
 only an inverted output. The lengths come from ``make scan-shift-link`` on
-the routed netlists of the layouts above, which shifted a pattern through
-all 41 chains at once with no mismatch and ended in ``SCAN PASS``. A full
-load takes 3,154 cycles, 31.5 us at 100 MHz. In shift mode the block has
-setup slack of +785.6 ps at the slow corner and hold slack of +5.9 ps at the
-fast corner (``fsb_link_full``).
+the routed netlists of the frozen RTL's layouts (runs
+``quad_fifo_gating_final`` and ``link_root_gates_final``), which shifted a
+pattern through all 41 chains at once with no mismatch and ended in
+``SCAN PASS``. A full load then took 3,154 cycles, 31.5 us at 100 MHz. The
+shift has not been run on the layouts of commit ``638a64a``. Since then the
+quad's lane gating changed its register count (2,392 registers in run
+``fsb_quad_full``) and the chains were ordered again by clock-tree leaf at
+both levels, so the quad's chain lengths in the table must be taken as
+those of the frozen RTL until the shift is run again. The chain count, the
+clock of each chain and the port positions are unchanged.
 
 Power
 -----
 
-At the typical corner the block draws 78.89 mW in its standard cells at full
-load and 21.14 mW at idle, 26.8% of load against the target of 18% (``make
-metrics-power``). The 32 memories add an estimated 90.6 mW at load. The
-document Idle and full-load power gives the method, the figures by level
-and where the idle power goes.
+The limit on power is the ratio of idle to full-load standard-cell power at
+the typical corner, at most 18%. The lane gating of the quad brought it from
+26.8% on the frozen RTL to 19.7% (run ``quad_idle_power_final``, measured in
+the frozen RTL's top), and a third attempt that read each lane's words
+straight from the elastic FIFO gave 21.0% and was not taken. On the layouts
+of commit ``638a64a`` the block draws 75.71 mW in its standard cells at full
+load and 15.20 mW at idle, 20.1% (``make metrics-power``). The 32 memories
+add an estimated 90.6 mW at load. The document Idle and full-load power gives the
+method, the figures by part and what limits the ratio.
 
 Known limits
 ------------
 
-The block is not signed off. These misses stand in ``signoff/pending`` with
-their figures:
+The block is not signed off. One miss stands in ``signoff/pending`` with its
+figures:
 
-* The static drop on VSS at the top is 2.21% against the top's share of 2%,
-  on the assumed bump array described above. Both levels together stay
-  within 3%.
-* The idle-to-load power ratio is 26.8% against 18%.
-* The top's cell count in its sign-off run (74,171) is above the ceiling
-  of that run's limits (60,000). The locked ceiling has since become
-  150,000, and the size check has not been run against it.
+* The idle-to-load power ratio is 26.8% against 18% on the frozen RTL. The
+  lane gating brought it to 20.1% on the layouts of commit ``638a64a``
+  (``make metrics-power``), still above the limit. The pending row still
+  gives the frozen RTL's figure.
 
 Other limits that concern the chip:
 
-* The top's mutant check catches 25 of 30 mutants with the main bench, one
-  short of its bar, in run ``fsb_link_full`` (run record Whole sign-off of
-  both levels on the frozen RTL). Only the main bench counts at a release.
+* The quad's mutant check catches 23 of 30 mutants with the main bench at a
+  release, against a bar of 85%, in run ``fsb_quad_full``. Its crossing check
+  failed in that run on the lane zero tests that the FIFO's words feed, and
+  passes with the corrected crossing list (run ``crossings_quad``).
+* The top's checks on these layouts are split over two runs and were not
+  all finished when this was written. ``fsb_link_record`` passes bench,
+  size, placement, routing, slack and power, and ``fsb_link_checks`` passes
+  lock, design, structure, grid, crossings, macros, frozen, LVS,
+  equivalence, coverage, gate-level simulation, parasitics, electrical and
+  corners. Its IR and mutant checks have no result yet, and the top's DRC
+  was not run on this layout.
 * Timing through the memories rests on their typical-only views with a 10%
   derate, and is an estimate (Memory macro mapping, section Figures on
   typical-only views).
-* The IR drop rests on an assumed bump array, and will be analysed again
-  with the new pattern.
+* The IR drop rests on an assumed bump array (see `Bumps`_), and the top's
+  drop on the present layout comes from an earlier layout with the same grid.
 * A header stored in a replay stripe can become fresh again after 256 NAKs
   on one unacknowledged flit (specification, section Known limits).
-* The insertion delay and skew of ``link_clk`` over both levels are not
-  measured yet (see `Insertion delay and skew`_).
+* The insertion delay and skew of ``link_clk`` over both levels, flat timing
+  and the scan shift have not been run on the present layouts.

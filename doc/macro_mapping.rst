@@ -76,7 +76,7 @@ copies are mirrored to face the centre channel, where the stripe control runs
 between them. The east macros step in from the core edge by a fraction of a
 site so that no M5 track lies just inside their pin edge (specification,
 section Floorplan). Together the four take 1,966.3 um2 of the quad's 5,832 um2
-core (run ``fsb_quad_full``).
+core (run ``fsb_quad_full`` on the layout of commit ``638a64a``).
 
 Placement in the top
 --------------------
@@ -91,9 +91,9 @@ quad, and quad ``q`` adds 60.48 ``q`` um to every x position.
 ``make macro-table`` writes the table with ``scripts/macro_table.tcl``. The
 script fails on the withdrawn shape, on a macro whose name gives no role, and
 when either DEF has no macro or no quad. This copy was made from the routed
-quad of run ``quad_fifo_gating_final`` and the routed top of run
-``link_root_gates_final``, which are the layouts of the sign-off runs
-``fsb_quad_full`` and ``fsb_link_full``.
+quad and top of ``make final-link`` at commit ``638a64a``, the layouts of the
+sign-off runs ``fsb_quad_full`` and ``fsb_link_record``. The macros stand
+where they stood in the frozen RTL's layouts.
 
 .. include:: generated/macro_table.rst
 
@@ -130,8 +130,7 @@ Depth and latency
      - at most 8
      - 7 cycles
      - bench run ``+test=errors`` (``FIGURE replay_latency_cycles 7``) in the
-       sign-off runs ``fsb_quad_full`` and ``fsb_link_full``, whose goal check
-       passes
+       sign-off runs ``fsb_quad_full`` and ``fsb_link_record``
 
 The replay latency is two cycles longer than the plan's five: ``peer_nak``
 is registered once more in the receive block, and a payload flit already
@@ -150,17 +149,17 @@ stripe reserve). Its ``fill`` run, with one message a flit, reaches entry 94.
 
 The read path was timed on the quad's sign-off netlist and parasitics
 (``make macro-paths``, ``scripts/macro_paths.tcl`` in OpenSTA, on run
-``fsb_quad_full``), with the functional SDC, so the macros carry their 10%
+``fsb_quad_full`` of the layout at commit ``638a64a``), with the functional SDC, so the macros carry their 10%
 derate. Setup is read at the slow corner and hold at
 the fast one. Slack in ps:
 
 ====================== ====================================== ============ ===========
 macro                  path                                   setup (slow) hold (fast)
 ====================== ====================================== ============ ===========
-``fakeram_256x64``     into the macro (enable, address, data) 486.8        19.2
-``fakeram_256x64``     read data to ``phy_tx_data``           528.3        200.9
-``fakeregfile_128x64`` into the macro                         642.6        16.3
-``fakeregfile_128x64`` read data to ``rx_read_data``          659.7        167.3
+``fakeram_256x64``     into the macro (enable, address, data) 545.5        13.4
+``fakeram_256x64``     read data to ``phy_tx_data``           535.6        178.4
+``fakeregfile_128x64`` into the macro                         631.6        14.1
+``fakeregfile_128x64`` read data to ``rx_read_data``          679.8        169.2
 ====================== ====================================== ============ ===========
 
 The worst replay read, from the report ``build/doc/macro_paths.slow.rpt``:
@@ -168,20 +167,22 @@ The worst replay read, from the report ``build/doc/macro_paths.slow.rpt``:
 ::
 
    Startpoint: u_replay_a.u_macro
-   Endpoint: u_tx.phy_tx_data[38]$_DFF_P_
-                  28.0    3.0  205.8 ^ u_replay_a.u_macro/clk (fakeram_256x64)
-       1    1.1    7.3  239.8  445.6 ^ u_replay_a.u_macro/rd_out[38] (fakeram_256x64)
-       1    3.1   52.9   44.0  489.6 ^ _08827_/Y (AO21x1_ASAP7_75t_R)
-       1    6.9  112.2   84.5  574.1 ^ _08828_/Y (AO221x1_ASAP7_75t_R)
-                 112.6    4.3  578.4 ^ u_tx.phy_tx_data[38]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                              1106.7   data required time
-                               528.3   slack (MET)
+   Endpoint: u_tx.output_edge[14]$_DFF_P_
+                  27.6    2.6  236.8 ^ u_replay_a.u_macro/clk (fakeram_256x64)
+       1    3.6    8.4  239.8  476.6 ^ u_replay_a.u_macro/rd_out[62] (fakeram_256x64)
+       1    4.7   82.6   76.6  553.2 ^ _09265_/Y (AO332x1_ASAP7_75t_R)
+       1    4.8   45.9   67.1  620.3 ^ _09268_/Y (OR2x2_ASAP7_75t_R)
+                  46.3    2.6  622.9 ^ u_tx.output_edge[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                              1158.5   data required time
+                               535.6   slack (MET)
 
 The macro's clock-to-output is 239.8 ps here (218 ps typical with the 10%
 derate), and the transmit mux adds two cells, so the read fits its one cycle
-with about half of it to spare. The replay macros' clock comes through the
-stripe's clock gate at 205.8 ps, against a mean of 187.2 ps at the quad's
-registers (``fsb_quad_full``).
+with about half of it to spare. The replay macros' clock now passes the
+quad's replay branch gate and the stripe's own gate and arrives at
+236.8 ps, against a mean of 227.3 ps at the quad's registers
+(``fsb_quad_full``). The hold slack into both shapes is now 13 to 14 ps at
+the fast corner, against 16 to 19 ps on the frozen RTL's quad.
 
 Removing the withdrawn shape
 ----------------------------
@@ -222,7 +223,7 @@ rests on those views and is an estimate:
 * every setup and hold slack of a path into or out of a macro, at both
   levels and in flat timing, and the slacks in `Depth and latency`_
 * the macros' timing inside the quad's and the top's timing views
-* the macros' power in the sign-off runs (20.1 mW of the quad's 25.2 mW in
+* the macros' power in the sign-off runs (20.1 mW of the quad's 25.1 mW in
   ``fsb_quad_full``), which the idle-to-load ratio leaves out.
 
 The IR drop analysis does not use the views' power. It counts 2.5 mW per

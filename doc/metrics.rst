@@ -14,30 +14,44 @@ metrics`` runs them all and ends on ``N passed, N failed``. Their outputs go to
 Results
 -------
 
-The figures below come from the routed quad (its sign-off run
-``build/signoff/fsb_quad_full``, made from the current ``6_final.def``) and
-the routed top of run ``link_root_gates_final``, with the checkout at commit
-``65e8531`` (RTL frozen at ``d4f948c``). Each was made by the make target
-named in the table, and its full output stands in ``build/metrics/NAME.log``.
+Both levels were laid out again at commit ``638a64a`` (``make final-link``)
+with the quad's lane gating, the top's new supply grid and its reduced
+buffering. When this was written, the targets had started on those
+layouts but not finished, so only the power ratio and the quad's IR drop
+and shape stem from them. Every other figure names the layouts it was
+measured on. ``frozen`` means
+the routed quad of run ``quad_fifo_gating_final`` and the routed top of run
+``link_root_gates_final`` at commit ``65e8531``.
 
-=============================== =============== ================================ =========================
-target                          limit           measured                         run
-=============================== =============== ================================ =========================
-idle over full-load power       at most 18%     26.8% (21.14 over 78.89 mW)      ``metrics-power``, fails
-SLVT share, quad                at most 35%     0.0% of 10,123 cells             ``metrics-vt``
-SLVT share, top                 at most 35%     4.6% of 122,647 cells            ``metrics-vt``
-quad starting utilization       54%             53.86%                           ``metrics-outline``
-quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``metrics-outline``
-quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``metrics-outline``
-IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``
-IR drop, top                    at most 2%      1.164% VDD, 2.206% VSS           ``metrics-ir``, fails
-IR drop, both levels            at most 3%      1.488% VDD, 2.525% VSS           ``metrics-ir``
-flat setup, worst mode/corner   at least 0      28.52 ps (func, slow)            ``metrics-flat-timing``
-flat hold, worst mode/corner    at least 0      6.13 ps (func and shift, fast)   ``metrics-flat-timing``
-nets without parasitics, flat   none            0                                ``metrics-flat-timing``
-=============================== =============== ================================ =========================
+=============================== =============== ================================ ========================================
+target                          limit           measured                         run and layouts
+=============================== =============== ================================ ========================================
+idle over full-load power       at most 18%     20.1% (15.20 over 75.71 mW)      ``metrics-power``, ``638a64a``, fails
+SLVT share, quad                at most 35%     0.0% of 10,123 cells             ``metrics-vt``, frozen
+SLVT share, top                 at most 35%     4.6% of 122,647 cells            ``metrics-vt``, frozen
+quad starting utilization       54%             53.86%                           ``metrics-outline``, frozen
+quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``fsb_quad_full``, ``638a64a``
+quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``fsb_quad_full``, ``638a64a``
+IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``fsb_quad_full``, ``638a64a``
+IR drop, top                    at most 2%      0.71% VDD, 0.70% VSS             ``phys_ir3``, top of ``link_buffering``
+IR drop, both levels            at most 3%      1.04% VDD, 1.02% VSS             sum of the two rows above
+flat setup, worst mode/corner   at least 0      28.52 ps (func, slow)            ``metrics-flat-timing``, frozen
+flat hold, worst mode/corner    at least 0      6.13 ps (func and shift, fast)   ``metrics-flat-timing``, frozen
+nets without parasitics, flat   none            0                                ``metrics-flat-timing``, frozen
+=============================== =============== ================================ ========================================
 
-Flat timing by mode and corner, in ps:
+The three attempts at the idle ratio (26.8% on the frozen RTL, 19.7% with
+the lane gating, 21.0% with the lanes reading the elastic FIFO) and what
+limits it are given in the document Idle and full-load power. Only the
+lane gating is in the design.
+
+The flow's own timing of the new layouts is +96.2 ps of setup at the slow
+corner and +6.6 ps of hold at the fast one for the quad, and +86.5 ps and
++7.1 ps for the top (``6_timing.rpt`` of each level). The quad's sign-off run
+``fsb_quad_full`` gives +97.6 ps and +7.9 ps, with a skew of 13.7 ps over the
+quad's registers.
+
+Flat timing by mode and corner on the frozen layouts, in ps:
 
 ====== ====== ======= =====
 mode   corner setup   hold
@@ -48,46 +62,16 @@ shift  slow   691.77  18.88
 shift  fast   849.30  6.13
 ====== ====== ======= =====
 
-The worst setup path runs from ``scan_in[27]``, which the functional SDC
+The worst setup path ran from ``scan_in[27]``, which the functional SDC
 times against ``rx_clk_6`` with a tenth of the period, into a FIFO entry of
-``u_quad6``. The worst hold path runs from ``scan_in[40]`` into the APB
+``u_quad6``. The worst hold path ran from ``scan_in[40]`` into the APB
 request data register.
 
-Power by level at the typical corner, SRAMs left out:
-
-======== ======= ======= =========
-level    idle mW load mW idle/load
-======== ======= ======= =========
-u_quad0  1.886   5.496   34.3%
-u_quad1  1.984   5.431   36.5%
-u_quad2  1.878   5.587   33.6%
-u_quad3  2.455   5.596   43.9%
-u_quad4  2.539   5.608   45.3%
-u_quad5  2.524   5.589   45.2%
-u_quad6  2.360   5.594   42.2%
-u_quad7  1.982   5.610   35.3%
-top      3.531   34.383  10.3%
-sum      21.141  78.894  26.8%
-======== ======= ======= =========
-
-Flops whose clock pin toggles in the idle window:
-
-====== ======= =========== =======
-level  clocked not clocked clocked
-====== ======= =========== =======
-top    1,466   23,819      5.8%
-quads  11,192  8,288       57.5%
-====== ======= =========== =======
-
-Against the first routed top (31.5%), the top's root gates halved its idle
-power (7.12 to 3.53 mW). The quads' idle power stayed where it was (17.52 to
-17.61 mW), although the lane-by-lane FIFO gates took the clocked share of
-their flops from 74.5% to 57.5%. We have not broken that result down by
-cell. The quads alone now use more than the whole
-idle budget (14.2 mW, 18% of 78.89 mW), so the target needs the quad changes
-that were left out at the RTL freeze. The windows were 346 to 746 ns of
-``+test=idle`` and 446 to 2,046 ns of ``+test=sustained_workload``, both with
-``BENCH PASS`` at gate level.
+Not run on the layouts of commit ``638a64a`` when this was written:
+``metrics-power-parts``, ``metrics-vt``,
+``metrics-outline``, ``metrics-flat-timing``, ``metrics-clock``,
+``check-liberty-quad`` and ``metrics-ir``. The top's drop on the present
+layout waits for the IR check of its sign-off run ``fsb_link_checks``.
 
 Idle-to-load power
 ------------------
@@ -176,6 +160,12 @@ net has no parasitics, an SRAM clock pin is reached by more than one clock, a
 sink has no arrival, a file is missing, or a corner's log has an unparsed line
 or no closing line.
 
+It has not yet produced figures on the layouts of commit ``638a64a``, so the
+insertion delay and skew over both levels are not known. The quad's own
+sign-off run ``fsb_quad_full`` puts the mean ``link_clk`` arrival at the
+quad's registers at 227.3 ps and the ``rx_clk`` arrival at 132.0 ps at the
+slow corner, from the quad's pins.
+
 Quad timing views
 -----------------
 
@@ -209,8 +199,9 @@ load is larger than the net's own capacitance. On ``phy_tx_data[0]`` (6.26 fF
 of wire) a pin load of 0, 2 and 5 fF gives the same arrival, so the load axis
 cannot be checked this way.
 
-Results at SS, TT and FF, from ``make check-liberty-quad`` on the routed quad of
-sign-off run ``fsb_quad_full``:
+Results at SS, TT and FF, from ``make check-liberty-quad`` on the frozen RTL's
+routed quad (run ``quad_fifo_gating_final``, with that time's sign-off run
+``fsb_quad_full``). The check has not run on the quad of commit ``638a64a``:
 
 ======= ====== ========== ======================================================
 corner  values worst      where
@@ -256,6 +247,6 @@ LIBERTY_CORNERS=slow LIBERTY_VIEW_slow=build/checks/bad/fsb_quad_slow_one_arc.li
    liberty_check: slow: 288 values (phy 96, scan 96, top 96), worst +3.189 ps (setup tx_valid rise, clock slew 0.0, 0.0: Liberty 65.03, block 61.841)
    liberty_check: FAIL
 
-``metrics-power`` and ``metrics-outline`` also fail on the design as it
-stands, and ``metrics-ir`` fails as long as the top has no sign-off report
+``metrics-power`` and ``metrics-outline`` also failed on the frozen
+layouts, and ``metrics-ir`` fails as long as the top has no sign-off report
 with an IR result.

@@ -6,15 +6,17 @@ standard-cell power while the link is idle must stay at or below 18% of
 standard-cell power at full load. Idle means that the link is trained and
 both ends send idle flits only. The memories are left out of both figures.
 
-At idle only the lane paths and the idle-flit framing have to stay clocked.
-In each quad these are the ``rx_clk`` input register, the FIFO entries of the
-lanes that carry header and CRC bits, one deskew slot per lane a cycle and
-the ungated branch of the link clock tree (word and bit select, CRC partial,
-header and CRC slices, transmit output register). Every other register sits
-behind a clock gate that stays closed while idle flits arrive, and in the top
+At idle only the lanes that carry header and CRC bits and the idle-flit
+framing have to stay clocked. In each quad these are the ``rx_clk`` input
+register, the FIFO entries and deskew path of the active lanes, the receive
+CRC and the edge bits of ``phy_tx_data``. A lane whose words have been zero
+for ``DESKEW_WORDS + 3`` cycles stops its window slots and its current,
+previous and aligned registers. The 48 middle bits of ``phy_tx_data`` have a
+gate of their own, and branch gates stop the replay, receive stripe, wide
+register and training branches of the quad's ``link_clk`` tree. In the top,
 root gates stop whole groups of gates with their share of the tree
 (specification, section Power and scan). The ratio therefore depends mostly
-on how much of the clock tree and of the lane path keeps running.
+on how many lanes stay active and on the trees that every quad clocks.
 
 Method
 ------
@@ -101,71 +103,135 @@ what their Liberty states, so any figure with them in is an estimate (see
 Present figures
 ---------------
 
-The table comes from ``make metrics-power`` on the layouts of the frozen RTL
-(runs ``quad_fifo_gating_final`` and ``link_root_gates_final``, the quad's
-netlist and SPEF from sign-off run ``fsb_quad_full``), recorded at commit
-``1d16775``. The scripts have not changed since. ``make power-table``
-writes the table from that run's output.
+Three versions of the quad have been measured with ``make metrics-power``,
+and the lane gating again on the present layouts of both levels:
+
+==================================== ======= ======= ===== ==========================================
+layouts                              idle mW load mW ratio run, record
+==================================== ======= ======= ===== ==========================================
+lane gating, both levels at 638a64a  15.20   75.71   20.1% ``make metrics-power``, this document
+frozen RTL                           21.14   78.89   26.8% commit ``1d16775``, Idle power by part
+lane gating (in the design)          15.45   78.31   19.7% ``quad_idle_power_final``, Quad idle power
+lane words read from the FIFO        16.57   78.95   21.0% ``quad_lane_structure_final``, Quad lane
+                                                           structure
+==================================== ======= ======= ===== ==========================================
+
+The last three rows were all measured in the routed top of the frozen
+RTL.
+
+The lane gating is the version in the design. It took the eight quads from
+17.61 to 11.92 mW at idle, while the top stayed at 3.53 mW, and the clocked
+share of the quads' flops fell from 57.5% to 22.0%. The third version moved
+each lane's deskew window into the elastic FIFO, so that a word is stored
+once. Its slots and gates went as planned, but the lanes' read select over
+20 entries decodes in every cycle, even on quiet lanes, and the quads rose to
+13.04 mW at idle. It stays out of the design.
+
+On the layouts of commit ``638a64a`` (``make final-link``, the quad's
+netlist and SPEF from sign-off run ``fsb_quad_full``) the ratio is
+**20.1%**, 15.20 mW at idle over 75.71 mW at load, so the target of 18% is
+still missed. The table is written by ``make power-table`` from that run.
 
 .. include:: generated/power_table.rst
 
-The ratio is **26.8%** (21.14 mW idle over 78.89 mW at load), so the target
-of 18% is missed. The idle budget at this load is 14.2 mW, and the eight
-quads alone take 17.6 mW. The top idles at 10.3% of its own load, because its
-root gates stop its column slices and receive store. The quads idle at 34% to
-45% of their load. Quads 3 to 6 draw about 0.5 mW more at idle than the
-others, with the same netlist and the same idle traffic, and we have not
-found why. One difference between the quads is that the bench gives each
-quad's receive clock its own phase.
+The eight quads take 11.92 mW at idle, as in the lane gating's own run, and
+44.31 mW at load. The top's reduced buffering cut its load power from 34.40
+to 31.40 mW and its idle power from 3.53 to 3.28 mW. Load fell more than
+idle, so the ratio rose from 19.7% to 20.1%. At this load the idle budget is
+13.63 mW, and the block is 1.57 mW over it.
 
-The quad's idle power comes from its lane path and its share of the clock
-tree, which idle flits need. Four quad changes that would cut it (one deskew
-select index a lane, one window write counter a quad, the middle bits of
-``phy_tx_data`` behind a gate, and lane gating while a lane carries only
-zeros) were left out at the RTL freeze because the equivalence check gave
-no answer on them (specification, section RTL freeze). The quad's gating is
-being changed again, and the table will be made again from the new layouts.
+Quads 3 to 6 draw about 0.6 to 0.8 mW more at idle than the others with the
+same netlist. A probe of the idle run shows why: lane 0 of those quads
+carries changing header bits, so they have two active lanes where the others
+have one.
+
+What limits the ratio
+~~~~~~~~~~~~~~~~~~~~~
+
+Idle flits are not all zeros. A probe bound into the top's RTL bench
+(``+test=idle``) counted the non-zero words on each lane: lane 3 of every
+quad and lane 0 of quads 3 to 6 carry a non-zero word in every second cycle
+(the header bits of beat 0 and the CRC bits of beat 1), and the other 20
+lanes carry only zeros. So 12 of the 32 lanes are active at idle, as the
+budget in the specification (section Idle power budget) assumes, and every
+bit that is ever set changes in every cycle.
+
+With the lane gating in the frozen top the target was missed by 1.35 mW.
+Against the budget,
+an active lane takes 0.30 mW instead of 0.15 mW, a quad's trees 0.30 mW
+instead of 0.25 mW and the rest of a quad 0.74 mW instead of 0.67 mW. What
+remains is the cost of an active lane's path and of the trees that every
+quad clocks, not data on quiet lanes. Two changes were named but not tried:
+a one-hot read pointer rotated by each lane's lag, which would switch two
+select lines a cycle instead of a whole decode, and a FIFO depth of 32,
+which keeps the pointer arithmetic simple at the cost of 12 more entries on
+``rx_clk``.
 
 Where the idle power goes
 -------------------------
 
-The breakdown by part was made once, on the first routed top and the quad of
-that time (ratio 31.5%, 24.64 mW idle over 78.17 mW), and has not been
-repeated on the frozen RTL. Its method and the full table are in the run
-record Idle power by part. In short, in mW at the typical corner:
+``make metrics-power-parts`` splits the quads' power by part from the same
+netlists, parasitics and activity as ``make metrics-power``. Registers are
+grouped by name, clock gates and clock buffers by the gate above them, and
+every other cell by the nearest register it feeds, so its sums match the
+quads' figures exactly. The columns below are the frozen RTL and the lane
+gating (run record Quad idle power), in mW over the eight quads at the
+typical corner:
 
-================================================ ======== ======== ======== ========
-part                                             quads    quads    top      top
-                                                 idle     load     idle     load
-================================================ ======== ======== ======== ========
-clock buffers, inverters and gates               4.87     6.65     4.79     7.29
-lane path (FIFO, deskew, CRC, transmit register) 9.29     19.46
-header, CRC, link and replay registers                             1.45     2.10
-gated egress, ingress and queue flops                              0.05     11.0
-other logic and flops                            3.36     15.4     0.85     16.27
-**total**                                        17.52    41.52    7.12     36.66
-================================================ ======== ======== ======== ========
+========================================== ====== ====== ====== ======
+part                                       frozen gating frozen gating
+                                           idle   idle   load   load
+========================================== ====== ====== ====== ======
+deskew current, previous, aligned          2.79   1.51   6.32   6.39
+clock tree, ``link_clk`` above the gates   3.12   1.12   3.12   1.12
+receive CRC                                1.55   1.49   4.20   4.07
+clock tree, ``rx_clk`` above the gates     1.29   1.24   1.29   1.24
+deskew word index and write counter        2.12   0.13   2.13   0.13
+FIFO input register                        1.02   1.04   3.84   4.03
+deskew window slots                        1.23   0.71   3.99   4.10
+transmit edge bits                         0.70   0.65   1.11   1.07
+clock tree, under the lane gates           0.31   0.92   0.31   2.61
+``phy_tx_data`` register                   0.82   0.35   1.74   1.83
+framing, header and CRC bits               0.51   0.51   0.55   0.57
+FIFO pointers and synchronizers            0.38   0.41   0.38   0.41
+FIFO entries                               0.32   0.31   2.51   2.50
+clock gate cells                           0.36   0.22   0.52   0.64
+training                                   0.19   0.34   0.52   0.40
+transmit control and replay index          0.26   0.26   0.34   0.34
+clock gate enables                         0.29   0.19   0.39   0.34
+outputs and unconnected logic              0.10   0.14   2.35   2.78
+receive share payload                      0.10   0.09   1.78   1.70
+quiet-lane counters                        0.00   0.17   0.00   0.17
+clock tree, under the FIFO entries gates   0.05   0.05   0.28   0.28
+receive stripe registers                   0.07   0.02   1.68   1.74
+transmit middle bits                       0.02   0.02   3.43   3.04
+memory inputs                              0.00   0.01   0.10   0.10
+clock trees under the branch gates         0.00   0.00   1.65   2.31
+all other parts                            0.01   0.01   0.01   0.01
+**eight quads**                            17.61  11.92  44.51  43.91
+========================================== ====== ====== ====== ======
 
-The lane path alone took about 16 mW at idle over the eight quads, with its
-share of the tree, more than the whole idle budget. Idle flits carry zeros
-on lanes 1 and 2 of every quad, so the idle power is set by the clocks and
-not by data. Since then the top's root gates halved the top's idle power
-(7.12 to 3.53 mW), while the quads' stayed at 17.6 mW although their FIFO
-entries are now gated lane by lane.
+The lane paths and the ``link_clk`` tree above the gates gave most of the
+saving. The lanes' share of the tree now sits below the lane gates, so that
+row grew while the row above the gates shrank by three times as much. At
+idle the largest parts left are the active lanes' deskew registers, the
+receive CRC and the two trees above the gates, 5.4 mW together.
 
 With the SRAMs
 --------------
 
-For information only, the same run gives the 32 SRAMs 4.13 mW at idle and
-90.62 mW at load (0.52 and 11.33 mW per quad). With them in, the ratio would
-be 25.27 over 169.52 mW, or 14.9%. That figure rests on the memories'
-typical-only views and is an estimate, and it is not what the target
-measures.
+For information only, the run on the layouts of commit ``638a64a`` gives
+the 32 SRAMs 4.13 mW at idle and 90.62 mW at load (0.52 and 11.33 mW per
+quad). With them in, the ratio would be 19.33 over 166.33 mW, or 11.6%. That figure rests on the
+memories' typical-only views and is an estimate, and it is not what the
+target measures.
 
-The sign-off power check reports a different total, 232.8 mW for the top in
-run ``fsb_link_full``. It covers the whole sustained run at the typical
-corner, counts the memories, and takes each quad at the 25.22 mW of its own
-run (``fsb_quad_full``), of which 20.13 mW are its four memories.
+The sign-off power check reports a different total. It covers the whole
+sustained run at the typical corner, counts the memories, and takes each
+quad at the figure of its own run. On the layouts of commit ``638a64a`` the
+quad draws 25.10 mW, of which 20.13 mW are its four memories (run
+``fsb_quad_full``), and the top's own cells 28.4 mW (run
+``fsb_link_record``), about 229 mW for the block.
 
 Refreshing the figures
 ----------------------
@@ -187,9 +253,9 @@ fails the check.
 Not measured
 ------------
 
-* The breakdown by part on the frozen RTL, so the spread between quads
-  and the 3 mW rise of the quads' load power against the first routed top are
-  not explained.
+* The breakdown by part on the layouts of commit ``638a64a``. The table
+  above comes from the lane-gated quad in the frozen RTL's top, whose tree
+  still reached the quads' pins as the frozen quad's timing view said.
 * Power at the slow or fast corner. Only the typical corner is measured,
   and the limit is a ratio, which moves less with the corner than either
   figure.

@@ -184,16 +184,13 @@ The static drop at the typical corner (0.7 V), with 2.5 mW per SRAM macro:
 level                          VDD      VSS      limit   run
 ============================== ======== ======== ======= ============================================
 quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, at ``638a64a``
-top, the quads' current in     0.71%    0.70%    2%      ``phys_ir3``, top of run ``link_buffering``
+top, the quads' current in     0.71%    0.70%    2%      ``fsb_link_checks``, at ``638a64a``       
 both levels together           1.04%    1.02%    3%      sum of the two rows above
 ============================== ======== ======== ======= ============================================
 
-The top's drop has not been measured on the layout of commit ``638a64a``.
-Its row comes from the run record Top supply grid and bump array, on the
-routed top of run ``link_buffering`` with the same grid and bumps, where the
-worst nodes lie over ``u_quad5`` (VDD, 4.98 mV) and ``u_quad3`` (VSS,
-4.91 mV). The IR check of run ``fsb_link_checks`` will give the figures on
-the present layout, and ``make metrics-ir`` the sum.
+The worst nodes of the top lie over ``u_quad5`` (VDD, 4.96 mV at
+(332.64, 60.86) um) and ``u_quad3`` (VSS, 4.90 mV at (211.68, 60.48) um), in
+run ``fsb_link_checks`` on the layout of commit ``638a64a``.
 
 The block draws about 229 mW at the typical corner in the sustained run,
 memories included, about 330 mA on each rail. That is the top's own 28.4 mW
@@ -357,10 +354,9 @@ Known limits
 The block is not signed off. One miss stands in ``signoff/pending`` with its
 figures:
 
-* The idle-to-load power ratio is 26.8% against 18% on the frozen RTL. The
-  lane gating brought it to 20.1% on the layouts of commit ``638a64a``
-  (``make metrics-power``), still above the limit. The pending row still
-  gives the frozen RTL's figure.
+* The idle-to-load power ratio is 20.1% against 18% on the layouts of
+  commit ``638a64a`` (``make metrics-power``), after three attempts
+  (26.8%, 20.1% and 21.0%).
 
 Other limits that concern the chip:
 
@@ -368,18 +364,19 @@ Other limits that concern the chip:
   release, against a bar of 85%, in run ``fsb_quad_full``. Its crossing check
   failed in that run on the lane zero tests that the FIFO's words feed, and
   passes with the corrected crossing list (run ``crossings_quad``).
-* The top's checks on these layouts are split over two runs and were not
-  all finished when this was written. ``fsb_link_record`` passes bench,
-  size, placement, routing, slack and power, and ``fsb_link_checks`` passes
-  lock, design, structure, grid, crossings, macros, frozen, LVS,
-  equivalence, coverage, gate-level simulation, parasitics, electrical and
-  corners. Its IR and mutant checks have no result yet, and the top's DRC
-  was not run on this layout.
+* The top's main bench alone catches 24 of 30 mutants at a release
+  (80%, run ``fsb_link_checks``), against 26; with its internal bench it
+  catches 28 of 30.
+* The top's checks on these layouts are split over two runs.
+  ``fsb_link_record`` passes bench, size, placement, routing, slack and
+  power, and ``fsb_link_checks`` passes lock, design, structure, grid,
+  crossings, macros, frozen, LVS, equivalence, the RTL comparison, coverage,
+  gate-level simulation, parasitics, electrical, corners, IR and mutants
+  (with both benches). The top's DRC was not run on this layout.
 * Timing through the memories rests on their typical-only views with a 10%
   derate, and is an estimate (Memory macro mapping, section Figures on
   typical-only views).
-* The IR drop rests on an assumed bump array (see `Bumps`_), and the top's
-  drop on the present layout comes from an earlier layout with the same grid.
+* The IR drop rests on an assumed bump array (see `Bumps`_).
 * A header stored in a replay stripe can become fresh again after 256 NAKs
   on one unacknowledged flit (specification, section Known limits).
 * The insertion delay and skew of ``link_clk`` over both levels, flat timing

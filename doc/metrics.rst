@@ -33,7 +33,7 @@ quad starting utilization       54%             53.86%                          
 quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``fsb_quad_full``, ``638a64a``
 quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``fsb_quad_full``, ``638a64a``
 IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``fsb_quad_full``, ``638a64a``
-IR drop, top                    at most 2%      0.71% VDD, 0.70% VSS             ``phys_ir3``, top of ``link_buffering``
+IR drop, top                    at most 2%      0.71% VDD, 0.70% VSS             ``fsb_link_checks``, at ``638a64a``    
 IR drop, both levels            at most 3%      1.04% VDD, 1.02% VSS             sum of the two rows above
 flat setup, worst mode/corner   at least 0      28.52 ps (func, slow)            ``metrics-flat-timing``, frozen
 flat hold, worst mode/corner    at least 0      6.13 ps (func and shift, fast)   ``metrics-flat-timing``, frozen

@@ -240,13 +240,22 @@ Insertion delay and skew
 
 ``make metrics-clock`` measures the insertion delay of each clock to every
 sink of both levels, the quads' registers and the SRAMs included, and the
-skew over them. It has not yet run on the layouts of commit ``638a64a``, so
-no figure over both levels is given here. The hand-off view's clock-tree
-arcs above bound the insertion delay of ``link_clk`` at the slow corner.
-Inside a quad, run ``fsb_quad_full`` puts the mean arrival at the quad's
-registers at 227.3 ps for ``link_clk`` and 132.0 ps for ``rx_clk`` at the
-slow corner, counted from the quad's own pins, with a skew of 13.7 ps over
-the quad's registers (``clock_skew_ns``).
+skew over them, without derates. On the layouts of commit ``638a64a``:
+
+========== ====== ============ ============ ========
+clock      corner least (ps)   most (ps)    skew (ps)
+========== ====== ============ ============ ========
+link_clk   SS     441.2        501.3        60.1
+link_clk   FF     256.2        287.6        31.4
+rx_clk_q   SS     137.8        143.7        5.8
+rx_clk_q   FF     76.4         80.4         4.0
+========== ====== ============ ============ ========
+
+The SRAMs' clock pins lie between 442.7 and 456.8 ps at SS. Inside a quad,
+run ``fsb_quad_full`` puts the mean arrival at the quad's registers at
+227.3 ps for ``link_clk`` and 132.0 ps for ``rx_clk`` at the slow corner,
+counted from the quad's own pins, with a skew of 13.7 ps over the quad's
+registers (``clock_skew_ns``).
 
 Resets
 ------
@@ -297,8 +306,8 @@ block meets these budgets with setup slack of +86.5 ps at the slow corner
 and hold slack of +7.1 ps at the fast corner at the end of the flow
 (``make final-link`` at commit ``638a64a``), and the slack check of run
 ``fsb_link_record`` passes all 42 of its items on both modes and all three
-corners. Timing with the quads read flat (``make metrics-flat-timing``) has
-not yet run on these layouts.
+corners. Timing with the quads read flat (``make metrics-flat-timing``) gives
++92.0 ps of setup and +5.4 ps of hold on these layouts.
 
 Scan and test
 -------------
@@ -312,7 +321,8 @@ needed.
 ===================== ============= ====== ====== =======
 chains                clock         count  length inverts
 ===================== ============= ====== ====== =======
-``4q`` to ``4q+2``    ``link_clk``  24     615    yes
+``4q``                ``link_clk``  8      600    no
+``4q+1``, ``4q+2``    ``link_clk``  16     601    yes
 ``4q+3``              ``rx_clk_q``  8      582    no
 32 to 34, 36 to 38    ``link_clk``  6      3,153  yes
 35 and 39             ``link_clk``  2      3,154  no
@@ -324,16 +334,9 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and ``q`` runs from
 (y = 1.548 to 89.100 um), with ``scan_en`` and ``test_mode`` just above them.
 A chain inverts when it holds an odd number of scan flops, since each has
 only an inverted output. The lengths come from ``make scan-shift-link`` on
-the routed netlists of the frozen RTL's layouts (runs
-``quad_fifo_gating_final`` and ``link_root_gates_final``), which shifted a
-pattern through all 41 chains at once with no mismatch and ended in
-``SCAN PASS``. A full load then took 3,154 cycles, 31.5 us at 100 MHz. The
-shift has not been run on the layouts of commit ``638a64a``. Since then the
-quad's lane gating changed its register count (2,392 registers in run
-``fsb_quad_full``) and the chains were ordered again by clock-tree leaf at
-both levels, so the quad's chain lengths in the table must be taken as
-those of the frozen RTL until the shift is run again. The chain count, the
-clock of each chain and the port positions are unchanged.
+the routed netlists of commit ``638a64a``, which shifted a pattern through
+all 41 chains at once with no mismatch and ended in ``SCAN PASS``. A full
+load takes 3,154 cycles, 31.5 us at 100 MHz.
 
 Power
 -----
@@ -379,5 +382,5 @@ Other limits that concern the chip:
 * The IR drop rests on an assumed bump array (see `Bumps`_).
 * A header stored in a replay stripe can become fresh again after 256 NAKs
   on one unacknowledged flit (specification, section Known limits).
-* The insertion delay and skew of ``link_clk`` over both levels, flat timing
-  and the scan shift have not been run on the present layouts.
+* The skew of ``link_clk`` over both levels is 60.1 ps at SS, most of it
+  among the top's own registers (``make metrics-clock``).

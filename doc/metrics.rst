@@ -160,11 +160,28 @@ net has no parasitics, an SRAM clock pin is reached by more than one clock, a
 sink has no arrival, a file is missing, or a corner's log has an unparsed line
 or no closing line.
 
-It has not yet produced figures on the layouts of commit ``638a64a``, so the
-insertion delay and skew over both levels are not known. The quad's own
-sign-off run ``fsb_quad_full`` puts the mean ``link_clk`` arrival at the
-quad's registers at 227.3 ps and the ``rx_clk`` arrival at 132.0 ps at the
-slow corner, from the quad's pins.
+Results on the layouts of commit ``638a64a`` (``make metrics-clock``), in ps:
+
+========== ====== ================== ====== ======= ======= ====== =======
+clock      corner sinks              count  least   most    skew   spread
+========== ====== ================== ====== ======= ======= ====== =======
+link_clk   SS     memories               48  442.73  456.80  14.06   73.64
+link_clk   SS     registers, quads   14,464  441.20  468.12  26.92   87.84
+link_clk   SS     registers, top     25,230  449.56  501.31  51.75  112.48
+link_clk   SS     all                39,742  441.20  501.31  60.11  122.69
+rx_clk_0   SS     registers, quads      584  137.91  143.72   5.81   29.95
+link_clk   FF     memories               48  258.90  267.09   8.19   41.84
+link_clk   FF     registers, quads   14,464  256.21  274.53  18.32   52.48
+link_clk   FF     registers, top     25,230  263.93  287.63  23.70   59.26
+link_clk   FF     all                39,742  256.21  287.63  31.42   66.24
+rx_clk_0   FF     registers, quads      584   76.45   80.44   3.99   16.20
+========== ====== ================== ====== ======= ======= ====== =======
+
+The other seven ``rx_clk_q`` lie within 0.2 ps of ``rx_clk_0``. Over both
+levels the skew of ``link_clk`` is 60.1 ps at SS, against 69.9 ps on the
+earlier layouts. Most of it is inside the top, whose registers reach up to
+501.3 ps, while the quads' registers and the SRAMs lie between 441 and
+469 ps.
 
 Quad timing views
 -----------------
@@ -199,16 +216,15 @@ load is larger than the net's own capacitance. On ``phy_tx_data[0]`` (6.26 fF
 of wire) a pin load of 0, 2 and 5 fF gives the same arrival, so the load axis
 cannot be checked this way.
 
-Results at SS, TT and FF, from ``make check-liberty-quad`` on the frozen RTL's
-routed quad (run ``quad_fifo_gating_final``, with that time's sign-off run
-``fsb_quad_full``). The check has not run on the quad of commit ``638a64a``:
+Results at SS, TT and FF, from ``make check-liberty-quad`` on the routed quad
+of commit ``638a64a`` (with that layout's sign-off run ``fsb_quad_full``):
 
 ======= ====== ========== ======================================================
 corner  values worst      where
 ======= ====== ========== ======================================================
-slow    288    +0.39 ps   ``scan_out[3]`` rise, late, clock slew 319 ps
-typical 288    +0.30 ps   ``rx_crc_partial[0]`` rise, late, clock slew 320 ps
-fast    288    +0.28 ps   ``rx_crc_partial[0]`` fall, late, clock slew 40 ps
+slow    288    +0.78 ps   ``tx_valid`` rise, setup, clock slew 0 ps (0.6%)
+typical 288    +0.57 ps   ``tx_valid`` fall, setup, clock slew 40 ps (0.7%)
+fast    288    +0.44 ps   ``tx_valid`` rise, setup, clock slew 40 ps
 ======= ====== ========== ======================================================
 
 The views are written from the flow's own extraction. With the sign-off

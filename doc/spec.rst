@@ -959,15 +959,15 @@ The interface has 41 chains. Each quad's ``rx_clk`` domain is one chain, and
 its ``link_clk`` flops are split into three of about that length. The top's
 ``link_clk`` flops take eight chains and the APB domain one. At 100 MHz a
 load of the longest chain takes 3,154 x 10 ns = 31.5 us, while the quads'
-chains finish in 6.2 us. The lengths are from the last scan shift check.
+chains finish in 6.0 us. The lengths are from the last scan shift check.
 
 ================ ======== ====== =============== ===============
 chains           clock    count  length          flops
 ================ ======== ====== =============== ===============
-quad 0 to 2      link_clk 3      615             1,845 per quad
+quad 0 to 2      link_clk 3      600 or 601      1,802 per quad
 quad 3           rx_clk   1      582             582 per quad
-top 4q to 4q+3   as quad  32     as quad         19,416
-top 32 to 39     link_clk 8      3,153 or 3,154  25,225
+top 4q to 4q+3   as quad  32     as quad         19,072
+top 32 to 39     link_clk 8      3,153 or 3,154  25,226
 top 40           apb_clk  1      49              49
 ================ ======== ====== =============== ===============
 
@@ -977,8 +977,9 @@ most 44 in the quad and 32 at the top. The SDC holds ``scan_en`` and
 flow repairs both trees once after global route with the case analysis
 lifted. In shift, hold is the check that matters (the timing constraints
 document, section Shift mode). In the quad nearly all hold buffers sit between
-one flop's output and the next flop's scan input. We have not checked whether
-chains ordered by clock gate would save most of them.
+one flop's output and the next flop's scan input, so the chains are stitched
+again by clock-tree leaf once the tree is built, which puts neighbours in a
+chain on one leaf.
 
 Size
 ----

@@ -60,23 +60,29 @@ closing ``SCAN PASS``.
 ``SCAN_QUAD_NETLIST`` and ``SCAN_LINK_NETLIST`` name a netlist copy to check
 instead of the one written from the layout.
 
-Results, at commit ``a7e6a80``, with the quad routed and the top placed as they
-lay in ``build/`` then (the top was not yet routed, so its placed netlist
-stood in):
+Results on the routed netlists of commit ``638a64a`` (``make scan-shift-quad``
+and ``make scan-shift-link``):
 
 ======= ======================= ====== ======== =========== ======== ======
 level   chains                  flops  length   inverting   result   time
 ======= ======================= ====== ======== =========== ======== ======
-quad    0 to 2 (``link_clk``)   1,845  615      yes         pass     1.5 s
+quad    0 (``link_clk``)        600    600      no          pass     2 s
+quad    1, 2 (``link_clk``)     1,202  601      yes         pass
 quad    3 (``rx_clk``)          582    582      no          pass
-top     4q to 4q+3, each quad   19,416 as quad  as quad     pass     12 s
-top     32 to 38 (``link_clk``) 22,071 3,153    yes         pass
-top     39 (``link_clk``)       3,154  3,154    no          pass
+top     4q to 4q+3, each quad   19,072 as quad  as quad     pass     13 s
+top     32 to 34, 36 to 38      18,918 3,153    yes         pass
+top     35, 39 (``link_clk``)   6,308  3,154    no          pass
 top     40 (``apb_clk``)        49     49       yes         pass
 ======= ======================= ====== ======== =========== ======== ======
 
-Times are the whole target, netlist writing included. The quad has 2,427 scan
-flops and the top 44,690 with its quads, every one of them on a chain.
+The trace follows buffers and inverters between chain cells. On this layout
+the router's repair left an inverter pair (``INVx4`` then ``CKINVDCx20``) on the path to
+``scan_out[22]``, whose second cell the trace first refused as one that is not on a
+chain. It now counts them as two inversions, and the shift confirms the
+chain's polarity.
+
+Times are the whole target, netlist writing included. The quad has 2,384 scan
+flops and the top 44,347 with its quads, every one of them on a chain.
 
 Failure runs. Each bad netlist was made by ``tests/scan/bad_netlist.py`` from
 the netlists above: in the quad's chain 1 the scan inputs of the 301st and

@@ -200,7 +200,7 @@ def trace_back(modules, module_name, out_bit, drivers_of):
             bit = bits[inner_in]
         elif re.match(r'(BUF|HB)', master):
             bit = pins['A'][0]
-        elif master.startswith('INV'):
+        elif re.match(r'(CK)?INV', master):
             inversions += 1
             bit = pins['A'][0]
         elif master.startswith('SDF') and pin == 'QN':

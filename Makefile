@@ -323,13 +323,14 @@ handoff: abstract-quad abstract-link
 
 # ---- sign-off of every level from this checkout under the release bars, then
 # the project's own checks. Every step runs, and any failure fails the whole. SIGNOFF_ARGS can
-# add --record.
+# add --record, and SIGNOFF_THREADS gives the sign-off more cores than the flow's pinned count.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff: handoff
 	@failed=0; \
-	signoff run signoff/fsb_quad.toml -j $(THREADS) --release $(SIGNOFF_ARGS) --out build/signoff/fsb_quad_full || failed=1; \
-	signoff run signoff/fsb_link.toml -j $(THREADS) --release $(SIGNOFF_ARGS) --out build/signoff/fsb_link_full || failed=1; \
+	signoff run signoff/fsb_quad.toml -j $(SIGNOFF_THREADS) --release $(SIGNOFF_ARGS) --out build/signoff/fsb_quad_full || failed=1; \
+	signoff run signoff/fsb_link.toml -j $(SIGNOFF_THREADS) --release $(SIGNOFF_ARGS) --out build/signoff/fsb_link_full || failed=1; \
 	for check in scan-shift-quad scan-shift-link four-state metrics; do \
 	  $(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: failed: $$check"; }; \
 	done; \

@@ -129,7 +129,9 @@
       "+test=gating",
       "+test=resets",
       "+test=apb",
-      "+test=detection"
+      "+test=detection",
+      "+test=gates",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps"
   },

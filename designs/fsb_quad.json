@@ -82,7 +82,9 @@
       "+test=gating",
       "+test=resets",
       "+test=apb",
-      "+test=detection"
+      "+test=detection",
+      "+test=gates",
+      "+test=fill"
     ],
     "instance": "dut.u_quad0",
     "timescale": "1ns/1ps"

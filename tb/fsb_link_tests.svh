@@ -1221,6 +1221,151 @@ task automatic test_detection();
   drain(1000);
 endtask
 
+// Link reset with every clock gate watched from the settle time to the release
+task automatic forced_reset(int cycles);
+  @(negedge link_clk);
+  link_rst_n = 0;
+  link_resets++;
+  repeat (FORCE_SETTLE_CYCLES) @(negedge link_clk);
+  fsb_monitor_pkg::open_window();
+  repeat (cycles - FORCE_SETTLE_CYCLES) @(negedge link_clk);
+  fsb_monitor_pkg::close_forced("link reset");
+  link_rst_n = 1;
+  link_reset_rise = cycle;
+endtask
+
+// The quiet count restarts in reset, so quad 0's lane and select gates pass every edge from
+// the release until the quad has seen QUIET_WORDS zero words out of reset
+task automatic expect_lanes_open(string when);
+  for (int i = 0; i < QUIET_WORDS; i++) begin
+    int lane_before [4];
+    int select_before [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_before[lane] = fsb_monitor_pkg::lane_gate_pulses[lane];
+      select_before[lane] = fsb_monitor_pkg::select_gate_pulses[lane];
+    end
+    @(negedge link_clk);
+    for (int lane = 0; lane < 4; lane++)
+      if (fsb_monitor_pkg::lane_gate_pulses[lane] - lane_before[lane] != 1
+          || fsb_monitor_pkg::select_gate_pulses[lane] - select_before[lane] != 1)
+        fail($sformatf("%s: quad 0 lane %0d's lane and select gates closed %0d edges after the release", when, lane,
+                       i + 1));
+  end
+endtask
+
+// Silent lanes go quiet, and then no deskew or FIFO entry gate of any quad passes an edge
+task automatic expect_quiet();
+  repeat (QUIET_WORDS + 8) @(negedge link_clk);
+  fsb_monitor_pkg::open_window();
+  repeat (20) @(negedge link_clk);
+  fsb_monitor_pkg::close_quiet();
+endtask
+
+// Clock gates in reset, in test mode, on silent lanes, at idle and under traffic
+task automatic test_gates();
+  set_sinks(0);
+  peer.silent = 1;
+  fork
+    begin
+      repeat (FORCE_SETTLE_CYCLES) @(negedge link_clk);
+      fsb_monitor_pkg::open_window();
+      repeat (2 * link_reset_min_cycles - FORCE_SETTLE_CYCLES) @(negedge link_clk);
+      fsb_monitor_pkg::close_forced("first reset");
+      link_rst_n = 1;
+    end
+    begin
+      repeat (2 * apb_reset_min_cycles) @(negedge apb_clk);
+      apb_rst_n = 1;
+      apb_in_reset = 0;
+    end
+  join
+  expect_lanes_open("first reset");
+  watch_quad0 = 1;
+  expect_quiet();
+
+  // Test mode on quiet lanes, then a reset to clear what it loaded
+  @(negedge link_clk);
+  watch_quad0 = 0;
+  test_mode = 1;
+  repeat (2) @(negedge link_clk);
+  fsb_monitor_pkg::open_window();
+  repeat (TEST_MODE_CYCLES) @(negedge link_clk);
+  fsb_monitor_pkg::close_forced("test mode");
+  test_mode = 0;
+  forced_reset(link_reset_min_cycles + 3);
+  expect_lanes_open("reset of quiet lanes");
+  watch_quad0 = 1;
+  expect_quiet();
+
+  // Training, then idle flits only
+  peer.silent = 0;
+  wait_up(3000);
+  @(negedge link_clk);
+  fsb_monitor_pkg::open_window();
+  wait_cycles(GATE_IDLE_CYCLES);
+  @(negedge link_clk);
+  fsb_monitor_pkg::close_idle();
+
+  // Traffic both ways, then a link reset in the middle of it
+  set_sources(2, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(400);
+  if (beat1_edges == 0)
+    fail("quad 0's payload gates pass no edge under traffic");
+  watch_quad0 = 0;
+  peer.allow_far_retrain = 1;
+  forced_reset(link_reset_min_cycles + 3);
+  repeat (QUIET_WORDS) @(negedge link_clk);
+  watch_quad0 = 1;
+  wait_up(3000);
+  wait_cycles(300);
+  drain(2000);
+  watch_quad0 = 0;
+endtask
+
+// Every class stalled until all credits are held, so the stripe fills from empty. The free list
+// hands out the lowest free entry, so the entries written form one run from entry 1.
+task automatic test_fill();
+  int lowest_unwritten;
+  int highest_written;
+  int start_cycle;
+  bit held;
+  bring_up();
+  fsb_monitor_pkg::stripe_written = '0;
+  fsb_monitor_pkg::recent_flits.delete();
+  fsb_monitor_pkg::check_stripe = 1;
+  peer.max_messages = 1;
+  set_sinks(1);
+  set_peer_sources(1, 50);
+  start_cycle = cycle;
+  held = 0;
+  while (!held && cycle - start_cycle < 2000) begin
+    @(posedge link_clk);
+    held = 1;
+    for (int c = 0; c < CLASSES; c++)
+      if (peer.credits_available(c) != 0)
+        held = 0;
+  end
+  wait_cycles(40);
+
+  lowest_unwritten = -1;
+  highest_written = 0;
+  for (int entry = 1; entry < RECEIVE_STRIPE; entry++) begin
+    if (fsb_monitor_pkg::stripe_written[entry])
+      highest_written = entry;
+    else if (lowest_unwritten < 0)
+      lowest_unwritten = entry;
+  end
+  $display("stripe entries 1 to %0d written, %0d the first left out", highest_written, lowest_unwritten);
+  if (highest_written < 64)
+    fail($sformatf("a full stripe reaches only entry %0d", highest_written));
+  if (lowest_unwritten >= 0 && lowest_unwritten < highest_written)
+    fail($sformatf("stripe entry %0d is never handed out below entry %0d", lowest_unwritten, highest_written));
+  peer.max_messages = 3;
+  drain(2000);
+  fsb_monitor_pkg::check_stripe = 0;
+endtask
+
 task automatic run_test(string name);
   case (name)
     "sustained_workload": test_sustained();
@@ -1232,6 +1377,8 @@ task automatic run_test(string name);
     "resets": test_resets();
     "apb": test_apb();
     "detection": test_detection();
+    "gates": test_gates();
+    "fill": test_fill();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

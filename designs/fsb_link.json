@@ -129,9 +129,7 @@
       "+test=gating",
       "+test=resets",
       "+test=apb",
-      "+test=detection",
-      "+test=gates",
-      "+test=fill"
+      "+test=detection"
     ],
     "timescale": "1ns/1ps"
   },

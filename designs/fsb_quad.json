@@ -82,9 +82,7 @@
       "+test=gating",
       "+test=resets",
       "+test=apb",
-      "+test=detection",
-      "+test=gates",
-      "+test=fill"
+      "+test=detection"
     ],
     "instance": "dut.u_quad0",
     "timescale": "1ns/1ps"

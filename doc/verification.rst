@@ -9,10 +9,15 @@ bit-serial CRC, runs the sequence, acknowledge, NAK, discard, replay and credit
 rules, and drives the DUT's receive lanes with per-lane skew, bit slips and
 injected bit errors. It was first debugged back to back against a second copy
 of itself. A unit bench, ``fsb_quad_front_tb``, trains one ``fsb_quad`` and
-measures the receive front latency that the top-level figures depend on.
-Power and stripe behaviour that the pins cannot show is checked inside the
-same top-level bench, by monitors bound to every clock gate cell and every
-receive stripe macro, in its own runs ``gates`` and ``fill``.
+measures the receive front latency that the top-level figures depend on. A
+second quad bench, ``fsb_quad_internal_tb``, watches the quad's clock gates
+from inside and tries marker detection cases that a far end sending the
+training pattern never produces. A second top-level bench,
+``fsb_link_internal_tb``, checks power and stripe behaviour that the pins cannot show, through monitors bound to the clock gate
+cells and the receive stripe macros. Only the top-level bench counts at a
+release, so whatever the two internal benches find that can reach a port is
+checked again at the pins by its ``detection`` run and by cases in the other
+runs.
 
 Files
 -----
@@ -25,10 +30,13 @@ file                                  contents
 ``tb/fsb_link_tb.sv``                 top-level bench: clocks, resets, fabric, APB, scoreboards
 ``tb/fsb_link_tests.svh``             the runs of the top-level bench
 ``tb/fsb_quad_front_tb.sv``           unit bench of the quad
-``tb/fsb_link_monitors.svh``          clock gate and stripe monitors, bound into the cells
+``tb/fsb_quad_internal_tb.sv``        quad bench with clock gate watchers
+``tb/fsb_link_internal_tb.sv``        internal bench of the top, with its bound monitors
 ``tb/fsb_link_tb.f``                  file list of the top-level bench
 ``tb/fsb_quad_front_tb.f``            file list of the unit bench
-``tb/run.sh``                         builds both benches and runs every run
+``tb/fsb_quad_internal_tb.f``         file list of the gate watcher bench
+``tb/fsb_link_internal_tb.f``         file list of the internal bench
+``tb/run.sh``                         builds the four benches and runs every run
 ===================================== ==================================================
 
 Every constant that comes from the specification is defined once in
@@ -45,9 +53,9 @@ link domain counts as in reset.
 
 ``tb/run.sh`` builds into ``build/tb/`` and prints one line per run and a
 final count; ``tb/run.sh --sim=other`` also runs every run in the simulator
-named by ``SIM_CMD``. The top-level bench uses no DPI and writes no files.
-Apart from its bound monitors it only touches the pins of ``dut``, so it also
-runs on the netlists.
+named by ``SIM_CMD`` (the internal bench runs in Verilator only). The
+top-level bench uses no DPI, writes no files and only touches the pins of
+``dut``, so it also runs on the netlists.
 
 What every run checks
 ---------------------
@@ -276,6 +284,58 @@ run                lane skew in bits                     front cycles
 ``+no_skew``       0, 0, 0, 0                            7
 ================== ===================================== ============
 
+``fsb_quad_internal_tb`` binds a small watcher into every clock gate cell of
+one ``fsb_quad``. Each watcher counts the edges that its cell passes and takes
+its role (FIFO entry, deskew slot, beat-0 or beat-1 payload gate) from the
+instance name. The flattened netlist of the mutant check keeps the cells under
+escaped names that still hold that path, so the same bench runs on the RTL and
+on every mutant. Because it reaches inside the quad, it is an extra bench of
+the quad's sign-off (mutant and coverage checks) and is not run on gate-level
+netlists. The far end drives the four lanes without skew, and ``rx_clk`` rises
+0.35 of a period after ``link_clk``, so we know which edges follow a reset
+release. The bench checks the following:
+
+* It finds 94 gates, 32 of them FIFO entry gates and 48 deskew slot gates.
+* In a link reset of minimum length every gate passes every edge, from the
+  second ``link_clk`` edge after ``link_rst_n`` falls to the edge that
+  releases the quad's reset register. The FIFO's ``rx_clk`` side is released
+  through two flops, so its 32 entry gates also pass the first two ``rx_clk``
+  edges after that release.
+* With ``test_mode`` high for 16 cycles every gate passes every edge.
+* Out of reset, exactly one deskew slot gate per lane passes each edge.
+* The beat-1 payload gate passes an edge exactly when ``rx_share_valid`` and
+  ``rx_share_payload`` are both high after it, and the beat-0 gate one cycle
+  before that. Each payload gate thus passes once per payload flit and never
+  for an idle flit, and both counts must equal the payload flits sent. While
+  idle flits arrive, no ``link_clk`` gate other than the deskew slots passes
+  an edge.
+* The first alignment is confirmed by ``train_mark`` within a period. A ready
+  pattern at a filler position does not raise ``train_ready``, and the first
+  ready status raises it in the cycle after ``train_mark``.
+* A hunt over training periods raises ``train_found``, and one with a lane held
+  at zero does not. Each silent-lane hunt follows a full one, so the silent
+  lane still holds a detection from before the hunt began.
+* In a search, a lane whose marker comes 11 words (``DESKEW_WORDS - 1``) ahead
+  of the other three lanes' is found with them, and one 12 words ahead is not.
+* ``train_found`` follows the marker at ``phy_rx_data`` by the same number of
+  cycles in every search, so each restart puts the FIFO back at the fill it
+  started with.
+
+=================== ==========================================================
+run                 what it does
+=================== ==========================================================
+``test=gates``      reset, 16 cycles in test mode, reset, training, 40 idle
+                    flits, then 32 flits of which 20 are payload (a run of
+                    eight, alternating with idle, and in pairs), and a last
+                    reset
+``test=detection``  reset, training, four full and four silent-lane hunts
+                    (each lane once), then for each lane a search with its
+                    marker 11 words ahead and one with it 12 words ahead, and
+                    a training from a restarted search. Each search starts one
+                    cycle later than the last, so the restarts meet the
+                    FIFO's write pointer at eight phases
+=================== ==========================================================
+
 Interface outcomes
 ------------------
 
@@ -325,75 +385,53 @@ same cycle is free to return either count. Saturation at 0xFFFF would take
 ``link_enable`` cleared, inside the end period takes the same path in the
 training logic and is not tried separately.
 
-Clock gate and stripe monitors
-------------------------------
+Internal bench
+--------------
 
-The top-level bench binds a monitor into every ``ICGx1_ASAP7_75t_R`` cell and
-every ``fakeregfile_128x64`` macro. Each gate monitor takes its role from the
-instance name (quad, lane, deskew slot, lane or select gate, payload gate,
-root gate, FIFO entry gate). The flattened netlists of the sign-off mutant
-check keep the cells under escaped names that still hold the RTL path, so
-the bench builds on those as well as on the RTL. Each monitor counts the
-pulses of its gated clock, and a check compares every gate's count at the
-start and the end of a window of cycles: a gate that must be open may miss
-one edge (the ``rx_clk_q`` gates are not in phase with the window), and a
-gate that must be closed may pass none. The monitors hold no process of their
-own beyond that count, and their roles and counts live in one class, because
-two thousand bound copies of anything larger took the bench's build from four
-minutes to over forty. The checks run only in ``gates`` and ``fill``, so the
-other runs only count pulses. Every run fails if the monitors did
-not find the 48 deskew slot gates of quad 0 and all 16 stripe macros, so a
-build that drops the binds cannot pass. The monitors check these properties
-of the specification (sections Resets and Power and scan):
+``fsb_link_internal_tb`` drives the same pins with the same peer model and
+clocks, and scores the messages of both directions in order. Its checks live
+in monitors that it binds to every ``ICGx1_ASAP7_75t_R`` cell and every
+``fakeregfile_128x64`` macro. Those cells keep their instance names in the
+flattened netlist that the sign-off mutant check simulates, so the bench
+builds there as well as on the RTL. A gate counts as open in a cycle when its
+gated clock pulses. The monitors check three properties of the specification:
 
 * While ``link_rst_n`` is held, from ten link cycles after it falls until its
-  release, every gate of the link opens in every cycle of its clock, because
-  every reset forces every clock-gate enable on. This covers the FIFO entry
-  gates on ``rx_clk_q`` as well.
-* With ``test_mode`` high for 16 cycles on quiet lanes, every gate opens in
-  every cycle.
-* A lane goes quiet after ``DESKEW_WORDS + 3`` zero words, and the count
-  restarts in reset. With the peer silent, quad 0's lane and select gates
-  open in each of the first 15 cycles after the release, also after a reset
-  of lanes that were quiet before it. From 23 cycles after the release no
-  deskew or FIFO entry gate of any quad opens.
-* The first non-zero word on a quiet lane of quad 0 opens its lane gate but
-  not yet its select gate, which opens from the next cycle.
-* At most one deskew slot gate per lane of quad 0 opens in a cycle, and the
-  beat-1 payload gate opens exactly in the cycle after the beat-0 gate.
-* Through 200 idle cycles after link-up no gate of a quad opens except the
-  deskew and FIFO entry gates, and neither do the top's root gates over the
-  receive store, each receive column's egress buffers and each transmit
-  column.
-* In the ``fill`` run, every write into a quad's receive stripe is that
-  quad's share of a flit the peer sent, bit for bit, beat 0 into the lower
-  macro and beat 1 into the upper one. The ``gates`` run does not make this
-  check: after its idle period the stripes' first writes at entry 0 matched
-  none of the peer's last twelve flits, and the cause was not found.
+  release, every gate opens in every cycle of its clock, because every reset
+  forces every clock-gate enable on (specification, section Resets). This
+  covers the receive FIFO's entry gates on ``rx_clk_q`` as well.
+* Through 400 idle cycles after link-up, and again after traffic has drained,
+  no gate of a quad opens except the deskew slot gates and the FIFO entry
+  gates, and neither do the top's root gates over the receive store, each
+  receive column's egress buffers and each transmit column (specification,
+  section Power and scan).
+* Every write into a quad's receive stripe is that quad's share of a flit the
+  peer sent, bit for bit, beat 0 into the lower macro and beat 1 into the
+  upper one, header and CRC bits included (specification, section Receive
+  stripe reserve).
 
-The ``fill`` run stalls every class at ``fab_rx`` until all 125 credits are
-held, with one message a flit, which fills the stripe to about 94 entries.
+The ``fill`` run also stalls every class at ``fab_rx`` until all 125 credits
+are held, with one message a flit, which fills the stripe to about 94 entries.
 The free list hands out the lowest free entry (the protocol model document,
 section Receive pipeline model), so the entries written since link-up must
-form one run from entry 1.
+form one run from entry 1. The bench fails if no monitor was bound, so a
+build that drops the binds cannot pass.
 
 ================ ================================================================
 run              what it does
 ================ ================================================================
-``test=gates``   both resets at twice their minimum with the peer silent, quiet
-                 lanes, 16 cycles in test mode, a link reset three cycles past
-                 its minimum, quiet lanes again, training, 200 idle cycles,
-                 traffic both ways, a link reset in mid-traffic, link-up,
-                 traffic and drain
-``test=fill``    reset, link-up, every class stalled until all credits are
+``test=resets``  both resets at twice their minimum from the start, then
+                 traffic, a link reset alone three cycles past its minimum in
+                 mid-traffic, and both resets at their minimum
+``test=idle``    link reset, link-up, 400 idle cycles, traffic both ways, drain,
+                 400 idle cycles
+``test=fill``    link reset, link-up, every class stalled until all credits are
                  held, then released and drained
 ================ ================================================================
 
-These checks replace two earlier benches, a quad bench with gate watchers and
-a top-level bench with the same monitors, whose runs did not count at a
-release. A check that each gate rises with ``link_clk`` or its quad's receive
-clock was tried in the earlier top-level bench and dropped, because the extra
-time comparison in every monitor made the runs five times slower.
+The three runs take about 7 s together. A check that each gate rises with
+``link_clk`` or its quad's receive clock was tried and dropped, because the
+extra time comparison in every monitor made the runs five times slower.
 
 Timing conventions
 ------------------
@@ -825,20 +863,8 @@ The other six change no port of ``fsb_link`` from a start of zeros:
   each word, so the window and select registers already hold zeros when the
   lane goes quiet.
 
-Mutants 1, 9, 16 and 19 only move clock gate activity, which no pin shows.
-The ``gates`` run of the top-level bench now watches quad 0's gates and is
-aimed at each of them: mutant 1 closes a slot gate in reset, mutant 9 closes
-lane 1's lane gate in test mode on a quiet lane, mutant 16 opens lane 2's
-select gate on the edge that ends a quiet run, and mutant 19 closes lane 0's
-lane gate right after a reset of a quiet lane. On copies of the RTL outside
-the repository, with mutant 1's reset term taken out of every slot gate and
-mutant 16's term inverted in every select gate, the ``gates`` run fails
-(1,122 errors, first ``first reset: clock gate passed 0 of 90 edges with every
-gate forced open``; 36 errors, first ``quad 0 lane 0's select gate passes the
-edge that ends its quiet run``), and it passes on the RTL.
-Mutant 13 moves the FIFO's ``rx_clk`` release by one edge, which the
-specification leaves open ("within a few ``rx_clk`` cycles"), and mutant 15
-is the bit offset reset described above, so neither has a test.
+Mutants 1, 9, 16 and 19 only move clock gate activity, which
+``fsb_quad_internal_tb`` watches but which does not count at a release.
 
 The new case takes the ``detection`` run from 4,925 to 5,562 cycles, and the
 nine runs from 51,131 to 51,768 cycles, about 1% more. In the sign-off bench
@@ -860,11 +886,13 @@ Known misses
   ``link_enable`` clear is.
 * No link reset of the ``resets`` run falls inside the DUT's end period, so
   an end period cut short by a link reset is not seen.
-* Scan is not exercised; ``scan_en`` and ``scan_in`` are held at 0. The
-  ``gates`` run raises ``test_mode`` for 16 cycles and checks that every gate
-  passes the clock, not what the flops behind the gates load.
-* The top's survivors 20 (row 87 of class queue 4 clocked on the falling
-  edge), 30 (the check stage's enable stuck at 1) and control 95 (quad 6's
-  lane 3 age without its reset term) have no test yet.
+* Scan is not exercised; ``scan_en``, ``test_mode`` and ``scan_in`` are held
+  at 0 in the top-level bench. Only ``fsb_quad_internal_tb`` raises
+  ``test_mode``, and it checks that every gate passes the clock, not what the
+  flops behind the gates load.
+* Extra benches do not count at a release. The top-level bench alone meets
+  the bars of the quad (27 of 30, 18 of 20) but catches 25 of 30 over all
+  modules of the top, one short, and the five it misses change no port
+  (Release figures above).
 * A counter read that meets its own event is free to return either count and
   is not judged.

@@ -40,6 +40,13 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# Internal bench: clock gates in reset and at idle, and receive stripe writes
+[[extra_bench]]
+top = "fsb_link_internal_tb"
+files = ["tb/fsb_tb_pkg.sv", "tb/fsb_peer.sv", "tb/fsb_link_internal_tb.sv"]
+plusargs = ["+test=resets", "+test=idle", "+test=fill"]
+timescale = "1ns/1ps"
+
 # APB inputs that the registers do not need
 [[allow]]
 what = "unread_input"

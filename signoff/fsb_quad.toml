@@ -35,6 +35,13 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# Quad bench that watches the clock gate cells, for the mutant and coverage checks
+[[extra_bench]]
+top = "fsb_quad_internal_tb"
+files = ["tb/fsb_tb_pkg.sv", "tb/fsb_quad_internal_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=gates", "+test=detection"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
 // Self-checking bench of fsb_link against the peer model
-
-`include "fsb_link_monitors.svh"
-
 module fsb_link_tb;
   import fsb_tb_pkg::*;
   import fsb_peer_pkg::*;
@@ -11,14 +8,6 @@ module fsb_link_tb;
   // Flits after the last stall within which queues drain and slots fill again
   localparam int DRAIN_FLITS = 100;
   localparam int WATCHDOG_CYCLES = 60000;
-  // Reset cycles left to the synchronizers and each quad's copy before every gate must be open
-  localparam int FORCE_SETTLE_CYCLES = 10;
-  // Peer flits a stripe write may come from
-  localparam int RECENT_FLITS = 12;
-  // Zero words after which a lane goes quiet and stops its gates
-  localparam int QUIET_WORDS = DESKEW_WORDS + 3;
-  localparam int TEST_MODE_CYCLES = 16;
-  localparam int GATE_IDLE_CYCLES = 200;
   // Valid drop ahead of the first training word
   localparam int FALL_LEAD_CYCLES = 16;
   // Lag of quad 0's lanes behind the others in the detection run, and its bound on training
@@ -40,7 +29,6 @@ module fsb_link_tb;
   logic [7:0] rx_clk = '0;
   logic link_rst_n = 0;
   logic apb_rst_n = 0;
-  logic test_mode = 0;
 
   // PHY side
   logic [511:0] phy_rx_data = '0;
@@ -83,7 +71,7 @@ module fsb_link_tb;
     .apb_clk(apb_clk),
     .apb_rst_n(apb_rst_n),
     .scan_en(1'b0),
-    .test_mode(test_mode),
+    .test_mode(1'b0),
     .scan_in(41'd0),
     .scan_out(scan_out),
     .phy_rx_data(phy_rx_data),
@@ -310,58 +298,11 @@ module fsb_link_tb;
     end
   end
 
-  // Quad 0's deskew and payload gates, edge by edge. At most one slot gate of a
-  // lane passes an edge, each beat-1 payload gate edge follows a beat-0 edge,
-  // and a quiet lane's first non-zero word opens its lane gate but not yet its
-  // select gate.
-  bit watch_quad0;
-  int slot_seen;
-  int beat0_seen;
-  int beat1_seen;
-  int beat0_last;
-  int lane_seen [4];
-  int select_seen [4];
-  bit lane_was_open [4];
-  int beat1_edges;
-
-  always @(negedge link_clk) begin
-    int slot_delta;
-    int beat0_delta;
-    int beat1_delta;
-    slot_delta = fsb_monitor_pkg::quad0_slot_pulses - slot_seen;
-    beat0_delta = fsb_monitor_pkg::beat0_pulses - beat0_seen;
-    beat1_delta = fsb_monitor_pkg::beat1_pulses - beat1_seen;
-    slot_seen = fsb_monitor_pkg::quad0_slot_pulses;
-    beat0_seen = fsb_monitor_pkg::beat0_pulses;
-    beat1_seen = fsb_monitor_pkg::beat1_pulses;
-    if (watch_quad0) begin
-      if (slot_delta > 4)
-        fail($sformatf("%0d deskew slot gates of quad 0 pass an edge, not one per lane", slot_delta));
-      if (beat1_delta > 1 || beat1_delta != beat0_last)
-        fail($sformatf("quad 0's beat-1 payload gate passes %0d edges, its beat-0 gate %0d the edge before",
-                       beat1_delta, beat0_last));
-      beat1_edges += beat1_delta;
-    end
-    beat0_last = beat0_delta;
-    for (int lane = 0; lane < 4; lane++) begin
-      bit lane_open;
-      bit select_open;
-      lane_open = fsb_monitor_pkg::lane_gate_pulses[lane] != lane_seen[lane];
-      select_open = fsb_monitor_pkg::select_gate_pulses[lane] != select_seen[lane];
-      lane_seen[lane] = fsb_monitor_pkg::lane_gate_pulses[lane];
-      select_seen[lane] = fsb_monitor_pkg::select_gate_pulses[lane];
-      if (watch_quad0 && !lane_was_open[lane] && lane_open && select_open)
-        fail($sformatf("quad 0 lane %0d's select gate passes the edge that ends its quiet run", lane));
-      lane_was_open[lane] = lane_open;
-    end
-  end
-
   // Per-cycle work of the bench, in a fixed order
   always @(posedge link_clk) begin
     if (peer != null) begin
       logic [511:0] word;
       cycle <= cycle + 1;
-      fsb_monitor_pkg::cycle = cycle;
       check_reset_outputs();
 
       // Outputs are judged once the first reset has acted
@@ -373,11 +314,6 @@ module fsb_link_tb;
         judge_valid_falls();
       end
       word = peer.step(phy_tx_data, cycle);
-      if (peer.tx_state == TX_UP && peer.beat == 1) begin
-        fsb_monitor_pkg::recent_flits.push_back(peer.current_flit);
-        if (fsb_monitor_pkg::recent_flits.size() > RECENT_FLITS)
-          void'(fsb_monitor_pkg::recent_flits.pop_front());
-      end
       generated = cycle + 1;
       peer_words[generated % 8] = word;
       for (int q = 0; q < QUADS; q++)
@@ -1069,13 +1005,7 @@ module fsb_link_tb;
   endfunction
 
   task automatic finish();
-    errors += peer.errors + fsb_monitor_pkg::errors;
-    // Without the monitors every gate and stripe check would pass unseen
-    if (fsb_monitor_pkg::gates_seen == 0 || fsb_monitor_pkg::gates_closed_at_idle == 0
-        || fsb_monitor_pkg::quad0_slot_gates != 4 * DESKEW_WORDS || fsb_monitor_pkg::stripe_macros_seen != 2 * QUADS)
-      fail($sformatf("monitors bound to %0d clock gates, %0d deskew slot gates of quad 0 and %0d stripe macros",
-                     fsb_monitor_pkg::gates_seen, fsb_monitor_pkg::quad0_slot_gates,
-                     fsb_monitor_pkg::stripe_macros_seen));
+    errors += peer.errors;
     $display("delivered at fab_rx %0d %0d %0d %0d %0d, at the peer %0d %0d %0d %0d %0d, lost %0d and %0d at retrains",
              delivered_at_dut[0], delivered_at_dut[1], delivered_at_dut[2], delivered_at_dut[3], delivered_at_dut[4],
              delivered_at_peer[0], delivered_at_peer[1], delivered_at_peer[2], delivered_at_peer[3], delivered_at_peer[4],

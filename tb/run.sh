@@ -22,8 +22,6 @@ runs=(
   "+test=resets"
   "+test=apb"
   "+test=detection"
-  "+test=gates"
-  "+test=fill"
 )
 
 out=build/tb
@@ -93,6 +91,22 @@ else
   failed=$((failed + 1))
 fi
 
+# Quad bench with clock gate watchers
+internal_sources=(models/fakeram_256x64.v models/fakeregfile_128x64.v "$out/icg_cell.v" -f rtl/quad.f -f tb/fsb_quad_internal_tb.f)
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fsb_quad_internal_tb -Itb \
+    -Mdir "$out/quad_internal_obj" "${internal_sources[@]}" > "$out/quad_internal_build.log" 2>&1; then
+  for test in gates detection; do
+    log="$out/quad_internal.$test.log"
+    start=$(date +%s.%N)
+    "$out/quad_internal_obj/Vfsb_quad_internal_tb" "+test=$test" +period_ns=1 > "$log" 2>&1
+    stop=$(date +%s.%N)
+    judge "quad_internal $test" "$log" "$(printf '%.1f' "$(echo "$stop - $start" | bc)")"
+  done
+else
+  echo "the quad internal bench does not build, see $out/quad_internal_build.log"
+  failed=$((failed + 1))
+fi
+
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fsb_link_tb -Itb \
     -Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1; then
   echo "the bench does not build, see $out/build.log"
@@ -101,6 +115,22 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-modu
   exit 1
 fi
 run_all verilator "$out/obj/Vfsb_link_tb"
+
+# Internal bench: clock gates and receive stripe writes, seen through binds on the cells
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fsb_link_internal_tb -Itb \
+    -Mdir "$out/internal_obj" models/fakeram_256x64.v models/fakeregfile_128x64.v "$out/icg_cell.v" \
+    -f rtl/fsb_link.f -f tb/fsb_link_internal_tb.f > "$out/internal_build.log" 2>&1; then
+  for test in resets idle fill; do
+    log="$out/internal.$test.log"
+    start=$(date +%s.%N)
+    "$out/internal_obj/Vfsb_link_internal_tb" "+test=$test" +period_ns=1 > "$log" 2>&1
+    stop=$(date +%s.%N)
+    judge "internal $test" "$log" "$(printf '%.1f' "$(echo "$stop - $start" | bc)")"
+  done
+else
+  echo "the internal bench does not build, see $out/internal_build.log"
+  failed=$((failed + 1))
+fi
 
 if [ "$other" = 1 ]; then
   if [ -z "${SIM_CMD:-}" ]; then

@@ -370,12 +370,13 @@ Other limits that concern the chip:
 * The top's main bench alone catches 24 of 30 mutants at a release
   (80%, run ``fsb_link_checks``), against 26; with its internal bench it
   catches 28 of 30.
-* The top's checks on these layouts are split over two runs.
-  ``fsb_link_record`` passes bench, size, placement, routing, slack and
-  power, and ``fsb_link_checks`` passes lock, design, structure, grid,
-  crossings, macros, frozen, LVS, equivalence, the RTL comparison, coverage,
-  gate-level simulation, parasitics, electrical, corners, IR and mutants
-  (with both benches). The top's DRC was not run on this layout.
+* The top's checks on these layouts are split over three runs.
+  ``fsb_link_record`` passes bench, size, placement, routing, slack, power,
+  constrained and exceptions, ``fsb_link_checks`` passes lock, design,
+  structure, grid, crossings, macros, frozen, LVS, equivalence, the RTL
+  comparison, coverage, gate-level simulation, parasitics, electrical,
+  corners, IR and mutants (with both benches), and ``link_drc_audit`` passes
+  DRC, clocks and SDC. No whole run of the top at a release has been made.
 * Timing through the memories rests on their typical-only views with a 10%
   derate, and is an estimate (Memory macro mapping, section Figures on
   typical-only views).

@@ -40,3 +40,5 @@ link_buffering,fsb_link,6 final (as link_buffering_first with the cures off from
 link_buffering_margin4,fsb_link,6 final (trial: link_buffering's placement repaired with a hold margin of 4 ps; one end misses hold),55.6,0.0,-0.4,41,0,17275,100597,worktree
 link_buffering_signoff,fsb_link,sign-off --only slack electrical ir (drop 0.71% on VDD and 0.70% on VSS; the pending row of the old VSS drop fails as empty),31.9,0.0,6.3,41,0,17227,100280,worktree
 quad_lane_structure_final,fsb_quad,6 final (trial not taken: deskew windows in the elastic FIFO; one lane gate a lane),22.6,0.0,3.8,0,0,3685,10532,worktree
+link_drc_audit,fsb_link,sign-off --only drc antenna clocks sdc on the layout of 638a64a (DRC 187 of 931 windows clean; clocks 16 and SDC 29 items pass),86.5,0.0,7.1,0,0,,,244d666
+main_bench_monitors,fsb_link and fsb_quad,sign-off design fails: the main bench binds monitors inside the design (bench/inside); reverted,,,,,,,,aac6095

@@ -363,10 +363,9 @@ figures:
 
 Other limits that concern the chip:
 
-* The quad's mutant check catches 23 of 30 mutants with the main bench at a
-  release, against a bar of 85%, in run ``fsb_quad_full``. Its crossing check
-  failed in that run on the lane zero tests that the FIFO's words feed, and
-  passes with the corrected crossing list (run ``crossings_quad``).
+* The quad's whole run at a release (``fsb_quad_full`` on commit
+  ``dd5a1c7``) fails only its mutant check: the main bench catches 24 of 30
+  mutants, against a bar of 26. The six survivors change no pin.
 * The top's main bench alone catches 24 of 30 mutants at a release
   (80%, run ``fsb_link_checks``), against 26; with its internal bench it
   catches 28 of 30.

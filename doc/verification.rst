@@ -864,7 +864,12 @@ The other six change no port of ``fsb_link`` from a start of zeros:
   lane goes quiet.
 
 Mutants 1, 9, 16 and 19 only move clock gate activity, which
-``fsb_quad_internal_tb`` watches but which does not count at a release.
+``fsb_quad_internal_tb`` watches but which does not count at a release. The
+sign-off's design check keeps the main bench at the pins of ``dut`` (run
+record Clock gate monitors in the main bench), so these checks cannot move
+into it. The quad's whole run at a release on commit ``dd5a1c7``
+(``fsb_quad_full``) catches 24 of 30 with the main bench, mutant 35 now
+among them, and 19 of 20 control mutants.
 
 The new case takes the ``detection`` run from 4,925 to 5,562 cycles, and the
 nine runs from 51,131 to 51,768 cycles, about 1% more. In the sign-off bench

@@ -91,9 +91,10 @@ Quad mutants 1, 9, 16 and 19 change only when a clock gate opens, and the
 registers behind the gate reload the value they already hold, so no pin of
 ``fsb_link`` shows them (verification document, section Quad survivors after
 the lane gating change). With the main bench held to the pins they stay
-survivors at a release, and the quad's bar of 26 of 30 stays missed at 24 of
-30 (23 in run ``fsb_quad_full`` on commit ``638a64a``, and mutant 35, which
-the ``detection`` run catches since commit ``044a874``). The pending row
+survivors at a release. The quad's whole run at a release with the two
+extra benches back (``fsb_quad_full`` on commit ``dd5a1c7``) passes 29
+checks and fails only mutants, at 24 of 30 against 26 (mutant 35 is now
+caught by ``detection``), with 19 of 20 control mutants. The pending row
 ``quad_release_mutants`` says so.
 
 The stopped quad run wrote into ``build/signoff/fsb_quad_full``, the folder

@@ -42,3 +42,4 @@ link_buffering_signoff,fsb_link,sign-off --only slack electrical ir (drop 0.71% 
 quad_lane_structure_final,fsb_quad,6 final (trial not taken: deskew windows in the elastic FIFO; one lane gate a lane),22.6,0.0,3.8,0,0,3685,10532,worktree
 link_drc_audit,fsb_link,sign-off --only drc antenna clocks sdc on the layout of 638a64a (DRC 187 of 931 windows clean; clocks 16 and SDC 29 items pass),86.5,0.0,7.1,0,0,,,244d666
 main_bench_monitors,fsb_link and fsb_quad,sign-off design fails: the main bench binds monitors inside the design (bench/inside); reverted,,,,,,,,aac6095
+fsb_quad_full_dd5a1c7,fsb_quad,whole sign-off at a release on the layout of 638a64a: 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,dd5a1c7

@@ -129,7 +129,8 @@
       "+test=gating",
       "+test=resets",
       "+test=apb",
-      "+test=detection"
+      "+test=detection",
+      "+test=full_stripe"
     ],
     "timescale": "1ns/1ps"
   },

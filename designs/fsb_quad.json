@@ -82,7 +82,8 @@
       "+test=gating",
       "+test=resets",
       "+test=apb",
-      "+test=detection"
+      "+test=detection",
+      "+test=full_stripe"
     ],
     "instance": "dut.u_quad0",
     "timescale": "1ns/1ps"

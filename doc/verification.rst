@@ -211,6 +211,12 @@ run                         what it does                                        
                             ahead of lane 2 with a near-marker filler before
                             its marker, then payload between idle stretches
                             (no replay, no retrain)
+``test=full_stripe``        the whole pool of 125 on class D, written with       Receive stripe reserve, Receive
+                            ``link_enable`` clear; D stalled while the peer      delivery, Registers
+                            sends it one message a flit until all 125 are held;
+                            six idle flits with their type copies set and a
+                            failing CRC, back to back; then D released, and
+                            every message must arrive once, intact and in order
 =========================== ==================================================== =========================================
 
 The pool case of ``test=apb`` hides the peer's ready periods, so the DUT
@@ -356,7 +362,8 @@ NAK arriving during a replay                    ``errors``, long replay
 retrain during a replay                         ``errors``, the peer's eight NAKs
 cut-through and stored path on one class        ``backpressure`` (scoreboard order)
 two class queue heads read together             ``backpressure``, stored order
-every pool held and flits unresolved            ``backpressure``, type copies set on failing idle flits
+every pool held and flits unresolved            ``backpressure``, type copies set on failing idle flits;
+                                                ``full_stripe``, the whole pool on class D
 ``fab_rx_x_ready`` low at a retrain or reset    ``training`` (``fab_rx_d`` held), ``resets``
 pool written while RX is down                   ``apb``, pools written with the link down
 pool written with RX up and the link down       ``apb``, pool case
@@ -765,12 +772,12 @@ all modules and two in control logic changes a port in any cycle:
 * Quad 4's beat-1 payload gate closed in reset and open whenever out of
   reset, like the quad's own survivors above.
 * The free list's hand-out compare of one entry matching the entry 32 below
-  it. The draw does not say which entry. Entries below 64 would be handed
-  out twice and are caught when the stripe fills; the survivor is one of 96
-  to 127, which is marked taken when the lower entry is handed out and then
-  never used. The stripe then has one entry fewer, and the full-stripe case
-  with unresolved flits still passes with entry 100 lost in this way (tried
-  by hand).
+  it. The draw does not say which entry, but whichever it is, it is marked
+  taken when the lower entry is handed out and then never used. The stripe
+  then has one entry fewer, and the full-stripe case with unresolved flits
+  still passes with entry 100 lost in this way (tried by hand). Mutant 18
+  of the later draw is such a fault, and Top survivors of the main bench
+  below says why no run at the pins can show it.
 * Row 87 of class E's queue clocked by the inverted link clock, as before.
 * The CRC check's enable stuck on, as before.
 * Column 0's class E ingress gate not forced on in reset. The ingress
@@ -871,6 +878,19 @@ into it. The quad's whole run at a release on commit ``dd5a1c7``
 (``fsb_quad_full``) catches 24 of 30 with the main bench, mutant 35 now
 among them, and 19 of 20 control mutants.
 
+A link reset of minimum length in mid-traffic or in mid-training, followed
+by traffic, shows none of the six either. Every reset puts the word lag back
+to one and the write counter to slot 0, so mutant 1's slot is rewritten in
+the fifth cycle after the release and first read in the sixth, wherever the
+reset falls. Mutant 13's read side takes its fill afresh from the
+synchronized write pointer after every release. Mutant 15's bit offset is
+used only after the next alignment has loaded it again. Mutants 16 and 19
+change only the cycles in which a lane's select registers reload zeros. The
+``resets`` run releases link resets at the minimum length and one to three
+cycles past it in mid-traffic, and the ``detection`` run releases them at
+four words of the peer's training period. All six survived those runs in
+``fsb_quad_full``.
+
 The new case takes the ``detection`` run from 4,925 to 5,562 cycles, and the
 nine runs from 51,131 to 51,768 cycles, about 1% more. In the sign-off bench
 check of the quad (run ``tb2_bench``) all nine runs pass, and they took 64 s
@@ -879,6 +899,93 @@ top's bench check (run ``tb2_bench_link``) passes as well, in 71 s under the
 same load. Neither figure is from an idle machine, so whether the runs stay
 under 40 s there was not measured. The mutant check was not run again with
 this bench.
+
+Top survivors of the main bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the top's run ``fsb_link_checks`` the main bench alone catches 24 of the
+30 mutants drawn over all modules. Four more are caught only by
+``fsb_link_internal_tb``, which does not count at a release:
+
+===== ============================================================= ========================
+no.   mutant                                                        caught by
+===== ============================================================= ========================
+0     quad 0, bit 1 of the receive-stripe write data inverted       internal bench, ``fill``
+3     quad 4, beat-1 payload gate, reset term of the enable         internal bench, ``fill``
+      inverted
+18    free list, the hand-out compare of entry 57 matching entry 25  internal bench, ``fill``
+19    quad 0, receive branch gate, reset term of the enable stuck   internal bench, ``idle``
+      at 1
+20    class E's queue, row 87's gate clocked by the inverted link   none
+      clock
+30    the CRC check's enable stuck at 1                             none
+95    quad 6 lane 3, marker age without its reset (control draw)    none
+===== ============================================================= ========================
+
+None of them changes a port of ``fsb_link`` in any cycle, so no test at the
+pins can catch them:
+
+* Mutant 0 inverts a header bit of quad 0's share where it is written into
+  the stripe. The stored path reads back only bits 12 to 123 of an entry, the
+  payload, so the stored header is never used.
+* Mutant 3 opens quad 4's beat-1 payload gate in every cycle out of reset and
+  closes it in reset. The register then also loads in beat 0 and in idle
+  flits, but it holds the right beat-1 bits in the cycle of
+  ``rx_share_valid``, when the column and the stripe take the share. The CRC
+  partial is taken from the aligned word, not from this register.
+* Mutant 18 makes a hand-out of entry 25 clear entry 57's free bit as well,
+  and a hand-out of entry 57 leave its own bit set. The free list hands out
+  the lowest free entry, so after every clear entry 25 goes out before 57,
+  and 57 is then marked taken and never used. The stripe is one entry
+  short, which cannot show, because it never holds more than 122 entries.
+  Each class keeps up to six messages in its egress buffers, and their
+  entries are free again, so 125 held messages take at most 119 entries,
+  and the unresolved flits three more. Note that this fault hands an entry
+  out twice only where bit 5 of the entry number is 0, and 57 has it set.
+* Mutant 19 keeps quad 0's receive branch open. Every register on the
+  branch either has a gate of its own or is a pipeline flag whose inputs are
+  all zero whenever the branch enable is low, so only the clock activity
+  changes.
+* Mutant 20 makes row 87 of class E's queue load half a cycle early. A row
+  is read only three places behind the head, and a row written in the cycle
+  of that read is bypassed by the pushed element, so no read sees the
+  difference.
+* Mutant 30 lets the CRC check pass flits while the receiver is held
+  cleared, which happens in the few cycles after the link drops while the
+  quads still frame. The sequence logic, free list and store take nothing
+  while cleared. The receiver leaves that state a few cycles after it sees
+  the end marker, more than 20 cycles before the quads frame the first
+  flit, so no flit is in the check stage when it does.
+* Mutant 95 leaves one lane's marker age without its reset. The age is read
+  only while the lane holds a detection, and every detection loads it with
+  zero.
+
+The ``full_stripe`` run was written for mutant 18 and takes the stripe as
+full as the pools allow: the whole pool of 125 on class D, stalled, one
+message a flit, and six failing idle flits with their type copies set while
+all 125 are held. It passes on the RTL in 2,100 cycles. We tried it on
+copies of the RTL outside the repository whose free list never hands out
+the top entries of the stripe. With seven or eight missing the run fails, D
+message ``30000006`` being delivered as zeros, the contents of a failing
+idle flit written over its entry. With six missing it passes, and so it
+does with mutant 18. The run therefore fills exactly the 122 entries
+reckoned above. ``backpressure`` and ``apb``, whose stripes reach at most
+about 96 entries, pass with eight missing. The stripe keeps six entries that no
+reachable state uses, which is why a single lost entry cannot show. A copy
+whose class D credit return starts one below its pool fails the run's count
+of held messages (124 held) and the credit check at rest.
+
+The new run adds 2,100 cycles, so the ten runs take 53,868 cycles, 4% more.
+In one pass of ``tb/run.sh`` on commit ``f3b334b`` with this run added,
+held to three cores of a machine with a load of about 13, all 19 runs
+pass. The ten top-level runs took 100 s together there, ``full_stripe``
+4.4 s of it. In the sign-off's design and bench checks of the top (run
+``tb6_bench``) both pass, so the bench still reaches no further than the
+pins, and the ten runs took 81 s together, ``full_stripe`` 3.3 s. The
+quad's design and bench checks pass as well (run ``tb6_quad_bench``, 65 s,
+``full_stripe`` 2.4 s). The mutant check was not run again at either
+level, because the run caught no survivor of the top's draw by hand, and
+none of the quad's six survivors can reach a pin.
 
 Known misses
 ------------
@@ -895,9 +1002,13 @@ Known misses
   at 0 in the top-level bench. Only ``fsb_quad_internal_tb`` raises
   ``test_mode``, and it checks that every gate passes the clock, not what the
   flops behind the gates load.
-* Extra benches do not count at a release. The top-level bench alone meets
-  the bars of the quad (27 of 30, 18 of 20) but catches 25 of 30 over all
-  modules of the top, one short, and the five it misses change no port
-  (Release figures above).
+* Extra benches do not count at a release. The top-level bench alone
+  catches 24 of 30 over all modules at both levels (runs ``fsb_link_checks``
+  and ``fsb_quad_full``), two short of the bar, and every mutant it misses
+  changes no port (Quad survivors after the lane gating change, Top
+  survivors of the main bench).
+* A stripe entry lost to the free list shows at the pins only when seven or
+  more are lost, because the egress buffers keep the stripe at most 122
+  entries full.
 * A counter read that meets its own event is free to return either count and
   is not judged.

@@ -1221,6 +1221,42 @@ task automatic test_detection();
   drain(1000);
 endtask
 
+// Deepest receive stripe. The whole pool of 125 goes to class D, which is stalled while the peer sends
+// it one message a flit, so each message holds its own entry except the six in D's egress buffers.
+// Six idle flits with their type copies set then fail the CRC back to back and take entries until
+// their verdicts. Every message must then come out once, intact and in order.
+task automatic test_full_stripe();
+  int start_cycle;
+  bring_up();
+  peer.allow_far_retrain = 1;
+  set_pools('{0, 0, 0, POOL_TOTAL_MAX, 0});
+  peer.allow_far_retrain = 0;
+
+  peer.max_messages = 1;
+  sink_mode[3] = 1;
+  for (int i = 0; i < POOL_TOTAL_MAX; i++) begin
+    peer.ingress[3].push(random_message(3, peer_serial[3], i % 2 == 1));
+    peer_serial[3]++;
+  end
+  start_cycle = cycle;
+  while (peer.ingress_total() != 0 && cycle - start_cycle < 1000)
+    @(posedge link_clk);
+  wait_cycles(40);
+  $display("%0d class D messages held with a pool of %0d", expect_at_dut[3].size(), POOL_TOTAL_MAX);
+  if (expect_at_dut[3].size() != POOL_TOTAL_MAX)
+    fail($sformatf("%0d class D messages held with fab_rx_d stalled and a pool of %0d", expect_at_dut[3].size(),
+                   POOL_TOTAL_MAX));
+
+  peer.tx_fault_field = FIELD_TYPE;
+  peer.tx_fault_idle = 6;
+  wait_cycles(40);
+  peer.tx_fault_field = -1;
+  sink_mode[3] = 0;
+  wait_quiet(1000);
+  peer.max_messages = 3;
+  drain(1000);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "sustained_workload": test_sustained();
@@ -1232,6 +1268,7 @@ task automatic run_test(string name);
     "resets": test_resets();
     "apb": test_apb();
     "detection": test_detection();
+    "full_stripe": test_full_stripe();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

@@ -22,6 +22,7 @@ runs=(
   "+test=resets"
   "+test=apb"
   "+test=detection"
+  "+test=full_stripe"
 )
 
 out=build/tb

@@ -10,14 +10,15 @@ west edge. The east edge has no pins.
 
 The ports and registers are specified in the Paducah-FSB interface
 document, and the port budgets are derived in the timing constraints
-document. Every figure here names the run that produced it. The layouts are
-those of ``make final-link`` at commit ``638a64a``, which lays out the quad
-and then the top. The quad was checked by the whole sign-off run
-``fsb_quad_full`` and the top by the two runs ``fsb_link_record`` (bench,
-size, placement, routing, slack, power) and ``fsb_link_checks`` (the other
-checks, DRC left out). At the end of the flow the quad has +96.2 ps of setup
-slack at the slow corner and +6.6 ps of hold slack at the fast one, and the
-top +86.5 ps and +7.1 ps (``6_timing.rpt`` of each level).
+document. Every figure here names the run that produced it. The figures
+come from release 1.0 (commit ``f3b334b``, Release 1.0 document), where
+``make signoff`` in a clean checkout laid out the quad and then the top and
+ran the whole sign-off of each, as runs ``fsb_quad_full`` and
+``fsb_link_full``, and then ``make metrics``. Those layouts are byte for
+byte the ones of commit ``638a64a`` (GDS time stamps aside), so figures
+that name that commit hold for the release too. The quad has +97.6 ps of
+setup slack at the slow corner and +7.9 ps of hold slack at the fast one,
+and the top +92.5 ps and +6.9 ps.
 
 Hand-off views
 --------------
@@ -183,19 +184,19 @@ The static drop at the typical corner (0.7 V), with 2.5 mW per SRAM macro:
 ============================== ======== ======== ======= ============================================
 level                          VDD      VSS      limit   run
 ============================== ======== ======== ======= ============================================
-quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, at ``638a64a``
-top, the quads' current in     0.71%    0.70%    2%      ``fsb_link_checks``, at ``638a64a``       
-both levels together           1.04%    1.02%    3%      sum of the two rows above
+quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, release 1.0
+top, the quads' current in     0.71%    0.70%    2%      ``fsb_link_full``, release 1.0
+both levels together           1.03%    1.02%    3%      ``make metrics-ir``, release 1.0
 ============================== ======== ======== ======= ============================================
 
 The worst nodes of the top lie over ``u_quad5`` (VDD, 4.96 mV at
 (332.64, 60.86) um) and ``u_quad3`` (VSS, 4.90 mV at (211.68, 60.48) um), in
-run ``fsb_link_checks`` on the layout of commit ``638a64a``.
+run ``fsb_link_full`` of release 1.0.
 
 The block draws about 229 mW at the typical corner in the sustained run,
 memories included, about 330 mA on each rail. That is the top's own 28.4 mW
 and eight quads at the 25.10 mW of their own run (power checks of
-``fsb_link_record`` and ``fsb_quad_full``).
+``fsb_link_full`` and ``fsb_quad_full``, release 1.0).
 
 Clocks
 ------
@@ -252,7 +253,7 @@ rx_clk_q   FF     76.4         80.4         4.0
 ========== ====== ============ ============ ========
 
 The SRAMs' clock pins lie between 442.7 and 456.8 ps at SS. Inside a quad,
-run ``fsb_quad_full`` puts the mean arrival at the quad's registers at
+run ``fsb_quad_full`` of release 1.0 puts the mean arrival at the quad's registers at
 227.3 ps for ``link_clk`` and 132.0 ps for ``rx_clk`` at the slow corner,
 counted from the quad's own pins, with a skew of 13.7 ps over the quad's
 registers (``clock_skew_ns``).
@@ -302,12 +303,12 @@ ports                                clock          max in / out   min
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 4 fF, with 30 ps of setup and 8 ps of hold uncertainty. The PHY
 abuts the south edge, so its 350 ps includes no wire on the chip's side. The
-block meets these budgets with setup slack of +86.5 ps at the slow corner
-and hold slack of +7.1 ps at the fast corner at the end of the flow
-(``make final-link`` at commit ``638a64a``), and the slack check of run
-``fsb_link_record`` passes all 42 of its items on both modes and all three
-corners. Timing with the quads read flat (``make metrics-flat-timing``) gives
-+92.0 ps of setup and +5.4 ps of hold on these layouts.
+block meets these budgets with setup slack of +92.5 ps at the slow corner
+and hold slack of +6.9 ps at the fast corner in run ``fsb_link_full`` of
+release 1.0, whose slack check passes all 42 of its items on both modes and
+all three corners. Timing with the quads read flat (``make
+metrics-flat-timing`` in the same release) gives +92.0 ps of setup and
++5.4 ps of hold.
 
 Scan and test
 -------------
@@ -354,28 +355,19 @@ method, the figures by part and what limits the ratio.
 Known limits
 ------------
 
-The block is not signed off. One miss stands in ``signoff/pending`` with its
+The block is not signed off. In release 1.0 the quad's sign-off fails only
+its mutant bar, and the top's its mutant bar and ``levels``, which follows
+the quad's failed run. Each miss stands in ``signoff/pending`` with its
 figures:
 
-* The idle-to-load power ratio is 20.1% against 18% on the layouts of
-  commit ``638a64a`` (``make metrics-power``), after three attempts
-  (26.8%, 20.1% and 21.0%).
+* The idle-to-load power ratio is 20.1% against 18% (``make metrics-power``
+  in release 1.0), after three attempts (26.8%, 20.1% and 21.0%).
+* At a release the main bench alone catches 24 of 30 mutants at each level
+  (runs ``fsb_quad_full`` and ``fsb_link_full``), against 26. None of the
+  survivors changes a pin of the block.
 
 Other limits that concern the chip:
 
-* The quad's whole run at a release (``fsb_quad_full`` on commit
-  ``dd5a1c7``) fails only its mutant check: the main bench catches 24 of 30
-  mutants, against a bar of 26. The six survivors change no pin.
-* The top's main bench alone catches 24 of 30 mutants at a release
-  (80%, run ``fsb_link_checks``), against 26; with its internal bench it
-  catches 28 of 30.
-* The top's checks on these layouts are split over three runs.
-  ``fsb_link_record`` passes bench, size, placement, routing, slack, power,
-  constrained and exceptions, ``fsb_link_checks`` passes lock, design,
-  structure, grid, crossings, macros, frozen, LVS, equivalence, the RTL
-  comparison, coverage, gate-level simulation, parasitics, electrical,
-  corners, IR and mutants (with both benches), and ``link_drc_audit`` passes
-  DRC, clocks and SDC. No whole run of the top at a release has been made.
 * Timing through the memories rests on their typical-only views with a 10%
   derate, and is an estimate (Memory macro mapping, section Figures on
   typical-only views).

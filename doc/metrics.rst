@@ -14,64 +14,49 @@ metrics`` runs them all and ends on ``N passed, N failed``. Their outputs go to
 Results
 -------
 
-Both levels were laid out again at commit ``638a64a`` (``make final-link``)
-with the quad's lane gating, the top's new supply grid and its reduced
-buffering. When this was written, the targets had started on those
-layouts but not finished, so only the power ratio and the quad's IR drop
-and shape stem from them. Every other figure names the layouts it was
-measured on. ``frozen`` means
-the routed quad of run ``quad_fifo_gating_final`` and the routed top of run
-``link_root_gates_final`` at commit ``65e8531``.
+Release 1.0 (commit ``f3b334b``) ran ``make metrics`` at the end of ``make
+signoff`` in a clean checkout, on layouts that are byte for byte those of
+commit ``638a64a``. It ended with 6 passed and 1 failed.
 
-=============================== =============== ================================ ========================================
-target                          limit           measured                         run and layouts
-=============================== =============== ================================ ========================================
-idle over full-load power       at most 18%     20.1% (15.20 over 75.71 mW)      ``metrics-power``, ``638a64a``, fails
-SLVT share, quad                at most 35%     0.0% of 10,123 cells             ``metrics-vt``, frozen
-SLVT share, top                 at most 35%     4.6% of 122,647 cells            ``metrics-vt``, frozen
-quad starting utilization       54%             53.86%                           ``metrics-outline``, frozen
-quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``fsb_quad_full``, ``638a64a``
-quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``fsb_quad_full``, ``638a64a``
-IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``fsb_quad_full``, ``638a64a``
-IR drop, top                    at most 2%      0.71% VDD, 0.70% VSS             ``fsb_link_checks``, at ``638a64a``    
-IR drop, both levels            at most 3%      1.04% VDD, 1.02% VSS             sum of the two rows above
-flat setup, worst mode/corner   at least 0      28.52 ps (func, slow)            ``metrics-flat-timing``, frozen
-flat hold, worst mode/corner    at least 0      6.13 ps (func and shift, fast)   ``metrics-flat-timing``, frozen
-nets without parasitics, flat   none            0                                ``metrics-flat-timing``, frozen
-=============================== =============== ================================ ========================================
+=============================== =============== ================================ ==================================
+target                          limit           measured                         target and run
+=============================== =============== ================================ ==================================
+idle over full-load power       at most 18%     20.1% (15.20 over 75.71 mW)      ``metrics-power``, fails
+SLVT share, quad                at most 35%     0.1% of 9,701 cells              ``metrics-vt``
+SLVT share, top                 at most 35%     3.3% of 96,855 cells             ``metrics-vt``
+quad starting utilization       54%             53.78%                           ``metrics-outline``
+quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``metrics-outline``
+quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``metrics-outline``
+IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``, ``fsb_quad_full``
+IR drop, top                    at most 2%      0.708% VDD, 0.701% VSS           ``metrics-ir``, ``fsb_link_full``
+IR drop, both levels            at most 3%      1.032% VDD, 1.020% VSS           ``metrics-ir``
+flat setup, worst mode/corner   at least 0      +92.02 ps (func, slow)           ``metrics-flat-timing``
+flat hold, worst mode/corner    at least 0      +5.40 ps (func and shift, fast)  ``metrics-flat-timing``
+nets without parasitics, flat   none            0                                ``metrics-flat-timing``
+quad views against the layout   within 1% or    worst +0.78 ps (slow)            ``check-liberty-quad``
+                                0.5 ps
+=============================== =============== ================================ ==================================
 
 The three attempts at the idle ratio (26.8% on the frozen RTL, 19.7% with
 the lane gating, 21.0% with the lanes reading the elastic FIFO) and what
 limits it are given in the document Idle and full-load power. Only the
 lane gating is in the design.
 
-The flow's own timing of the new layouts is +96.2 ps of setup at the slow
-corner and +6.6 ps of hold at the fast one for the quad, and +86.5 ps and
-+7.1 ps for the top (``6_timing.rpt`` of each level). The quad's sign-off run
-``fsb_quad_full`` gives +97.6 ps and +7.9 ps, with a skew of 13.7 ps over the
-quad's registers.
+The sign-off runs of the release give +97.6 ps of setup at the slow corner
+and +7.9 ps of hold at the fast one for the quad (``fsb_quad_full``, with a
+skew of 13.7 ps over the quad's registers), and +92.5 ps and +6.9 ps for the
+top (``fsb_link_full``).
 
-Flat timing by mode and corner on the frozen layouts, in ps:
+Flat timing by mode and corner in release 1.0, in ps:
 
 ====== ====== ======= =====
 mode   corner setup   hold
 ====== ====== ======= =====
-func   slow   28.52   18.88
-func   fast   233.44  6.13
-shift  slow   691.77  18.88
-shift  fast   849.30  6.13
+func   slow   92.02   18.02
+func   fast   250.24  5.40
+shift  slow   392.03  18.02
+shift  fast   697.76  5.40
 ====== ====== ======= =====
-
-The worst setup path ran from ``scan_in[27]``, which the functional SDC
-times against ``rx_clk_6`` with a tenth of the period, into a FIFO entry of
-``u_quad6``. The worst hold path ran from ``scan_in[40]`` into the APB
-request data register.
-
-Not run on the layouts of commit ``638a64a`` when this was written:
-``metrics-power-parts``, ``metrics-vt``,
-``metrics-outline``, ``metrics-flat-timing``, ``metrics-clock``,
-``check-liberty-quad`` and ``metrics-ir``. The top's drop on the present
-layout waits for the IR check of its sign-off run ``fsb_link_checks``.
 
 Idle-to-load power
 ------------------
@@ -160,7 +145,7 @@ net has no parasitics, an SRAM clock pin is reached by more than one clock, a
 sink has no arrival, a file is missing, or a corner's log has an unparsed line
 or no closing line.
 
-Results on the layouts of commit ``638a64a`` (``make metrics-clock``), in ps:
+Results in release 1.0 (``make metrics-clock``), in ps:
 
 ========== ====== ================== ====== ======= ======= ====== =======
 clock      corner sinks              count  least   most    skew   spread
@@ -179,7 +164,7 @@ rx_clk_0   FF     registers, quads      584   76.45   80.44   3.99   16.20
 
 The other seven ``rx_clk_q`` lie within 0.2 ps of ``rx_clk_0``. Over both
 levels the skew of ``link_clk`` is 60.1 ps at SS, against 69.9 ps on the
-earlier layouts. Most of it is inside the top, whose registers reach up to
+layouts before commit ``638a64a``. Most of it is inside the top, whose registers reach up to
 501.3 ps, while the quads' registers and the SRAMs lie between 441 and
 469 ps.
 
@@ -217,7 +202,8 @@ of wire) a pin load of 0, 2 and 5 fF gives the same arrival, so the load axis
 cannot be checked this way.
 
 Results at SS, TT and FF, from ``make check-liberty-quad`` on the routed quad
-of commit ``638a64a`` (with that layout's sign-off run ``fsb_quad_full``):
+of commit ``638a64a`` (with that layout's sign-off run ``fsb_quad_full``),
+and the same in release 1.0:
 
 ======= ====== ========== ======================================================
 corner  values worst      where

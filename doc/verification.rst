@@ -1004,7 +1004,9 @@ Known misses
   flops behind the gates load.
 * Extra benches do not count at a release. The top-level bench alone
   catches 24 of 30 over all modules at both levels (runs ``fsb_link_checks``
-  and ``fsb_quad_full``), two short of the bar, and every mutant it misses
+  and ``fsb_quad_full``, and the same survivors in the runs
+  ``fsb_quad_full`` and ``fsb_link_full`` of release 1.0, where the control
+  draws give 19 and 16 of 20), two short of the bar, and every mutant it misses
   changes no port (Quad survivors after the lane gating change, Top
   survivors of the main bench).
 * A stripe entry lost to the free list shows at the pins only when seven or

@@ -1,0 +1,131 @@
+Release 1.0
+===========
+
+Release 1.0 of Paducah-FSB is commit ``f3b334b``. It holds both levels at
+full size, laid out from the frozen RTL with the quad's lane gating, the
+top's supply grid, scan chains ordered by clock-tree leaf and the ECO stage
+after routing. It is **not signed off**: the sign-off of each level ends in
+SIGNOFF FAIL, on the mutant bar of the main bench at both levels and, at the
+top, on the quad's failed run (check ``levels``). The project's idle power
+ratio is missed as well. Each miss is listed below with its figure and
+cause, and hand-off goes on from these layouts.
+
+How it was made
+---------------
+
+A clean clone of ``f3b334b``, with ``build/`` an empty folder, ran
+
+::
+
+   make signoff THREADS=8 SIGNOFF_THREADS=12
+
+which builds both levels from the RTL to GDS, writes the hand-off views,
+runs ``signoff run --release`` on ``signoff/fsb_quad.toml`` and on
+``signoff/fsb_link.toml``, and then the scan shift checks of both levels,
+the four-state check and ``make metrics``. The flow and the views took
+8 minutes, the quad's sign-off 15 and the top's 124. The run folders
+are ``fsb_quad_full`` and ``fsb_link_full`` under the clone's
+``build/signoff/``.
+
+The rebuilt DEF files, netlists, SPEF, LEF, Liberty and SDC are byte for
+byte those of the working build at commit ``638a64a``, whose layouts the
+earlier sign-off runs measured. Only the GDS files differ, in their time
+stamps. The hand-off manifest lists every view of the release with its
+checksum.
+
+Sign-off
+--------
+
+=============== ================================ ================================
+check           ``fsb_quad``                     ``fsb_link``
+=============== ================================ ================================
+verdict         SIGNOFF FAIL, 29 checks pass     SIGNOFF FAIL, 29 checks pass
+failed          mutants                          mutants, levels
+not applicable  antenna, rebuilt, levels,        antenna, rebuilt, faults
+                faults
+mutants, all    24 of 30 (at least 26)           24 of 30 (at least 26)
+mutants,        19 of 20 (at least 14)           16 of 20 (at least 14)
+control
+levels          not applicable                   fails: the quad's run fails
+=============== ================================ ================================
+
+Every other check passes at both levels: lock, design, bench, coverage,
+gate-level simulation, size, equivalence, the RTL comparison, structure,
+crossings, frozen, placement, macros, grid, routing, power, IR drop, DRC,
+LVS, corners, parasitics, slack, clocks, electrical, SDC, constrained,
+exceptions, goals and record. The DRC deck ran on 36 of the quad's 72
+windows and on 187 of the top's 931, as the sign-off draws them. The run
+record Release 1.0 sign-off from a clean checkout holds excerpts of both
+reports.
+
+Targets
+-------
+
+==================================== =============== ========================== ======================
+target                               limit           release 1.0                source
+==================================== =============== ========================== ======================
+slot fill under saturating traffic   at least 95%    99.8%                      bench
+receive latency                      at most 10      7 cycles                   bench
+replay latency                       at most 8       7 cycles                   bench
+setup slack, SS, quad / top          at least 0      +97.6 / +92.5 ps           sign-off
+hold slack, FF, quad / top           at least 0      +7.9 / +6.9 ps             sign-off
+flat setup / hold, both levels       at least 0      +92.0 / +5.4 ps            ``metrics-flat-timing``
+SLVT share, quad / top               at most 35%     0.1% / 3.3%                ``metrics-vt``
+IR drop, quad                        at most 1%      0.324% VDD, 0.319% VSS     sign-off
+IR drop, top                         at most 2%      0.708% VDD, 0.701% VSS     sign-off
+IR drop, both levels                 at most 3%      1.032% VDD, 1.020% VSS     ``metrics-ir``
+quad outline                         height twice    56.16 x 112.32 um, 53.78%  ``metrics-outline``
+                                     the width, 54%  at the start
+idle over full-load power            at most 18%     20.1% (15.20 / 75.71 mW)   ``metrics-power``
+quad cells, synthesized              at most 14,000  6,847                      sign-off
+top cells, synthesized               at most 150,000 74,382                     sign-off
+die area, quad                       at most 6,310   6,307.9 um2                sign-off
+                                     um2
+die area, top                        at most 88,900  88,833.0 um2               sign-off
+                                     um2
+==================================== =============== ========================== ======================
+
+The scan shift checks pass through all 4 chains of the quad (2,384 flops)
+and all 41 of the top (44,347 flops), and the four-state check passes on the
+RTL of both levels and on the top's routed netlist. ``make metrics`` ends
+with 6 passed and 1 failed, the power ratio. Its clock insertion step gives
+a ``link_clk`` skew of 60.1 ps at SS and 31.4 ps at FF over the registers of
+both levels, and 5.8 ps and 4.0 ps for each ``rx_clk_q``. The quad's Liberty
+views agree with its layout within +0.78 ps (slow), +0.57 ps (typical) and
++0.44 ps (fast) over 288 sampled values a corner.
+
+Power on the sustained run is 25.1 mW for the quad and 229.2 mW for the
+block, of which 200.8 mW is the memories' own power from their views and
+the rest standard cells. The memories have typical-only views, so their
+timing and power are estimates, as is the IR drop, which rests on an
+assumed bump array.
+
+Listed misses
+-------------
+
+Each stands in ``signoff/pending`` with its figure and cause.
+
+``quad_release_mutants`` and ``link_release_mutants``
+   At a release only the main bench counts, and it catches 24 of 30
+   mutants at each level against 26. The main bench sees only the top's
+   pins, which the sign-off's design check enforces, and none of the
+   survivors changes a pin: they alter clock gate activity, reset terms of
+   gate enables, a stored header bit that is never read back, a stripe
+   entry that the pools never need, or state that is reloaded before use.
+   The verification document gives the reason for each. Three attempts
+   missed the bar: the extra benches, which catch the gate survivors but do
+   not count at a release, the same checks bound into the main bench, which
+   the design check refuses, and tests at the pins.
+``link_levels``
+   The top's ``levels`` check fails only because the quad's run fails.
+``idle_power_ratio``
+   20.1% against 18% after three attempts (Idle and full-load power). The
+   twelve lanes that carry header and CRC bits in every idle flit, and the
+   quads' clock trees, set the floor.
+
+Not run
+-------
+
+The Murphi models (``make model``) are not part of ``make signoff`` and were
+not run for the release. The ``full_stripe`` run of the main bench came in
+after the release (commit ``c119a0d``) and is not in these figures.

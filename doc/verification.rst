@@ -983,9 +983,13 @@ pass. The ten top-level runs took 100 s together there, ``full_stripe``
 ``tb6_bench``) both pass, so the bench still reaches no further than the
 pins, and the ten runs took 81 s together, ``full_stripe`` 3.3 s. The
 quad's design and bench checks pass as well (run ``tb6_quad_bench``, 65 s,
-``full_stripe`` 2.4 s). The mutant check was not run again at either
-level, because the run caught no survivor of the top's draw by hand, and
-none of the quad's six survivors can reach a pin.
+``full_stripe`` 2.4 s). The run caught no survivor of the top's draw by
+hand, and none of the quad's six survivors can reach a pin. The quad's
+whole run at a release on commit ``c119a0d`` (``fsb_quad_c119a0d``), with
+this run in the bench, passes bench (ten runs, 69 s), coverage and
+gate-level simulation and again catches 24 of 30 with the same six
+survivors. CI on that commit ran the top's mutant check with both benches.
+The top's mutant check at a release was not run again.
 
 Known misses
 ------------

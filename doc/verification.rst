@@ -988,8 +988,10 @@ hand, and none of the quad's six survivors can reach a pin. The quad's
 whole run at a release on commit ``c119a0d`` (``fsb_quad_c119a0d``), with
 this run in the bench, passes bench (ten runs, 69 s), coverage and
 gate-level simulation and again catches 24 of 30 with the same six
-survivors. CI on that commit ran the top's mutant check with both benches.
-The top's mutant check at a release was not run again.
+survivors. At the top, the design, bench and gate-level simulation checks
+pass on that commit (run ``link_gatesim_c119a0d``: ten runs in 65 s, 20
+of 20 gate-level items), and CI ran the top's mutant check with both
+benches. The top's mutant check at a release was not run again.
 
 Known misses
 ------------

@@ -46,3 +46,4 @@ fsb_quad_full_dd5a1c7,fsb_quad,whole sign-off at a release on the layout of 638a
 release_1_0_quad,fsb_quad,whole sign-off at a release from a clean checkout (make signoff): 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,f3b334b
 release_1_0_link,fsb_link,whole sign-off at a release from a clean checkout (make signoff): 29 checks pass; mutants 24 of 30 and levels (quad failed) fail,92.5,0.0,6.9,0,0,88833.0,74382,f3b334b
 fsb_quad_c119a0d,fsb_quad,whole sign-off at a release with the full_stripe run in the bench: 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,c119a0d
+link_gatesim_c119a0d,fsb_link,sign-off --only design bench gatesim with the full_stripe run in the bench: all pass (ten runs 65 s; gatesim 20 of 20),,,,,,,,c119a0d

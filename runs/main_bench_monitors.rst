@@ -104,4 +104,39 @@ quote them.
 
 What was not done: the release mutant check was not run on either level with
 this bench, since the design check stops a release run, and the stripe
-writes at entry 0 in the ``gates`` run were not explained.
+writes at entry 0 in the ``gates`` run were not explained at the time.
+
+Stripe writes after idle, probed again
+--------------------------------------
+
+The version of the ``gates`` run that checked stripe writes was never
+committed, so we probed the same sequence again on commit ``5256cd1``, whose
+RTL is that of ``aac6095``. Two scratch copies of the benches were built in
+``/tmp`` and not kept:
+
+* The bench of commit ``aac6095`` with its stripe monitor switched on in the
+  ``gates`` run, in three versions: from the end of the idle window, from
+  the start of training after test mode and the reset of quiet lanes, and
+  again from the retraining after the link reset in traffic. Each version
+  printed every write of quad 0's two receive stripe macros.
+* The internal bench ``fsb_link_internal_tb`` with ``test_mode`` driven, and a
+  run that holds the peer silent through a reset, 40 cycles of test mode and
+  a second reset, then trains, idles for 400 cycles and exchanges traffic,
+  with the stripe check on from training.
+
+All four runs end in ``BENCH PASS``. Every stripe write of every quad matched
+a share of one of the peer's last twelve flits. No write comes during
+training or idle. The first write after idle goes to entry 0, and its share
+is that of the first payload flit, whose quad 0 part holds only the type
+copy in beat 0 and zeros in beat 1:
+
+::
+
+   WRITE q0 a entry 0 data 0000000000000001 found 1 at 674000
+   WRITE q0 b entry 0 data 0000000000000000 found 1 at 674000
+   WRITE q0 a entry 1 data 7000100000001003 found 1 at 676000
+
+The earlier report therefore came from the uncommitted version of the run,
+not from the design. Which of its changes caused it is not known, since that
+version is gone. The internal bench keeps its stripe check in its ``idle``,
+``resets`` and ``fill`` runs.

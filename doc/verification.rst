@@ -130,6 +130,12 @@ run                         what it does                                        
                             ``rx_latency_cycles``; the run is the power workload
 ``test=idle``               trained link sending idle flits for 400 cycles;      Idle flits; idle power window
                             prints the window as ``idle_from_ns``/``idle_to_ns``
+``test=idle_after_traffic`` traffic both ways for 300 cycles, drained, then      Idle flits, Counters; second idle power
+                            400 cycles of idle flits with the header counters    window, reported only
+                            away from their start values; prints
+                            ``idle_after_from_ns``/``idle_after_to_ns``. Run by
+                            ``tb/run.sh`` and the power check, not by the
+                            sign-off
 ``test=errors``             CRC errors in data, command, header and CRC fields   NAK and discard, Replay, Fresh headers,
                             into the DUT; the peer NAKs the DUT (prints          Counters; review cases R3, R12
                             ``replay_latency_cycles``); a replay over 16 flits

@@ -268,23 +268,32 @@ def judge(args):
                           f"{row['window']} window (at least {args.annotated_pct}%)")
         power[key] = float(row["standard_cells_w"])
     levels = sorted({level for _, level in power}, key=lambda name: (name == "top", name))
-    totals = {"idle": 0.0, "load": 0.0}
+    totals = {"idle": 0.0, "load": 0.0, "idle_after": 0.0}
+    for name in totals:
+        if name not in windows:
+            raise Failure(f"windows.txt has no {name} window")
     table = []
     for level in levels:
         for name in totals:
             if (name, level) not in power:
                 raise Failure(f"no {name} power for {level} in power.tsv")
             totals[name] += power[(name, level)]
-        table.append((level, power[("idle", level)], power[("load", level)]))
+        table.append((level, power[("idle", level)], power[("load", level)], power[("idle_after", level)]))
 
     print("power_ratio: standard-cell power at the typical corner, macros left out")
     for name, (test, start, end) in sorted(windows.items()):
         print(f"  {name} window: test={test}, {start} to {end} ns")
-    print(f"  {'level':<10} {'idle mW':>9} {'load mW':>9} {'idle/load':>9}")
-    for level, idle, load in table:
-        print(f"  {level:<10} {idle * 1e3:9.3f} {load * 1e3:9.3f} {100 * idle / load:8.1f}%")
+    print(f"  {'level':<10} {'idle mW':>9} {'load mW':>9} {'idle/load':>9} {'after mW':>9} {'after/load':>10}")
+    for level, idle, load, after in table:
+        print(f"  {level:<10} {idle * 1e3:9.3f} {load * 1e3:9.3f} {100 * idle / load:8.1f}% "
+              f"{after * 1e3:9.3f} {100 * after / load:9.1f}%")
     ratio = 100 * totals["idle"] / totals["load"]
-    print(f"  {'sum':<10} {totals['idle'] * 1e3:9.3f} {totals['load'] * 1e3:9.3f} {ratio:8.1f}%")
+    after_ratio = 100 * totals["idle_after"] / totals["load"]
+    print(f"  {'sum':<10} {totals['idle'] * 1e3:9.3f} {totals['load'] * 1e3:9.3f} {ratio:8.1f}% "
+          f"{totals['idle_after'] * 1e3:9.3f} {after_ratio:9.1f}%")
+    print(f"power_ratio: idle after traffic at {after_ratio:.1f}% of full load, for information")
+    leakage = {name: sum(float(row["leakage_w"]) for row in rows if row["window"] == name) for name in totals}
+    print(f"  leakage in these figures: {leakage['idle'] * 1e3:.3f} mW idle, {leakage['load'] * 1e3:.3f} mW load")
 
     # Flops whose clock pin toggles in the idle window
     _, idle_nets = read_saif(out / "idle.saif")

@@ -132,7 +132,8 @@ else
   done
 fi
 
-for pair in sustained_workload:load idle:idle; do
+# The third window, idle after traffic, is reported but not judged
+for pair in sustained_workload:load idle:idle idle_after_traffic:idle_after; do
   test=${pair%%:*}
   window=${pair##*:}
   run "$test" "+test=$test"
@@ -170,8 +171,9 @@ else
   export POWER_SDC=$POWER_QUAD_SDC POWER_TOP=fsb_quad POWER_NETLISTS="$POWER_QUAD_NETLIST" POWER_SPEFS="=$POWER_QUAD_SPEF"
   export POWER_SCOPES="$(for q in 0 1 2 3 4 5 6 7; do printf 'u_quad%s=power_ratio_top/bench/dut/u_quad%s ' $q $q; done)"
 fi
-export POWER_LIBS="$POWER_CELL_LIBS $POWER_MACRO_LIBS" POWER_OUT="$out" POWER_MACROS="$POWER_MACRO_NAMES"
-timeout 1800 sta -no_init -exit "$here/power_ratio.tcl" > "$out/sta.log" 2>&1
+export POWER_LIBS="$POWER_CELL_LIBS $POWER_MACRO_LIBS" POWER_OUT="$out" POWER_MACROS="$POWER_MACRO_NAMES" POWER_WINDOWS="load idle idle_after"
+# About eleven minutes a window at the top
+timeout "${POWER_STA_SECONDS:-3600}" sta -no_init -exit "$here/power_ratio.tcl" > "$out/sta.log" 2>&1
 status=$?
 [ $status = 124 ] && fail "power analysis timed out"
 grep -q '^power_ratio: done$' "$out/sta.log" || { tail -5 "$out/sta.log"; fail "power analysis failed: see $out/sta.log"; }

@@ -34,9 +34,9 @@ proc add {sums key watts} {
 set scene [sta::cmd_scene]
 set macros $::env(POWER_MACROS)
 set table [open $::env(POWER_OUT)/power.tsv w]
-puts $table "window\tlevel\tstandard_cells_w\tmacros_w\tannotated_pct"
+puts $table "window\tlevel\tstandard_cells_w\tmacros_w\tannotated_pct\tleakage_w"
 
-foreach window {load idle} {
+foreach window $::env(POWER_WINDOWS) {
     foreach pair $::env(POWER_SCOPES) {
         lassign [split $pair =] level scope
         if {[catch {read_saif -scope $scope $::env(POWER_OUT)/$window.saif} message]} {
@@ -61,6 +61,7 @@ foreach window {load idle} {
         # Instances under u_quadN belong to that quad, the rest to the top
         set standard [dict create]
         set macro [dict create]
+        set leakage [dict create]
         foreach instance [get_cells -hierarchical *] {
             if {[get_property $instance is_hierarchical]} {
                 continue
@@ -70,16 +71,19 @@ foreach window {load idle} {
             if {$level eq "all"} {
                 set owner [expr {[regexp {^(u_quad\d+)/} $name -> quad] ? $quad : "top"}]
             }
-            set watts [lindex [sta::instance_power $instance $scene] 3]
+            set figures [sta::instance_power $instance $scene]
+            set watts [lindex $figures 3]
             if {[get_property $instance ref_name] in $macros} {
                 add macro $owner $watts
             } else {
                 add standard $owner $watts
+                add leakage $owner [lindex $figures 2]
             }
         }
         dict for {owner watts} $standard {
             set macro_watts [expr {[dict exists $macro $owner] ? [dict get $macro $owner] : 0.0}]
-            puts $table [format "%s\t%s\t%.6e\t%.6e\t%.2f" $window $owner $watts $macro_watts $annotated]
+            puts $table [format "%s\t%s\t%.6e\t%.6e\t%.2f\t%.6e" $window $owner $watts $macro_watts $annotated \
+                [dict get $leakage $owner]]
         }
         puts "power_ratio: $window $level: [format %.1f $annotated]% of $pins pins annotated"
     }

@@ -47,7 +47,7 @@ def main():
                 raise Failure(f"unparsed row of power.tsv: {row} ({error})")
         levels = sorted({level for _, level in power}, key=lambda name: (name == "top", name))
         for level in levels:
-            for window in ("idle", "load"):
+            for window in ("idle", "load", "idle_after"):
                 if (window, level) not in power:
                     raise Failure(f"no {window} power for {level}")
         if "top" not in levels:
@@ -57,27 +57,29 @@ def main():
             if line.strip():
                 name, test, start, end = line.split()
                 windows[name] = (test, int(start), int(end))
-        if set(windows) != {"idle", "load"}:
-            raise Failure(f"windows.txt names {sorted(windows)}, not idle and load")
+        if set(windows) != {"idle", "load", "idle_after"}:
+            raise Failure(f"windows.txt names {sorted(windows)}, not idle, load and idle_after")
         flops = read_tsv(folder / "flops.tsv")
     except (Failure, OSError, ValueError) as error:
         print(f"power_table: {error}", file=sys.stderr)
         return 1
 
     rows = []
-    sums = {"idle": [0.0, 0.0], "load": [0.0, 0.0]}
+    sums = {"idle": [0.0, 0.0], "load": [0.0, 0.0], "idle_after": [0.0, 0.0]}
     for level in levels:
         idle, idle_macros = power[("idle", level)]
         load, load_macros = power[("load", level)]
-        for window, cells, macros in (("idle", idle, idle_macros), ("load", load, load_macros)):
-            sums[window][0] += cells
-            sums[window][1] += macros
+        after, _ = power[("idle_after", level)]
+        for window in sums:
+            sums[window][0] += power[(window, level)][0]
+            sums[window][1] += power[(window, level)][1]
         rows.append([f"``{level}``", f"{idle:.3f}", f"{load:.3f}", f"{100 * idle / load:.1f}%",
-                     f"{idle_macros:.3f}", f"{load_macros:.3f}"])
+                     f"{after:.3f}", f"{100 * after / load:.1f}%", f"{idle_macros:.3f}", f"{load_macros:.3f}"])
     idle, idle_macros = sums["idle"]
     load, load_macros = sums["load"]
+    after = sums["idle_after"][0]
     rows.append(["all", f"{idle:.3f}", f"{load:.3f}", f"{100 * idle / load:.1f}%",
-                 f"{idle_macros:.3f}", f"{load_macros:.3f}"])
+                 f"{after:.3f}", f"{100 * after / load:.1f}%", f"{idle_macros:.3f}", f"{load_macros:.3f}"])
     flop_rows = [[row["level"], f"{int(row['clocked']):,}", f"{int(row['not_clocked']):,}",
                   f"{100 * int(row['clocked']) / (int(row['clocked']) + int(row['not_clocked'])):.1f}%"]
                  for row in flops]
@@ -86,9 +88,11 @@ def main():
             "the output of make metrics-power. Do not edit.", ""]
     text.append(f"Idle window: ``+test={windows['idle'][0]}``, {windows['idle'][1]} to {windows['idle'][2]} ns. "
                 f"Load window: ``+test={windows['load'][0]}``, {windows['load'][1]} to {windows['load'][2]} ns. "
-                "Power in mW at the typical corner.")
+                f"Idle after traffic, not judged: ``+test={windows['idle_after'][0]}``, {windows['idle_after'][1]} "
+                f"to {windows['idle_after'][2]} ns. Power in mW at the typical corner.")
     text.append("")
-    text.append(simple_table(["level", "idle", "load", "idle/load", "SRAM idle", "SRAM load"], rows))
+    text.append(simple_table(["level", "idle", "load", "idle/load", "after traffic", "after/load", "SRAM idle",
+                              "SRAM load"], rows))
     text.append("")
     text.append(simple_table(["flops", "clocked at idle", "not clocked", "clocked"], flop_rows))
     Path(args.output).write_text("\n".join(text) + "\n")

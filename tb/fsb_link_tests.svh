@@ -86,6 +86,34 @@ task automatic test_idle();
   drain(200);
 endtask
 
+// Idle flits again after traffic both ways, so the header counters in the idle flits are away
+// from their start values; the power check measures this window for information
+task automatic test_idle_after_traffic();
+  int unsigned dut_flits;
+  int delivered_before [CLASSES];
+  bring_up();
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(300);
+  drain(2000);
+  wait_cycles(50);
+  dut_flits = peer.far_next_new;
+  delivered_before = delivered_at_dut;
+  $display("idle after %0d payload flits from the DUT and %0d from the peer", dut_flits, peer.next_seq);
+  if (dut_flits == 0 || peer.next_seq == 0)
+    fail("no payload flits before the idle window");
+  $display("FIGURE idle_after_from_ns %0d", $rtoi($realtime));
+  wait_cycles(400);
+  $display("FIGURE idle_after_to_ns %0d", $rtoi($realtime));
+  if (peer.far_next_new != dut_flits)
+    fail($sformatf("DUT sent %0d payload flits with nothing offered", peer.far_next_new - dut_flits));
+  for (int c = 0; c < CLASSES; c++)
+    if (delivered_at_dut[c] != delivered_before[c])
+      fail($sformatf("fab_rx_%s delivered with nothing sent", class_name(c)));
+  check_settled();
+  drain(200);
+endtask
+
 // CRC errors both ways, crossing errors, long and stale replays
 task automatic test_errors();
   int retrains_before;
@@ -1261,6 +1289,7 @@ task automatic run_test(string name);
   case (name)
     "sustained_workload": test_sustained();
     "idle": test_idle();
+    "idle_after_traffic": test_idle_after_traffic();
     "errors": test_errors();
     "training": test_training();
     "backpressure": test_backpressure();

@@ -23,6 +23,7 @@ runs=(
   "+test=apb"
   "+test=detection"
   "+test=full_stripe"
+  "+test=idle_after_traffic"
 )
 
 out=build/tb

@@ -361,7 +361,12 @@ the quad's failed run. Each miss stands in ``signoff/pending`` with its
 figures:
 
 * The idle-to-load power ratio is 20.1% against 18% (``make metrics-power``
-  in release 1.0), after three attempts (26.8%, 20.1% and 21.0%).
+  in release 1.0), after three attempts (26.8%, 20.1% and 21.0%). Idle
+  after traffic is 21.3% on the same layouts (``make metrics-power`` on
+  commit ``2a14db9``), since the header counters decide which lanes carry
+  changing bits at idle. For a standby budget, allow for up to about 24%,
+  an estimate for idle flits that keep all 16 header and CRC lanes active
+  (document Idle and full-load power, section Idle after traffic).
 * At a release the main bench alone catches 24 of 30 mutants at each level
   (runs ``fsb_quad_full`` and ``fsb_link_full``), against 26. None of the
   survivors changes a pin of the block.

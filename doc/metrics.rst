@@ -72,7 +72,11 @@ routed.
 
 The bench prints its windows (``load_from_ns`` to ``load_to_ns`` in
 ``+test=sustained_workload``, ``idle_from_ns`` to ``idle_to_ns`` in
-``+test=idle``). The simulator writes SAIF from time zero whatever scope is
+``+test=idle``). A third window, ``idle_after_from_ns`` to
+``idle_after_to_ns`` in ``+test=idle_after_traffic``, gives idle power once
+traffic has moved the header counters away from their start values. It is
+reported beside the ratio and not judged, because the specification defines
+the idle figure by the idle run. The simulator writes SAIF from time zero whatever scope is
 asked for, so each window is the difference of two runs stopped at its two
 ends, and a third, whole run gives the window and must say ``BENCH PASS``.
 The simulator traces the netlists' nets, and ``scripts/power_ratio.py`` gives
@@ -230,6 +234,10 @@ script                 bad input                                            resu
 ====================== ==================================================== ===========================================
 ``power_ratio.sh``     a quad netlist that does not exist                   fails: missing file
 ``power_ratio.py``     a SAIF file cut off inside a net's line              fails: unparsed line, with file and line
+``power_ratio.py``     the release 1.0 output, which has no window after    fails: no ``idle_after`` window
+                       traffic
+``power_table.py``     the same output                                      fails: no ``idle_after`` power for
+                                                                            ``u_quad0``
 ``vt_share.py``        the top's netlist given as the quad's                fails: no module ``fsb_quad``
 ``outline.py``         a floorplan database that is not one                 fails: the router cannot read it
 ``ir_split.py``        a copy of the quad's report with 1.2% on VDD         fails: over its share of 1%

@@ -130,7 +130,10 @@ once. Its slots and gates went as planned, but the lanes' read select over
 On the layouts of commit ``638a64a`` (``make final-link``, the quad's
 netlist and SPEF from sign-off run ``fsb_quad_full``) the ratio is
 **20.1%**, 15.20 mW at idle over 75.71 mW at load, so the target of 18% is
-still missed. The table is written by ``make power-table`` from that run.
+still missed. The release 1.0 run gave the same figures. The table is
+written by ``make power-table`` from ``make metrics-power`` on commit
+``2a14db9``, on the same layouts, which repeated the idle and load figures
+to the microwatt and adds the window after traffic (`Idle after traffic`_).
 
 .. include:: generated/power_table.rst
 
@@ -166,6 +169,40 @@ a one-hot read pointer rotated by each lane's lag, which would switch two
 select lines a cycle instead of a whole decode, and a FIFO depth of 32,
 which keeps the pointer arithmetic simple at the cost of 12 more entries on
 ``rx_clk``.
+
+Leakage is not what holds the ratio up. Of the 15.20 mW at idle, 0.19 mW is
+leakage at the typical corner (``make metrics-power`` on commit
+``2a14db9``, which adds the split), so moving cells to a higher threshold
+would not reach the target.
+
+Idle after traffic
+~~~~~~~~~~~~~~~~~~
+
+The bench's idle run starts right after training, when the sequence,
+acknowledge and NAK counters in the header are still zero. Idle flits sent
+later carry whatever values traffic left, and those decide which lanes carry
+changing bits. ``+test=idle_after_traffic`` sends traffic both ways for 300
+cycles, drains it, and measures 400 cycles of idle flits from there.
+``make metrics-power`` on commit ``2a14db9`` reports that window beside the
+judged one:
+
+================ ======= ======= ============
+window           idle mW load mW ratio
+================ ======= ======= ============
+after training   15.20   75.71   20.1%
+after traffic    16.10   75.71   21.3%
+================ ======= ======= ============
+
+A probe of the RTL bench (a copy of ``tb/fsb_link_tb.sv`` in ``/tmp``, not
+kept) counted the non-zero words of each lane in the window after traffic.
+Again 12 lanes carry a non-zero word in every second cycle, but other ones:
+lane 0 of quads 0, 1 and 3 to 6, where the counters now sit, and lane 3 of
+quads 1 to 6, where the CRC nibble happens not to be zero. Quad 7 has no
+active lane and draws 0.84 mW, while quads with two active lanes draw 1.66
+to 2.05 mW, so an active lane costs roughly 0.5 mW. Lanes 0 and 3 of every
+quad, 16 lanes, is the most that idle flits can keep active; from that cost
+it would add about 2 mW to the window after traffic, or about 24% of load.
+That last figure is an estimate, not a run.
 
 Where the idle power goes
 -------------------------

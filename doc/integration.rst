@@ -361,7 +361,8 @@ the quad's failed run. Each miss stands in ``signoff/pending`` with its
 figures:
 
 * The idle-to-load power ratio is 20.1% against 18% (``make metrics-power``
-  in release 1.0), after three attempts (26.8%, 20.1% and 21.0%). Idle
+  in release 1.0), after four attempts (26.8%, 20.1%, 21.0% and 19.0 to
+  19.4%, the last two not taken). Idle
   after traffic is 21.3% on the same layouts (``make metrics-power`` on
   commit ``2a14db9``), since the header counters decide which lanes carry
   changing bits at idle. For a standby budget, allow for up to about 24%,

@@ -37,10 +37,11 @@ quad views against the layout   within 1% or    worst +0.78 ps (slow)           
                                 0.5 ps
 =============================== =============== ================================ ==================================
 
-The three attempts at the idle ratio (26.8% on the frozen RTL, 19.7% with
-the lane gating, 21.0% with the lanes reading the elastic FIFO) and what
-limits it are given in the document Idle and full-load power. Only the
-lane gating is in the design.
+The four attempts at the idle ratio (26.8% on the frozen RTL, 19.7% with
+the lane gating, 21.0% with the lanes reading the elastic FIFO, 19.0 to
+19.4% with the FIFO's input register gated lane by lane) and what limits it
+are given in the document Idle and full-load power. Only the lane gating is
+in the design.
 
 The sign-off runs of the release give +97.6 ps of setup at the slow corner
 and +7.9 ps of hold at the fast one for the quad (``fsb_quad_full``, with a

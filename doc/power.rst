@@ -104,7 +104,8 @@ Present figures
 ---------------
 
 Three versions of the quad have been measured with ``make metrics-power``,
-and the lane gating again on the present layouts of both levels:
+and the lane gating again on the present layouts of both levels. The fourth
+attempt has its own table (`Input register gating`_).
 
 ==================================== ======= ======= ===== ==========================================
 layouts                              idle mW load mW ratio run, record
@@ -203,6 +204,31 @@ to 2.05 mW, so an active lane costs roughly 0.5 mW. Lanes 0 and 3 of every
 quad, 16 lanes, is the most that idle flits can keep active; from that cost
 it would add about 2 mW to the window after traffic, or about 24% of load.
 That last figure is an estimate, not a run.
+
+Input register gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The fourth attempt gated the elastic FIFO's input register lane by lane, so
+that a lane whose words are zero stops its 16 flops and their share of the
+``rx_clk`` tree (run record Quad input register gating). It was measured in
+three versions on a branch, each with its own quad layout in the routed top
+of commit ``e291eaf``:
+
+=================================================== ======= ======= =====
+version                                             idle mW load mW ratio
+=================================================== ======= ======= =====
+design (``make signoff`` on ``e291eaf``)            15.20   75.71   20.1%
+gate open on a changed word                         14.95   77.20   19.4%
+gate open on a non-zero word, lag and select masks  14.76   77.48   19.0%
+gate open on a non-zero word                        14.75   76.49   19.3%
+=================================================== ======= ======= =====
+
+The gates save 0.74 mW at idle in the parts they touch, most of it in the
+``rx_clk`` tree, but the new layouts gave 0.3 mW of that back in parts the
+change does not touch, and raised the load figure. No version reaches 18%,
+and each takes about 65 ps from the PHY inputs' setup margin, because the
+gate's clock leaves the tree earlier than the flops'. The change is not in
+the design.
 
 Where the idle power goes
 -------------------------

@@ -47,3 +47,9 @@ release_1_0_quad,fsb_quad,whole sign-off at a release from a clean checkout (mak
 release_1_0_link,fsb_link,whole sign-off at a release from a clean checkout (make signoff): 29 checks pass; mutants 24 of 30 and levels (quad failed) fail,92.5,0.0,6.9,0,0,88833.0,74382,f3b334b
 fsb_quad_c119a0d,fsb_quad,whole sign-off at a release with the full_stripe run in the bench: 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,c119a0d
 link_gatesim_c119a0d,fsb_link,sign-off --only design bench gatesim with the full_stripe run in the bench: all pass (ten runs 65 s; gatesim 20 of 20),,,,,,,,c119a0d
+fsb_quad_2a14db9,fsb_quad,whole sign-off at a release with the idle_after_traffic run in the bench: 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,2a14db9
+signoff_e291eaf_quad,fsb_quad,whole sign-off at a release from an empty build folder (make signoff): 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,e291eaf
+signoff_e291eaf_link,fsb_link,whole sign-off at a release from an empty build folder (make signoff): 29 checks pass; mutants 24 of 30 and levels (quad failed) fail,92.5,0.0,6.9,0,0,88833.0,74382,e291eaf
+quad_input_gating_a,fsb_quad,6 final (trial not taken: input register gated on a changed word; 19.4%),31.5,0.0,8.8,0,0,3629.2,10938,branch of e291eaf
+quad_input_gating_b,fsb_quad,6 final (trial not taken: input register gated on non-zero words with lag and select masks; 19.0%),27.3,0.0,7.9,0,0,,,branch of e291eaf
+quad_input_gating_a1,fsb_quad,6 final (trial not taken: input register gated on non-zero words; 19.3%),28.8,0.0,5.3,0,0,3633.6,10964,branch of e291eaf

@@ -997,7 +997,14 @@ gate-level simulation and again catches 24 of 30 with the same six
 survivors. At the top, the design, bench and gate-level simulation checks
 pass on that commit (run ``link_gatesim_c119a0d``: ten runs in 65 s, 20
 of 20 gate-level items), and CI ran the top's mutant check with both
-benches. The top's mutant check at a release was not run again.
+benches.
+
+Commit ``2a14db9`` added the run ``idle_after_traffic``, which only
+measures a power window and is not in the sign-off's bench list. The
+quad's whole run at a release on that commit (``fsb_quad_2a14db9``) and
+``make signoff`` on commit ``e291eaf`` (run record Whole sign-off on commit
+e291eaf) again catch 24 of 30 at each level with the same survivors. The
+control draws gave 19 of 20 at the quad and 17 of 20 at the top.
 
 Known misses
 ------------

@@ -904,7 +904,10 @@ together on a machine with a load of about 10 (``detection`` 8.0 s). The
 top's bench check (run ``tb2_bench_link``) passes as well, in 71 s under the
 same load. Neither figure is from an idle machine, so whether the runs stay
 under 40 s there was not measured. The mutant check was not run again with
-this bench.
+this bench. Later, ``make test`` on commit ``9b2c656`` on an otherwise idle
+machine ran the eleven top-level runs of that commit (the ten of the
+sign-off's bench and ``idle_after_traffic``) in 49.6 s together, ``apb``
+taking 16.9 s, so the bench is over the 40 s note even there.
 
 Top survivors of the main bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -450,8 +450,11 @@ Timing conventions
 ------------------
 
 Outputs are sampled at the rising edge of ``link_clk`` and inputs change at the
-falling edge. The eight receive clocks run at the link period with phases of
-0.05 to 0.85 of it. A word counts as being at ``phy_rx_data`` in the link cycle
+falling edge. The eight receive clocks run at the link period. Quads 0 to 3
+take their receive clock's rising edge 0.25 of a period after ``link_clk``'s
+rising edge, while ``link_clk`` is high, and quads 4 to 7 at 0.65 of it,
+while it is low (before the change in Receive clock phases and bench time,
+a phase of its own for each quad, 0.05 to 0.35 and 0.55 to 0.85). A word counts as being at ``phy_rx_data`` in the link cycle
 in which its receive clock takes it, and a flit's last word is the latest one
 over all lanes, skew included. Both latency figures subtract ``FRONT_CYCLES``,
 and the replay figure also the five cycles to NAK acceptance.
@@ -907,7 +910,9 @@ under 40 s there was not measured. The mutant check was not run again with
 this bench. Later, ``make test`` on commit ``9b2c656`` on an otherwise idle
 machine ran the eleven top-level runs of that commit (the ten of the
 sign-off's bench and ``idle_after_traffic``) in 49.6 s together, ``apb``
-taking 16.9 s, so the bench is over the 40 s note even there.
+taking 16.9 s, so the bench was over the 40 s note even there. The
+receive clock change below brought it under (Receive clock phases and bench
+time).
 
 Top survivors of the main bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1008,6 +1013,77 @@ quad's whole run at a release on that commit (``fsb_quad_2a14db9``) and
 ``make signoff`` on commit ``e291eaf`` (run record Whole sign-off on commit
 e291eaf) again catch 24 of 30 at each level with the same survivors. The
 control draws gave 19 of 20 at the quad and 17 of 20 at the top.
+
+Receive clock phases and bench time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off asks for all runs of the bench under 40 s together, since the
+gate-level and mutant checks repeat them. The runs cost about a
+millisecond per link cycle, whatever they do, and a profile of
+``test=sustained_workload`` (``perf`` on the bench of commit ``4042814``)
+put about two thirds of the time in the simulator's trigger evaluation and
+the active region, which run at every time at which a clock changes. The
+eight receive clocks each had a phase of their own, so every link cycle
+held 18 such times: two edges of ``link_clk`` and sixteen of the receive
+clocks.
+
+A zero-delay simulation tells clock edges apart only by their order. The
+four quads whose receive clocks rose while ``link_clk`` was high (phases
+0.05 to 0.35) all rose and fell between the same two ``link_clk`` edges, and
+so did the other four (0.55 to 0.85). No quad's receive domain reads
+another's, and the bench's own processes on each receive clock touch only
+their quad's slice of ``phy_rx_data``. The bench now gives each group one
+time (0.25 and 0.65 of the period after ``link_clk``'s rising edge), which
+leaves six times a cycle.
+
+Before taking the change, the bench of commit ``4042814`` and the changed
+bench were built in scratch copies (not kept) with a trace that wrote, at
+every falling edge of ``link_clk``, the cycle number, ``phy_tx_data``,
+``phy_rx_data``, every fabric output and ready, ``apb_prdata``,
+``apb_pready``, ``apb_pslverr`` and ``scan_out``. All eleven runs gave the
+same traces, line for line (from 847 lines for ``idle`` to 18,361 for
+``apb``), and the same logs.
+
+=================================== ============ ============ =========================
+runs, wall time                     before       after        where
+=================================== ============ ============ =========================
+ten sign-off runs, ``make test``    54.3 s       29.7 s       idle machine, this commit
+                                                              and ``4042814``
+eleven runs, ``make test``          49.6 s       30.5 s       idle machine, ``9b2c656``
+                                                              and this commit
+ten runs, sign-off bench check, top 42.5 s       20.9 s       ``fsb_link_full`` on
+                                                              ``e291eaf``, and
+                                                              ``link_bench_phase``
+ten runs, sign-off bench check,     40.3 s       24.0 s       ``fsb_quad_full`` of
+quad                                                          release 1.0, and
+                                                              ``quad_bench_phase``
+=================================== ============ ============ =========================
+
+The ``before`` figure in the first row is a single pass of the ten runs
+with the bench binary of commit ``4042814`` on the idle machine of this
+change. The two sign-off runs of the last rows ran side by side, and the
+runs on ``e291eaf`` ran with other checks of the same sign-off, so the
+loads differ.
+
+Runs ``quad_bench_phase`` and ``link_bench_phase`` ran the design, bench,
+coverage, gate-level simulation and mutant checks of each level with the
+changed bench (``signoff run --only``, not at a release). All pass. Lines
+and branches by the main bench alone are 100.0% and 98.9% in the quad and
+99.7% and 98.5% at the top. On every mutant that both these runs and the
+whole runs of ``make signoff`` on commit ``e291eaf`` drew (run record Whole
+sign-off on commit e291eaf), the main bench catches and misses the same
+ones, with the same survivors at each level. The figures by the main bench
+alone read lower here, 22 of 30 and 18 of 20 in the quad and 24 of 30 and
+16 of 20 at the top, because outside a release the extra benches count: a
+mutant that one of them catches is neither set aside nor put to the
+equivalence proof, so no replacement is drawn. That holds for quad mutants
+4, 25 and 96, which the release run set aside, and for the top's control
+mutant 103, which it proved equivalent and replaced with 112, a catch of the
+main bench. With the same verdicts a release would give 24 of 30 and 19 of
+20 in the quad and 24 of 30 and 17 of 20 at the top, as on ``e291eaf``; no
+release run was made with this bench. The top's mutant check took 956 s
+here against 2,736 s in the run on ``e291eaf``, and the whole sign-off of
+either level was not run again.
 
 Known misses
 ------------

@@ -270,8 +270,13 @@ module fsb_link_tb;
     end
   end
 
+  // Quads 0 to 3 take their receive clock's rising edge a quarter of a
+  // period after link_clk's, in its high phase, and quads 4 to 7 at 0.65 of
+  // it, in its low phase. A zero-delay simulation tells edges apart only by
+  // their order against link_clk's edges, so one time for each half period
+  // gives the same cycles as a phase per quad, at a third of the times.
   for (genvar q = 0; q < QUADS; q++) begin : g_rx_clock
-    localparam int PHASE_TWENTIETHS = q < 4 ? 2 * q + 1 : 2 * q + 3;
+    localparam int PHASE_TWENTIETHS = q < 4 ? 5 : 13;
 
     initial begin
       #(period_ns / 2.0 + period_ns * PHASE_TWENTIETHS / 20.0);

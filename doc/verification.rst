@@ -914,6 +914,26 @@ taking 16.9 s, so the bench was over the 40 s note even there. The
 receive clock change below brought it under (Receive clock phases and bench
 time).
 
+A bench at the quad's own pins was considered as the quad's main bench,
+since its pins show more than those of ``fsb_link``. The quad's front bench
+(``fsb_quad_front_tb``, four runs in ``make test``) was named as the main
+bench in a scratch copy of the quad's configuration, without the extra
+bench, and run through the design, bench, coverage and mutant checks
+(``signoff run --only``, run ``qfront``, not kept). The design check passed,
+but the sign-off's build of the bench stopped at a C++ error in the
+simulator's generated code (``'__Vfork_2__sync' was not declared in this
+scope``): the join object of a ``fork`` in an inlined task is used in a
+function that the split of the generated code moved away from its
+declaration. So no mutant figure was obtained for it, and the bench builds
+only with the options of ``tb/run.sh``. This is a weakness of that bench.
+It was not pursued further: the front bench checks the receive front, the
+partial CRC, the stripe and the transmit timing, and four of the six
+survivors (1, 9, 16 and 19) change only the cycles in which a register
+reloads the value it already holds, for any input at the quad's pins, by
+the reasons above. A bench at the quad's pins would therefore reach 26 of
+30 only by catching mutants 13 and 15 as well as all 24 that the top-level
+bench catches.
+
 Top survivors of the main bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1112,3 +1132,6 @@ Known misses
   entries full.
 * A counter read that meets its own event is free to return either count and
   is not judged.
+* The quad's front bench builds only with the options of ``tb/run.sh``; the
+  sign-off's build of it stops at an error in the simulator's generated code
+  (Quad survivors after the lane gating change).

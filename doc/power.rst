@@ -135,6 +135,10 @@ still missed. The release 1.0 run gave the same figures. The table is
 written by ``make power-table`` from ``make metrics-power`` on commit
 ``2a14db9``, on the same layouts, which repeated the idle and load figures
 to the microwatt and adds the window after traffic (`Idle after traffic`_).
+``make metrics-power`` on commit ``6339a23``, whose bench gives the
+receive clocks one edge time for each half of the link period (verification
+document, Receive clock phases and bench time), repeated all three figures
+to the microwatt again.
 
 .. include:: generated/power_table.rst
 

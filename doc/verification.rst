@@ -1103,7 +1103,10 @@ main bench. With the same verdicts a release would give 24 of 30 and 19 of
 20 in the quad and 24 of 30 and 17 of 20 at the top, as on ``e291eaf``; no
 release run was made with this bench. The top's mutant check took 956 s
 here against 2,736 s in the run on ``e291eaf``, and the whole sign-off of
-either level was not run again.
+either level was not run again. ``make metrics-power`` on commit
+``6339a23``, which rebuilt its gate-level bench from the changed bench,
+gives the same figures to the microwatt as on ``2a14db9``: 15.200 mW idle,
+75.712 mW load, 20.1%, and 16.104 mW after traffic, 21.3%.
 
 Known misses
 ------------

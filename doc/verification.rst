@@ -924,8 +924,12 @@ but the sign-off's build of the bench stopped at a C++ error in the
 simulator's generated code (``'__Vfork_2__sync' was not declared in this
 scope``): the join object of a ``fork`` in an inlined task is used in a
 function that the split of the generated code moved away from its
-declaration. So no mutant figure was obtained for it, and the bench builds
-only with the options of ``tb/run.sh``. This is a weakness of that bench.
+declaration. A second scratch version, with each ``fork ... join`` written
+as ``fork ... join_none`` followed by the other branch and ``wait fork``
+(run ``qfront_b``, not kept), stopped at an error of the same kind
+(``'__Vtrigprevexpr_hd73941b3__1' was not declared in this scope``). So no
+mutant figure was obtained for it, and the bench builds only with the
+options of ``tb/run.sh``. This is a weakness of that bench.
 It was not pursued further: the front bench checks the receive front, the
 partial CRC, the stripe and the transmit timing, and four of the six
 survivors (1, 9, 16 and 19) change only the cycles in which a register

@@ -1104,10 +1104,13 @@ equivalence proof, so no replacement is drawn. That holds for quad mutants
 4, 25 and 96, which the release run set aside, and for the top's control
 mutant 103, which it proved equivalent and replaced with 112, a catch of the
 main bench. With the same verdicts a release would give 24 of 30 and 19 of
-20 in the quad and 24 of 30 and 17 of 20 at the top, as on ``e291eaf``; no
-release run was made with this bench. The top's mutant check took 956 s
-here against 2,736 s in the run on ``e291eaf``, and the whole sign-off of
-either level was not run again. ``make metrics-power`` on commit
+20 in the quad and 24 of 30 and 17 of 20 at the top, as on ``e291eaf``.
+The top's mutant check took 956 s here against 2,736 s in the run on
+``e291eaf``. ``make signoff`` on commit ``5b4bade`` then ran the whole
+sign-off of both levels at a release with this bench (run record Whole
+sign-off on commit 5b4bade): both end as on ``e291eaf``, 29 checks passed
+at each level, mutants 24 of 30 with the same survivors, control 19 and
+17 of 20, and the quad's whole run took 6.5 minutes against 11. ``make metrics-power`` on commit
 ``6339a23``, which rebuilt its gate-level bench from the changed bench,
 gives the same figures to the microwatt as on ``2a14db9``: 15.200 mW idle,
 75.712 mW load, 20.1%, and 16.104 mW after traffic, 21.3%.

@@ -53,3 +53,5 @@ signoff_e291eaf_link,fsb_link,whole sign-off at a release from an empty build fo
 quad_input_gating_a,fsb_quad,6 final (trial not taken: input register gated on a changed word; 19.4%),31.5,0.0,8.8,0,0,3629.2,10938,branch of e291eaf
 quad_input_gating_b,fsb_quad,6 final (trial not taken: input register gated on non-zero words with lag and select masks; 19.0%),27.3,0.0,7.9,0,0,,,branch of e291eaf
 quad_input_gating_a1,fsb_quad,6 final (trial not taken: input register gated on non-zero words; 19.3%),28.8,0.0,5.3,0,0,3633.6,10964,branch of e291eaf
+signoff_5b4bade_quad,fsb_quad,whole sign-off at a release with the receive clocks' shared phases (make signoff on the e291eaf layouts): 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,5b4bade
+signoff_5b4bade_link,fsb_link,whole sign-off at a release with the receive clocks' shared phases (make signoff on the e291eaf layouts): 29 checks pass; mutants 24 of 30 and levels (quad failed) fail,92.5,0.0,6.9,0,0,88833.0,74382,5b4bade

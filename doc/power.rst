@@ -175,6 +175,17 @@ select lines a cycle instead of a whole decode, and a FIFO depth of 32,
 which keeps the pointer arithmetic simple at the cost of 12 more entries on
 ``rx_clk``.
 
+The quads' clock buffers take 3.33 mW at idle and 7.57 mW at load, by
+cell, in the split of ``make metrics-power-parts`` on commit ``e291eaf``
+(files in ``build/metrics/power_parts``, read for this paragraph by a
+short script that was not kept). The ungated leaves are the largest share:
+13 BUFx8 leaf buffers on each quad's ``rx_clk`` (0.84 mW over the eight
+quads) and 8 on its ``link_clk`` (0.63 mW). A buffer's figure includes the
+switching of the clock pins and wires that it drives, which a smaller
+buffer or a different clustering keeps, so a tree rebuilt with smaller
+leaves would save part of its internal power only, a fraction of the
+1.57 mW that the block is over. It was not tried.
+
 Leakage is not what holds the ratio up. Of the 15.20 mW at idle, 0.19 mW is
 leakage at the typical corner (``make metrics-power`` on commit
 ``2a14db9``, which adds the split), so moving cells to a higher threshold

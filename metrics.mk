@@ -50,23 +50,23 @@ metrics-power:
 	  scripts/power_ratio.sh $(METRICS)/power > $(METRICS)/power.log 2>&1; \
 	  status=$$?; cat $(METRICS)/power.log; exit $$status
 
-# Idle and load power of the quads by part, from the activity that
-# metrics-power left and the same netlists and parasitics
+# Power of the quads and the top by part in each activity window, from
+# the activity that metrics-power left and the same netlists and parasitics
 POWER_ACTIVITY ?= $(METRICS)/power
 POWER_PARTS ?= $(METRICS)/power_parts
+POWER_WINDOWS ?= idle idle_after load
 
 metrics-power-parts:
-	@for window in idle load; do test -s $(POWER_ACTIVITY)/$$window.saif \
-	  || { echo "$(POWER_ACTIVITY)/$$window.saif is missing: run metrics-power first"; exit 1; }; done
 	@test -f $(LINK_NETLIST) || { echo "the top is not routed: $(LINK_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(POWER_PARTS)
 	@POWER_LIBS="$(call metrics_libs,TT) $(METRICS_MACRO_LIBS)" POWER_NETLISTS="$(QUAD_NETLIST) $(LINK_NETLIST)" \
 	  POWER_TOP=fsb_link POWER_SDC=constraints/fsb_link.func.sdc POWER_SCOPES=all=power_ratio_top/bench/dut \
 	  POWER_SPEFS="=$(LINK_SPEF_typical) $(foreach q,0 1 2 3 4 5 6 7,u_quad$(q)=$(QUAD_SPEF_typical))" \
-	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_PARTS_OUT=$(POWER_PARTS) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_WINDOWS="$(POWER_WINDOWS)" POWER_PARTS_OUT=$(POWER_PARTS) \
 	  timeout 3600 sta -no_init -exit scripts/power_parts.tcl > $(POWER_PARTS)/sta.log 2>&1; \
 	  grep -q '^power_parts: done$$' $(POWER_PARTS)/sta.log || { tail -5 $(POWER_PARTS)/sta.log; exit 1; }
-	@python3 scripts/power_parts.py --cells $(POWER_PARTS) --quad-netlist $(QUAD_NETLIST) \
+	@python3 scripts/power_parts.py --cells $(POWER_PARTS) --windows $(POWER_WINDOWS) \
+	  --quad-netlist $(QUAD_NETLIST) --top-netlist $(LINK_NETLIST) \
 	  --macros fakeram_256x64 fakeregfile_128x64 -o $(POWER_PARTS)/parts.tsv
 
 # SLVT share of each level, latest netlist first

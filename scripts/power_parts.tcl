@@ -5,6 +5,17 @@ proc fail {message} {
     exit 1
 }
 
+# Activity of every window
+if {![info exists ::env(POWER_WINDOWS)] || [llength $::env(POWER_WINDOWS)] == 0} {
+    fail "POWER_WINDOWS names no activity window"
+}
+foreach window $::env(POWER_WINDOWS) {
+    set saif $::env(POWER_ACTIVITY)/$window.saif
+    if {![file isfile $saif] || [file size $saif] == 0} {
+        fail "no activity for the $window window: $saif is missing or empty"
+    }
+}
+
 if {[catch {
     foreach lib $::env(POWER_LIBS) { read_liberty $lib }
     foreach netlist $::env(POWER_NETLISTS) { read_verilog $netlist }
@@ -34,8 +45,8 @@ if {[llength $cells] == 0} {
     fail "no leaf cells"
 }
 
-foreach window {load idle} {
-    lassign [split $::env(POWER_SCOPES) =] level scope
+lassign [split $::env(POWER_SCOPES) =] level scope
+foreach window $::env(POWER_WINDOWS) {
     if {[catch {read_saif -scope $scope $::env(POWER_ACTIVITY)/$window.saif} message]} {
         fail "$window activity of $scope: $message"
     }

@@ -155,3 +155,53 @@ Second reading
      - The link reset's minimum length covers the APB side seeing the reset and
        withdrawing its request.
      - ``resets`` (link reset in each cycle of an APB transfer)
+
+Idle power change
+-----------------
+
+The change that gates the elastic FIFO's input register lane by lane and
+holds the receive CRC's matrix inputs (run record Combined idle power
+change) was reviewed in its proposed form, against this specification only,
+before its RTL was written. The proposal fed each CRC matrix through a
+multiplexer from the aligned word or a held copy, and gave each top column's
+position matrix a held partial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - With a multiplexer in front of each CRC matrix, the aligned word and
+       the beat select change at different times after the clock edge, so
+       the matrix input still pulses once a flit at idle and the XOR trees
+       toggle as before. The saving would exist only in a zero-delay
+       activity count.
+     - high
+     - Each matrix reads a register of its own beat, loaded from the bit
+       select's output at the edge into that beat and only where a lane's
+       word changed. No multiplexer follows it.
+     - ``make compare-quad`` against release 1.0, seeds 1 to 4; quad
+       internal bench, ``gates`` (CRC beat copy gates at idle)
+   * - I2
+     - The quad's partial CRC does not change at idle, because idle flits set
+       no beat-1 message bit, so the top's position matrices are already
+       still. Held partials at the top would add 256 flops clocked with every
+       flit and save nothing.
+     - medium
+     - The top is not changed. Beat 1's matrix still reads the beat-0 word in
+       beat 0, where the header bits toggle, so the quad's CRC holds a copy
+       of each beat.
+     - ``make metrics-power`` (receive CRC and top by part)
+   * - I3
+     - The budget does not close on the proposal's own figures: the input
+       register gates save only the quiet lanes' flops and their tree, about
+       0.44 mW plus the tree, and the new gates are clocked in every cycle.
+     - medium
+     - The input gates are credited with quiet lanes only, and the change is
+       judged on the measured figure at the new load.
+     - ``make metrics-power`` on the new layouts of both levels

@@ -787,11 +787,14 @@ gated branch like any register, at 184 to 223 ps against the registers' 173
 to 232 ps (measured before the branch gates were merged).
 
 ``rx_clk`` enters on the south edge between lanes 1 and 2 and stays in the
-southern third, where it clocks the input register, the write pointer and the
-FIFO's 32 entry gates. The PHY launches each word as ``rx_clk`` reaches the
-pin, so the quad delays each ``phy_rx_data`` bit by the insertion delay of
-its own ``rx_clk`` tree (the timing constraints document, section Partition
-port budgets). The quad's timing view then shows a hold requirement of -95 ps
+southern third, where it clocks the input register's four lane gates, the
+write pointer and the FIFO's 32 entry gates. Each input register gate drives
+its 16 flops with no buffer between, since the tree builder would otherwise
+hang a subtree below it and bring the gate's clock, where its enable from the
+PHY input is checked, that much earlier than its flops'. The PHY launches
+each word as ``rx_clk`` reaches the pin, so the quad delays each
+``phy_rx_data`` bit by the insertion delay of its own ``rx_clk`` tree (the
+timing constraints document, section Partition port budgets). The quad's timing view then shows a hold requirement of -95 ps
 on these pins at the fast corner, so the top has nothing to meet there.
 
 At the top, the channel has no rows, so the first ``link_clk`` buffer stands
@@ -827,17 +830,18 @@ top ``rx_clk_q``  0        one quad pin                                11.0 ps
 Power and scan
 --------------
 
-The quad has 107 clock gates and the top 1,181. In the quad, the four branch
+The quad has 114 clock gates and the top 1,181. In the quad, the four branch
 gates (see `Clocks`_) have 15 finer gates below them, each lane has a lane
-gate with its 12 slot gates and its select gate below it, and the FIFO has 32
-entry gates, one for each entry and lane. A reset forces all gate enables on
+gate with its 12 slot gates and its select gate below it, the FIFO has four
+input register gates and 32 entry gates, one for each entry and lane, and the
+receive CRC has three gates for its beat copies. A reset forces all gate enables on
 (see `Resets`_), and ``test_mode`` holds all gates open. At idle the quad's
 payload gates stay closed, because they open only from the quad's copy of the
 flit type in beat 0.
 
-The lanes are also gated by their content. A lane's part of a FIFO entry and
-a deskew slot are written only when the incoming word or the word they hold is
-non-zero. A lane whose words have been zero for ``DESKEW_WORDS + 3`` link
+The lanes are also gated by their content. A lane's part of the FIFO's input
+register, of a FIFO entry and of a deskew slot is written only when the
+incoming word or the word it holds is non-zero. A lane whose words have been zero for ``DESKEW_WORDS + 3`` link
 cycles holds zeros in every slot and in its current, previous and aligned
 registers, so its lane gate stops them together with the slot gates. The
 first non-zero word opens its own slot in the cycle it arrives and the select
@@ -847,6 +851,17 @@ zeros and go quiet. Lanes 0 and 3 carry the header and CRC bits, and because
 the FIFO and the window both have an even depth, each of their entries and
 slots always takes the same beat, so those of the all-zero beat stay closed
 as well.
+
+The receive CRC's two tap matrices would still toggle at idle, because the
+aligned word alternates between the header bits of beat 0 in lane 0 and the
+CRC bits of beat 1 in lane 3. Each matrix therefore reads those two lanes from
+a copy of its own beat (lanes 0 and 3 for beat 0, lane 0 for beat 1; the CRC
+bits are not message bits). A copy is loaded from the bit select's output at
+the edge into its beat, and only where the lane's word differs from the copy,
+so in its beat it always equals the aligned word and the partial is the same
+cycle for cycle. The other lanes hold zeros in both beats of an idle flit and
+feed the matrices directly. While idle flits repeat, neither matrix nor any
+copy changes.
 
 What is set in training is clocked only in training: each lane's word lag and
 the four copies of its bit offset, the marker records and the quad's training
@@ -860,7 +875,7 @@ Registers that stay clocked at idle, in one quad:
 ========================================= ======= ================================
 registers                                 flops   clocked
 ========================================= ======= ================================
-``rx_clk`` input register                 64      every ``rx_clk`` cycle
+``rx_clk`` input register, lanes 0 and 3  32      every ``rx_clk`` cycle
 FIFO write pointer, reset synchronizer    8       every ``rx_clk`` cycle
 FIFO entry parts of lanes 0 and 3         16      each lane in its non-zero beat
 FIFO read side, reset register            11      every cycle
@@ -874,7 +889,7 @@ training request registers                3       every cycle
 transmit input, edge and send registers   61      every cycle
 ========================================= ======= ================================
 
-That is about 345 of the quad's 2,392 flops in each cycle. Where a quad's
+That is about 313 of the quad's 2,440 flops in each cycle. Where a quad's
 idle header bits are all zero, lane 0 goes quiet as well.
 
 In the top, root gates sit above groups of gates that are mostly closed

@@ -1115,6 +1115,25 @@ at each level, mutants 24 of 30 with the same survivors, control 19 and
 gives the same figures to the microwatt as on ``2a14db9``: 15.200 mW idle,
 75.712 mW load, 20.1%, and 16.104 mW after traffic, 21.3%.
 
+Idle power change
+-----------------
+
+The combined idle power change (run record Combined idle power change) gates
+the FIFO's input register lane by lane and gives the receive CRC's tap
+matrices copies of each beat. Neither may change an output of the quad in any
+cycle, so the quad was compared with release 1.0 cycle by cycle: ``make
+compare-quad COMPARE_COMMIT=f3b334b`` with seeds 1 to 4, 200,000 cycles each,
+found no difference on any of the 363 output bits. The main bench was not
+changed, and ``make test`` passed all 20 runs of the four benches.
+
+The quad internal bench checks the quad's gates by structure, so it followed
+the design. It now expects 114 gates, 36 of them on ``rx_clk``, and counts
+the CRC's three copy gates apart. Its idle flits carry random header bits,
+which change lane 0's beat-0 copy from flit to flit, so at idle it allows one
+copy gate a cycle besides the four lane gates. A copy of the RTL whose copy
+gates open in every beat of theirs, whatever the word, fails the ``gates``
+run with "at idle 2 CRC beat copy gates pass an edge".
+
 Known misses
 ------------
 

@@ -26,7 +26,8 @@ module fsb_lane_deskew #(
   output logic [INDEX_BITS-1:0] word_index,
   output logic                  marker_hit,
   output logic [3:0]            marker_position,
-  output logic [15:0]           aligned
+  output logic [15:0]           aligned,
+  output logic [15:0]           aligned_next
 );
 
   localparam int GROUPS = 4;
@@ -164,8 +165,10 @@ module fsb_lane_deskew #(
 
     assign span = view[GROUP_BITS*group +: SPAN_BITS];
 
+    assign aligned_next[GROUP_BITS*group +: GROUP_BITS] = GROUP_BITS'(span >> select_bit[group]);
+
     always_ff @(posedge select_clk) begin
-      aligned[GROUP_BITS*group +: GROUP_BITS] <= GROUP_BITS'(span >> select_bit[group]);
+      aligned[GROUP_BITS*group +: GROUP_BITS] <= aligned_next[GROUP_BITS*group +: GROUP_BITS];
     end
   end
 

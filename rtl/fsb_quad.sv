@@ -61,8 +61,10 @@ module fsb_quad #(
   logic                  end_seen;
   logic [3:0]            lane_found;
   logic [63:0]           aligned;
+  logic [63:0]           aligned_next;
   logic [INDEX_BITS-1:0] window_slot;
   logic                  beat0;
+  logic                  beat0_next;
 
   logic                  replay_branch_clk;
   logic                  receive_branch_clk;
@@ -186,7 +188,8 @@ module fsb_quad #(
       .word_index      (word_index),
       .marker_hit      (marker_hit),
       .marker_position (marker_position),
-      .aligned         (aligned[16*lane +: 16])
+      .aligned         (aligned[16*lane +: 16]),
+      .aligned_next    (aligned_next[16*lane +: 16])
     );
 
     fsb_lane_train #(
@@ -244,6 +247,7 @@ module fsb_quad #(
     .end_seen           (end_seen),
     .aligned            (aligned),
     .beat0              (beat0),
+    .beat0_next         (beat0_next),
     .wide_branch_enable (framer_wide_enable),
     .rx_share           (rx_share),
     .rx_share_valid     (rx_share_valid),
@@ -251,10 +255,14 @@ module fsb_quad #(
   );
 
   fsb_quad_rx_crc u_rx_crc (
-    .link_clk (link_clk),
-    .beat0    (beat0),
-    .word     (aligned),
-    .crc      (rx_crc_partial)
+    .link_clk   (link_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .beat0      (beat0),
+    .beat0_next (beat0_next),
+    .word       (aligned),
+    .word_next  (aligned_next),
+    .crc        (rx_crc_partial)
   );
 
   // Receive stripe

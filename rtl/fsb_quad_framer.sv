@@ -14,6 +14,7 @@ module fsb_quad_framer (
   input  logic         end_seen,
   input  logic [63:0]  aligned,
   output logic         beat0,
+  output logic         beat0_next,
   output logic         wide_branch_enable,
   output logic [127:0] rx_share,
   output logic         rx_share_valid,
@@ -54,14 +55,18 @@ module fsb_quad_framer (
     end
   end
 
-  always_ff @(posedge link_clk) begin
+  always_comb begin
     if (!rst_n) begin
-      beat0 <= 1'b0;
+      beat0_next = 1'b0;
     end else if (end_count == 5'd1) begin
-      beat0 <= 1'b1;
+      beat0_next = 1'b1;
     end else begin
-      beat0 <= !beat0;
+      beat0_next = !beat0;
     end
+  end
+
+  always_ff @(posedge link_clk) begin
+    beat0 <= beat0_next;
   end
 
   always_ff @(posedge link_clk) begin

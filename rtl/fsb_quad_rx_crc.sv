@@ -1,8 +1,19 @@
 // Partial CRC of the quad's 124 message bits, one beat a cycle
+//
+// Idle flits set only the header bits in lane 0 of beat 0 and the CRC bits in
+// lane 3 of beat 1, so the aligned word alternates in those two lanes while
+// idle flits repeat. Each tap matrix therefore reads those lanes from a copy
+// of its own beat, loaded only for that beat and only when the word has
+// changed, and the other lanes straight from the aligned word, where idle
+// flits hold zeros in both beats. At idle neither matrix sees a change.
 module fsb_quad_rx_crc (
   input  logic        link_clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        beat0,
+  input  logic        beat0_next,
   input  logic [63:0] word,
+  input  logic [63:0] word_next,
   output logic [31:0] crc
 );
 
@@ -44,12 +55,46 @@ module fsb_quad_rx_crc (
   localparam logic [32*64-1:0] BEAT0_TAPS = taps(0);
   localparam logic [32*64-1:0] BEAT1_TAPS = taps(1);
 
+  localparam int COPIES = 3;
+
+  logic [16*COPIES-1:0] copy;
+  logic [63:0] beat0_input;
+  logic [59:0] beat1_input;
   logic [31:0] beat0_term;
   logic [31:0] beat1_term;
 
+  // Beat copies: lane 0 and lane 3 of beat 0, lane 0 of beat 1
+  // A copy takes the next aligned word at each edge into its beat where the
+  // lane differs, so in its beat it equals the aligned word.
+  for (genvar index = 0; index < COPIES; index++) begin : g_lane_copy
+    localparam int LANE = index == 1 ? 3 : 0;
+    localparam bit BEAT0 = index < 2;
+
+    logic        copy_clk;
+    logic [15:0] lane_next;
+
+    assign lane_next = word_next[16*LANE +: 16];
+
+    fsb_icg u_copy_gate (
+      .clk         (link_clk),
+      .enable      ((beat0_next == BEAT0 && lane_next != copy[16*index +: 16]) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy[16*index +: 16] <= lane_next;
+    end
+  end
+
+  // Tap matrices
+
+  assign beat0_input = {copy[31:16], word[47:16], copy[15:0]};
+  assign beat1_input = {word[59:16], copy[47:32]};
+
   for (genvar row = 0; row < 32; row++) begin : g_row
-    assign beat0_term[row] = ^(word & BEAT0_TAPS[64*row +: 64]);
-    assign beat1_term[row] = ^(word & BEAT1_TAPS[64*row +: 64]);
+    assign beat0_term[row] = ^(beat0_input & BEAT0_TAPS[64*row +: 64]);
+    assign beat1_term[row] = ^(beat1_input & BEAT1_TAPS[64*row +: 60]);
   end
 
   // Cleared at each flit by taking beat 0's term alone

@@ -5,9 +5,9 @@
 // through Gray-coded synchronizers, starts reading once it sees two words ahead
 // of its read pointer, and from then on reads one word every cycle, so the fill
 // stays where it started while both clocks run at the same rate. Every search
-// restart puts the read pointer back at that fill. Each entry is gated lane by
-// lane, and a lane's part stays closed while both its word and its contents
-// are zero.
+// restart puts the read pointer back at that fill. The input register and each
+// entry are gated lane by lane, and a lane's part stays closed while both its
+// word and its contents are zero.
 module fsb_quad_rx_fifo (
   input  logic        rx_clk,
   input  logic        link_clk,
@@ -44,12 +44,24 @@ module fsb_quad_rx_fifo (
     .rst_n_out (rx_rst_n)
   );
 
-  always_ff @(posedge rx_clk) begin
-    rx_word <= phy_rx_data;
-  end
-
+  // Input register, gated lane by lane
+  // A lane's gate skips only loads of zeros over zeros, so the register holds
+  // the same word in every cycle as an ungated one would.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic input_clk;
+
     assign word_zero[lane] = rx_word[16*lane +: 16] == '0;
+
+    fsb_icg u_input_gate (
+      .clk         (rx_clk),
+      .enable      (phy_rx_data[16*lane +: 16] != '0 || !word_zero[lane] || !rx_rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      rx_word[16*lane +: 16] <= phy_rx_data[16*lane +: 16];
+    end
   end
 
   assign write_pointer_next = write_pointer + 1'b1;

@@ -6,9 +6,11 @@ package fsb_quad_gates_pkg;
   int link_gates = 0;
   int rx_gates = 0;
   int deskew_gates = 0;
+  int copy_gates = 0;
   int link_pulses = 0;
   int rx_pulses = 0;
   int deskew_pulses = 0;
+  int copy_pulses = 0;
   int beat0_pulses = 0;
   int beat1_pulses = 0;
 endpackage
@@ -23,6 +25,7 @@ module fsb_gate_watch (
 
   bit rx_side = 0;
   bit deskew = 0;
+  bit copy = 0;
   bit beat0 = 0;
   bit beat1 = 0;
 
@@ -38,6 +41,7 @@ module fsb_gate_watch (
     path = $sformatf("%m");
     rx_side = holds(path, "u_rx_fifo");
     deskew = holds(path, "g_slot");
+    copy = holds(path, "_copy_gate");
     beat0 = holds(path, "u_beat0_gate");
     beat1 = holds(path, "u_beat1_gate");
     if (rx_side)
@@ -46,6 +50,8 @@ module fsb_gate_watch (
       link_gates++;
     if (deskew)
       deskew_gates++;
+    if (copy)
+      copy_gates++;
   end
 
   always @(posedge gated_clock) begin
@@ -55,6 +61,8 @@ module fsb_gate_watch (
       link_pulses++;
     if (deskew)
       deskew_pulses++;
+    if (copy)
+      copy_pulses++;
     if (beat0)
       beat0_pulses++;
     if (beat1)
@@ -68,9 +76,10 @@ module fsb_quad_internal_tb;
 
   bind ICGx1_ASAP7_75t_R fsb_gate_watch u_watch (.clock(CLK), .gated_clock(GCLK));
 
-  localparam int QUAD_GATES = 107;
-  localparam int FIFO_GATES = 32;
+  localparam int QUAD_GATES = 114;
+  localparam int RX_GATES = 36;
   localparam int SLOT_GATES = 48;
+  localparam int COPY_GATES = 3;
   localparam int TEST_MODE_CYCLES = 16;
   localparam int IDLE_FLITS = 40;
   // A search settles within two periods; the margin covers the receive front and the detection
@@ -266,6 +275,7 @@ module fsb_quad_internal_tb;
   bit watch_idle = 0;
   int link_seen = 0;
   int deskew_seen = 0;
+  int copy_seen = 0;
   int beat0_seen = 0;
   int beat1_seen = 0;
   int beat0_last = 0;
@@ -277,15 +287,18 @@ module fsb_quad_internal_tb;
   always @(negedge link_clk) begin
     int link_delta;
     int deskew_delta;
+    int copy_delta;
     int beat0_delta;
     int beat1_delta;
     bit share;
     link_delta = link_pulses - link_seen;
     deskew_delta = deskew_pulses - deskew_seen;
+    copy_delta = copy_pulses - copy_seen;
     beat0_delta = beat0_pulses - beat0_seen;
     beat1_delta = beat1_pulses - beat1_seen;
     link_seen = link_pulses;
     deskew_seen = deskew_pulses;
+    copy_seen = copy_pulses;
     beat0_seen = beat0_pulses;
     beat1_seen = beat1_pulses;
     share = rx_share_valid === 1'b1 && rx_share_payload === 1'b1;
@@ -298,8 +311,12 @@ module fsb_quad_internal_tb;
         fail($sformatf("beat-1 payload gate passes %0d edges, payload share %b", beat1_delta, share));
       if (beat0_last != int'(share))
         fail($sformatf("beat-0 payload gate passed %0d edges a cycle before payload share %b", beat0_last, share));
-      if (watch_idle && link_delta > deskew_delta + 4)
-        fail($sformatf("at idle %0d link_clk gates besides the deskew slots pass an edge", link_delta - deskew_delta));
+      // Idle flits here carry random header bits, which only lane 0's beat-0 copy of the CRC reads
+      if (watch_idle && link_delta > deskew_delta + copy_delta + 4)
+        fail($sformatf("at idle %0d link_clk gates besides the deskew slots and CRC beat copies pass an edge",
+                       link_delta - deskew_delta - copy_delta));
+      if (watch_idle && copy_delta > 1)
+        fail($sformatf("at idle %0d CRC beat copy gates pass an edge", copy_delta));
     end
     beat0_last = beat0_delta;
   end
@@ -499,9 +516,10 @@ module fsb_quad_internal_tb;
     if (!$value$plusargs("test=%s", test))
       test = "gates";
     repeat (4) @(negedge link_clk);
-    if (link_gates + rx_gates != QUAD_GATES || rx_gates != FIFO_GATES || deskew_gates != SLOT_GATES)
-      fail($sformatf("%0d gates watched, %0d of them FIFO entry gates and %0d deskew slot gates", link_gates + rx_gates,
-                     rx_gates, deskew_gates));
+    if (link_gates + rx_gates != QUAD_GATES || rx_gates != RX_GATES || deskew_gates != SLOT_GATES
+        || copy_gates != COPY_GATES)
+      fail($sformatf("%0d gates watched, %0d of them on rx_clk, %0d deskew slot gates and %0d CRC beat copy gates",
+                     link_gates + rx_gates, rx_gates, deskew_gates, copy_gates));
 
     link_reset();
     if (test == "gates") begin

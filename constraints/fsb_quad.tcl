@@ -60,12 +60,16 @@ set_output_delay {*}$link_outside -min -30 $link_scan_out
 # pin, and the top has no register of its own on it. Hold therefore counts
 # from the clock's edge at the pin rather than from our registers' mean
 # arrival, so the quad delays each bit by its own rx_clk insertion.
-# The insertion is the largest over the corners that the session holds
-# (the flow loads two, sign-off one), so the flow errs towards more delay.
+# Sign-off times one corner in a run and takes that corner's insertion. The
+# flow holds the slow and the fast corner in one session and takes the fast
+# one's, since hold is tight at the fast corner. The slow insertion there
+# would pad every PHY input, and the clock gates' enables behind it, by the
+# difference again.
 set rx_outside [at_mean_arrival rx_clk]
-set rx_insertion 0.0
+set rx_insertion {}
 foreach corner [expr { [info exists ::env(CORNERS)] ? $::env(CORNERS) : {{}} }] {
-    set rx_insertion [expr { max($rx_insertion, [mean_clock_arrival rx_clk $corner]) }]
+    set arrival [mean_clock_arrival rx_clk $corner]
+    set rx_insertion [expr { $rx_insertion eq {} ? $arrival : min($rx_insertion, $arrival) }]
 }
 set_input_delay {*}$rx_outside -max 390 [get_ports phy_rx_data]
 set_input_delay {*}$rx_outside -min [expr { -$rx_insertion }] [get_ports phy_rx_data]

@@ -163,11 +163,20 @@ on ``rx_clk_q`` whose arrival could stand in for the quad's. A word may
 therefore reach the quad's pin at the same moment as the clock edge, before
 the quad's own tree (about 50 to 80 ps) has brought that edge to the input
 registers. The quad's SDC sets the minimum input delay to minus its own
-``rx_clk`` insertion (measured by ``mean_clock_arrival``, the largest over the
-corners that the session holds), so the quad's hold repair delays every bit by
-at least that much and its timing views carry no hold requirement that the top
-would have to meet. With a minimum of 0 counted from the mean arrival, as in
-the first layout, the top missed hold by 80 ps on all 512 inputs.
+``rx_clk`` insertion (measured by ``mean_clock_arrival``), so the quad's hold
+repair delays every bit by at least that much and its timing views carry no
+hold requirement that the top would have to meet. With a minimum of 0 counted
+from the mean arrival, as in the first layout, the top missed hold by 80 ps on
+all 512 inputs.
+
+Sign-off and the timing views take the insertion of the one corner that they
+time. The flow holds the slow and the fast corner in one session and takes
+the fast corner's insertion, where hold is tight. Until the combined idle
+power change it took the slow corner's, about 75 ps more, so at the fast
+corner it delayed every PHY input by that much beyond the need. That padding
+runs at the slow corner's speed in front of the input register's lane gates,
+and it took their enables to +38.5 ps of setup slack (run record Combined
+idle power change).
 
 The scan ports are wired to the top's scan pins on the west edge, up to about
 600 um from the pins of quad 7. That wire (432), the top's port buffer (33) and

@@ -24,6 +24,7 @@ export CORE_WIDTH            = 479.52
 export CORE_HEIGHT           = 179.28
 export TOP_CHANNEL           = 4.32
 export TOP_BAND_UTILIZATION  = 0.5
+export TOP_BAND_MAX_UTILIZATION = 0.55
 export TOP_GATHER_PINS       = rx_crc_partial rx_share_valid rx_share_payload rx_read_valid train_found \
                                train_mark train_ready train_end rx_share:0-11 rx_share:124-127 \
                                tx_data:0-11 tx_data:60-63

@@ -63,7 +63,8 @@ foreach net [$block getNets] {
 
 # Band height: the crossing nets on half the tracks of M4 and M6, or the
 # cells at the band's utilization, whichever needs more. The core was fixed at
-# RTL freeze from this sum; a netlist that no longer fits it stops the flow.
+# RTL freeze from this sum. A later netlist may fill the fixed band up to its
+# largest utilization, and one that needs more stops the flow.
 set channel $::env(TOP_CHANNEL)
 set halo $::env(MACRO_ROWS_HALO_Y)
 set stride [expr { ceil(($quad_width + $channel) / 0.048) * 0.048 }]
@@ -73,7 +74,7 @@ set wire_height [expr { $crossing / $tracks_per_um }]
 set core_width $::env(CORE_WIDTH)
 set core_height $::env(CORE_HEIGHT)
 set cell_height [expr { $cell_area / ($::env(TOP_BAND_UTILIZATION) * $core_width) }]
-set band_needed [expr { max($wire_height, $cell_height) }]
+set band_needed [expr { max($wire_height, $cell_area / ($::env(TOP_BAND_MAX_UTILIZATION) * $core_width)) }]
 set port_band $::env(TOP_PORT_BAND)
 set band_height [expr { $core_height - $port_band - $quad_height - $halo }]
 if { $row_width > $core_width || $band_needed > $band_height } {
@@ -85,5 +86,5 @@ set margin $::env(CORE_MARGIN)
 set ::env(DIE_AREA) [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]]
 set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 
-puts [format "Top floorplan: %d nets along the row (%.1f um), top cells with scan %.1f um2 (%.1f um), band %.2f um, core %.2f x %.2f um" \
-  $crossing $wire_height $cell_area $cell_height $band_height $core_width $core_height]
+puts [format "Top floorplan: %d nets along the row (%.1f um), top cells with scan %.1f um2 (%.1f um), band %.2f um (%.1f%% cells), core %.2f x %.2f um" \
+  $crossing $wire_height $cell_area $cell_height $band_height [expr { 100 * $cell_area / ($band_height * $core_width) }] $core_width $core_height]

@@ -5,16 +5,17 @@
 set_wire_rc -clock -layer M5
 
 # Branch gates
-# Every clock gate on the link clock but the deskew window's word gates heads
-# a branch: the replay and receive stripes, the top interface's wide
-# registers and training. They go in two rows under the clock pin, so that a
+# Every clock gate on the link clock but the lanes' own gates heads a branch:
+# the replay and receive stripes, the top interface's wide registers and
+# training. The lanes' gates (deskew and the receive CRC's beat copies) stay
+# among their registers. They go in two rows under the clock pin, so that a
 # stopped branch also stops its share of the tree. They are held FIRM, since
 # the tree builder otherwise moves each gate back among its registers.
 set block [ord::get_db_block]
 set branch_gates {}
 foreach iterm [[$block findNet link_clk] getITerms] {
   set inst [$iterm getInst]
-  if { [string match ICG* [[$inst getMaster] getName]] && ![string match {g_lane*} [$inst getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] && ![string match {*g_lane*} [$inst getName]] } {
     lappend branch_gates $inst
   }
 }

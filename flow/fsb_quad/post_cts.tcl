@@ -1,6 +1,39 @@
 # Quad tree report, scan chains by leaf, then repair against the built tree
 
 set block [ord::get_db_block]
+
+# Input register gates as leaves
+# Each lane's gate on the PHY's input register drives its 16 flops itself,
+# at three times the gate cell's drive to keep the flops' clock slew low.
+# The tree builder hangs a subtree below it and brings the gate's clock in
+# that much earlier than its flops', which the PHY inputs' enable path then
+# loses from its setup margin, while the flops' later clock asks for more
+# hold delay on every PHY input.
+set input_gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_rx_fifo.g_lane*.u_input_gate.u_cell}]
+if { [llength $input_gates] != 4 } {
+  error "clock: [llength $input_gates] input register gates found, not 4"
+}
+set leaf_buffers {}
+foreach name $input_gates {
+  set pending [list [[[$block findInst $name] findITerm GCLK] getNet]]
+  while { [llength $pending] } {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend leaf_buffers [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+if { [llength $leaf_buffers] } {
+  remove_buffers [get_cells $leaf_buffers]
+}
+foreach name $input_gates {
+  replace_cell [get_cells $name] ICGx3_ASAP7_75t_R
+}
+puts "clock: [llength $leaf_buffers] tree buffers removed below the input register gates, gates now ICGx3"
 set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
 
 # Tree levels from the clock pin to a cell's clock input
@@ -23,7 +56,7 @@ proc clock_depth { iterm } {
 puts $report "branch gates: size, tree buffers ahead and behind, sinks"
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![string match ICG* [[$inst getMaster] getName]] || [string match {g_lane*} $name] || [string match {u_rx_fifo*} $name] } {
+  if { ![string match ICG* [[$inst getMaster] getName]] || [string match {*g_lane*} $name] } {
     continue
   }
   set sinks 0

@@ -55,3 +55,5 @@ quad_input_gating_b,fsb_quad,6 final (trial not taken: input register gated on n
 quad_input_gating_a1,fsb_quad,6 final (trial not taken: input register gated on non-zero words; 19.3%),28.8,0.0,5.3,0,0,3633.6,10964,branch of e291eaf
 signoff_5b4bade_quad,fsb_quad,whole sign-off at a release with the receive clocks' shared phases (make signoff on the e291eaf layouts): 29 checks pass; mutants 24 of 30 (26 needed) fail,97.6,0.0,7.9,0,0,6307.9,6847,5b4bade
 signoff_5b4bade_link,fsb_link,whole sign-off at a release with the receive clocks' shared phases (make signoff on the e291eaf layouts): 29 checks pass; mutants 24 of 30 and levels (quad failed) fail,92.5,0.0,6.9,0,0,88833.0,74382,5b4bade
+combined_idle_power_quad,fsb_quad,whole sign-off outside a release on the combined idle power change (input register gates and CRC beat copies): 27 checks pass; mutants 24 of 30 and record fail,76.4,0.0,8.0,0,0,6307.9,7079,23d8145
+combined_idle_power_link,fsb_link,6 final on the combined idle power change (flow figures; make metrics-power 17.8%),78.6,0.0,4.2,0,0,88833.0,73829,23d8145

@@ -9,9 +9,13 @@ both ends send idle flits only. The memories are left out of both figures.
 At idle only the lanes that carry header and CRC bits and the idle-flit
 framing have to stay clocked. In each quad these are the ``rx_clk`` input
 register, the FIFO entries and deskew path of the active lanes, the receive
-CRC and the edge bits of ``phy_tx_data``. A lane whose words have been zero
-for ``DESKEW_WORDS + 3`` cycles stops its window slots and its current,
-previous and aligned registers. The 48 middle bits of ``phy_tx_data`` have a
+CRC and the edge bits of ``phy_tx_data``. The input register loads a lane's
+word only when that word or the one it holds is non-zero. A lane whose words
+have been zero for ``DESKEW_WORDS + 3`` cycles stops its window slots and its
+current, previous and aligned registers. The receive CRC's tap matrices read
+the two lanes that idle flits use from copies of their own beat, which change
+only when a flit differs from the one before, so the matrices stay still while
+idle flits repeat. The 48 middle bits of ``phy_tx_data`` have a
 gate of their own, and branch gates stop the replay, receive stripe, wide
 register and training branches of the quad's ``link_clk`` tree. In the top,
 root gates stop whole groups of gates with their share of the tree
@@ -103,14 +107,16 @@ what their Liberty states, so any figure with them in is an estimate (see
 Present figures
 ---------------
 
-Three versions of the quad have been measured with ``make metrics-power``,
-and the lane gating again on the present layouts of both levels. The fourth
-attempt has its own table (`Input register gating`_).
+The combined change of release 1.1 meets the target. The earlier versions of
+the quad were measured with ``make metrics-power`` in the same way, and the
+fourth attempt has its own table (`Input register gating`_).
 
 ==================================== ======= ======= ===== ==========================================
 layouts                              idle mW load mW ratio run, record
 ==================================== ======= ======= ===== ==========================================
-lane gating, both levels at 638a64a  15.20   75.71   20.1% ``make metrics-power``, this document
+combined change, both levels         13.55   75.99   17.8% ``make metrics-power`` on the layouts of
+                                                           ``23d8145``, Combined idle power change
+lane gating, both levels at 638a64a  15.20   75.71   20.1% ``make metrics-power``, release 1.0
 frozen RTL                           21.14   78.89   26.8% commit ``1d16775``, Idle power by part
 lane gating (in the design)          15.45   78.31   19.7% ``quad_idle_power_final``, Quad idle power
 lane words read from the FIFO        16.57   78.95   21.0% ``quad_lane_structure_final``, Quad lane
@@ -120,6 +126,14 @@ lane words read from the FIFO        16.57   78.95   21.0% ``quad_lane_structure
 The last three rows were all measured in the routed top of the frozen
 RTL.
 
+The combined change gates the FIFO's input register lane by lane and gives
+the CRC's matrices their beat copies, and its layouts delay the PHY inputs
+for hold by the fast corner's ``rx_clk`` insertion. The eight quads fall from
+11.92 to 10.23 mW at idle while their load figure stays at 44.1 mW, and the
+ratio is **17.8%**, with 0.13 mW to spare. The window after traffic gives
+18.7%, against 21.3% before. The run record Combined idle power change has
+the figures by part before and after.
+
 The lane gating is the version in the design. It took the eight quads from
 17.61 to 11.92 mW at idle, while the top stayed at 3.53 mW, and the clocked
 share of the quads' flops fell from 57.5% to 22.0%. The third version moved
@@ -128,33 +142,26 @@ once. Its slots and gates went as planned, but the lanes' read select over
 20 entries decodes in every cycle, even on quiet lanes, and the quads rose to
 13.04 mW at idle. It stays out of the design.
 
-On the layouts of commit ``638a64a`` (``make final-link``, the quad's
-netlist and SPEF from sign-off run ``fsb_quad_full``) the ratio is
-**20.1%**, 15.20 mW at idle over 75.71 mW at load, so the target of 18% is
-still missed. The release 1.0 run gave the same figures. The table is
-written by ``make power-table`` from ``make metrics-power`` on commit
-``2a14db9``, on the same layouts, which repeated the idle and load figures
-to the microwatt and adds the window after traffic (`Idle after traffic`_).
-``make metrics-power`` on commit ``6339a23``, whose bench gives the
-receive clocks one edge time for each half of the link period (verification
-document, Receive clock phases and bench time), repeated all three figures
-to the microwatt again.
+On the layouts of release 1.0 (commit ``638a64a``) the ratio was 20.1%,
+15.20 mW at idle over 75.71 mW at load, the same in every later run on those
+layouts up to commit ``5b4bade``.
+
+The table below is written by ``make power-table`` from ``make
+metrics-power`` in the ``make signoff`` run of release 1.1 (``doc/release.rst``).
 
 .. include:: generated/power_table.rst
 
-The eight quads take 11.92 mW at idle, as in the lane gating's own run, and
-44.31 mW at load. The top's reduced buffering cut its load power from 34.40
-to 31.40 mW and its idle power from 3.53 to 3.28 mW. Load fell more than
-idle, so the ratio rose from 19.7% to 20.1%. At this load the idle budget is
-13.63 mW, and the block is 1.57 mW over it.
+The eight quads take 10.23 mW at idle and 44.06 mW at load, the top 3.32 and
+31.93 mW. At this load the idle budget is 13.68 mW, and the block is 0.13 mW
+under it.
 
-Quads 3 to 6 draw about 0.6 to 0.8 mW more at idle than the others with the
-same netlist. A probe of the idle run shows why: lane 0 of those quads
-carries changing header bits, so they have two active lanes where the others
-have one.
+Quads 3 to 6 draw about 0.5 mW more at idle than the others with the same
+netlist. A probe of the idle run shows why: lane 0 of those quads carries
+changing header bits, so they have two active lanes where the others have
+one.
 
-What limits the ratio
-~~~~~~~~~~~~~~~~~~~~~
+What is left at idle
+~~~~~~~~~~~~~~~~~~~~
 
 Idle flits are not all zeros. A probe bound into the top's RTL bench
 (``+test=idle``) counted the non-zero words on each lane: lane 3 of every
@@ -164,32 +171,28 @@ lanes carry only zeros. So 12 of the 32 lanes are active at idle, as the
 budget in the specification (section Idle power budget) assumes, and every
 bit that is ever set changes in every cycle.
 
-With the lane gating in the frozen top the target was missed by 1.35 mW.
-Against the budget,
-an active lane takes 0.30 mW instead of 0.15 mW, a quad's trees 0.30 mW
-instead of 0.25 mW and the rest of a quad 0.74 mW instead of 0.67 mW. What
-remains is the cost of an active lane's path and of the trees that every
-quad clocks, not data on quiet lanes. Two changes were named but not tried:
-a one-hot read pointer rotated by each lane's lag, which would switch two
-select lines a cycle instead of a whole decode, and a FIFO depth of 32,
-which keeps the pointer arithmetic simple at the cost of 12 more entries on
-``rx_clk``.
+Against that budget an active lane still takes 0.31 mW instead of 0.15 mW,
+its deskew registers, slots and the tree below its lane gate. A quad's
+trees above the gates take 0.26 mW against 0.25 mW, and the rest of a quad
+0.55 mW against 0.67 mW, since the receive CRC's matrices and the quiet lanes'
+input registers now stop. The ``link_clk`` tree above the gates is the
+largest single part of a quad at idle, 0.17 mW, and it grew by 0.03 mW a quad
+with the seven new gates. Two lane changes were named but not tried: a
+one-hot read pointer rotated by each lane's lag, which would switch two
+select lines a cycle instead of a whole decode, and a FIFO depth of 32.
 
-The quads' clock buffers take 3.33 mW at idle and 7.57 mW at load, by
-cell, in the split of ``make metrics-power-parts`` on commit ``e291eaf``
-(files in ``build/metrics/power_parts``, read for this paragraph by a
-short script that was not kept). The ungated leaves are the largest share:
-13 BUFx8 leaf buffers on each quad's ``rx_clk`` (0.84 mW over the eight
-quads) and 8 on its ``link_clk`` (0.63 mW). A buffer's figure includes the
-switching of the clock pins and wires that it drives, which a smaller
-buffer or a different clustering keeps, so a tree rebuilt with smaller
-leaves would save part of its internal power only, a fraction of the
-1.57 mW that the block is over. It was not tried.
+Before the combined change the quads' clock buffers took 3.33 mW at idle and
+7.57 mW at load, by cell, in the split of ``make metrics-power-parts`` on
+commit ``e291eaf``, and the largest share was the ungated leaves: 13 BUFx8
+leaf buffers on each quad's ``rx_clk`` and 8 on its ``link_clk``. The input
+register gates took most of the ``rx_clk`` leaves below them, which is where
+its tree's 0.50 mW went. A buffer's figure includes the switching of the
+clock pins and wires that it drives, so smaller leaves would save part of
+their internal power only. That was not tried.
 
-Leakage is not what holds the ratio up. Of the 15.20 mW at idle, 0.19 mW is
-leakage at the typical corner (``make metrics-power`` on commit
-``2a14db9``, which adds the split), so moving cells to a higher threshold
-would not reach the target.
+Leakage is not what sets the ratio. Of the 13.55 mW at idle, 0.24 mW is
+leakage at the typical corner, so moving cells to a higher threshold would
+change little.
 
 Idle after traffic
 ~~~~~~~~~~~~~~~~~~
@@ -199,18 +202,20 @@ acknowledge and NAK counters in the header are still zero. Idle flits sent
 later carry whatever values traffic left, and those decide which lanes carry
 changing bits. ``+test=idle_after_traffic`` sends traffic both ways for 300
 cycles, drains it, and measures 400 cycles of idle flits from there.
-``make metrics-power`` on commit ``2a14db9`` reports that window beside the
-judged one:
+``make metrics-power`` reports that window beside the judged one, here on
+commit ``2a14db9`` (release 1.0 layouts) and on the combined change:
 
-================ ======= ======= ============
-window           idle mW load mW ratio
-================ ======= ======= ============
-after training   15.20   75.71   20.1%
-after traffic    16.10   75.71   21.3%
-================ ======= ======= ============
+================ ======= ======= ===== ======= ======= =====
+window           1.0     1.0     1.0   1.1     1.1     1.1
+                 idle mW load mW ratio idle mW load mW ratio
+================ ======= ======= ===== ======= ======= =====
+after training   15.20   75.71   20.1% 13.55   75.99   17.8%
+after traffic    16.10   75.71   21.3% 14.19   75.99   18.7%
+================ ======= ======= ===== ======= ======= =====
 
-A probe of the RTL bench (a copy of ``tb/fsb_link_tb.sv`` in ``/tmp``, not
-kept) counted the non-zero words of each lane in the window after traffic.
+A probe of the RTL bench of release 1.0 (a copy of ``tb/fsb_link_tb.sv`` in
+``/tmp``, not kept) counted the non-zero words of each lane in the window
+after traffic.
 Again 12 lanes carry a non-zero word in every second cycle, but other ones:
 lane 0 of quads 0, 1 and 3 to 6, where the counters now sit, and lane 3 of
 quads 1 to 6, where the CRC nibble happens not to be zero. Quad 7 has no
@@ -242,19 +247,27 @@ The gates save 0.74 mW at idle in the parts they touch, most of it in the
 ``rx_clk`` tree, but the new layouts gave 0.3 mW of that back in parts the
 change does not touch, and raised the load figure. No version reaches 18%,
 and each takes about 65 ps from the PHY inputs' setup margin, because the
-gate's clock leaves the tree earlier than the flops'. The change is not in
-the design.
+gate's clock leaves the tree earlier than the flops'. None was taken alone.
+
+Version A' is in the design since the combined change, together with the
+CRC's beat copies. Most of the lost margin came from the hold delay on each
+PHY input, which the flow sized with the slow corner's ``rx_clk`` insertion
+at the fast corner. With the fast corner's insertion and the gates as leaves
+of the tree, the gates' enables keep +76.4 ps at the quad's sign-off, 21 ps
+less than the worst path of release 1.0.
 
 Where the idle power goes
 -------------------------
 
-``make metrics-power-parts`` splits the quads' power by part from the same
-netlists, parasitics and activity as ``make metrics-power``. Registers are
-grouped by name, clock gates and clock buffers by the gate above them, and
-every other cell by the nearest register it feeds, so its sums match the
-quads' figures exactly. The columns below are the frozen RTL and the lane
-gating (run record Quad idle power), in mW over the eight quads at the
-typical corner:
+``make metrics-power-parts`` splits the power of the quads and of the top by
+part, in all three windows, from the same netlists, parasitics and activity
+as ``make metrics-power``. Registers are grouped by name, clock gates and
+clock buffers by the gate above them, and every other cell by the nearest
+register it feeds, so its sums match each level's figures exactly. The run
+record Combined idle power change has the split of release 1.0 and of the
+combined change. The columns below are the older split of the frozen RTL and
+the lane gating (run record Quad idle power), in mW over the eight quads at
+the typical corner:
 
 ========================================== ====== ====== ====== ======
 part                                       frozen gating frozen gating
@@ -331,9 +344,10 @@ fails the check.
 Not measured
 ------------
 
-* The breakdown by part on the layouts of commit ``638a64a``. The table
-  above comes from the lane-gated quad in the frozen RTL's top, whose tree
-  still reached the quads' pins as the frozen quad's timing view said.
+* Glitches. The activity has no cell delays, so a matrix fed through a
+  multiplexer would look still while it toggles in silicon. The CRC's beat
+  copies are registers for that reason (design review, finding I1), but
+  glitch power elsewhere is not counted.
 * Power at the slow or fast corner. Only the typical corner is measured,
   and the limit is a ratio, which moves less with the corner than either
   figure.

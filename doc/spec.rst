@@ -909,8 +909,8 @@ Idle power budget
 
 The target for idle power is 18% of full-load power at most, both as
 ``make metrics-power`` measures them (standard cells, typical corner, the
-bench's idle and sustained windows). With 78.3 mW at load that allows
-14.1 mW. The budget below keeps 1.3 mW of it in reserve. A lane counts as
+bench's idle and sustained windows). With 76.0 mW at load that allows
+13.7 mW. The budget below keeps 0.9 mW of it in reserve. A lane counts as
 active at idle when its idle words are not all zero, which is lane 3 of every
 quad and lane 0 of a quad whose idle header bits change, 12 of the 32 lanes
 in the bench's idle run. Quiet lanes are budgeted at nothing.
@@ -918,23 +918,22 @@ in the bench's idle run. Quiet lanes are budgeted at nothing.
 ====================================================== =========== ============
 part                                                   budget      measured
 ====================================================== =========== ============
-one active lane (FIFO parts, slots, select registers,  0.15 mW     0.30 mW
+one active lane (FIFO parts, slots, select registers,  0.15 mW     0.31 mW
 its zero counter and its tree below the lane gate)
-one quad's clock trees above the lane and entry gates  0.25 mW     0.30 mW
-rest of one quad (input register, CRC partial,         0.67 mW     0.74 mW
+one quad's clock trees above the lane and entry gates  0.25 mW     0.26 mW
+rest of one quad (input register, CRC partial,         0.67 mW     0.55 mW
 framing, transmit output, FIFO pointers, gates)
-one quad with 1.5 active lanes                         1.15 mW     1.49 mW
-eight quads                                            9.2 mW      11.92 mW
-top                                                    3.6 mW      3.53 mW
-reserve                                                1.3 mW
-**total**                                              **14.1 mW** **15.45 mW**
+eight quads                                            9.2 mW      10.23 mW
+top                                                    3.6 mW      3.32 mW
+reserve                                                0.9 mW
+**total**                                              **13.7 mW** **13.55 mW**
 ====================================================== =========== ============
 
-The measured column is from the run record Quad idle power, where the whole
-ratio is 19.7%, so the target is not met. The active lanes miss their budget
-by the widest margin, which is why their window is the next thing to go (see
-that run record). The metrics document (Own checks of the targets, section
-Results) tabulates the flops clocked at idle.
+The measured column is from the run record Combined idle power change, where
+the whole ratio is 17.8%, so the target is met. The active lanes still take
+twice their share, and the rest of each quad and the top make up for it. The
+metrics document (Own checks of the targets, section Results) tabulates the
+flops clocked at idle.
 
 Power grid
 ~~~~~~~~~~

@@ -173,7 +173,50 @@ ratio                            20.1%    **17.8%**           18.7%
      leakage in these figures: 0.236 mW idle, 0.194 mW load
    power_ratio: PASS: idle at 17.8% of full load (at most 18.0%)
 
-The eight quads fall from 11.919 to 10.227 mW at idle, 1.69 mW, while their
+``make metrics-power-parts`` on the same activity splits the change by part.
+The parts that moved by more than 0.05 mW at idle, over the eight quads:
+
+=========================================== ====== ====== ====== ======
+part                                        before after  before after
+                                            idle   idle   load   load
+=========================================== ====== ====== ====== ======
+receive CRC (with its beat copies)          1.496  0.350  4.105  4.600
+FIFO input register                         1.033  0.520  3.899  2.899
+clock tree, ``rx_clk`` above the gates      1.239  0.735  1.239  0.735
+clock tree, ``link_clk`` above the gates    1.120  1.367  1.120  1.367
+clock tree, under the lane gates            0.916  1.011  2.613  2.667
+clock gate cells and enables                0.414  0.590  0.977  1.404
+framing, header and CRC bits                0.510  0.536  0.542  0.587
+all other parts                             5.191  5.119  29.815 29.803
+**eight quads**                             11.919 10.228 44.310 44.062
+=========================================== ====== ====== ====== ======
+
+The matrices stopped as planned: the receive CRC fell by 1.15 mW at idle, and
+the copies take 0.03 mW. The input register and the ``rx_clk`` tree above
+the gates fell by 1.02 mW together, more than the fourth attempt's 0.74 mW,
+because the PHY inputs now carry less hold delay. The quad's hold buffers
+went from 1,703 to 1,642, and their power over the eight quads from 0.586 to
+0.455 mW at idle and from 5.30 to 4.25 mW at load, which is also why the input
+register's load figure fell by 1.0 mW. Against that, the ``link_clk``
+tree above the gates rose by 0.25 mW and the gates themselves by 0.18 mW. The
+three copy gates and the four input gates are clocked in every cycle, and the
+ungated tree now reaches three more gates in the lanes' rows.
+
+Restated by the parts of the budget, against 13.68 mW at the new load:
+
+=========================================== ======== ======== ========
+part                                        budget   idle     after
+                                            mW       mW       traffic
+=========================================== ======== ======== ========
+one active lane                             0.15     0.311    0.296
+one quad's trees above the lane and entry   0.25     0.263    0.263
+gates
+rest of one quad                            0.67     0.549    0.601
+top                                         3.60     3.318    3.429
+**total**                                   13.68    13.545   14.185
+=========================================== ======== ======== ========
+
+The eight quads fall from 11.919 to 10.228 mW at idle, 1.69 mW, while their
 load figure moves by 0.25 mW. The top rises by 0.04 mW at idle and 0.53 mW
 at load from the new layout alone, as its RTL is unchanged. The target is met
 with 0.13 mW to spare. The window after traffic, which is reported and not

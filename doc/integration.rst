@@ -11,14 +11,13 @@ west edge. The east edge has no pins.
 The ports and registers are specified in the Paducah-FSB interface
 document, and the port budgets are derived in the timing constraints
 document. Every figure here names the run that produced it. The figures
-come from release 1.0 (commit ``f3b334b``, Release 1.0 document), where
-``make signoff`` in a clean checkout laid out the quad and then the top and
-ran the whole sign-off of each, as runs ``fsb_quad_full`` and
-``fsb_link_full``, and then ``make metrics``. Those layouts are byte for
-byte the ones of commit ``638a64a`` (GDS time stamps aside), so figures
-that name that commit hold for the release too. The quad has +97.6 ps of
-setup slack at the slow corner and +7.9 ps of hold slack at the fast one,
-and the top +92.5 ps and +6.9 ps.
+come from release 1.1 (commit ``331ab93``, document Releases), where ``make
+signoff`` in a clean checkout laid out the quad and then the top and ran the
+whole sign-off of each, as runs ``fsb_quad_full`` and ``fsb_link_full``, and
+then ``make metrics``. The quad has +76.4 ps of setup slack at the slow
+corner and +8.0 ps of hold slack at the fast one, and the top +79.1 ps and
++3.4 ps. Figures that name commit ``638a64a`` are from release 1.0's layouts
+and were not measured again.
 
 Hand-off views
 --------------
@@ -184,19 +183,19 @@ The static drop at the typical corner (0.7 V), with 2.5 mW per SRAM macro:
 ============================== ======== ======== ======= ============================================
 level                          VDD      VSS      limit   run
 ============================== ======== ======== ======= ============================================
-quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, release 1.0
-top, the quads' current in     0.71%    0.70%    2%      ``fsb_link_full``, release 1.0
-both levels together           1.03%    1.02%    3%      ``make metrics-ir``, release 1.0
+quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, release 1.1
+top, the quads' current in     0.71%    0.70%    2%      ``fsb_link_full``, release 1.1
+both levels together           1.03%    1.02%    3%      ``make metrics-ir``, release 1.1
 ============================== ======== ======== ======= ============================================
 
-The worst nodes of the top lie over ``u_quad5`` (VDD, 4.96 mV at
-(332.64, 60.86) um) and ``u_quad3`` (VSS, 4.90 mV at (211.68, 60.48) um), in
-run ``fsb_link_full`` of release 1.0.
+The worst nodes of the top lie over ``u_quad5`` (VDD, 4.95 mV at
+(332.64, 60.86) um) and ``u_quad3`` (VSS, 4.89 mV at (211.68, 60.48) um), in
+run ``fsb_link_full`` of release 1.1.
 
 The block draws about 229 mW at the typical corner in the sustained run,
-memories included, about 330 mA on each rail. That is the top's own 28.4 mW
-and eight quads at the 25.10 mW of their own run (power checks of
-``fsb_link_full`` and ``fsb_quad_full``, release 1.0).
+memories included, about 330 mA on each rail. That is the top's own 29.0 mW
+and eight quads at the 25.06 mW of their own run (power checks of
+``fsb_link_full`` and ``fsb_quad_full``, release 1.1).
 
 Clocks
 ------
@@ -241,22 +240,23 @@ Insertion delay and skew
 
 ``make metrics-clock`` measures the insertion delay of each clock to every
 sink of both levels, the quads' registers and the SRAMs included, and the
-skew over them, without derates. On the layouts of commit ``638a64a``:
+skew over them, without derates. In release 1.1:
 
 ========== ====== ============ ============ ========
 clock      corner least (ps)   most (ps)    skew (ps)
 ========== ====== ============ ============ ========
-link_clk   SS     441.2        501.3        60.1
-link_clk   FF     256.2        287.6        31.4
-rx_clk_q   SS     137.8        143.7        5.8
-rx_clk_q   FF     76.4         80.4         4.0
+link_clk   SS     454.4        504.7        50.3
+link_clk   FF     257.4        290.3        33.0
+rx_clk_q   SS     126.3        141.6        15.3
+rx_clk_q   FF     70.7         81.5         10.7
 ========== ====== ============ ============ ========
 
-The SRAMs' clock pins lie between 442.7 and 456.8 ps at SS. Inside a quad,
-run ``fsb_quad_full`` of release 1.0 puts the mean arrival at the quad's registers at
-227.3 ps for ``link_clk`` and 132.0 ps for ``rx_clk`` at the slow corner,
-counted from the quad's own pins, with a skew of 13.7 ps over the quad's
-registers (``clock_skew_ns``).
+The SRAMs' clock pins lie between 454.4 and 488.1 ps at SS. Inside a quad,
+run ``fsb_quad_full`` of release 1.1 puts the mean arrival at the quad's
+registers at 227.8 ps for ``link_clk`` and 129.2 ps for ``rx_clk`` at the
+slow corner, counted from the quad's own pins, with a skew of 15.3 ps over
+the quad's registers (``clock_skew_ns``). The ``rx_clk`` spread comes from
+the input register's flops, which hang right below their lane gates.
 
 Resets
 ------
@@ -303,12 +303,12 @@ ports                                clock          max in / out   min
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 4 fF, with 30 ps of setup and 8 ps of hold uncertainty. The PHY
 abuts the south edge, so its 350 ps includes no wire on the chip's side. The
-block meets these budgets with setup slack of +92.5 ps at the slow corner
-and hold slack of +6.9 ps at the fast corner in run ``fsb_link_full`` of
-release 1.0, whose slack check passes all 42 of its items on both modes and
+block meets these budgets with setup slack of +79.1 ps at the slow corner
+and hold slack of +3.4 ps at the fast corner in run ``fsb_link_full`` of
+release 1.1, whose slack check passes all 42 of its items on both modes and
 all three corners. Timing with the quads read flat (``make
-metrics-flat-timing`` in the same release) gives +92.0 ps of setup and
-+5.4 ps of hold.
+metrics-flat-timing`` in the same release) gives +71.2 ps of setup and
++4.2 ps of hold.
 
 Scan and test
 -------------
@@ -346,31 +346,32 @@ The limit on power is the ratio of idle to full-load standard-cell power at
 the typical corner, at most 18%. The lane gating of the quad brought it from
 26.8% on the frozen RTL to 19.7% (run ``quad_idle_power_final``, measured in
 the frozen RTL's top), and a third attempt that read each lane's words
-straight from the elastic FIFO gave 21.0% and was not taken. On the layouts
-of commit ``638a64a`` the block draws 75.71 mW in its standard cells at full
-load and 15.20 mW at idle, 20.1% (``make metrics-power``). The 32 memories
-add an estimated 90.6 mW at load. The document Idle and full-load power gives the
+straight from the elastic FIFO gave 21.0% and was not taken. The combined
+change of release 1.1, the FIFO's input register gated lane by lane with the
+receive CRC's beat copies, meets the limit: the block draws 75.99 mW in its
+standard cells at full load and 13.55 mW at idle, 17.8% (``make
+metrics-power`` in release 1.1). The 32 memories add an estimated 90.6 mW at
+load. The document Idle and full-load power gives the
 method, the figures by part and what limits the ratio.
 
 Known limits
 ------------
 
-The block is not signed off. In release 1.0 the quad's sign-off fails only
-its mutant bar, and the top's its mutant bar and ``levels``, which follows
-the quad's failed run. Each miss stands in ``signoff/pending`` with its
-figures:
+The block is not signed off. In release 1.1, as in release 1.0, the quad's
+sign-off fails only its mutant bar, and the top's its mutant bar and
+``levels``, which follows the quad's failed run. Each miss stands in
+``signoff/pending`` with its figures:
 
-* The idle-to-load power ratio is 20.1% against 18% (``make metrics-power``
-  in release 1.0), after four attempts (26.8%, 20.1%, 21.0% and 19.0 to
-  19.4%, the last two not taken). Idle
-  after traffic is 21.3% on the same layouts (``make metrics-power`` on
-  commit ``2a14db9``), since the header counters decide which lanes carry
-  changing bits at idle. For a standby budget, allow for up to about 24%,
-  an estimate for idle flits that keep all 16 header and CRC lanes active
-  (document Idle and full-load power, section Idle after traffic).
 * At a release the main bench alone catches 24 of 30 mutants at each level
   (runs ``fsb_quad_full`` and ``fsb_link_full``), against 26. None of the
   survivors changes a pin of the block.
+
+The idle ratio is met at 17.8% with 0.13 mW to spare. Idle after traffic is
+18.7% in the same run, since the header counters decide which lanes carry
+changing bits at idle. For a standby budget, allow for up to about 20%, an
+estimate for idle flits that keep all 16 header and CRC lanes active at
+about 0.4 mW a lane (document Idle and full-load power, section Idle after
+traffic).
 
 Other limits that concern the chip:
 

@@ -14,49 +14,50 @@ metrics`` runs them all and ends on ``N passed, N failed``. Their outputs go to
 Results
 -------
 
-Release 1.0 (commit ``f3b334b``) ran ``make metrics`` at the end of ``make
-signoff`` in a clean checkout, on layouts that are byte for byte those of
-commit ``638a64a``. It ended with 6 passed and 1 failed.
+Release 1.1 (commit ``331ab93``) ran ``make metrics`` at the end of ``make
+signoff`` in a clean checkout (run record Release 1.1 sign-off from a clean
+checkout). It ended with 7 passed and 0 failed. Release 1.0's figures are in
+the document Releases.
 
 =============================== =============== ================================ ==================================
 target                          limit           measured                         target and run
 =============================== =============== ================================ ==================================
-idle over full-load power       at most 18%     20.1% (15.20 over 75.71 mW)      ``metrics-power``, fails
-SLVT share, quad                at most 35%     0.1% of 9,701 cells              ``metrics-vt``
-SLVT share, top                 at most 35%     3.3% of 96,855 cells             ``metrics-vt``
-quad starting utilization       54%             53.78%                           ``metrics-outline``
+idle over full-load power       at most 18%     17.8% (13.55 over 75.99 mW)      ``metrics-power``
+SLVT share, quad                at most 35%     0.2% of 9,864 cells              ``metrics-vt``
+SLVT share, top                 at most 35%     5.3% of 99,090 cells             ``metrics-vt``
+quad starting utilization       54%             54.41%                           ``metrics-outline``
 quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``metrics-outline``
 quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``metrics-outline``
 IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``, ``fsb_quad_full``
-IR drop, top                    at most 2%      0.708% VDD, 0.701% VSS           ``metrics-ir``, ``fsb_link_full``
-IR drop, both levels            at most 3%      1.032% VDD, 1.020% VSS           ``metrics-ir``
-flat setup, worst mode/corner   at least 0      +92.02 ps (func, slow)           ``metrics-flat-timing``
-flat hold, worst mode/corner    at least 0      +5.40 ps (func and shift, fast)  ``metrics-flat-timing``
+IR drop, top                    at most 2%      0.708% VDD, 0.698% VSS           ``metrics-ir``, ``fsb_link_full``
+IR drop, both levels            at most 3%      1.031% VDD, 1.018% VSS           ``metrics-ir``
+flat setup, worst mode/corner   at least 0      +71.18 ps (func, slow)           ``metrics-flat-timing``
+flat hold, worst mode/corner    at least 0      +4.20 ps (func and shift, fast)  ``metrics-flat-timing``
 nets without parasitics, flat   none            0                                ``metrics-flat-timing``
-quad views against the layout   within 1% or    worst +0.78 ps (slow)            ``check-liberty-quad``
+quad views against the layout   within 1% or    worst +0.77 ps (slow)            ``check-liberty-quad``
                                 0.5 ps
 =============================== =============== ================================ ==================================
 
-The four attempts at the idle ratio (26.8% on the frozen RTL, 19.7% with
-the lane gating, 21.0% with the lanes reading the elastic FIFO, 19.0 to
-19.4% with the FIFO's input register gated lane by lane) and what limits it
-are given in the document Idle and full-load power. Only the lane gating is
-in the design.
+Five attempts were made at the idle ratio: 26.8% on the frozen RTL, 19.7%
+with the lane gating, 21.0% with the lanes reading the elastic FIFO, 19.0 to
+19.4% with the FIFO's input register gated alone, and 17.8% with the
+combined change of release 1.1, which is in the design with the lane gating
+(document Idle and full-load power).
 
-The sign-off runs of the release give +97.6 ps of setup at the slow corner
-and +7.9 ps of hold at the fast one for the quad (``fsb_quad_full``, with a
-skew of 13.7 ps over the quad's registers), and +92.5 ps and +6.9 ps for the
+The sign-off runs of the release give +76.4 ps of setup at the slow corner
+and +8.0 ps of hold at the fast one for the quad (``fsb_quad_full``, with a
+skew of 15.3 ps over the quad's registers), and +79.1 ps and +3.4 ps for the
 top (``fsb_link_full``).
 
-Flat timing by mode and corner in release 1.0, in ps:
+Flat timing by mode and corner in release 1.1, in ps:
 
 ====== ====== ======= =====
 mode   corner setup   hold
 ====== ====== ======= =====
-func   slow   92.02   18.02
-func   fast   250.24  5.40
-shift  slow   392.03  18.02
-shift  fast   697.76  5.40
+func   slow   71.18   5.60
+func   fast   249.90  4.20
+shift  slow   419.39  5.60
+shift  fast   709.46  4.20
 ====== ====== ======= =====
 
 Idle-to-load power
@@ -150,28 +151,28 @@ net has no parasitics, an SRAM clock pin is reached by more than one clock, a
 sink has no arrival, a file is missing, or a corner's log has an unparsed line
 or no closing line.
 
-Results in release 1.0 (``make metrics-clock``), in ps:
+Results in release 1.1 (``make metrics-clock``), in ps:
 
 ========== ====== ================== ====== ======= ======= ====== =======
 clock      corner sinks              count  least   most    skew   spread
 ========== ====== ================== ====== ======= ======= ====== =======
-link_clk   SS     memories               48  442.73  456.80  14.06   73.64
-link_clk   SS     registers, quads   14,464  441.20  468.12  26.92   87.84
-link_clk   SS     registers, top     25,230  449.56  501.31  51.75  112.48
-link_clk   SS     all                39,742  441.20  501.31  60.11  122.69
-rx_clk_0   SS     registers, quads      584  137.91  143.72   5.81   29.95
-link_clk   FF     memories               48  258.90  267.09   8.19   41.84
-link_clk   FF     registers, quads   14,464  256.21  274.53  18.32   52.48
-link_clk   FF     registers, top     25,230  263.93  287.63  23.70   59.26
-link_clk   FF     all                39,742  256.21  287.63  31.42   66.24
-rx_clk_0   FF     registers, quads      584   76.45   80.44   3.99   16.20
+link_clk   SS     memories               48  454.36  488.08  33.72   96.14
+link_clk   SS     registers, quads   14,848  457.28  490.87  33.59   98.14
+link_clk   SS     registers, top     25,230  459.13  504.67  45.54  109.21
+link_clk   SS     all                40,126  454.36  504.67  50.31  113.56
+rx_clk_0   SS     registers, quads      584  126.34  141.62  15.28   39.95
+link_clk   FF     memories               48  258.05  281.68  23.63   57.94
+link_clk   FF     registers, quads   14,848  257.36  288.14  30.77   66.13
+link_clk   FF     registers, top     25,230  262.73  290.34  27.61   63.74
+link_clk   FF     all                40,126  257.36  290.34  32.98   68.44
+rx_clk_0   FF     registers, quads      584   70.77   81.45  10.69   23.60
 ========== ====== ================== ====== ======= ======= ====== =======
 
-The other seven ``rx_clk_q`` lie within 0.2 ps of ``rx_clk_0``. Over both
-levels the skew of ``link_clk`` is 60.1 ps at SS, against 69.9 ps on the
-layouts before commit ``638a64a``. Most of it is inside the top, whose registers reach up to
-501.3 ps, while the quads' registers and the SRAMs lie between 441 and
-469 ps.
+The other seven ``rx_clk_q`` lie within 0.1 ps of ``rx_clk_0``. Over both
+levels the skew of ``link_clk`` is 50.3 ps at SS, against 60.1 ps in release
+1.0. The ``rx_clk_q`` skew grew from 5.8 to 15.3 ps at SS in release 1.1,
+because the input register's flops hang right below their lane gates, ahead
+of the FIFO entries' flops behind their subtrees.
 
 Quad timing views
 -----------------
@@ -206,17 +207,19 @@ load is larger than the net's own capacitance. On ``phy_tx_data[0]`` (6.26 fF
 of wire) a pin load of 0, 2 and 5 fF gives the same arrival, so the load axis
 cannot be checked this way.
 
-Results at SS, TT and FF, from ``make check-liberty-quad`` on the routed quad
-of commit ``638a64a`` (with that layout's sign-off run ``fsb_quad_full``),
-and the same in release 1.0:
+Results at SS, TT and FF, from ``make check-liberty-quad`` in release 1.1
+(with its sign-off run ``fsb_quad_full``):
 
 ======= ====== ========== ======================================================
 corner  values worst      where
 ======= ====== ========== ======================================================
-slow    288    +0.78 ps   ``tx_valid`` rise, setup, clock slew 0 ps (0.6%)
-typical 288    +0.57 ps   ``tx_valid`` fall, setup, clock slew 40 ps (0.7%)
-fast    288    +0.44 ps   ``tx_valid`` rise, setup, clock slew 40 ps
+slow    288    +0.77 ps   ``tx_valid`` rise, setup, clock slew 0 ps (0.6%)
+typical 288    +0.52 ps   ``tx_valid`` fall, setup, clock slew 40 ps (0.6%)
+fast    288    +0.42 ps   ``tx_valid`` rise, setup, clock slew 40 ps
 ======= ====== ========== ======================================================
+
+The comparison with the sign-off extraction below was made on the layouts of
+commit ``638a64a`` and was not repeated for release 1.1.
 
 The views are written from the flow's own extraction. With the sign-off
 extraction in its place (``LIBERTY_SPEF_slow`` and so on, run folder
@@ -239,6 +242,8 @@ script                 bad input                                            resu
                        traffic
 ``power_table.py``     the same output                                      fails: no ``idle_after`` power for
                                                                             ``u_quad0``
+``power_parts.py``     a cell power table without one quad register         fails: 1 cells of ``u_quad3`` have no power
+``power_parts.tcl``    a window named whose SAIF does not exist             fails: no activity for that window
 ``vt_share.py``        the top's netlist given as the quad's                fails: no module ``fsb_quad``
 ``outline.py``         a floorplan database that is not one                 fails: the router cannot read it
 ``ir_split.py``        a copy of the quad's report with 1.2% on VDD         fails: over its share of 1%

@@ -311,18 +311,17 @@ receive CRC and the two trees above the gates, 5.4 mW together.
 With the SRAMs
 --------------
 
-For information only, the run on the layouts of commit ``638a64a`` gives
+For information only, ``make metrics-power`` in the release 1.1 run gives
 the 32 SRAMs 4.13 mW at idle and 90.62 mW at load (0.52 and 11.33 mW per
-quad). With them in, the ratio would be 19.33 over 166.33 mW, or 11.6%. That figure rests on the
-memories' typical-only views and is an estimate, and it is not what the
-target measures.
+quad), as in release 1.0. With them in, the ratio would be 17.67 over
+166.61 mW, or 10.6%. That figure rests on the memories' typical-only views
+and is an estimate, and it is not what the target measures.
 
 The sign-off power check reports a different total. It covers the whole
 sustained run at the typical corner, counts the memories, and takes each
-quad at the figure of its own run. On the layouts of commit ``638a64a`` the
-quad draws 25.10 mW, of which 20.13 mW are its four memories (run
-``fsb_quad_full``), and the top's own cells 28.4 mW (run
-``fsb_link_record``), about 229 mW for the block.
+quad at the figure of its own run. In release 1.1 the quad draws 25.06 mW
+(run ``fsb_quad_full``), and the block 229.4 mW (run ``fsb_link_full``),
+of which the top's own cells are about 29.0 mW.
 
 Refreshing the figures
 ----------------------

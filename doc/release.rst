@@ -1,5 +1,118 @@
+Releases
+========
+
+Each release is a commit from whose clean checkout ``make signoff`` rebuilds
+both levels and runs the whole sign-off. To build one, clone the repository,
+check out its commit, make ``build/`` an empty folder (or a link to one) and
+run ``make signoff THREADS=8 SIGNOFF_THREADS=12``. Release 1.0 builds from its
+own commit as before, with the RTL, constraints and flow of that commit.
+
+Release 1.1
+-----------
+
+Release 1.1 of Paducah-FSB is commit ``331ab93``. It takes release 1.0's
+design and adds the combined idle power change: the elastic FIFO's input
+register is gated lane by lane, and the receive CRC's tap matrices read the
+lanes that idle flits use from copies of their own beat (run record Combined
+idle power change). Its layouts drive the input register's flops straight
+from their gates and delay the PHY inputs for hold by the fast corner's
+``rx_clk`` insertion. No port, latency or output of either level changes
+cycle for cycle against release 1.0 (``make compare-quad``, seeds 1 to 4).
+
+The idle power target is met: 17.8% against 18%. The design is still **not
+signed off**, because the main bench's mutant bar is missed at both levels,
+as in release 1.0, and the top's ``levels`` check follows the quad's run.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+A clean clone of ``331ab93``, with ``build/`` an empty folder, ran ``make
+signoff THREADS=8 SIGNOFF_THREADS=12`` in 104 minutes: the flow and views in
+5, the quad's sign-off in about 8 and the top's in about 60, then the scan,
+four-state and target checks. The run folders are ``fsb_quad_full`` and
+``fsb_link_full`` under the clone's ``build/signoff/`` (run record Release
+1.1 sign-off from a clean checkout, with excerpts of both reports). The clone
+has no locked limits beside it, so ``lock`` is not applicable in these runs;
+``signoff run --only lock`` on the same commit passes at both levels. The
+hand-off manifest lists every view of the release with its checksum.
+
+Sign-off
+~~~~~~~~
+
+=============== ================================ ================================
+check           ``fsb_quad``                     ``fsb_link``
+=============== ================================ ================================
+verdict         SIGNOFF FAIL, 28 checks pass     SIGNOFF FAIL, 28 checks pass
+failed          mutants                          mutants, levels
+not applicable  lock, antenna, rebuilt, levels,  lock, antenna, rebuilt, faults
+                faults
+mutants, all    24 of 30 (at least 26)           24 of 30 (at least 26)
+mutants,        19 of 20 (at least 14)           16 of 20 (at least 14)
+control
+=============== ================================ ================================
+
+Every other check passes at both levels, as in release 1.0. The DRC deck ran
+on 36 of the quad's 72 windows and 187 of the top's 931 in the release run,
+and four more draws at the top and two at the quad found nothing either.
+
+Release 1.1 beside release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== =============== ========================== ==========================
+target                               limit           release 1.0                release 1.1
+==================================== =============== ========================== ==========================
+slot fill under saturating traffic   at least 95%    99.8%                      99.8%
+receive latency                      at most 10      7 cycles                   7 cycles
+replay latency                       at most 8       7 cycles                   7 cycles
+setup slack, SS, quad / top          at least 0      +97.6 / +92.5 ps           +76.4 / +79.1 ps
+hold slack, FF, quad / top           at least 0      +7.9 / +6.9 ps             +8.0 / +3.4 ps
+flat setup / hold, both levels       at least 0      +92.0 / +5.4 ps            +71.2 / +4.2 ps
+SLVT share, quad / top               at most 35%     0.1% / 3.3%                0.2% / 5.3%
+IR drop, quad                        at most 1%      0.324% VDD, 0.319% VSS     0.324% VDD, 0.319% VSS
+IR drop, top                         at most 2%      0.708% VDD, 0.701% VSS     0.708% VDD, 0.698% VSS
+IR drop, both levels                 at most 3%      1.032% VDD, 1.020% VSS     1.031% VDD, 1.018% VSS
+quad starting utilization            54%             53.78%                     54.41%
+idle over full-load power            at most 18%     20.1% (15.20 / 75.71 mW)   17.8% (13.55 / 75.99 mW)
+idle after traffic (not judged)                      21.3%                      18.7%
+quad cells, synthesized              at most 14,000  6,847                      7,079
+top cells, synthesized               at most 150,000 74,382                     73,821
+die area, quad / top                 6,310 / 88,900  6,307.9 / 88,833.0 um2     6,307.9 / 88,833.0 um2
+                                     um2
+==================================== =============== ========================== ==========================
+
+The setup slacks fall because the quad's worst path is now a PHY input into
+an input register gate's enable, and the top's layout is new. The top's
+worst hold path is a scan input into the APB read data register, met by
+3.4 ps. ``make metrics`` ends with 7 passed and 0 failed. Clock insertion
+gives a ``link_clk`` skew of 50.3 ps at SS and 33.0 ps at FF over both
+levels, and 15.3 ps and 10.7 ps for each ``rx_clk_q``, whose input register
+flops now hang right below their gates. The quad's Liberty views agree with
+its layout within +0.77 ps (slow), +0.52 ps (typical) and +0.42 ps (fast).
+The scan shift checks pass through all 4 chains of the quad (2,432 flops)
+and all 41 of the top (44,731 flops), and the four-state check passes.
+
+Power on the sustained run is 25.06 mW for the quad and 229.4 mW for the
+block, most of it the memories' own power from their typical-only views,
+which makes it an estimate, as is the IR drop.
+
+Listed misses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and cause.
+
+``quad_release_mutants`` and ``link_release_mutants``
+   At a release only the main bench counts, and it catches 24 of 30 mutants
+   at each level against 26. The survivors are the faults of release 1.0,
+   and none changes a pin of the top. Three attempts missed the bar.
+``link_levels``
+   The top's ``levels`` check fails only because the quad's run fails.
+
+The row ``idle_power_ratio`` of release 1.0 is gone, since the target is met.
+The Murphi models (``make model``) are not part of ``make signoff`` and were
+not run for the release.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Paducah-FSB is commit ``f3b334b``. It holds both levels at
 full size, laid out from the frozen RTL with the quad's lane gating, the
@@ -11,7 +124,7 @@ ratio is missed as well. Each miss is listed below with its figure and
 cause, and hand-off goes on from these layouts.
 
 How it was made
----------------
+~~~~~~~~~~~~~~~
 
 A clean clone of ``f3b334b``, with ``build/`` an empty folder, ran
 
@@ -34,7 +147,7 @@ stamps. The hand-off manifest lists every view of the release with its
 checksum.
 
 Sign-off
---------
+~~~~~~~~
 
 =============== ================================ ================================
 check           ``fsb_quad``                     ``fsb_link``
@@ -59,7 +172,7 @@ record Release 1.0 sign-off from a clean checkout holds excerpts of both
 reports.
 
 Targets
--------
+~~~~~~~
 
 ==================================== =============== ========================== ======================
 target                               limit           release 1.0                source
@@ -101,7 +214,7 @@ timing and power are estimates, as is the IR drop, which rests on an
 assumed bump array.
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure and cause.
 
@@ -124,7 +237,7 @@ Each stands in ``signoff/pending`` with its figure and cause.
    quads' clock trees, set the floor.
 
 Not run
--------
+~~~~~~~
 
 The Murphi models (``make model``) are not part of ``make signoff`` and were
 not run for the release. The ``full_stripe`` run of the main bench came in

@@ -1134,6 +1134,19 @@ copy gate a cycle besides the four lane gates. A copy of the RTL whose copy
 gates open in every beat of theirs, whatever the word, fails the ``gates``
 run with "at idle 2 CRC beat copy gates pass an edge".
 
+The quad's whole run at a release on the changed RTL (``fsb_quad_full`` of
+release 1.1) catches 24 of 30 mutants with the main bench and 19 of 20
+control mutants, as before. Its survivors are the same six faults as in
+`Quad survivors after the lane gating change`_, now numbered 1, 9, 13, 15,
+17 and 20 (17 and 20 were 16 and 19), and the control survivor is again
+mutant 100. None lies in the changed code, and the reasons given there still
+hold, so none changes a port of ``fsb_link``.
+
+The top's whole run of release 1.1 (``fsb_link_full``) also catches 24 of 30
+with the main bench, and 16 of 20 control mutants. Its survivors 0, 4, 19,
+20, 21 and 30 are the faults numbered 0, 3, 18, 19, 20 and 30 in `Top
+survivors of the main bench`_, so the reasons given there apply.
+
 Known misses
 ------------
 

@@ -57,3 +57,5 @@ signoff_5b4bade_quad,fsb_quad,whole sign-off at a release with the receive clock
 signoff_5b4bade_link,fsb_link,whole sign-off at a release with the receive clocks' shared phases (make signoff on the e291eaf layouts): 29 checks pass; mutants 24 of 30 and levels (quad failed) fail,92.5,0.0,6.9,0,0,88833.0,74382,5b4bade
 combined_idle_power_quad,fsb_quad,whole sign-off outside a release on the combined idle power change (input register gates and CRC beat copies): 27 checks pass; mutants 24 of 30 and record fail,76.4,0.0,8.0,0,0,6307.9,7079,23d8145
 combined_idle_power_link,fsb_link,6 final on the combined idle power change (flow figures; make metrics-power 17.8%),78.6,0.0,4.2,0,0,88833.0,73829,23d8145
+release_1_1_quad,fsb_quad,whole sign-off at a release from a clean checkout of release 1.1 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 (26 needed) fail,76.4,0.0,8.0,0,0,6307.9,7079,331ab93
+release_1_1_link,fsb_link,whole sign-off at a release from a clean checkout of release 1.1 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 and levels (quad failed) fail; make metrics 7 passed 0 failed (17.8%),79.1,0.0,3.4,0,0,88833.0,73821,331ab93

@@ -827,6 +827,11 @@ top ``apb_clk``   15       55 registers                                189.5-190
 top ``rx_clk_q``  0        one quad pin                                11.0 ps
 ================= ======== =================================== ======= ==============
 
+These figures predate the input register's lane gates, which now stand
+between the ``rx_clk`` tree and the input register. The metrics document
+(section Clock insertion delay and skew) gives the insertion and skew of every clock over
+both levels in release 1.1.
+
 Power and scan
 --------------
 

@@ -137,8 +137,8 @@ quad flops, clock gates          2,392, 107     2,440, 114
 ================================ ============== ==============
 
 The quad's worst setup path is now a PHY input into an input register gate's
-enable, behind six hold buffers (247 ps), against the gate's clock at 67.7 ps
-when the registers' mean is 142.7 ps. In release 1.0 the worst ran into the
+enable, behind six hold buffers (247 ps at the sign-off's SS), against the
+gate's clock at 67.7 ps when the registers' mean is 142.7 ps (flow figures). In release 1.0 the worst ran into the
 input register itself. The quad's sign-off run passes every check but mutants
 (24 of 30, the same bar as release 1.0, survivors 1, 9, 13, 15, 17 and 20, all
 reset terms, a test enable and the receive reset synchronizer, none in the
@@ -164,7 +164,7 @@ level        release   release   release  change    change    change
 ``u_quad7``  1.201     5.577     0.843    1.052     5.562     0.735
 top          3.280     31.403    3.388    3.318     31.931    3.429
 **sum**      15.200    75.712    16.104   13.545    75.993    14.185
-ratio                            20.1%    **17.8%**           18.7%
+ratio        20.1%               21.3%    **17.8%**           18.7%
 ============ ========= ========= ======== ========= ========= ========
 
 ::
@@ -221,3 +221,18 @@ load figure moves by 0.25 mW. The top rises by 0.04 mW at idle and 0.53 mW
 at load from the new layout alone, as its RTL is unchanged. The target is met
 with 0.13 mW to spare. The window after traffic, which is reported and not
 judged, falls from 21.3% to 18.7%.
+
+The whole sign-off of both levels from a clean checkout of commit
+``331ab93`` repeated all of these figures (run record Release 1.1 sign-off
+from a clean checkout).
+
+Not run
+-------
+
+* A formal proof that the changed quad equals release 1.0's at its outputs.
+  ``make compare-quad`` simulates the two side by side, and the sign-off's
+  equivalence and RTL checks compare each netlist with its own RTL.
+* Glitch power. The activity has no cell delays, which is why the beat
+  copies are registers rather than multiplexers (design review, finding I1).
+* A smaller leaf buffer for the ``link_clk`` tree above the gates, which grew
+  by 0.25 mW here.

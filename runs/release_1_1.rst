@@ -19,6 +19,11 @@ the lock check reports "not applicable" in both runs. ``signoff run --only
 lock`` on the same commit in the working checkout passes at both levels (3
 of 3 items each), and ``signoff lock`` passes.
 
+The main testbench's five files are among the locked files since commit
+``8798f2d``. ``signoff run --only lock,design,bench`` on that commit passed
+at both levels (lock 3 of 3, design 14 of 14, bench 14 of 14 at the quad and
+22 of 22 at the top), and the bench was not changed afterwards.
+
 The record of figures (``runs/signoff.csv``) was written for these layouts
 before the release run, by ``signoff run --record --only`` on the checks that
 give each figure, since a release run cannot record. The top's

@@ -212,7 +212,9 @@ clock          frequency  pin                               reaches
 
 The receive clocks come from the PHY with each quad's lanes. They have the
 link clock's frequency and an unknown but steady phase, and the block treats
-them as asynchronous to ``link_clk``. ``apb_clk`` is asynchronous to both.
+them as asynchronous to ``link_clk``. After training the receive clocks keep
+their phases to each other; together they may drift by up to two cycles
+either way. ``apb_clk`` is asynchronous to both.
 Every clock input is timed as driven by ``BUFx2_ASAP7_75t_R``.
 
 Meeting ``link_clk``
@@ -381,5 +383,5 @@ Other limits that concern the chip:
 * The IR drop rests on an assumed bump array (see `Bumps`_).
 * A header stored in a replay stripe can become fresh again after 256 NAKs
   on one unacknowledged flit (specification, section Known limits).
-* The skew of ``link_clk`` over both levels is 60.1 ps at SS, most of it
+* The skew of ``link_clk`` over both levels is 50.3 ps at SS, most of it
   among the top's own registers (``make metrics-clock``).

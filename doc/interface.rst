@@ -104,7 +104,8 @@ an access on ``apb_psel`` in its idle state, so the access phase follows from
 its own state and ``apb_penable`` is not read. Reads of ``ID`` and accesses
 refused on the APB side (unknown offset, write to a read-only register)
 complete with no wait state. The other accesses cross into the link domain
-and hold ``apb_pready`` low for several cycles.
+and hold ``apb_pready`` low for several cycles. The first access after an APB
+reset can wait up to two cycles while the slave leaves reset.
 
 Registers
 ---------
@@ -114,7 +115,7 @@ offset  name           access reset      description
 ======= ============== ====== ========== ===========================================
 0x000   ``ID``         RO     0x46534231 block identifier, in the APB domain
 0x004   ``CTRL``       RW     0x00000001 bit 0 ``link_enable``; bit 1 ``retrain`` (write 1, reads 0)
-0x008   ``STATUS``     RO     0x00000000 bit 0 RX aligned, bit 1 RX up, bit 2 TX up, bit 3 link up
+0x008   ``STATUS``     RO     0x00000000 bit 0 RX aligned, bit 1 RX up, bit 2 TX up, bit 3 link up (bits 1 and 2 set; it follows bit 2 a cycle late)
 0x010   ``POOL_A``     RW     25         credit pool of class A, bits [6:0]
 0x014   ``POOL_B``     RW     25         class B
 0x018   ``POOL_C``     RW     25         class C
@@ -122,7 +123,7 @@ offset  name           access reset      description
 0x020   ``POOL_E``     RW     25         class E
 0x030   ``CRC_ERRORS`` RO     0          flits that failed the CRC, 16 bits, saturating
 0x034   ``NAKS``       RO     0          NAKs issued, 16 bits, saturating
-0x038   ``REPLAYS``    RO     0          replays started, 16 bits, saturating
+0x038   ``REPLAYS``    RO     0          replays started, restarts included, 16 bits, saturating
 0x03C   ``RETRAINS``   RO     0          returns to training while up, 16 bits, saturating
 ======= ============== ====== ========== ===========================================
 
@@ -158,8 +159,8 @@ at the next training. The gap is a period or two at most, and
 longest when the peer's ready periods were lost, so that the end finished on
 the peer's end marker.
 
-``RETRAINS`` counts every return to training while up: a ``CTRL`` write, a
-cleared ``link_enable``, eight NAKs in one discard state and a marker hunt that
+``RETRAINS`` counts every return to training while the link is up
+(``STATUS`` bit 3): a ``CTRL`` write, a cleared ``link_enable``, eight NAKs in one discard state and a marker hunt that
 finds the peer training. The counters count events of the link domain, and a
 read that meets an event of its own counter in the same cycle may return the
 count before or after it.
@@ -236,9 +237,9 @@ port                          dir    width description
 ``rx_read_index``             in     7     receive-stripe read index
 ``rx_read_data``              out    128   receive-stripe entry, beat 0 in [63:0], beat 1 in [127:64]
 ``rx_read_valid``             out    1     ``rx_read_data`` is valid, three cycles after ``rx_read``
-``train_search``              in     1     RX training: search, align and watch markers; no framing
+``train_search``              in     1     RX training: search, align and watch markers; no framing. A search starts where it rises, so the top restarts one by holding it low for a cycle
 ``train_hunt``                in     1     search for the marker while up, framing continues
-``train_align``               in     1     set the lanes' word offsets from their marker ages
+``train_align``               in     1     set the lanes' word offsets from their marker ages; a one-cycle pulse
 ``train_found``               out    1     all four lanes hold a marker detection no older than the window (in a hunt: found since the hunt began)
 ``train_mark``                out    1     marker at the aligned position on all four lanes
 ``train_ready``               out    1     status word *ready* on all four lanes after a marker

@@ -126,7 +126,9 @@ Idle flits
 
 An idle flit has type 0, a current header, every slot empty, all data and
 command bits zero and a correct CRC. Idle flits are neither numbered nor
-stored.
+stored. In a payload flit, empty command slots and an unowned data slot may
+carry any bits, which the receiver ignores. A payload flit may carry no
+message; it is numbered and acknowledged like any other.
 
 Link protocol
 -------------
@@ -185,10 +187,13 @@ NAK and discard
   sends (during a replay, the next replayed flit). An idle flit that passes
   its CRC with ``seq`` ahead of the expected number shows that payload was
   lost, and is a sequence gap. One with ``seq`` equal to the expected number
-  shows that nothing is missing, and ends the discard state.
+  shows that nothing is missing, and ends the discard state. One with ``seq``
+  up to 511 behind the expected number is neither an error nor the end of the
+  discard state.
 * The NAK is *answered* once a header that passes the CRC carries ``echo``
   equal to the RX's NAK count. An error in the discard state after the NAK was
-  answered increments the NAK count again.
+  answered increments the NAK count again. A flit whose echo answers the NAK
+  and that is itself an error counts as an error after the answer.
 * Eight NAKs within one discard state drop the end back to training.
 
 Replay
@@ -245,7 +250,8 @@ period apart.
 
 The largest skew the link takes is ``DESKEW_WORDS - 2`` whole words plus any
 bit offset between the earliest and the latest lane's marker start, 175 bits at
-``DESKEW_WORDS`` 12. A single search can settle on a wrong alignment when the
+``DESKEW_WORDS`` 12, counted between the lanes' marker starts, each on its own
+``rx_clk_q``. Any phase between the receive clocks comes on top. A single search can settle on a wrong alignment when the
 marker reaches the pins within a cycle of the FIFO's start; the confirmation
 step then restarts the search.
 
@@ -253,7 +259,8 @@ step then restarts the search.
    every lane at every bit position. When all 32 lanes have found it, every
    lane's word offset is set so that all lanes line up with the latest one.
    The alignment is confirmed when the next marker appears on all lanes in the
-   same cycle; otherwise the search starts again.
+   same cycle; otherwise the search starts again. Between alignment and the end
+   marker, a marker or end marker seen on some lanes only restarts the search.
 2. The TX sends status *not ready* until its own RX is aligned, and *ready*
    after that.
 3. When its RX is aligned and has seen status *ready* on all lanes, the TX
@@ -650,7 +657,7 @@ Transmit slot placement
 The chosen messages of a flit go into the command slots in class order, and
 slot ``s`` holds only classes ``s`` to ``s+2`` (class codes A=1 to E=5), so a
 lone D message goes in slot 1 and a lone E message in slot 2. A receiver
-accepts any placement. A NAK with nothing unacknowledged starts no replay; the
+accepts any class in any command slot. A NAK with nothing unacknowledged starts no replay; the
 next flit carries the new ``echo``. Messages already packed into a flit that
 has not left when training is entered are dropped with the link state, so the
 gap at a retrain can include them (see `Messages lost at a retrain`_).
@@ -956,8 +963,8 @@ both  M5         0.12  0.072   4.32  M2, M6 and the memories' M4 bars (quad)
 quad  M6 (pins)  0.288 0.096   4.32  M5 and the top's M7 straps
 top   M6         0.288 0.096   10.8  M5, M7 (V6 cut pitch 0.08)
 top   M7         0.544 1.0     10.8  M6, M8 and the quads' M6 pins
-top   M8         1.6   1.0     10.8  M7 (V7 cut pitch 0.114), M9
-top   M9 (pins)  1.6   1.0     10.8  M8 (V8 cut pitch 0.114), bumps
+top   M8         1.6   1.1     5.4   M7 (V7 cut pitch 0.114), M9
+top   M9 (pins)  1.6   1.1     5.4   M8 (V8 cut pitch 0.114), bumps
 ===== ========== ===== ======= ===== ==============================================
 
 The IR drop is split between the levels, at most 1% in a quad and 2% at the

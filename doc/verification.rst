@@ -87,7 +87,10 @@ These checks are always on:
   number of the next flit to be sent (the next replayed one during a replay).
   Payload flits carry at least one message, at most one of each class, no
   class code 6 or 7, zero bits in empty slots and an unowned data slot, and a
-  data owner of class C or D. The first flit after training is idle.
+  data owner of class C or D. The specification lets a payload flit carry no
+  message and any bits in empty slots, so these two checks hold the DUT to its
+  own design: it packs a flit only around a committed message and zeroes what
+  no message fills. The first flit after training is idle.
 * New payload flits are numbered in order with at most 255 unacknowledged.
   A replay starts only after a NAK from the peer, starts no later than the
   peer's expected flit, resends each flit unchanged and has an idle flit
@@ -477,7 +480,6 @@ Decisions where the specification is silent
 
 * ``rx_crc_partial`` is the register after the share's 124 bits from zero,
   without the final inversion.
-* A payload flit with no message is an error.
 * A replay restart that begins at the flit the replay would have sent next
   cannot be seen at the pins. Within the replay latency bound after a new NAK
   reaches the DUT, any replayed flit may be that restart, and an idle flit

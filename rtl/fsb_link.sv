@@ -141,9 +141,10 @@ module fsb_link (
     .rst_n_out (link_reset_sync_n)
   );
 
-  // The top's copy and the quads' copies come from one register stage each,
-  // so that the top and every quad leave reset in the same cycle. Synthesis
-  // must keep the nine copies apart for the fanout across the row.
+  // The top's copy and the quads' copies come from one register stage each.
+  // Each quad registers its copy once more, so the quads enter and leave reset
+  // a link cycle after the top. Synthesis must keep the nine copies apart for
+  // the fanout across the row.
   always_ff @(posedge link_clk) begin
     link_reset_n <= link_reset_sync_n;
     quad_reset_n <= {8{link_reset_sync_n}};

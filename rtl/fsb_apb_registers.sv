@@ -96,10 +96,14 @@ module fsb_apb_registers (
     .gated_clk   (capture_clk)
   );
 
+  // The payload is not sampled while a link reset holds this gate open,
+  // because the APB side may change it at any time then.
   always_ff @(posedge capture_clk) begin
-    access_index <= request_index;
-    access_write <= request_write;
-    access_data <= request_data;
+    if (link_reset_n) begin
+      access_index <= request_index;
+      access_write <= request_write;
+      access_data <= request_data;
+    end
   end
 
   // Pool sum rule
@@ -145,6 +149,9 @@ module fsb_apb_registers (
     .gated_clk   (execute_clk)
   );
 
+  // The response is left out of the reset and loaded only with a performed
+  // access, because the APB side can still see the acknowledge for up to three
+  // apb_clk edges after a link reset has cleared it.
   always_ff @(posedge execute_clk) begin
     if (!link_reset_n) begin
       link_enable <= 1'b1;
@@ -158,12 +165,9 @@ module fsb_apb_registers (
           pool[7*c +: 7] <= access_data;
         end
       end
+      response_data <= read_data;
+      response_error <= pool_write && !pool_accept;
     end
-  end
-
-  always_ff @(posedge execute_clk) begin
-    response_data <= read_data;
-    response_error <= pool_write && !pool_accept;
   end
 
   // Event counters

@@ -1,9 +1,10 @@
 // Sequence, acknowledge and replay control, and the plan of each flit.
 // At every beat-1 edge we plan the flit that starts at the next edge: a
 // replayed flit, an idle flit or the packed payload flit, which takes its
-// sequence number only now. A NAK that advances our echo starts a replay from
-// the oldest unacknowledged flit after the flit already planned; the packed
-// flit and new commits wait until the replay is over.
+// sequence number only now. A NAK that advances our echo starts a replay
+// after the flit already planned, from the oldest flit that its own header
+// leaves unacknowledged; the packed flit and new commits wait until the
+// replay is over.
 
 module fsb_tx_replay (
   input  logic       link_clk,
@@ -47,6 +48,7 @@ module fsb_tx_replay (
   logic [7:0] nak_step;
   logic       nak_new;
   logic       replay_start;
+  logic [9:0] replay_base;
   logic [9:0] replay_from;
   logic       replay_continues;
   logic       fresh_idle;
@@ -68,7 +70,11 @@ module fsb_tx_replay (
   // NAK: a count that advances our echo starts or restarts a replay
   assign nak_step = peer_nak - echo;
   assign nak_new = !clear && nak_step != 8'd0 && !nak_step[7];
-  assign replay_start = nak_new && oldest != next_seq;
+
+  // A replay starts from the oldest flit after this cycle's acknowledge, and
+  // not at all when that acknowledge frees every stored flit
+  assign replay_base = ack_new ? peer_ack : oldest;
+  assign replay_start = nak_new && (ack_new ? peer_ack != next_seq : oldest != next_seq);
 
   // Flits acknowledged during a replay are skipped rather than resent
   assign replay_from = (ack_new && 10'(replay_seq - oldest) < ack_step) ? peer_ack : replay_seq;
@@ -91,9 +97,9 @@ module fsb_tx_replay (
     if (beat1_edge) begin
       if (replay_start) begin
         plan_next_replay = 1'b1;
-        plan_next_index = oldest[7:0];
+        plan_next_index = replay_base[7:0];
         replay_active_next = 1'b1;
-        replay_seq_next = oldest + 10'd1;
+        replay_seq_next = replay_base + 10'd1;
         since_idle_next = 5'd1;
       end else if (replay_continues) begin
         if (fresh_idle) begin

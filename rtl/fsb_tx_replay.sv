@@ -161,7 +161,7 @@ module fsb_tx_replay (
       since_idle <= since_idle_next;
       waiting <= waiting_next;
       window_open <= 10'(outstanding + 10'(waiting_next)) < WINDOW;
-      replay_started <= beat1_edge && nak_new;
+      replay_started <= beat1_edge && replay_start;
     end
   end
 

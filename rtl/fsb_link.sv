@@ -545,6 +545,7 @@ module fsb_link (
     .fab_rx_e_ready        (fab_rx_e_ready),
     .fab_rx_e_cmd          (fab_rx_e_cmd),
     .rx_enable             (rx_enable),
+    .tx_up                 (tx_up),
     .pool                  (pool),
     .peer_ack              (peer_ack),
     .local_ack             (local_ack),

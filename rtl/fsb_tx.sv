@@ -88,6 +88,8 @@ module fsb_tx (
   logic [7:0]   header_echo;
   logic         beat1_edge;
   logic         clear;
+  logic         next_up;
+  logic         pending;
   logic         header_load;
   logic         crc_load;
   logic         send_header;
@@ -124,6 +126,7 @@ module fsb_tx (
     .link_clk     (link_clk),
     .link_reset_n (link_reset_n),
     .clear        (clear),
+    .next_up      (next_up),
     .peer_credit  (peer_credit),
     .take         (take),
     .credit_ok    (credit_ok)
@@ -150,6 +153,7 @@ module fsb_tx (
     .link_clk          (link_clk),
     .link_reset_n      (link_reset_n),
     .clear             (clear),
+    .next_up           (next_up),
     .beat1_edge        (beat1_edge),
     .peer_ack          (peer_ack),
     .peer_nak          (peer_nak),
@@ -164,6 +168,7 @@ module fsb_tx (
     .plan_next_payload (plan_next_payload),
     .header_seq        (header_seq),
     .header_echo       (header_echo),
+    .pending           (pending),
     .replay_started    (replay_started)
   );
 
@@ -177,6 +182,7 @@ module fsb_tx (
     .slot2_select (slot2_select),
     .data_select  (data_select),
     .header_load  (header_load),
+    .hold         (!next_up),
     .payload      (plan_next_payload),
     .seq          (header_seq),
     .echo         (header_echo),
@@ -204,12 +210,14 @@ module fsb_tx (
     .train_finish           (train_finish),
     .train_status           (train_status),
     .tx_up                  (tx_up),
+    .next_up                (next_up),
     .plan_idle              (plan_idle),
     .plan_payload           (plan_payload),
     .plan_replay            (plan_replay),
     .plan_index             (plan_index),
     .plan_next_idle         (plan_next_idle),
     .plan_next_payload      (plan_next_payload),
+    .pending                (pending),
     .beat1_edge             (beat1_edge),
     .clear                  (clear),
     .header_load            (header_load),

@@ -4,6 +4,7 @@ module fsb_tx_credit (
   input  logic        link_reset_n,
 
   input  logic        clear,
+  input  logic        next_up,
   input  logic [39:0] peer_credit,
   input  logic [4:0]  take,
   output logic [4:0]  credit_ok
@@ -17,7 +18,9 @@ module fsb_tx_credit (
 
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_class
     // A return is taken only when it advances the record, as every
-    // cumulative counter is, so a stale value never counts.
+    // cumulative counter is, so a stale value never counts. None is taken
+    // while the launch stops for training, since the receiver may already
+    // have cleared the record.
     assign gain[class_index] = peer_credit[8*class_index +: 8] - returned[class_index];
     assign credit_ok[class_index] = returned[class_index] != sent[class_index];
 
@@ -26,7 +29,7 @@ module fsb_tx_credit (
         returned[class_index] <= '0;
         sent[class_index] <= '0;
       end else begin
-        if (gain[class_index] != 8'd0 && !gain[class_index][7]) begin
+        if (next_up && gain[class_index] != 8'd0 && !gain[class_index][7]) begin
           returned[class_index] <= peer_credit[8*class_index +: 8];
         end
         if (take[class_index]) begin

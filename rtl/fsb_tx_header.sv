@@ -3,6 +3,9 @@
 // and build the whole header in the cycle before each launch, so a flit that
 // waits out a replay still leaves with a current acknowledge, NAK, echo and
 // credits. Idle flits get empty slots and, as seq, the next number to be sent.
+// While the launch stops for training, the flits still sent repeat the
+// acknowledge, NAK and credits of the header before, because our receiver may
+// have cleared its counters by then.
 
 module fsb_tx_header (
   input  logic        link_clk,
@@ -16,6 +19,7 @@ module fsb_tx_header (
   input  logic [1:0]  data_select,
 
   input  logic        header_load,
+  input  logic        hold,
   input  logic        payload,
   input  logic [9:0]  seq,
   input  logic [7:0]  echo,
@@ -38,6 +42,7 @@ module fsb_tx_header (
   logic [2:0]  owner_slot;
 
   logic [87:0] word;
+  logic [87:0] last_word;
   logic [95:0] header_next;
   logic        header_clk;
 
@@ -60,14 +65,19 @@ module fsb_tx_header (
     end
   end
 
+  // Word H of the header last built, read back from its slices
+  for (genvar quad = 0; quad < QUADS; quad++) begin : g_last
+    assign last_word[SLICE_BITS*quad +: SLICE_BITS] = header[12*quad+1 +: SLICE_BITS];
+  end
+
   // Header word H
   always_comb begin
     word = '0;
     word[9:0] = seq;
-    word[19:10] = local_ack;
-    word[27:20] = local_nak;
+    word[19:10] = hold ? last_word[19:10] : local_ack;
+    word[27:20] = hold ? last_word[27:20] : local_nak;
     word[35:28] = echo;
-    word[75:36] = local_credit;
+    word[75:36] = hold ? last_word[75:36] : local_credit;
     if (payload) begin
       word[78:76] = slot0_class;
       word[81:79] = slot1_class;

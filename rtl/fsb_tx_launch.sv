@@ -3,7 +3,9 @@
 // the quad transmit registers, so training periods and flits share one phase:
 // beat 0 always goes out at an even position. We send training periods until
 // train_finish, then the rest of the period, one end period and flits, which
-// follow the plan made at the beat-1 edge before each flit.
+// follow the plan made at the beat-1 edge before each flit. On the way back
+// to training we stop committing new flits but send the rest of a replay and
+// the packed flit, each whole, and the training words resume after a beat 1.
 
 module fsb_tx_launch (
   input  logic       link_clk,
@@ -13,6 +15,7 @@ module fsb_tx_launch (
   input  logic       train_finish,
   input  logic [1:0] train_status,
   output logic       tx_up,
+  output logic       next_up,
 
   // Plan of the next flit, made at beat-1 edges
   input  logic       plan_idle,
@@ -21,6 +24,7 @@ module fsb_tx_launch (
   input  logic [7:0] plan_index,
   input  logic       plan_next_idle,
   input  logic       plan_next_payload,
+  input  logic       pending,
 
   output logic       beat1_edge,
   output logic       clear,
@@ -49,7 +53,8 @@ module fsb_tx_launch (
   typedef enum logic [1:0] {
     TRAIN,
     END_PERIOD,
-    UP
+    UP,
+    STOP
   } mode_t;
 
   mode_t      mode;
@@ -57,11 +62,18 @@ module fsb_tx_launch (
   logic [4:0] word;
   logic       send_last;
   logic       leave;
+  logic       stop;
+  logic       drop;
   logic       flit;
-  logic       next_up;
+  logic       next_flit;
 
-  // Mode; a drop of train_finish, or a new rise of train_send, ends the flits at once
+  // Mode; a drop of train_finish, or a new rise of train_send, ends the flits.
+  // STOP keeps that decision until a beat-1 edge with no flit pending, so that
+  // a replay is not cut short and the packed flit, whose messages have
+  // already left their ingress registers, still goes out.
   assign leave = !train_finish || (train_send && !send_last);
+  assign stop = mode == STOP || (mode == UP && leave);
+  assign drop = stop && beat1_edge && !pending;
 
   always_comb begin
     mode_next = mode;
@@ -78,20 +90,30 @@ module fsb_tx_launch (
           mode_next = leave ? TRAIN : UP;
         end
       end
-      default: begin
+      UP: begin
         if (leave) begin
+          mode_next = drop ? TRAIN : STOP;
+        end
+      end
+      default: begin
+        if (drop) begin
           mode_next = TRAIN;
         end
       end
     endcase
   end
 
-  assign flit = mode == UP && !leave;
-  assign next_up = mode_next == UP;
+  assign flit = mode == UP || mode == STOP;
+  assign next_flit = mode_next == UP || mode_next == STOP;
+
+  // The same as mode_next == UP, but taken from registers alone, so that the
+  // pending flag stays off the paths of commits, NAKs, acknowledges and credit
+  // returns
+  assign next_up = !leave && (mode == UP || (mode == END_PERIOD && word == 5'd31));
   assign beat1_edge = word[0];
-  assign clear = !next_up;
+  assign clear = !next_flit;
   assign header_load = beat1_edge && mode != TRAIN;
-  assign crc_load = !beat1_edge && mode == UP;
+  assign crc_load = !beat1_edge && flit;
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
@@ -103,7 +125,7 @@ module fsb_tx_launch (
       mode <= mode_next;
       word <= word + 5'd1;
       send_last <= train_send;
-      tx_up <= flit;
+      tx_up <= mode == UP && !leave;
     end
   end
 
@@ -140,10 +162,10 @@ module fsb_tx_launch (
       send_beat0 <= 1'b0;
       send_beat1 <= 1'b0;
     end else begin
-      send_header <= next_up && beat1_edge && (plan_next_idle || plan_next_payload);
-      send_crc <= next_up && !beat1_edge && (plan_idle || plan_payload);
-      send_beat0 <= next_up && beat1_edge && plan_next_payload;
-      send_beat1 <= next_up && !beat1_edge && plan_payload;
+      send_header <= next_flit && beat1_edge && (plan_next_idle || plan_next_payload);
+      send_crc <= next_flit && !beat1_edge && (plan_idle || plan_payload);
+      send_beat0 <= next_flit && beat1_edge && plan_next_payload;
+      send_beat1 <= next_flit && !beat1_edge && plan_payload;
     end
   end
 
@@ -160,6 +182,11 @@ module fsb_tx_launch (
   // Store and replay share each quad's single-port macros
   store_replay_apart: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
     !(quad_tx_store && quad_tx_replay));
+
+  // A flit is never cut: its beat 1 follows its beat 0 with the same flags
+  beat1_follows: assert property (@(posedge link_clk) disable iff (!link_reset_n || !reset_seen)
+    (quad_tx_valid || quad_tx_payload) && !quad_tx_beat
+    |=> $stable({quad_tx_valid, quad_tx_payload, quad_tx_store, quad_tx_replay}) && quad_tx_beat && !quad_tx_train);
 `endif
 
 endmodule

@@ -4,13 +4,16 @@
 // sequence number only now. A NAK that advances our echo starts a replay
 // after the flit already planned, from the oldest flit that its own header
 // leaves unacknowledged; the packed flit and new commits wait until the
-// replay is over.
+// replay is over. While the launch stops for training we commit nothing and
+// take no NAK or acknowledge, but a running replay goes on to its end and the
+// packed flit still follows it.
 
 module fsb_tx_replay (
   input  logic       link_clk,
   input  logic       link_reset_n,
 
   input  logic       clear,
+  input  logic       next_up,
   input  logic       beat1_edge,
   input  logic [9:0] peer_ack,
   input  logic [7:0] peer_nak,
@@ -27,6 +30,7 @@ module fsb_tx_replay (
   output logic       plan_next_payload,
   output logic [9:0] header_seq,
   output logic [7:0] header_echo,
+  output logic       pending,
   output logic       replay_started
 );
 
@@ -62,14 +66,15 @@ module fsb_tx_replay (
   logic       waiting_next;
 
   // Acknowledge: taken when it advances the oldest flit and stays within
-  // what has been sent
+  // what has been sent. Neither it nor a NAK is taken once the launch stops
+  // for training, since the receiver may already have cleared its records.
   assign outstanding = next_seq - oldest;
   assign ack_step = peer_ack - oldest;
-  assign ack_new = ack_step != 10'd0 && !ack_step[9] && ack_step <= outstanding;
+  assign ack_new = next_up && ack_step != 10'd0 && !ack_step[9] && ack_step <= outstanding;
 
   // NAK: a count that advances our echo starts or restarts a replay
   assign nak_step = peer_nak - echo;
-  assign nak_new = !clear && nak_step != 8'd0 && !nak_step[7];
+  assign nak_new = next_up && nak_step != 8'd0 && !nak_step[7];
 
   // A replay starts from the oldest flit after this cycle's acknowledge, and
   // not at all when that acknowledge frees every stored flit
@@ -126,13 +131,17 @@ module fsb_tx_replay (
   end
 
   assign header_echo = nak_new ? peer_nak : echo;
+
+  // Flits still to send when stopping, read from registers alone: no
+  // acknowledge is taken then, so the replay goes on from replay_seq
+  assign pending = waiting || (replay_active && replay_seq != next_seq);
   assign keep_open = nak_new || replay_continues;
 
   // Commit a new flit only when it can follow the one planned now. The
   // window check is registered a cycle early to keep the subtraction off the
   // arbiter's path; a late acknowledge only makes it cautious.
   assign allow = beat1_edge
-              && !clear
+              && next_up
               && !replay_start
               && !replay_continues
               && window_open;

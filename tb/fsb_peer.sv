@@ -42,6 +42,12 @@ package fsb_peer_pkg;
     bit fresh;
   } header_record_t;
 
+  // One of our headers that the far end takes its acknowledge from, and the cycle in which it does
+  typedef struct {
+    int unsigned ack;
+    int unsigned accepted;
+  } ack_sent_t;
+
   class fsb_peer;
     string name;
     int unsigned cycle;
@@ -261,6 +267,7 @@ package fsb_peer_pkg;
       logic [511:0] word;
       cycle = now;
       receive(word_in);
+      release_kept_counters();
       deliver();
       word = transmit();
       return lanes_out(word);
@@ -540,6 +547,7 @@ package fsb_peer_pkg;
       rx_beat = 0;
       original = flit_from_beats(beat0_word, aligned);
       far_replay_started = 0;
+      judge_far_flit(original);
       check_far_flit(original);
       seen = original;
       if (far_replay_started && rx_fault_replay_first > 0) begin
@@ -1021,6 +1029,7 @@ package fsb_peer_pkg;
           stale_lag_hits++;
       end
 
+      note_header(f, corrupted);
       begin
         int events;
         far_rx = receiver_step(far_rx, f, events);
@@ -1183,6 +1192,146 @@ package fsb_peer_pkg;
         pins[16 * l +: 16] = out_history[l][HISTORY_BITS - 16 - skew[l] +: 16];
       end
       return pins;
+    endfunction
+
+    // Replays of the far end, judged against the acknowledges it has taken from our headers. Only the
+    // nak_replay run turns this on.
+    bit judge_replays;
+    ack_sent_t acks_pending[$];
+    int unsigned ack_in_force;
+    bit ack_in_force_valid;
+    int unsigned last_fresh_ack;
+    int unsigned nak_seen_far;
+    int unsigned judged_rx_up;
+    int unsigned judged_tx_up;
+
+    // Our latest header with a NAK count new to the far end
+    bit nak_header_valid;
+    int unsigned nak_header_accepted;
+    int unsigned nak_header_ack;
+    bit nak_header_jump;
+
+    // Replay starts of the far end
+    int far_replay_starts;
+    int unsigned far_replay_start_seq;
+    int starts_with_ack;
+    int restarts_with_ack;
+    int all_acked_naks;
+    logic [7:0] first_far_echo;
+
+    // Receiver counters kept through our retrain
+    bit counters_kept;
+    int kept_flits;
+
+    function void refresh_judge_session();
+      if (judged_rx_up == rx_up_cycle && judged_tx_up == tx_up_cycle)
+        return;
+      judged_rx_up = rx_up_cycle;
+      judged_tx_up = tx_up_cycle;
+      acks_pending.delete();
+      ack_in_force_valid = 0;
+      last_fresh_ack = 0;
+      nak_seen_far = 0;
+      nak_header_valid = 0;
+    endfunction
+
+    // Freshness as the far receiver judges it, from our copy of its NAK count before this flit
+    function void note_header(flit_t f, bit corrupted);
+      header_t h;
+      bit fresh;
+      int unsigned accepted;
+      if (counters_kept && tx_state == TX_UP)
+        kept_flits++;
+      if (!judge_replays || corrupted || !up())
+        return;
+      refresh_judge_session();
+      h = header_unpack(f.hdr);
+      fresh = !h.payload || h.echo == far_rx.nak_count;
+      accepted = last_word_cycle(cycle + 2) + FRONT_CYCLES + NAK_ACCEPT_CYCLES;
+      if (advances(h.nak, nak_seen_far, 8)) begin
+        nak_seen_far = h.nak;
+        nak_header_valid = 1;
+        nak_header_accepted = accepted;
+        nak_header_jump = fresh && advances(h.ack, last_fresh_ack, 10);
+        nak_header_ack = nak_header_jump ? h.ack : last_fresh_ack;
+        if (nak_header_jump && nak_header_ack == far_next_new && !far_replaying)
+          all_acked_naks++;
+      end
+      if (fresh && advances(h.ack, last_fresh_ack, 10)) begin
+        ack_sent_t record;
+        last_fresh_ack = h.ack;
+        record.ack = h.ack;
+        record.accepted = accepted;
+        acks_pending.push_back(record);
+      end
+    endfunction
+
+    // A replayed flit must still be stored at the far end. An acknowledge frees flits within the replay
+    // latency bound of its header's acceptance, and the first flit of a replay that answers our NAK
+    // takes the acknowledge of the NAK's own header into account.
+    function void judge_far_flit(flit_t f);
+      header_t h;
+      bit start;
+      int unsigned behind;
+      if (!judge_replays || !crc_ok(f))
+        return;
+      h = header_unpack(f.hdr);
+      if (first_far_flit)
+        first_far_echo = h.echo;
+      if (!up() || !h.payload || far_resync)
+        return;
+      refresh_judge_session();
+      if (h.seq == far_next_new && (!far_replaying || far_skip(h.seq)))
+        return;
+      behind = mod_distance(far_next_new, h.seq, 10);
+      if (behind == 0 || behind > MAX_OUTSTANDING)
+        return;
+      start = !(far_replaying && far_skip(h.seq));
+
+      while (acks_pending.size() > 0
+             && acks_pending[0].accepted + BIT_ZERO_CYCLES + REPLAY_LATENCY_BOUND < beat0_cycle) begin
+        ack_in_force = acks_pending[0].ack;
+        ack_in_force_valid = 1;
+        void'(acks_pending.pop_front());
+      end
+      if (ack_in_force_valid && advances(ack_in_force, h.seq, 10))
+        fail($sformatf("far end resends flit %0d, freed by our acknowledge %0d more than %0d cycles earlier", h.seq,
+                       ack_in_force, BIT_ZERO_CYCLES + REPLAY_LATENCY_BOUND));
+      if (!start)
+        return;
+
+      far_replay_starts++;
+      far_replay_start_seq = h.seq;
+      if (!nak_header_valid || beat0_cycle <= nak_header_accepted
+          || beat0_cycle > nak_header_accepted + BIT_ZERO_CYCLES + REPLAY_LATENCY_BOUND)
+        return;
+      if (nak_header_jump && far_replaying)
+        restarts_with_ack++;
+      else if (nak_header_jump)
+        starts_with_ack++;
+      if (advances(nak_header_ack, h.seq, 10))
+        fail($sformatf("far end %0s its replay at flit %0d for our NAK %0d, whose header acknowledges up to %0d",
+                       far_replaying ? "restarts" : "starts", h.seq, nak_seen_far, nak_header_ack));
+    endfunction
+
+    // A receiver need only clear its counters when it is up. Ours keep theirs through our own retrain
+    // until the far end marker arrives, and our first idle flits carry them.
+    function void retrain_keeping_counters();
+      receiver_t kept;
+      int unsigned kept_credit[CLASSES];
+      kept = rx;
+      kept_credit = credit_return;
+      request_retrain();
+      rx = kept;
+      credit_return = kept_credit;
+      counters_kept = 1;
+    endfunction
+
+    function void release_kept_counters();
+      if (counters_kept && (end_seen || rx_state == RX_UP)) begin
+        clear_rx_link();
+        counters_kept = 0;
+      end
     endfunction
 
   endclass

@@ -1298,6 +1298,286 @@ task automatic run_test(string name);
     "apb": test_apb();
     "detection": test_detection();
     "full_stripe": test_full_stripe();
+    "nak_replay": test_nak_replay();
     default: fail($sformatf("unknown test %s", name));
   endcase
+endtask
+
+// Peer retrain that keeps its receiver counters until the DUT's end marker. The peer's end period
+// comes first, and we start the retrain at a word of the DUT's period (offset) that makes the DUT run
+// a whole period of its own before its end period. Its receiver then decodes the old counters in
+// several idle flits while its transmitter still trains.
+task automatic retrain_keeping_counters(int offset);
+  int unsigned kept_nak;
+  int kept_flits;
+  while ((cycle - dut_marker_cycle) % TRAIN_PERIOD != offset)
+    @(posedge link_clk);
+  kept_nak = peer.rx.nak_count;
+  kept_flits = peer.kept_flits;
+  peer.allow_far_retrain = 1;
+  peer.hide_ready = 1;
+  peer.retrain_keeping_counters();
+  wait_cycles(30);
+  wait_up(3000);
+  peer.hide_ready = 0;
+  peer.allow_far_retrain = 0;
+  $display("peer sends %0d flits with its kept counters before the DUT's end marker", peer.kept_flits - kept_flits);
+  if (peer.kept_flits - kept_flits < 2)
+    fail($sformatf("peer sends %0d flits with its kept counters before the DUT's end marker",
+                   peer.kept_flits - kept_flits));
+  if (peer.first_far_echo !== 8'd0)
+    fail($sformatf("first DUT flit after training carries echo %0d, the peer kept NAK count %0d through it",
+                   peer.first_far_echo, kept_nak));
+endtask
+
+task automatic retrain(int offset);
+  while ((cycle - dut_marker_cycle) % TRAIN_PERIOD != offset)
+    @(posedge link_clk);
+  peer.allow_far_retrain = 1;
+  peer.request_retrain();
+  wait_cycles(30);
+  wait_up(3000);
+  peer.allow_far_retrain = 0;
+endtask
+
+// Quiet link, retrain losses aside
+function automatic bit settled();
+  if (peer.outstanding() != 0 || peer.far_next_new != peer.rx.expected)
+    return 0;
+  for (int c = 0; c < CLASSES; c++)
+    if (source_busy[c] || peer.ingress[c].size() != 0
+        || expect_at_dut[c].size() != older_entries(expect_at_dut[c], current_epoch())
+        || expect_at_peer[c].size() != lost_entries(expect_at_peer[c]))
+      return 0;
+  return 1;
+endfunction
+
+task automatic wait_settled(int limit);
+  int start_cycle;
+  start_cycle = cycle;
+  while (cycle - start_cycle < limit && !settled())
+    @(posedge link_clk);
+  wait_cycles(20);
+endtask
+
+task automatic send_budget(int c, int messages);
+  int start_cycle;
+  source_mode[c] = 3;
+  source_budget[c] = messages;
+  start_cycle = cycle;
+  while (source_budget[c] != 0 && cycle - start_cycle < 400)
+    @(posedge link_clk);
+  wait_settled(400);
+endtask
+
+task automatic wait_peer_replaying(int limit);
+  int start_cycle;
+  start_cycle = cycle;
+  while (!peer.replaying && cycle - start_cycle < limit)
+    @(posedge link_clk);
+endtask
+
+// Kept credit return and acknowledge
+task automatic kept_credit_and_acknowledge(int unsigned kept_ack, int unsigned kept_credit);
+  int unsigned nak_flit;
+  int starts_before;
+  int naks_before;
+  int start_cycle;
+
+  // B stalled at the peer, A and B offered, a flit below the kept acknowledge failing
+  peer.sink_ready[1] = 0;
+  source_mode[0] = 1;
+  source_mode[1] = 1;
+  start_cycle = cycle;
+  while (peer.far_next_new + 4 < kept_ack && cycle - start_cycle < 200)
+    @(posedge link_clk);
+  naks_before = peer.naks_issued;
+  starts_before = peer.far_replay_starts;
+  peer.rx_fault_payload = 1;
+  while (peer.naks_issued == naks_before && cycle - start_cycle < 300)
+    @(posedge link_clk);
+  nak_flit = peer.rx.expected;
+  wait_cycles(100);
+  if (peer.naks_issued == naks_before)
+    fail("no NAK from the peer after training");
+  else if (peer.far_replay_starts == starts_before)
+    fail($sformatf("DUT never replays after training for a NAK at flit %0d", nak_flit));
+  else if (peer.far_replay_start_seq != nak_flit)
+    fail($sformatf("DUT replays from flit %0d after training for a NAK at flit %0d, the peer kept acknowledge %0d",
+                   peer.far_replay_start_seq, nak_flit, kept_ack));
+  if (peer.pending[1].size() != peer.pool[1])
+    fail($sformatf("peer holds %0d class B messages from the DUT after training with a pool of %0d, it kept a credit return of %0d",
+                   peer.pending[1].size(), peer.pool[1], kept_credit));
+  set_sources(0, 0);
+  peer.sink_ready[1] = 1;
+  wait_settled(600);
+endtask
+
+// Replay counter
+task automatic replays_counted();
+  logic [31:0] replays;
+  logic [31:0] data;
+  int naks_before;
+  int starts_before;
+  apb_read(REG_REPLAYS, replays);
+  naks_before = peer.naks_issued;
+  starts_before = peer.far_replay_starts;
+  for (int i = 0; i < 3; i++) begin
+    peer.rx_fault_idle = 1;
+    wait_cycles(60);
+  end
+  if (peer.naks_issued - naks_before != 3)
+    fail($sformatf("%0d NAKs from the peer for three failing idle flits", peer.naks_issued - naks_before));
+  if (peer.far_replay_starts != starts_before)
+    fail("DUT replays with nothing unacknowledged");
+  apb_read(REG_REPLAYS, data);
+  if (data != replays)
+    fail($sformatf("REPLAYS reads %0d after three NAKs with nothing to replay, %0d before them", data, replays));
+
+  // One failing payload flit
+  peer.rx_fault_payload = 1;
+  send_budget(1, 1);
+  if (peer.far_replay_starts != starts_before + 1)
+    fail($sformatf("%0d replays seen for one failing payload flit", peer.far_replay_starts - starts_before));
+  apb_read(REG_REPLAYS, data);
+  if (data != replays + 1)
+    fail($sformatf("REPLAYS reads %0d after one replay, %0d before it", data, replays));
+endtask
+
+// NAK and acknowledge in one header. A peer flit fails, so the peer's headers stay stale until its
+// replay ends while the DUT's flits keep arriving. A DUT flit that fails during that replay gives a NAK
+// that first shows in the peer's first fresh header, with an acknowledge well ahead of the DUT's.
+task automatic nak_with_acknowledge(bit read_replays);
+  logic [31:0] replays;
+  logic [31:0] data;
+  int reached;
+  int starts_before;
+
+  // Traffic both ways
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  wait_cycles(60);
+  reached = peer.starts_with_ack;
+  peer.tx_fault_payload = 1;
+  wait_peer_replaying(200);
+  peer.rx_fault_payload = 1;
+  wait_cycles(90);
+  if (peer.starts_with_ack == reached)
+    fail("no replay of the DUT answered a NAK whose header also acknowledged flits");
+
+  // Every DUT flit acknowledged in that header
+  set_sources(0, 0);
+  wait_cycles(80);
+  if (read_replays)
+    apb_read(REG_REPLAYS, replays);
+  reached = peer.all_acked_naks;
+  starts_before = peer.far_replay_starts;
+  for (int c = 0; c < CLASSES; c++) begin
+    source_mode[c] = 3;
+    source_budget[c] = 2;
+  end
+  peer.tx_fault_payload = 1;
+  wait_peer_replaying(200);
+  peer.rx_fault_idle = 1;
+  wait_cycles(90);
+  if (peer.all_acked_naks == reached)
+    fail("no NAK of the peer whose header acknowledged every DUT flit");
+  if (peer.far_replay_starts != starts_before)
+    fail($sformatf("DUT replays from flit %0d for a NAK whose header acknowledged every flit",
+                   peer.far_replay_start_seq));
+  if (read_replays) begin
+    apb_read(REG_REPLAYS, data);
+    if (data != replays)
+      fail($sformatf("REPLAYS reads %0d after a NAK that started no replay, %0d before it", data, replays));
+  end
+endtask
+
+// Restart with an acknowledge in the NAK's header. The DUT sends class A alone, and the first flit and
+// the idle flit of three replays in a row fail, so that the last replay grows to about 40 flits. A
+// peer flit that fails as it starts makes the DUT NAK, which the peer only learns from that replay's
+// idle flit. The peer then replays with stale headers and NAKs the next replayed flit, so its first
+// fresh header brings the NAK with a new acknowledge while the DUT is still replaying.
+task automatic restart_with_acknowledge();
+  int reached;
+  int starts;
+  int start_cycle;
+  set_sources(0, 0);
+  source_mode[0] = 1;
+  set_peer_sources(1, 50);
+  wait_cycles(40);
+  reached = peer.restarts_with_ack;
+  peer.rx_fault_replay_first = 3;
+  peer.rx_fault_payload = 1;
+  start_cycle = cycle;
+  for (int k = 0; k <= 3; k++) begin
+    starts = peer.far_replay_starts;
+    while (peer.far_replay_starts == starts && cycle - start_cycle < 600)
+      @(posedge link_clk);
+    peer.rx_fault_idle = k < 3;
+  end
+  wait_cycles(2);
+  peer.tx_fault_payload = 1;
+  wait_cycles(20);
+  while (!(peer.replaying && peer.rx.answered) && cycle - start_cycle < 800)
+    @(posedge link_clk);
+  peer.rx_fault_payload = 1;
+  wait_cycles(90);
+  if (peer.restarts_with_ack == reached)
+    fail("no restart of a DUT replay for a NAK whose header also acknowledged flits");
+  set_sources(0, 0);
+  set_peer_sources(0, 0);
+  wait_settled(600);
+endtask
+
+// Replays and NAKs: the peer's counters across a retrain, the replay counter, and a NAK with an
+// acknowledge in one header. The peer's retrains start at words 20 and 21 of the DUT's training period,
+// which puts the peer's flits in each of the two phases against the DUT's own.
+task automatic test_nak_replay();
+  int unsigned kept_ack;
+  int unsigned kept_credit;
+  int retrains_before;
+  int naks_before;
+  int starts_before;
+  peer.pool = '{101, 6, 6, 6, 6};
+  bring_up();
+  peer.judge_replays = 1;
+
+  // Peer counters away from zero
+  send_budget(1, 12);
+  kept_ack = peer.rx.expected;
+  kept_credit = peer.credit_return[1];
+  $display("peer keeps acknowledge %0d and class B credit return %0d through its retrain", kept_ack, kept_credit);
+  if (kept_ack < 8 || peer.rx.nak_count != 0 || kept_credit <= peer.pool[1])
+    fail($sformatf("peer counters before the retrain: acknowledge %0d, NAK %0d, class B credit return %0d",
+                   kept_ack, peer.rx.nak_count, kept_credit));
+  retrain_keeping_counters(20);
+  retrains_before = peer.retrains;
+  kept_credit_and_acknowledge(kept_ack, kept_credit);
+
+  // Same phase again after a failure
+  if (peer.retrains != retrains_before || peer.rx.discarding)
+    retrain(20);
+  replays_counted();
+  nak_with_acknowledge(1);
+  restart_with_acknowledge();
+
+  // Kept NAK count, other phase
+  if (peer.rx.nak_count == 0)
+    fail("peer NAK count is 0 before the retrain");
+  retrain_keeping_counters(21);
+  retrains_before = peer.retrains;
+  naks_before = peer.naks_issued;
+  starts_before = peer.far_replay_starts;
+  peer.rx_fault_payload = 1;
+  send_budget(1, 1);
+  if (peer.naks_issued == naks_before)
+    fail("no NAK from the peer after training");
+  else if (peer.far_replay_starts == starts_before || peer.rx.discarding)
+    fail($sformatf("DUT never answers the peer's NAK %0d after training (%0d flits sent)", peer.rx.nak_count,
+                   peer.far_next_new));
+  if (peer.retrains != retrains_before || peer.rx.discarding)
+    retrain(21);
+  nak_with_acknowledge(0);
+  restart_with_acknowledge();
+  drain(2000);
 endtask

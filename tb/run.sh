@@ -24,6 +24,7 @@ runs=(
   "+test=detection"
   "+test=full_stripe"
   "+test=idle_after_traffic"
+  "+test=nak_replay"
 )
 
 out=build/tb

@@ -130,7 +130,8 @@
       "+test=resets",
       "+test=apb",
       "+test=detection",
-      "+test=full_stripe"
+      "+test=full_stripe",
+      "+test=retrain_races"
     ],
     "timescale": "1ns/1ps"
   },

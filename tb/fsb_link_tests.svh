@@ -233,6 +233,7 @@ task automatic test_errors();
 
   // Eight NAKs from the peer in one discard state: the peer retrains while the DUT replays
   retrains_before = peer.retrains;
+  peer.verbose = 1;
   peer.rx_fault_payload = 1;
   peer.rx_fault_replay_first = RETRAIN_NAKS - 1;
   wait_cycles(600);
@@ -1298,6 +1299,527 @@ task automatic run_test(string name);
     "apb": test_apb();
     "detection": test_detection();
     "full_stripe": test_full_stripe();
+    "retrain_races": test_retrain_races();
     default: fail($sformatf("unknown test %s", name));
   endcase
+endtask
+
+
+
+// Retrains with messages waiting in the DUT, and APB accesses racing a link reset
+
+// The peer's pools for messages that wait long for credit, and how often its fab_rx is then ready
+localparam int SLOW_POOLS [CLASSES] = '{1, 2, 3, 1, 2};
+localparam int SLOW_RETURN_PCT = 15;
+// The peer's fab_rx held off until every class has waited well past PACK_CYCLES for credit
+localparam int CREDIT_STALL_CYCLES = 30;
+// First replayed flits that the peer fails, fewer than would retrain it
+localparam int REPLAY_FAULTS = 3;
+// Link reset starts after a raced access is issued, every 7 ns across a read, which meets seven of
+// the ten 1 ns phases of apb_clk. Pool writes are raced at the fourth and sixth start, where the link
+// side has answered a read and the APB side has not yet taken the answer.
+localparam real RACE_FIRST_NS = 4.5;
+localparam real RACE_STEP_NS = 7.0;
+localparam int RACE_POINTS = 7;
+localparam int RACE_WRITE_POINTS [2] = '{3, 5};
+// POOL_A before a raced read. A write of 45 to POOL_A is accepted only with POOL_B lowered to 5, and
+// one of 20 is refused only with POOL_A at 5 and POOL_B at 45.
+localparam logic [31:0] RACE_POOL = 32'd18;
+localparam logic [31:0] RACE_WRITE_TAKEN = 32'd45;
+localparam logic [31:0] RACE_POOL_B_LOW = 32'd5;
+localparam logic [31:0] RACE_WRITE_REFUSED = 32'd20;
+localparam logic [31:0] RACE_POOL_A_LOW = 32'd5;
+localparam logic [31:0] RACE_POOL_B_HIGH = 32'd45;
+
+typedef struct {
+  message_t message;
+  int unsigned taken;
+  bit owed;
+  bit may_lose;
+  int unsigned start;
+} waiting_t;
+
+// Watch of fab_tx and phy_tx_data
+bit watch_on = 0;
+bit watch_framing = 0;
+int watch_countdown = 0;
+bit watch_beat = 0;
+logic [511:0] watch_beat0 = '0;
+int unsigned watch_beat0_cycle = 0;
+int unsigned watch_next_seq = 0;
+bit watch_fresh_seen = 0;
+header_t watch_fresh;
+int unsigned watch_first_payload = 0;
+bit watch_replayed = 0;
+int unsigned watch_starts [$];
+int watch_owed = 0;
+int watch_owed_sent = 0;
+int watch_owed_age_max = 0;
+int watch_cuts = 0;
+fsb_fifo #(waiting_t) watch_waiting [CLASSES];
+
+// Slow credit returns: the peer's fab_rx ready drawn every cycle
+int slow_return_pct = 0;
+
+always @(posedge link_clk) begin
+  if (slow_return_pct > 0)
+    for (int c = 0; c < CLASSES; c++)
+      peer.sink_ready[c] = $urandom_range(1, 100) <= slow_return_pct;
+  if (watch_on)
+    watch_step();
+end
+
+// Classes of a flit, for messages
+function automatic string flit_classes(header_t h);
+  string text;
+  text = "";
+  for (int s = 0; s < 3; s++)
+    if (h.slot[s] != 0 && h.slot[s] <= CLASSES)
+      text = {text, text == "" ? "classes " : " ", class_name(h.slot[s] - 1)};
+  if (h.owner != 0 && h.slot[h.owner - 1] != 0 && h.slot[h.owner - 1] <= CLASSES)
+    text = {text, ", ", class_name(h.slot[h.owner - 1] - 1), " with data"};
+  return text;
+endfunction
+
+// Messages taken, then the DUT's flits
+function automatic void watch_step();
+  logic [511:0] word;
+  flit_t f;
+  for (int c = 0; c < CLASSES; c++)
+    if (tx_valid[c] === 1'b1 && tx_ready[c] === 1'b1) begin
+      waiting_t w;
+      w.message.cmd = tx_cmd[c];
+      w.message.has_data = class_has_data_port(c) ? tx_has_data[c] : 1'b0;
+      w.message.data = tx_data[c];
+      w.taken = cycle;
+      w.owed = 0;
+      w.may_lose = 0;
+      w.start = 0;
+      watch_waiting[c].push(w);
+    end
+
+  // Flits start 32 words after the end marker
+  word = phy_tx_data;
+  if (!watch_framing) begin
+    if (watch_countdown > 0) begin
+      watch_countdown--;
+      if (watch_countdown == 0) begin
+        watch_framing = 1;
+        watch_beat = 0;
+        watch_next_seq = 0;
+        watch_fresh_seen = 0;
+      end
+    end else if (word === {LANES{END_MARKER}})
+      watch_countdown = TRAIN_PERIOD - 1;
+    return;
+  end
+  if (!watch_beat) begin
+    watch_beat0 = word;
+    watch_beat0_cycle = cycle;
+    watch_beat = 1;
+    return;
+  end
+  watch_beat = 0;
+  f = flit_from_beats(watch_beat0, word);
+  if (crc_ok(f))
+    watch_flit(f);
+  else begin
+    watch_framing = 0;
+    watch_training(f, word);
+  end
+endfunction
+
+// The first word after the last whole flit must be a training word. Unsent messages taken 12 or more
+// cycles before it are owed after link-up.
+function automatic void watch_training(flit_t f, logic [511:0] beat1);
+  int unsigned start;
+  string after;
+  start = watch_beat0_cycle;
+  watch_starts.push_back(start);
+  after = training_word(beat1) ? "a training word" : $sformatf("%h", beat1[15:0]);
+  if (!training_word(watch_beat0)) begin
+    header_t h;
+    h = header_unpack(f.hdr);
+    watch_cuts++;
+    if (type_copies(f.hdr) == 8'hFF)
+      fail($sformatf("payload flit %0d (%s) leaves with beat 0 only at cycle %0d, and cycle %0d carries %s: the word after the last whole flit is not a training word",
+                     h.seq, flit_classes(h), start, cycle, after));
+    else if (type_copies(f.hdr) == 8'h00)
+      fail($sformatf("idle flit leaves with beat 0 only at cycle %0d, and cycle %0d carries %s: the word after the last whole flit is not a training word",
+                     start, cycle, after));
+    else
+      fail($sformatf("word %h at cycle %0d after the last whole flit is not a training word", watch_beat0[15:0],
+                     start));
+  end
+  for (int c = 0; c < CLASSES; c++)
+    for (int i = 0; i < watch_waiting[c].size(); i++) begin
+      waiting_t w;
+      w = watch_waiting[c].at(i);
+      if (!w.owed && !w.may_lose && w.taken <= start) begin
+        if (start - w.taken >= PACK_CYCLES) begin
+          w.owed = 1;
+          w.start = start;
+          watch_owed++;
+        end else
+          w.may_lose = 1;
+        watch_waiting[c].set(i, w);
+      end
+    end
+endfunction
+
+// Receiver counters in the DUT's fresh headers never go back while it sends flits
+function automatic void watch_counters(header_t h);
+  if (watch_fresh_seen) begin
+    if (advances(watch_fresh.ack, h.ack, 10))
+      fail($sformatf("DUT header at cycle %0d acknowledges %0d after %0d", watch_beat0_cycle, h.ack,
+                     watch_fresh.ack));
+    if (advances(watch_fresh.nak, h.nak, 8))
+      fail($sformatf("DUT header at cycle %0d carries NAK count %0d after %0d", watch_beat0_cycle, h.nak,
+                     watch_fresh.nak));
+    for (int c = 0; c < CLASSES; c++)
+      if (advances(watch_fresh.credit[c], h.credit[c], 8))
+        fail($sformatf("DUT header at cycle %0d returns class %s credit %0d after %0d", watch_beat0_cycle,
+                       class_name(c), h.credit[c], watch_fresh.credit[c]));
+  end
+  watch_fresh = h;
+  watch_fresh_seen = 1;
+endfunction
+
+// Idle flits and new payload flits carry fresh headers; replayed ones are skipped
+function automatic void watch_flit(flit_t f);
+  header_t h;
+  h = header_unpack(f.hdr);
+  if (!h.payload || h.seq == watch_next_seq) begin
+    watch_counters(h);
+    if (h.payload) begin
+      watch_next_seq = (watch_next_seq + 1) % SEQ_MOD;
+      if (watch_first_payload == 0)
+        watch_first_payload = watch_beat0_cycle;
+    end
+  end else if (h.payload)
+    watch_replayed = 1;
+  if (h.payload)
+    for (int s = 0; s < 3; s++)
+      if (h.slot[s] != 0 && h.slot[s] <= CLASSES)
+        watch_sent(h.slot[s] - 1, f.cmd[s], h.seq);
+endfunction
+
+// A message in a whole flit. Those of its class taken before it must have left already, or have met
+// a training start fewer than 12 cycles after they were taken.
+function automatic void watch_sent(int c, logic [127:0] cmd, int unsigned seq);
+  int found;
+  waiting_t w;
+  found = -1;
+  for (int i = 0; i < watch_waiting[c].size() && found < 0; i++) begin
+    w = watch_waiting[c].at(i);
+    if (w.message.cmd === cmd)
+      found = i;
+  end
+  if (found < 0)
+    return;
+  for (int i = 0; i < found; i++) begin
+    waiting_t earlier;
+    earlier = watch_waiting[c].at(i);
+    if (earlier.owed)
+      fail($sformatf("class %s message %h taken at cycle %0d, %0d cycles before the first training word at cycle %0d, is never sent; flit %0d carries %h, taken at cycle %0d",
+                     class_name(c), earlier.message.cmd[31:0], earlier.taken, earlier.start - earlier.taken,
+                     earlier.start, seq, cmd[31:0], w.taken));
+    else if (!earlier.may_lose)
+      fail($sformatf("class %s message %h taken at cycle %0d is passed by %h, taken at cycle %0d, in flit %0d",
+                     class_name(c), earlier.message.cmd[31:0], earlier.taken, cmd[31:0], w.taken, seq));
+  end
+  if (w.owed) begin
+    watch_owed_sent++;
+    if (w.start - w.taken > watch_owed_age_max)
+      watch_owed_age_max = w.start - w.taken;
+  end
+  repeat (found + 1)
+    void'(watch_waiting[c].pop());
+endfunction
+
+// After the drain nothing is left but messages that may be lost
+function automatic void watch_settle();
+  for (int c = 0; c < CLASSES; c++)
+    while (watch_waiting[c].size() > 0) begin
+      waiting_t w;
+      w = watch_waiting[c].pop();
+      if (w.owed)
+        fail($sformatf("class %s message %h taken at cycle %0d, %0d cycles before the first training word at cycle %0d, is never sent",
+                       class_name(c), w.message.cmd[31:0], w.taken, w.start - w.taken, w.start));
+      else if (!w.may_lose)
+        fail($sformatf("class %s message %h taken at cycle %0d is never sent", class_name(c), w.message.cmd[31:0],
+                       w.taken));
+    end
+endfunction
+
+// First training word of a retrain
+task automatic wait_training(int starts_before);
+  int unsigned started;
+  started = cycle;
+  while (watch_starts.size() == starts_before && cycle - started < 2000)
+    @(posedge link_clk);
+  if (watch_starts.size() == starts_before)
+    fail("no training word from the DUT after a retrain");
+endtask
+
+// Some message must have been waiting long at the case's training start, or the case missed its point
+function automatic void expect_owed(int owed_before, string name);
+  if (watch_owed == owed_before)
+    fail($sformatf("no message taken %0d or more cycles before the DUT's training start waits in the %s case",
+                   PACK_CYCLES, name));
+endfunction
+
+// CTRL written while up, 0x2 then 0x1. Latency counts from the start of the access to the first
+// training word.
+task automatic retrain_by_ctrl(logic [31:0] value, output int latency);
+  int starts_before;
+  starts_before = watch_starts.size();
+  apb_write_expect(REG_CTRL, value, 0);
+  wait_training(starts_before);
+  latency = watch_starts[$] - apb_started_cycle;
+  $display("CTRL written %h while up: first training word at cycle %0d, %0d cycles after the access began", value,
+           watch_starts[$], latency);
+  if (!value[0])
+    apb_write_expect(REG_CTRL, 32'h1, 0);
+  wait_up(3000);
+endtask
+
+// The peer retrains in a cycle of the given parity after a beat 0 of the DUT
+task automatic retrain_by_peer(int parity);
+  int starts_before;
+  starts_before = watch_starts.size();
+  while ((cycle - watch_beat0_cycle) % 2 != parity)
+    @(posedge link_clk);
+  peer.request_retrain();
+  wait_training(starts_before);
+  $display("peer retrain at cycle %0d: first training word at cycle %0d", peer.cycle, watch_starts[$]);
+  wait_up(3000);
+endtask
+
+// Peer's fab_rx held or released
+task automatic hold_peer_sinks(bit ready);
+  slow_return_pct = 0;
+  for (int c = 0; c < CLASSES; c++)
+    peer.sink_ready[c] = ready;
+endtask
+
+// Every class waits for credit, then the peer takes its messages at once. Latency counts from that
+// release to the first payload flit at phy_tx_data.
+task automatic credit_release(output int latency);
+  int unsigned released;
+  hold_peer_sinks(0);
+  wait_cycles(CREDIT_STALL_CYCLES);
+  released = cycle;
+  watch_first_payload = 0;
+  hold_peer_sinks(1);
+  while (watch_first_payload == 0 && cycle - released < 200)
+    @(posedge link_clk);
+  if (watch_first_payload == 0)
+    fail("no payload flit after the peer's fab_rx is released");
+  latency = watch_first_payload - released;
+  $display("credit release: first payload flit %0d cycles later", latency);
+  slow_return_pct = SLOW_RETURN_PCT;
+endtask
+
+// CTRL 0x3 timed so that the flits after a credit release, with messages that waited for it, are due
+// where training begins. Two such flits follow each other, so either is packed by then.
+task automatic aimed_retrain(int ctrl_latency, int release_latency);
+  int starts_before;
+  int owed_before;
+  int unsigned target;
+  starts_before = watch_starts.size();
+  owed_before = watch_owed;
+  hold_peer_sinks(0);
+  wait_cycles(CREDIT_STALL_CYCLES);
+
+  // The access is issued at the next falling edge of apb_clk, ten link cycles on
+  @(negedge apb_clk);
+  target = cycle + 10 + ctrl_latency - 1 - release_latency;
+  if (target <= cycle)
+    fail("the credit release cannot lead the retrain by its latency");
+  fork
+    apb_write_expect(REG_CTRL, 32'h3, 0);
+    begin
+      while (cycle < target)
+        @(posedge link_clk);
+      hold_peer_sinks(1);
+    end
+  join
+  wait_training(starts_before);
+  $display("CTRL written 3 with credit released at cycle %0d: first training word at cycle %0d", target,
+           watch_starts[$]);
+  expect_owed(owed_before, "credit");
+  slow_return_pct = SLOW_RETURN_PCT;
+  wait_up(3000);
+endtask
+
+// A retrain while the DUT replays. The peer NAKs the first replayed flit each time, and by the second
+// NAK the DUT has sent enough new flits that the replay runs on past the retrain.
+task automatic retrain_in_replay();
+  int starts_before;
+  int owed_before;
+  int naks_before;
+  int unsigned started;
+  starts_before = watch_starts.size();
+  owed_before = watch_owed;
+  naks_before = peer.naks_issued;
+  started = cycle;
+  peer.rx_fault_payload = 1;
+  peer.rx_fault_replay_first = REPLAY_FAULTS;
+  while (peer.naks_issued < naks_before + 2 && cycle - started < 1000)
+    @(posedge link_clk);
+  watch_replayed = 0;
+  while (!watch_replayed && cycle - started < 1000)
+    @(posedge link_clk);
+  if (!watch_replayed)
+    fail("no replay from the DUT after two NAKs of the peer");
+  apb_write_expect(REG_CTRL, 32'h3, 0);
+  wait_training(starts_before);
+  peer.rx_fault_payload = 0;
+  peer.rx_fault_replay_first = 0;
+  $display("CTRL written 3 in a replay: first training word at cycle %0d", watch_starts[$]);
+  expect_owed(owed_before, "replay");
+  wait_up(3000);
+endtask
+
+// Link reset from a given time after a raced access is issued, at its minimum length, then the time
+// in which the APB side may still report it
+task automatic race_reset(real delay);
+  #(delay);
+  link_rst_n = 0;
+  link_resets++;
+  #(LINK_RESET_MIN_NS);
+  link_rst_n = 1;
+  link_reset_rise = cycle;
+  #(APB_LINK_RESET_LAG_NS);
+endtask
+
+// One access to POOL_A with a link reset racing it; done is the edge that completes the access, in ns
+// after the issue
+task automatic raced_access(bit write, logic [31:0] wdata, real delay, output logic [31:0] rdata,
+                            output bit error, output real done);
+  realtime issued;
+  fork
+    apb_access(write, REG_POOL_A, wdata, rdata, error);
+    begin
+      @(negedge apb_clk);
+      issued = $realtime;
+      race_reset(delay);
+    end
+    begin
+      int waited;
+      @(negedge apb_clk);
+      waited = 0;
+      do begin
+        @(posedge apb_clk);
+        waited++;
+      end while (apb_pready !== 1'b1 && waited <= APB_TIMEOUT + 2);
+      done = $realtime - issued;
+    end
+  join
+endtask
+
+// An access racing a link reset fails, or completes before the reset and answers from before it.
+// A read answered OKAY was carried out before the reset. The link side takes reads and writes alike,
+// so a pool write raced the same way is carried out too and must be answered OKAY.
+task automatic apb_races();
+  logic [31:0] data;
+  bit error;
+  real done;
+  for (int k = 0; k < RACE_POINTS; k++) begin
+    real delay;
+    bit read_taken;
+    delay = RACE_FIRST_NS + k * RACE_STEP_NS;
+    apb_write_expect(REG_POOL_A, RACE_POOL, 0);
+    raced_access(0, 0, delay, data, error, done);
+    $display("POOL_A read with a link reset from %0.1f ns: pslverr %b, data %0d, done at %0.1f ns", delay, error,
+             data, done);
+    if (!error && data == POOL_DEFAULT)
+      fail($sformatf("APB read of POOL_A with a link reset from %0.1f ns into it completes OKAY at %0.1f ns with %0d, the reset value; expected pslverr or %0d",
+                     delay, done, data, RACE_POOL));
+    else if (!error && data !== RACE_POOL)
+      fail($sformatf("APB read of POOL_A with a link reset from %0.1f ns into it completes OKAY with %0d, expected pslverr or %0d",
+                     delay, data, RACE_POOL));
+    read_taken = !error && delay < done;
+    if (k != RACE_WRITE_POINTS[0] && k != RACE_WRITE_POINTS[1])
+      continue;
+
+    // Pool writes raced the same way, one that the sum rule takes and one that it refuses
+    if (read_taken) begin
+      apb_write_expect(REG_POOL_A + 4, RACE_POOL_B_LOW, 0);
+      raced_access(1, RACE_WRITE_TAKEN, delay, data, error, done);
+      $display("POOL_A written %0d with a link reset from %0.1f ns: pslverr %b", RACE_WRITE_TAKEN, delay, error);
+      if (error)
+        fail($sformatf("APB write of %0d to POOL_A with a link reset from %0.1f ns into it completes with pslverr, yet a read raced the same way was carried out before the reset",
+                       RACE_WRITE_TAKEN, delay));
+    end
+    apb_write_expect(REG_POOL_A, RACE_POOL_A_LOW, 0);
+    apb_write_expect(REG_POOL_A + 4, RACE_POOL_B_HIGH, 0);
+    raced_access(1, RACE_WRITE_REFUSED, delay, data, error, done);
+    $display("POOL_A written %0d over the sum with a link reset from %0.1f ns: pslverr %b", RACE_WRITE_REFUSED,
+             delay, error);
+    if (!error)
+      fail($sformatf("APB write of %0d to POOL_A, over the pool sum before the link reset from %0.1f ns into it, completes OKAY",
+                     RACE_WRITE_REFUSED, delay));
+  end
+endtask
+
+// A CTRL retrain meets the flits at a phase that the link reset's release sets. This release is at a
+// fixed phase of apb_clk, at which a retrain that left the flits at once would cut one.
+task automatic phase_reset();
+  @(negedge apb_clk);
+  link_rst_n = 0;
+  link_resets++;
+  repeat (link_reset_min_cycles) @(negedge link_clk);
+  link_rst_n = 1;
+  link_reset_rise = cycle;
+endtask
+
+// APB accesses racing a link reset with the link down, then retrains with messages waiting in the
+// DUT: for credit, for a slot and for a replay to end
+task automatic test_retrain_races();
+  int ctrl_latency;
+  int release_latency;
+  for (int c = 0; c < CLASSES; c++)
+    watch_waiting[c] = new;
+
+  // The peer is silent, so the link stays down
+  peer.allow_far_retrain = 1;
+  peer.silent = 1;
+  set_sinks(0);
+  start(2 * link_reset_min_cycles, 2 * apb_reset_min_cycles);
+  #(APB_LINK_RESET_LAG_NS);
+  apb_races();
+
+  // Link-up with the peer's small pools
+  peer.pool = SLOW_POOLS;
+  watch_on = 1;
+  phase_reset();
+  peer.request_retrain();
+  peer.silent = 0;
+  wait_up(3000);
+
+  // Slow credit, every class offered
+  set_sources(1, 50);
+  set_peer_sources(1, 50);
+  slow_return_pct = SLOW_RETURN_PCT;
+  wait_cycles(20);
+  retrain_by_ctrl(32'h2, ctrl_latency);
+  credit_release(release_latency);
+  aimed_retrain(ctrl_latency, release_latency);
+  peer.pool = '{default: POOL_DEFAULT};
+  wait_cycles(20);
+  retrain_by_peer(0);
+
+  // Ample credit, every class at full rate
+  slow_return_pct = 0;
+  set_sinks(0);
+  set_sources(1, 100);
+  wait_cycles(20);
+  retrain_by_peer(1);
+  retrain_in_replay();
+  drain(2000);
+  watch_settle();
+  $display("%0d training starts, %0d flits cut, %0d messages owed at them and %0d sent after link-up, the oldest taken %0d cycles before",
+           watch_starts.size(), watch_cuts, watch_owed, watch_owed_sent, watch_owed_age_max);
 endtask

@@ -24,6 +24,7 @@ runs=(
   "+test=detection"
   "+test=full_stripe"
   "+test=idle_after_traffic"
+  "+test=retrain_races"
 )
 
 out=build/tb

@@ -131,7 +131,8 @@
       "+test=apb",
       "+test=detection",
       "+test=full_stripe",
-      "+test=nak_replay"
+      "+test=nak_replay",
+      "+test=retrain_races"
     ],
     "timescale": "1ns/1ps"
   },

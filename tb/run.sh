@@ -25,6 +25,7 @@ runs=(
   "+test=full_stripe"
   "+test=idle_after_traffic"
   "+test=nak_replay"
+  "+test=retrain_races"
 )
 
 out=build/tb

@@ -114,6 +114,7 @@ module fsb_link (
   logic [1:0] train_status;
   logic rx_enable;
   logic tx_up;
+  logic records_open;
   logic replay_started;
   logic [9:0] peer_ack;
   logic [9:0] local_ack;
@@ -503,6 +504,7 @@ module fsb_link (
     .train_finish           (train_finish),
     .train_status           (train_status),
     .tx_up                  (tx_up),
+    .records_open           (records_open),
     .replay_started         (replay_started),
     .peer_ack               (peer_ack),
     .local_ack              (local_ack),
@@ -546,7 +548,7 @@ module fsb_link (
     .fab_rx_e_ready        (fab_rx_e_ready),
     .fab_rx_e_cmd          (fab_rx_e_cmd),
     .rx_enable             (rx_enable),
-    .tx_up                 (tx_up),
+    .records_open          (records_open),
     .pool                  (pool),
     .peer_ack              (peer_ack),
     .local_ack             (local_ack),

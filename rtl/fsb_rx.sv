@@ -42,7 +42,7 @@ module fsb_rx (
 
   // Training, registers and transmit side
   input  logic          rx_enable,
-  input  logic          tx_up,
+  input  logic          records_open,
   input  logic [34:0]   pool,
   output logic [9:0]    peer_ack,
   output logic [9:0]    local_ack,
@@ -175,7 +175,7 @@ module fsb_rx (
     .link_reset_n    (link_reset_n),
     .test_mode       (test_mode),
     .clear           (clear),
-    .tx_up           (tx_up),
+    .records_open    (records_open),
     .flit_valid      (flit_valid),
     .flit_payload    (flit_payload),
     .flit_seq        (flit_seq),

@@ -3,14 +3,15 @@
 // registers and registered, so that the verdict in cycle 5 is a few gates on
 // top of the CRC result. Flits are two cycles apart, so state written at the
 // end of cycle 5 is in place for the next flit's cycle 4. The peer's counters
-// also stay at zero until our transmitter is up, so that its first flits
-// never act on a header that the peer built before it saw our end marker.
+// stay at zero until the transmitter opens their records, two periods after
+// its first flit, so that it never acts on a header that the peer built
+// before its receiver saw our end marker.
 module fsb_rx_link (
   input  logic        link_clk,
   input  logic        link_reset_n,
   input  logic        test_mode,
   input  logic        clear,
-  input  logic        tx_up,
+  input  logic        records_open,
   input  logic        flit_valid,
   input  logic        flit_payload,
   input  logic [9:0]  flit_seq,
@@ -117,13 +118,13 @@ module fsb_rx_link (
   assign nak_now = error & (!discard | answered | answered_now);
 
   // State, peer counters and events change only on a checked flit, a clear,
-  // the transmitter being down or reset. The event flags drop in the cycle
+  // closed records or reset. The event flags drop in the cycle
   // after their flit, so the gate stays open while one of them is set.
   logic state_clk;
 
   fsb_icg u_state_icg (
     .clk         (link_clk),
-    .enable      (check_valid | crc_error | nak_issued | hunt_request | retrain_request | clear | !tx_up
+    .enable      (check_valid | crc_error | nak_issued | hunt_request | retrain_request | clear | !records_open
                   | !link_reset_n),
     .test_enable (test_mode),
     .gated_clk   (state_clk)
@@ -153,7 +154,7 @@ module fsb_rx_link (
 
   // Counters of the peer
   always_ff @(posedge state_clk) begin
-    if (!link_reset_n || clear || !tx_up) begin
+    if (!link_reset_n || clear || !records_open) begin
       peer_ack <= '0;
       peer_nak <= '0;
       peer_credit <= '0;

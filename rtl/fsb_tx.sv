@@ -47,6 +47,7 @@ module fsb_tx (
   input  logic          train_finish,
   input  logic [1:0]    train_status,
   output logic          tx_up,
+  output logic          records_open,
   output logic          replay_started,
 
   input  logic [9:0]    peer_ack,
@@ -210,6 +211,7 @@ module fsb_tx (
     .train_finish           (train_finish),
     .train_status           (train_status),
     .tx_up                  (tx_up),
+    .records_open           (records_open),
     .next_up                (next_up),
     .plan_idle              (plan_idle),
     .plan_payload           (plan_payload),

@@ -15,6 +15,7 @@ module fsb_tx_launch (
   input  logic       train_finish,
   input  logic [1:0] train_status,
   output logic       tx_up,
+  output logic       records_open,
   output logic       next_up,
 
   // Plan of the next flit, made at beat-1 edges
@@ -128,6 +129,21 @@ module fsb_tx_launch (
       tx_up <= mode == UP && !leave;
     end
   end
+
+  // Records of the peer's counters open two periods after our first flit. A
+  // peer whose receiver is not up yet still sends its old counters, and the
+  // last of those headers can reach us well after our first flit.
+  logic [1:0] periods_up;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n || !tx_up) begin
+      periods_up <= '0;
+    end else if (word == 5'd31 && !periods_up[1]) begin
+      periods_up <= periods_up + 2'd1;
+    end
+  end
+
+  assign records_open = periods_up[1];
 
   // Quad transmit registers
   always_ff @(posedge link_clk) begin

@@ -197,7 +197,10 @@ APB read of a counter and its event             order free: the read returns the
 ``CTRL.retrain`` written while the link trains  the search restarts; ``RETRAINS`` unchanged
 retrain request during the end period           ``link_enable`` cleared or ``CTRL.retrain`` written: the end period
                                                 still runs to its last word with status *ready*, then the link trains
-APB access racing a link reset                  completes with ``apb_pslverr``, or completes before the reset; never both
+APB access racing a link reset                  completes with ``apb_pslverr``, or completes before the reset; never both.
+                                                An access whose acknowledge the APB side has seen completes with the
+                                                value and verdict it was performed with; any other ends with
+                                                ``apb_pslverr`` and read data 0
 APB reset during a link-domain access           the access is dropped; a write whose request reached the link domain
                                                 takes effect; the next access completes normally
 link and APB reset together                     as a link reset

@@ -603,7 +603,13 @@ the link side sees the request low about two link cycles later. With 50 ns the
 link side leaves reset only after the request has fallen, so a write that
 reports an error never changes a register. The link side also resets its
 request edge detector to "request already seen", so a request that is still
-high at release is never taken.
+high at release is never taken. The link side's response registers (read data
+and error) have no reset and load only when an access is performed, so an
+access whose acknowledge the APB side sees, even in the few ``apb_clk`` edges
+after a link reset has cleared it, completes with the value and verdict it
+was performed with. A write performed in the last link cycles before the reset
+whose acknowledge the APB side does not see ends with ``PSLVERR``, and the
+reset undoes its effect.
 
 A link reset alone returns every link-domain register to its reset value and
 drops the link to training. The peer sees markers that fail the CRC, hunts,

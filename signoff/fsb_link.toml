@@ -79,7 +79,7 @@ reason = "APB request into link_clk, its acknowledge and the link domain's reset
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_index", "u_apb.request_write", "u_apb.request_data", "u_apb.u_registers.response_data", "u_apb.u_registers.response_error"]
-reason = "APB payload and response, loaded while the request or acknowledge is low and read only after its synchronizer has seen it change"
+reason = "APB payload and response, loaded only while the request or acknowledge is low, held through a link reset, and read only after its synchronizer has seen it change"
 
 [[crossing]]
 scheme = "reset"

@@ -145,8 +145,9 @@ these cases:
 ready*, so the pools can be written. Every write of ``CTRL`` sets
 ``link_enable`` from bit 0, so a retrain request that should leave the link
 enabled is written as 0x3. Writing ``CTRL.retrain`` while up drops the link to
-training once, and ``RETRAINS`` counts it. Written while the link trains, it
-restarts the marker search and is not counted. Written together with
+training once, and ``RETRAINS`` counts it. Written while the link trains
+(``STATUS`` bit 3 clear), it restarts the marker search and is not counted,
+and a transmitter that is up (bit 2) drops to training as at a retrain. Written together with
 ``link_enable`` clear (0x2) while up, it drops the link once and holds it in
 training.
 
@@ -181,9 +182,14 @@ two classes offered in the same cycle           both are taken; the slot arbiter
 C and D messages with data both waiting         the data slot alternates between C and D, flit by flit
 credit return and consumption in one cycle      both apply; the count changes by their difference
 credit return in a replayed (stale) header      ignored; only fresh headers move the record of the peer's returns
-NAK arriving during a replay                    the replay restarts from the oldest unacknowledged flit
-retrain during a replay                         the replay ends; its flits are dropped as at any retrain, and
-                                                messages still in the ingress registers are sent after link-up
+NAK arriving during a replay                    the replay restarts from the oldest flit that the NAK's header
+                                                leaves unacknowledged
+NAK and acknowledge in one header               the acknowledge applies first; with no flit left unacknowledged no
+                                                replay starts and ``REPLAYS`` is unchanged
+retrain during a replay                         the replay runs to its end and the packed flit follows it before the
+                                                training period; unacknowledged flits are then dropped as at any
+                                                retrain, and messages still in the ingress registers are sent after
+                                                link-up
 read and write of the replay stripe             cannot meet: new flits wait while a replay runs
 cut-through and stored path on one class        messages leave ``fab_rx`` in the order the peer sent them
 two class queue heads read together             the older message is delivered first
@@ -194,7 +200,8 @@ APB write of a pool while RX is down            taken, subject to the sum rule; 
 APB write of a pool with RX up, link down       taken by the register; the credit returns keep the old pool until the next training
 APB write of a pool while the link is up        refused with ``apb_pslverr``
 APB read of a counter and its event             order free: the read returns the count before or after the event
-``CTRL.retrain`` written while the link trains  the search restarts; ``RETRAINS`` unchanged
+``CTRL.retrain`` written while the link trains  the search restarts; a transmitter that is up sends its committed
+                                                flits and drops to training; ``RETRAINS`` unchanged
 retrain request during the end period           ``link_enable`` cleared or ``CTRL.retrain`` written: the end period
                                                 still runs to its last word with status *ready*, then the link trains
 APB access racing a link reset                  completes with ``apb_pslverr``, or completes before the reset; never both.

@@ -200,9 +200,12 @@ Replay
 ~~~~~~
 
 * When the TX sees the peer's ``nak`` advance, it sets ``echo`` to that value
-  and, after the current flit, replays every unacknowledged flit from the
-  oldest, unchanged. A new NAK during a replay restarts it from the oldest
-  unacknowledged flit.
+  and, after the current flit, replays unchanged every flit that the same
+  header leaves unacknowledged, from the oldest. The header's acknowledge, when
+  it is taken, applies first, so a NAK whose header acknowledges every stored
+  flit starts no replay (and ends a replay that is running), and the next
+  flit carries the new ``echo``. A new NAK during a replay restarts it in the
+  same way.
 * During a replay the TX inserts an idle flit with a fresh header after every
   16 replayed flits (a restarted replay counts afresh), so that the other direction keeps receiving acknowledges
   and credits. New payload flits wait while a replay runs.
@@ -278,6 +281,17 @@ step then restarts the search.
    count 0, receive stripe and class queues empty, egress buffers empty,
    credit-return counters at the pool sizes).
 
+Until its RX is up, a peer may still send the acknowledge, NAK count and credit
+returns of its last session, and its RX comes up only once it has seen our end
+marker. The records of the peer's counters therefore stay at 0 for two training
+periods after the TX's first flit, and no header decoded before that counts. A
+stale NAK count taken later would hide the peer's next NAKs, which count from 0
+again. The last stale header reaches our RX about ``2d + 47`` cycles after our
+end marker leaves the pins, for a channel of ``d`` cycles each way outside the
+block and the largest lane skew in both directions, and the records open about
+94 cycles after it, so the hold covers a channel of up to about 20 cycles each
+way.
+
 An end drops back to training after link reset, after eight NAKs within one
 discard state (above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` is written,
 and when it sees the peer train again. Because the lanes are uncoded, payload
@@ -290,19 +304,31 @@ flits in a row start another search, so a peer that stays silent for a long
 time and then trains is still found. A peer that retrains sends
 markers, which fail the CRC, so the search is started.
 
+When an end drops to training while its TX sends flits, the TX commits no new
+message and takes no NAK, acknowledge or credit return. A replay that is
+running goes on to its end without restarts, the packed flit follows it, and
+the training words start at the word after the last beat 1, at an even
+position of the word counter. Headers built meanwhile repeat the acknowledge,
+NAK count and credit returns of the last header before the drop, because the RX
+may already have cleared its counters (cleared credit returns equal the pool
+sizes, which would give the peer credits it does not hold). Behind a replay of
+255 flits the drop can wait about 540 cycles.
+
 Messages lost at a retrain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Messages accepted at a ``fab_tx`` port and still in the ingress registers
-wait there and are sent after link-up. Messages already packed into a flit
-that has not left are dropped. A message is packed within twelve cycles of
-being taken, so only messages taken fewer than twelve cycles before the first
-word after the last flit leaves at ``phy_tx_data`` can be lost this way. That
-word belongs to the training period, which continues from the transmitter's
-word counter, so the marker itself can follow up to 31 words later. Messages in the replay stripe and in the
-receive stripe, class queues and egress buffers are dropped. A message that
-was sent but not acknowledged before the retrain may or may not have been
-delivered by the peer. Per class, the messages delivered at ``fab_rx`` are
+Messages accepted at a ``fab_tx`` port wait in the ingress registers until
+the slot arbiter commits them to a flit. At a retrain the TX sends every
+committed flit whole before its training period and commits nothing after the
+drop (see `Training`_), so messages still in the ingress registers are sent
+after link-up and no message taken at ``fab_tx`` is dropped unsent. Only a link
+reset drops messages in the ingress registers. The first word after the last
+flit at ``phy_tx_data`` belongs to the training period, which continues from
+the transmitter's word counter, so the marker itself can follow up to 31 words
+later. Messages in the replay stripe and in the receive stripe, class queues
+and egress buffers are dropped. A message that was sent but not acknowledged
+before the retrain, in a flit sent while the end dropped to training too, may
+or may not have been delivered by the peer. Per class, the messages delivered at ``fab_rx`` are
 therefore always a subsequence of those sent, in order, without duplicates,
 with gaps only at a retrain.
 
@@ -336,14 +362,18 @@ broadcast to all quads.
     sends flits and raises ``tx_up``. It takes ``peer_ack``, ``peer_nak``,
     ``peer_credit`` (the peer's counters as last taken) and ``local_ack``,
     ``local_nak``, ``local_credit`` (this end's receiver counters, for the
-    headers) from ``fsb_rx``, and starts a replay whenever ``peer_nak``
-    changes.
+    headers) from ``fsb_rx``, and starts a replay when ``peer_nak`` advances
+    and the acknowledge of the same header leaves a flit unacknowledged
+    (``replay_started`` pulses once for each replay started or restarted).
+    It raises ``records_open`` two training periods after its first flit and
+    drops it when it leaves.
 
 ``fsb_rx``
     CRC combine and check, header decode, sequence, NAK and discard logic,
     receive-stripe free list, class queues, stored-path reads, slot select,
     egress buffers and credit-return counters. While ``rx_enable`` is low its
-    link state is held cleared. It reports ``crc_error``, ``nak_issued``,
+    link state is held cleared, and while ``records_open`` is low its records
+    of the peer's counters are held at 0. It reports ``crc_error``, ``nak_issued``,
     ``hunt_request`` (four flits in a row failed the CRC) and
     ``retrain_request`` (eight NAKs within one discard state) as one-cycle
     pulses.
@@ -664,9 +694,7 @@ The chosen messages of a flit go into the command slots in class order, and
 slot ``s`` holds only classes ``s`` to ``s+2`` (class codes A=1 to E=5), so a
 lone D message goes in slot 1 and a lone E message in slot 2. A receiver
 accepts any class in any command slot. A NAK with nothing unacknowledged starts no replay; the
-next flit carries the new ``echo``. Messages already packed into a flit that
-has not left when training is entered are dropped with the link state, so the
-gap at a retrain can include them (see `Messages lost at a retrain`_).
+next flit carries the new ``echo``.
 
 Floorplan
 ---------

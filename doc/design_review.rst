@@ -205,3 +205,87 @@ position matrix a held partial.
      - The input gates are credited with quiet lanes only, and the change is
        judged on the measured figure at the new load.
      - ``make metrics-power`` on the new layouts of both levels
+
+Mends at the ports
+------------------
+
+Five rules of the specification and the interface were broken at the top's
+pins: a replay started behind the acknowledge of the NAK's own header,
+``REPLAYS`` counted NAKs that started no replay, stale peer counters survived
+into the first flit after training, a retrain cut the flit in flight and
+dropped committed messages, and an APB access racing a link reset returned
+the reset value with OKAY. The proposed mends were reviewed against the
+requirements and this specification only, before they were final. In the
+proposal a replay running at a retrain was abandoned for the packed flit. The
+design lets it run to its end instead, because new flits must not overtake a
+replay (section Replay), and the drop to training then waits for it. The
+review found nothing in the replay start, the ``REPLAYS`` count, the
+single-port replay stripe or the latency bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A peer whose receiver is not up still sends its old NAK count,
+       acknowledge and credit returns, and comes up only after our end
+       marker. With the records held only until our first flit, its last
+       stale header still reaches us about 15 cycles later with no channel
+       delay and the largest lane skew. A stale NAK count of 3 then hides
+       the peer's next NAKs (1 does not advance 3), and that direction
+       stalls for good.
+     - high
+     - The records stay at zero for two training periods after the first
+       flit (``records_open``), which covers a channel of up to about 20
+       cycles each way. The specification gives the derivation (section
+       Training).
+     - ``test=nak_replay`` (the peer keeps its counters until our end
+       marker); the case with stale headers after our first flit is not
+       tested
+   * - P2
+     - The records sit in ``fsb_rx``, which had no signal for the moment at
+       which the transmitter plans its first flit, so holding them in
+       ``fsb_tx`` alone leaves ``fsb_rx`` comparing new values against stale
+       records.
+     - medium
+     - ``fsb_tx`` drives ``records_open`` and ``fsb_rx`` holds its records at
+       zero while it is low (section Top blocks).
+     - ``test=nak_replay``
+   * - P3
+     - A pool written while the peer's transmitter is up and its receiver is
+       down changes the credit returns in its headers. A header from before
+       the write that we take after the hold gives us credits above the new
+       pool. This was possible before the mends too.
+     - low
+     - Covered by P1's hold as long as the channel is within its bound, since
+       the peer's credit returns stop following its pools once its receiver
+       is up.
+     - not tested
+   * - P4
+     - A replay started from the same header's acknowledge needs that
+       acknowledge at the replay controller no later than the NAK count.
+     - low
+     - ``peer_ack`` and ``peer_nak`` are loaded at the same edge from the same
+       header. No change.
+     - ``test=nak_replay`` (NAK and acknowledge in one header)
+   * - P5
+     - An access performed in the last link cycles before a link reset raises
+       an acknowledge that the reset clears before ``apb_clk`` samples it, so
+       the access ends with ``apb_pslverr`` although a write took effect.
+     - low
+     - The reset undoes the write, so nothing differs at the pins. The
+       specification says so (section Resets).
+     - ``test=retrain_races`` (link resets across reads and pool writes)
+   * - P6
+     - ``CTRL.retrain`` written while the transmitter is up and the receiver
+       is not falls between the interface's "while up" and "while the link
+       trains".
+     - low
+     - The interface states it: the search restarts, the transmitter drops
+       to training as at a retrain, and ``RETRAINS`` is unchanged.
+     - not tested

@@ -226,6 +226,30 @@ run                         what it does                                        
                             six idle flits with their type copies set and a
                             failing CRC, back to back; then D released, and
                             every message must arrive once, intact and in order
+``test=nak_replay``         the peer keeps its acknowledge, class B credit       Replay, Training, Registers
+                            return and NAK count through a retrain until the
+                            DUT's end marker; the DUT must still start from
+                            records of 0 (echo 0 in its first flit, a pool's
+                            worth of class B, a replay from the flit NAKed).
+                            NAKs of idle flits with nothing to replay, and a
+                            NAK whose header acknowledges every flit, leave
+                            ``REPLAYS`` alone; one replay counts one. A NAK and
+                            an acknowledge in one fresh header start a replay at
+                            that acknowledge, start none when it covers every
+                            flit, and restart a running replay there, with the
+                            peer's flits in both phases against the DUT's
+``test=retrain_races``      retrains by ``CTRL`` 0x2 and 0x3 while up, by the    Messages lost at a retrain, Training,
+                            peer at both flit phases and by ``CTRL`` during a    Resets; interface, APB and Meeting on
+                            replay, with ample credit at full rate and with the  one resource
+                            peer's pools at 1 to 3: the word after the DUT's
+                            last whole flit must be a training word, every
+                            message taken 12 or more cycles before it must be
+                            sent in a whole flit, in order, and fresh header
+                            counters never go back. APB reads and pool writes
+                            with a link reset from 4.5 to 46.5 ns into the
+                            access must end with ``apb_pslverr`` or answer from
+                            before the reset, and a write refused by the sum
+                            rule is never answered OKAY
 =========================== ==================================================== =========================================
 
 The pool case of ``test=apb`` hides the peer's ready periods, so the DUT
@@ -474,6 +498,12 @@ unsent passes when that word's edge is 0 to 11 edges after the message's
 edge, so a message taken in the same cycle as the word counts as zero cycles
 before it, and one taken after it may not be lost. Whether the word is
 filler, status or marker does not matter.
+
+The specification now lets no message taken at ``fab_tx`` be dropped unsent at
+a retrain, but this check, which every run makes, still allows the 12 edges,
+and ``test=retrain_races`` holds the DUT to the same window. A message lost
+unsent fewer than 12 cycles before the training word would therefore pass
+the bench.
 
 Decisions where the specification is silent
 -------------------------------------------

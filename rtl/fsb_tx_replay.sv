@@ -1,15 +1,19 @@
 // Sequence, acknowledge and replay control, and the plan of each flit.
 // At every beat-1 edge we plan the flit that starts at the next edge: a
 // replayed flit, an idle flit or the packed payload flit, which takes its
-// sequence number only now. A NAK that advances our echo starts a replay from
-// the oldest unacknowledged flit after the flit already planned; the packed
-// flit and new commits wait until the replay is over.
+// sequence number only now. A NAK that advances our echo starts a replay
+// after the flit already planned, from the oldest flit that its own header
+// leaves unacknowledged; the packed flit and new commits wait until the
+// replay is over. While the launch stops for training we commit nothing and
+// take no NAK or acknowledge, but a running replay goes on to its end and the
+// packed flit still follows it.
 
 module fsb_tx_replay (
   input  logic       link_clk,
   input  logic       link_reset_n,
 
   input  logic       clear,
+  input  logic       next_up,
   input  logic       beat1_edge,
   input  logic [9:0] peer_ack,
   input  logic [7:0] peer_nak,
@@ -26,6 +30,7 @@ module fsb_tx_replay (
   output logic       plan_next_payload,
   output logic [9:0] header_seq,
   output logic [7:0] header_echo,
+  output logic       pending,
   output logic       replay_started
 );
 
@@ -47,6 +52,7 @@ module fsb_tx_replay (
   logic [7:0] nak_step;
   logic       nak_new;
   logic       replay_start;
+  logic [9:0] replay_base;
   logic [9:0] replay_from;
   logic       replay_continues;
   logic       fresh_idle;
@@ -60,15 +66,20 @@ module fsb_tx_replay (
   logic       waiting_next;
 
   // Acknowledge: taken when it advances the oldest flit and stays within
-  // what has been sent
+  // what has been sent. Neither it nor a NAK is taken once the launch stops
+  // for training, since the receiver may already have cleared its records.
   assign outstanding = next_seq - oldest;
   assign ack_step = peer_ack - oldest;
-  assign ack_new = ack_step != 10'd0 && !ack_step[9] && ack_step <= outstanding;
+  assign ack_new = next_up && ack_step != 10'd0 && !ack_step[9] && ack_step <= outstanding;
 
   // NAK: a count that advances our echo starts or restarts a replay
   assign nak_step = peer_nak - echo;
-  assign nak_new = !clear && nak_step != 8'd0 && !nak_step[7];
-  assign replay_start = nak_new && oldest != next_seq;
+  assign nak_new = next_up && nak_step != 8'd0 && !nak_step[7];
+
+  // A replay starts from the oldest flit after this cycle's acknowledge, and
+  // not at all when that acknowledge frees every stored flit
+  assign replay_base = ack_new ? peer_ack : oldest;
+  assign replay_start = nak_new && (ack_new ? peer_ack != next_seq : oldest != next_seq);
 
   // Flits acknowledged during a replay are skipped rather than resent
   assign replay_from = (ack_new && 10'(replay_seq - oldest) < ack_step) ? peer_ack : replay_seq;
@@ -91,9 +102,9 @@ module fsb_tx_replay (
     if (beat1_edge) begin
       if (replay_start) begin
         plan_next_replay = 1'b1;
-        plan_next_index = oldest[7:0];
+        plan_next_index = replay_base[7:0];
         replay_active_next = 1'b1;
-        replay_seq_next = oldest + 10'd1;
+        replay_seq_next = replay_base + 10'd1;
         since_idle_next = 5'd1;
       end else if (replay_continues) begin
         if (fresh_idle) begin
@@ -120,13 +131,17 @@ module fsb_tx_replay (
   end
 
   assign header_echo = nak_new ? peer_nak : echo;
+
+  // Flits still to send when stopping, read from registers alone: no
+  // acknowledge is taken then, so the replay goes on from replay_seq
+  assign pending = waiting || (replay_active && replay_seq != next_seq);
   assign keep_open = nak_new || replay_continues;
 
   // Commit a new flit only when it can follow the one planned now. The
   // window check is registered a cycle early to keep the subtraction off the
   // arbiter's path; a late acknowledge only makes it cautious.
   assign allow = beat1_edge
-              && !clear
+              && next_up
               && !replay_start
               && !replay_continues
               && window_open;
@@ -155,7 +170,7 @@ module fsb_tx_replay (
       since_idle <= since_idle_next;
       waiting <= waiting_next;
       window_open <= 10'(outstanding + 10'(waiting_next)) < WINDOW;
-      replay_started <= beat1_edge && nak_new;
+      replay_started <= beat1_edge && replay_start;
     end
   end
 

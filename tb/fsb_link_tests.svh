@@ -1562,6 +1562,18 @@ task automatic wait_training(int starts_before);
     fail("no training word from the DUT after a retrain");
 endtask
 
+// Both ends up again after the DUT's training start, each for 40 cycles as in wait_up
+task automatic wait_up_after(int unsigned start);
+  while (!peer.up() || peer.rx_up_cycle <= start || peer.tx_up_cycle <= start || cycle < peer.rx_up_cycle + 40
+         || cycle < peer.tx_up_cycle + 40) begin
+    @(posedge link_clk);
+    if (cycle - start > 3000) begin
+      fail("the link does not come up after a retrain");
+      return;
+    end
+  end
+endtask
+
 // Some message must have been waiting long at the case's training start, or the case missed its point
 function automatic void expect_owed(int owed_before, string name);
   if (watch_owed == owed_before)
@@ -1581,19 +1593,21 @@ task automatic retrain_by_ctrl(logic [31:0] value, output int latency);
            watch_starts[$], latency);
   if (!value[0])
     apb_write_expect(REG_CTRL, 32'h1, 0);
-  wait_up(3000);
+  wait_up_after(watch_starts[$]);
 endtask
 
 // The peer retrains in a cycle of the given parity after a beat 0 of the DUT
 task automatic retrain_by_peer(int parity);
   int starts_before;
+  int unsigned requested;
   starts_before = watch_starts.size();
   while ((cycle - watch_beat0_cycle) % 2 != parity)
     @(posedge link_clk);
+  requested = cycle;
   peer.request_retrain();
   wait_training(starts_before);
-  $display("peer retrain at cycle %0d: first training word at cycle %0d", peer.cycle, watch_starts[$]);
-  wait_up(3000);
+  $display("peer retrain at cycle %0d: first training word at cycle %0d", requested, watch_starts[$]);
+  wait_up_after(watch_starts[$]);
 endtask
 
 // Peer's fab_rx held or released
@@ -1650,7 +1664,7 @@ task automatic aimed_retrain(int ctrl_latency, int release_latency);
            watch_starts[$]);
   expect_owed(owed_before, "credit");
   slow_return_pct = SLOW_RETURN_PCT;
-  wait_up(3000);
+  wait_up_after(watch_starts[$]);
 endtask
 
 // A retrain while the DUT replays. The peer NAKs the first replayed flit each time, and by the second
@@ -1679,7 +1693,7 @@ task automatic retrain_in_replay();
   peer.rx_fault_replay_first = 0;
   $display("CTRL written 3 in a replay: first training word at cycle %0d", watch_starts[$]);
   expect_owed(owed_before, "replay");
-  wait_up(3000);
+  wait_up_after(watch_starts[$]);
 endtask
 
 // Link reset from a given time after a raced access is issued, at its minimum length, then the time
@@ -1787,7 +1801,7 @@ task automatic test_retrain_races();
   peer.allow_far_retrain = 1;
   peer.silent = 1;
   set_sinks(0);
-  start(2 * link_reset_min_cycles, 2 * apb_reset_min_cycles);
+  start(link_reset_min_cycles, apb_reset_min_cycles);
   #(APB_LINK_RESET_LAG_NS);
   apb_races();
 
@@ -1803,12 +1817,10 @@ task automatic test_retrain_races();
   set_sources(1, 50);
   set_peer_sources(1, 50);
   slow_return_pct = SLOW_RETURN_PCT;
-  wait_cycles(20);
   retrain_by_ctrl(32'h2, ctrl_latency);
   credit_release(release_latency);
   aimed_retrain(ctrl_latency, release_latency);
   peer.pool = '{default: POOL_DEFAULT};
-  wait_cycles(20);
   retrain_by_peer(0);
 
   // Ample credit, every class at full rate

@@ -238,18 +238,14 @@ run                         what it does                                        
                             that acknowledge, start none when it covers every
                             flit, and restart a running replay there, with the
                             peer's flits in both phases against the DUT's
-``test=retrain_races``      retrains by ``CTRL`` 0x2 and 0x3 while up, by the    Messages lost at a retrain, Training,
-                            peer at both flit phases and by ``CTRL`` during a    Resets; interface, APB and Meeting on
-                            replay, with ample credit at full rate and with the  one resource
-                            peer's pools at 1 to 3: the word after the DUT's
-                            last whole flit must be a training word, every
-                            message taken 12 or more cycles before it must be
-                            sent in a whole flit, in order, and fresh header
-                            counters never go back. APB reads and pool writes
-                            with a link reset from 4.5 to 46.5 ns into the
-                            access must end with ``apb_pslverr`` or answer from
-                            before the reset, and a write refused by the sum
-                            rule is never answered OKAY
+``test=retrain_races``      ``POOL_A`` read with a link reset from 4.5 to 46.5   Messages lost at a retrain, Training,
+                            ns into the access, 7 ns apart, and pool writes      Counters; Paducah-FSB interface,
+                            raced at 25.5 and 39.5 ns; then retrains while up    sections APB, Registers and Meeting on
+                            with messages waiting in the DUT: ``CTRL`` 0x2 and   one resource
+                            0x3 with the peer's pools at 1 to 3 and slow
+                            returns (0x3 aimed at a credit release), the peer at
+                            both flit phases, and 0x3 during a replay with every
+                            class at full rate (see below)
 =========================== ==================================================== =========================================
 
 The pool case of ``test=apb`` hides the peer's ready periods, so the DUT
@@ -295,6 +291,63 @@ puts one training period on the lanes of quads 0 to 3, then one on quads 4 to
 from nothing, so no search can see all 32 lanes and the DUT must stay up until
 the peer trains. A search that runs on while flits keep failing sees both
 halves and drops the DUT to training, which the case reports.
+
+The ``retrain_races`` run watches ``fab_tx`` and ``phy_tx_data`` itself from
+its first link-up. It frames the DUT's flits from each end period, and the
+first two words that fail the flit CRC end them. The first of those words must
+be a training word, so a flit whose beat 1 is replaced by a training word
+fails the run (specification, sections Training and Messages lost at a
+retrain). Every message taken at ``fab_tx`` 12 or more cycles before that word
+and not yet in a whole flit is then owed. It must go out in a whole flit after
+link-up, before any later message of its class. A message taken 0 to 11
+cycles before the word may be lost, as in `Retrain loss window`_. The idle
+flits and new payload flits of one stretch of flits carry fresh headers, and
+none of them may carry an acknowledge, NAK count or credit return behind the
+one before it (specification, section Counters and serial comparison). A
+transmitter that still sends a flit after its receiver has cleared its
+counters for a retrain fails this check.
+
+The run first races APB accesses against link resets with the peer silent, so
+the link stays down. It writes 18 to ``POOL_A`` and reads it back with
+``link_rst_n`` low for 50 ns from 4.5, 11.5 and so on up to 46.5 ns after the
+read is issued. The read must end with ``apb_pslverr`` and data 0, or OKAY with
+18, and never with the reset value 25 (Paducah-FSB interface, sections APB and
+Meeting on one resource). At 25.5 and 39.5 ns two pool writes are raced the
+same way. A write of 45 with ``POOL_B`` lowered to 5 is taken by the sum rule
+before the reset, and would be refused against the reset pools. When the read
+raced at the same time was answered OKAY, the link side had carried it out
+before the reset, and we take it that the link side treats a write alike, so
+the write must be answered OKAY too. A write of 20 with ``POOL_A`` at 5 and
+``POOL_B`` at 45 is refused by the sum rule before the reset, and must end
+with ``apb_pslverr`` at any time. The reset returns every pool to 25, so the
+effect of a raced write cannot be read back.
+
+A link reset at a fixed phase of ``apb_clk`` then restarts the link with the
+peer's pools at 1, 2, 3, 1 and 2 and its ``fab_rx`` ready in 15% of cycles,
+with every class offered at ``fab_tx``. APB accesses start on a 10-cycle grid,
+so this release also fixes the phase at which a ``CTRL`` retrain meets the
+flits. It is one at which release 1.1 cuts a flit. The retrains are:
+
+========================== ======================================================
+retrain                    what it meets
+========================== ======================================================
+``CTRL`` 0x2, then 0x1     messages waiting for credit; it measures the cycles
+                           from the access to the first training word
+``CTRL`` 0x3, aimed        the peer holds ``fab_rx`` for 30 cycles twice, and
+                           the second release is timed, from the cycles
+                           measured after the first, so that the first flits
+                           with the messages that waited are due where training
+                           begins
+peer, even cycle           the peer retrains an even number of cycles after a
+                           beat 0 of the DUT; the pools go back to 25 at it
+peer, odd cycle            every class at full rate, C and D always with data
+``CTRL`` 0x3 in a replay   the peer fails the first replayed flit three times,
+                           and the write starts with the replay that follows its
+                           second NAK, which resends about 20 flits
+========================== ======================================================
+
+The aimed retrain and the one in a replay must each meet an owed message, or
+the case has missed its point and the run fails.
 
 ``fsb_quad_front_tb`` trains one quad as the top does (``train_align`` two
 cycles after ``train_found``, ``train_search`` cleared when ``train_end`` is
@@ -392,7 +445,8 @@ credit return and consumption in one cycle      ``sustained_workload``, ``errors
                                                 than its pool; credit returns at rest)
 stale credit return in a replayed header        ``errors``, stale headers
 NAK arriving during a replay                    ``errors``, long replay
-retrain during a replay                         ``errors``, the peer's eight NAKs
+retrain during a replay                         ``errors``, the peer's eight NAKs;
+                                                ``retrain_races``
 cut-through and stored path on one class        ``backpressure`` (scoreboard order)
 two class queue heads read together             ``backpressure``, stored order
 every pool held and flits unresolved            ``backpressure``, type copies set on failing idle flits;
@@ -404,7 +458,8 @@ pool written while the link is up               ``apb``
 ``CTRL.retrain`` written while training         ``apb`` (``RETRAINS`` read 0 afterwards)
 ``CTRL`` written 0x2 while up                   ``apb`` (one retrain counted, held in training)
 ``link_enable`` cleared in the end period       ``apb``, end period case
-APB access racing a link reset                  ``resets``, a link reset in each of ten APB cycles
+APB access racing a link reset                  ``resets``, a link reset in each of ten APB cycles;
+                                                ``retrain_races``, reads and pool writes
 APB reset during a link-domain access           ``resets``, an APB reset in each of six APB cycles
 link and APB reset together                     ``resets``
 registers after a link reset and an APB reset   ``resets`` (``CTRL``, ``POOL_E``, ``CRC_ERRORS``)
@@ -1209,3 +1264,18 @@ Known misses
 * The quad's front bench builds only with the options of ``tb/run.sh``; the
   sign-off's build of it stops at an error in the simulator's generated code
   (Quad survivors after the lane gating change).
+* ``retrain_races`` starts the link reset at seven times 7 ns apart across a
+  read, not every nanosecond, to keep the run near 3 s. Those times meet seven
+  of the ten 1 ns phases of ``apb_clk``.
+* A raced pool write that is carried out and then answered with
+  ``apb_pslverr`` is seen only where the read raced at the same time was
+  answered OKAY. The reset undoes the write, so nothing else at the pins shows
+  it, and a DUT that answers every raced read with ``apb_pslverr`` is not
+  tried on it.
+* A message that waited only for its slot reaches its flit 12 cycles after it
+  was taken in about one flit in 200, with every class at full rate and C and
+  D carrying data half of the time (a scratch count). No retrain of
+  ``retrain_races`` is aimed at such a flit, and its full-rate retrains meet
+  none.
+* Messages waiting for room in the 255-flit window at a retrain are not
+  tried.

@@ -1582,7 +1582,7 @@ task automatic test_nak_replay();
   nak_with_acknowledge(0);
   restart_with_acknowledge();
   drain(2000);
-
+endtask
 
 // Retrains with messages waiting in the DUT, and APB accesses racing a link reset
 

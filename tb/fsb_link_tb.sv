@@ -210,6 +210,7 @@ module fsb_link_tb;
   int monitor_session;
   int unsigned monitor_next_seq;
   int unsigned framing_since;
+  int sent_in_session [CLASSES];
 
   // Training starts: first word after the last flit, and first nonzero word
   int unsigned dut_train_starts [$];
@@ -435,6 +436,7 @@ module fsb_link_tb;
       if (h.slot[s] == 0 || h.slot[s] > CLASSES)
         continue;
       c = h.slot[s] - 1;
+      sent_in_session[c]++;
       first = -1;
       found = -1;
       for (int i = 0; i < expect_at_peer[c].size() && found < 0; i++) begin
@@ -523,6 +525,7 @@ module fsb_link_tb;
         monitor_framing = 1;
         monitor_beat = 0;
         monitor_next_seq = 0;
+        sent_in_session = '{default: 0};
         monitor_session++;
         framing_since = cycle + 1;
       end

@@ -1531,6 +1531,121 @@ task automatic restart_with_acknowledge();
   wait_settled(600);
 endtask
 
+// Peer headers with kept counters after the DUT's first flit. The peer's headers carry its old
+// acknowledge, NAK count and credit returns for LATE_KEPT_CYCLES after it sees the DUT's end marker, as
+// from a peer whose receiver comes up late, so that the DUT decodes the last of them 20 to 40 cycles
+// after its first flit, with its transmitter up but well inside the two periods of closed records.
+localparam int LATE_KEPT_CYCLES = 56;
+localparam int LATE_DECODE_MIN = 20;
+localparam int LATE_DECODE_MAX = 40;
+// Pools held at the peer and the first payload flit NAKed, watched this long after the DUT's first flit
+localparam int LATE_HOLD_CYCLES = 160;
+
+task automatic late_kept_counters();
+  int unsigned kept_ack;
+  int unsigned kept_nak;
+  int unsigned kept_credit [CLASSES];
+  int late_before;
+  int naks_before;
+  int starts_before;
+  bit nak_seen;
+  int unsigned nak_flit;
+  int unsigned first_flit;
+  int decoded;
+  int start_cycle;
+  bit overrun [CLASSES];
+
+  // Old counters that a DUT with open records would take, each unlike its value after training
+  kept_ack = peer.rx.expected;
+  kept_nak = peer.rx.nak_count;
+  kept_credit = peer.credit_return;
+  $display("peer keeps acknowledge %0d, NAK count %0d and credit returns %0d %0d %0d %0d %0d until %0d cycles after the DUT's end marker",
+           kept_ack, kept_nak, kept_credit[0], kept_credit[1], kept_credit[2], kept_credit[3], kept_credit[4],
+           LATE_KEPT_CYCLES);
+  if (!advances(kept_ack, 0, 10) || !advances(kept_nak, 0, 8) || peer.rx.discarding)
+    fail($sformatf("peer counters before the retrain: acknowledge %0d, NAK %0d, discarding %0b", kept_ack, kept_nak,
+                   peer.rx.discarding));
+  for (int c = 1; c < CLASSES; c++)
+    if (!advances(kept_credit[c], peer.pool[c], 8))
+      fail($sformatf("peer class %s credit return %0d before the retrain, pool %0d", class_name(c), kept_credit[c],
+                     peer.pool[c]));
+
+  // Retrain with the peer's first NAK aimed at the DUT's first payload flit
+  while ((cycle - dut_marker_cycle) % TRAIN_PERIOD != 20)
+    @(posedge link_clk);
+  late_before = peer.late_kept_flits;
+  naks_before = peer.naks_issued;
+  starts_before = peer.far_replay_starts;
+  peer.allow_far_retrain = 1;
+  peer.hide_ready = 1;
+  peer.kept_late_cycles = LATE_KEPT_CYCLES;
+  peer.expect_zero_echo = 1;
+  peer.rx_fault_payload = 1;
+  peer.retrain_keeping_counters();
+  start_cycle = cycle;
+  while (monitor_framing && cycle - start_cycle < 200)
+    @(posedge link_clk);
+
+  // B to E offered from training on, against held pools
+  for (int c = 0; c < CLASSES; c++)
+    peer.sink_ready[c] = 0;
+  for (int c = 1; c < CLASSES; c++) begin
+    source_mode[c] = 1;
+    source_data_pct[c] = 50;
+  end
+  overrun = '{default: 0};
+  while (!(monitor_framing && peer.up()) && cycle - start_cycle < 3000)
+    @(posedge link_clk);
+  first_flit = framing_since;
+  while (cycle < first_flit + LATE_HOLD_CYCLES && cycle - start_cycle < 3000) begin
+    @(posedge link_clk);
+    if (peer.naks_issued != naks_before && !nak_seen) begin
+      nak_seen = 1;
+      nak_flit = peer.rx.expected;
+    end
+    for (int c = 0; c < CLASSES; c++)
+      if (sent_in_session[c] > peer.pool[c] && !overrun[c]) begin
+        overrun[c] = 1;
+        fail($sformatf("DUT sends %0d class %s messages after training against the peer's pool of %0d", sent_in_session[c],
+                       class_name(c), peer.pool[c]));
+      end
+  end
+  peer.hide_ready = 0;
+  peer.allow_far_retrain = 0;
+  peer.kept_late_cycles = 0;
+
+  // Stale headers where the records must still be closed
+  decoded = int'(peer.late_kept_last_word + FRONT_CYCLES + NAK_ACCEPT_CYCLES) - int'(first_flit);
+  $display("peer sends %0d flits with its kept counters after the DUT's end marker, the last decoded %0d cycles after the DUT's first flit",
+           peer.late_kept_flits - late_before, decoded);
+  if (!peer.up() || !monitor_framing)
+    fail("the link does not come up");
+  else if (decoded < LATE_DECODE_MIN || decoded > LATE_DECODE_MAX)
+    fail($sformatf("the DUT decodes the peer's last header with kept counters %0d cycles after its first flit, not %0d to %0d",
+                   decoded, LATE_DECODE_MIN, LATE_DECODE_MAX));
+
+  // A pool's worth each, and a replay from the flit NAKed
+  for (int c = 1; c < CLASSES; c++)
+    if (sent_in_session[c] != peer.pool[c] && !overrun[c])
+      fail($sformatf("DUT sends %0d class %s messages after training with the peer's pool of %0d held", sent_in_session[c],
+                     class_name(c), peer.pool[c]));
+  if (peer.naks_issued == naks_before)
+    fail("no NAK from the peer after training");
+  else if (peer.far_replay_starts == starts_before)
+    fail($sformatf("DUT never replays for the peer's first NAK after training, at flit %0d, its old NAK count being %0d",
+                   nak_flit, kept_nak));
+  else if (peer.far_replay_start_seq != nak_flit)
+    fail($sformatf("DUT replays from flit %0d for the peer's first NAK after training, at flit %0d", peer.far_replay_start_seq,
+                   nak_flit));
+  if (peer.rx.discarding)
+    fail($sformatf("peer's NAK %0d after training is still unanswered", peer.rx.nak_count));
+  peer.expect_zero_echo = 0;
+  set_sources(0, 0);
+  for (int c = 0; c < CLASSES; c++)
+    peer.sink_ready[c] = 1;
+  wait_settled(600);
+endtask
+
 // Replays and NAKs: the peer's counters across a retrain, the replay counter, and a NAK with an
 // acknowledge in one header. The peer's retrains start at words 20 and 21 of the DUT's training period,
 // which puts the peer's flits in each of the two phases against the DUT's own.
@@ -1581,6 +1696,7 @@ task automatic test_nak_replay();
     retrain(21);
   nak_with_acknowledge(0);
   restart_with_acknowledge();
+  late_kept_counters();
   drain(2000);
 endtask
 

@@ -684,6 +684,10 @@ package fsb_peer_pkg;
         fail("reserved header bit set");
       if (first_far_flit && h.payload)
         fail("first flit after training is payload");
+      if (expect_zero_echo && rx_state == RX_UP && rx.nak_count == 0 && h.echo != 0) begin
+        fail($sformatf("far end sends echo %0d before our first NAK after training", h.echo));
+        expect_zero_echo = 0;
+      end
       first_far_flit = 0;
 
       messages = 0;
@@ -943,6 +947,7 @@ package fsb_peer_pkg;
       bit replayed = 0;
       bit corrupted = 1;
       int unsigned seq = 0;
+      kept_in_flit = 0;
       if (replay_restart) begin
         replaying = 1;
         replay_restart = 0;
@@ -1065,6 +1070,12 @@ package fsb_peer_pkg;
       h.echo = echo;
       for (int c = 0; c < CLASSES; c++)
         h.credit[c] = credit_return[c];
+      if (cycle < late_kept_until) begin
+        h.ack = late_kept.ack;
+        h.nak = late_kept.nak;
+        h.credit = late_kept.credit;
+        kept_in_flit = 1;
+      end
       return h;
     endfunction
 
@@ -1223,6 +1234,18 @@ package fsb_peer_pkg;
     bit counters_kept;
     int kept_flits;
 
+    // Our headers go on carrying the kept counters for this many cycles after the far end marker, as
+    // from a peer whose receiver comes up late; 0 ends them at the marker
+    int kept_late_cycles;
+    int unsigned late_kept_until;
+    header_t late_kept;
+    bit kept_in_flit;
+    int late_kept_flits;
+    int unsigned late_kept_last_word;
+
+    // Until our first NAK after training, every far header must carry echo 0
+    bit expect_zero_echo;
+
     function void refresh_judge_session();
       if (judged_rx_up == rx_up_cycle && judged_tx_up == tx_up_cycle)
         return;
@@ -1242,7 +1265,12 @@ package fsb_peer_pkg;
       int unsigned accepted;
       if (counters_kept && tx_state == TX_UP)
         kept_flits++;
-      if (!judge_replays || corrupted || !up())
+      if (kept_in_flit) begin
+        late_kept_flits++;
+        late_kept_last_word = last_word_cycle(cycle + 2);
+      end
+      // The far end must not act on kept counters, so the judge leaves those headers out
+      if (!judge_replays || corrupted || !up() || kept_in_flit)
         return;
       refresh_judge_session();
       h = header_unpack(f.hdr);
@@ -1329,6 +1357,14 @@ package fsb_peer_pkg;
 
     function void release_kept_counters();
       if (counters_kept && (end_seen || rx_state == RX_UP)) begin
+        if (kept_late_cycles > 0) begin
+          late_kept = '0;
+          late_kept.ack = rx.expected;
+          late_kept.nak = rx.nak_count;
+          for (int c = 0; c < CLASSES; c++)
+            late_kept.credit[c] = credit_return[c];
+          late_kept_until = cycle + kept_late_cycles;
+        end
         clear_rx_link();
         counters_kept = 0;
       end

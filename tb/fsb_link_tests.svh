@@ -233,7 +233,6 @@ task automatic test_errors();
 
   // Eight NAKs from the peer in one discard state: the peer retrains while the DUT replays
   retrains_before = peer.retrains;
-  peer.verbose = 1;
   peer.rx_fault_payload = 1;
   peer.rx_fault_replay_first = RETRAIN_NAKS - 1;
   wait_cycles(600);

@@ -241,12 +241,12 @@ single-port replay stripe or the latency bounds.
        stalls for good.
      - high
      - The records stay at zero for two training periods after the first
-       flit (``records_open``), which covers a channel of up to about 20
+       flit (``records_open``), which covers a channel of up to about 16
        cycles each way. The specification gives the derivation (section
        Training).
      - ``test=nak_replay`` (the peer keeps its counters until our end
-       marker); the case with stale headers after our first flit is not
-       tested
+       marker, and at the end until 56 cycles after it, so that its last old
+       header is decoded 36 cycles after our first flit)
    * - P2
      - The records sit in ``fsb_rx``, which had no signal for the moment at
        which the transmitter plans its first flit, so holding them in

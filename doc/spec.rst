@@ -286,11 +286,13 @@ returns of its last session, and its RX comes up only once it has seen our end
 marker. The records of the peer's counters therefore stay at 0 for two training
 periods after the TX's first flit, and no header decoded before that counts. A
 stale NAK count taken later would hide the peer's next NAKs, which count from 0
-again. The last stale header reaches our RX about ``2d + 47`` cycles after our
-end marker leaves the pins, for a channel of ``d`` cycles each way outside the
-block and the largest lane skew in both directions, and the records open about
-94 cycles after it, so the hold covers a channel of up to about 20 cycles each
-way.
+again. A header whose last word reaches our pins up to about 80 cycles after
+our end marker left them is not taken (measured in the testbench). With this
+design's receive and transmit pipelines at the peer and the largest lane skew
+in both directions, the peer's last header from before its RX came up reaches
+our pins about ``2d + 45`` cycles after our end marker leaves them, for a
+channel of ``d`` cycles each way outside the block, so the hold covers a
+channel of up to about 16 cycles each way.
 
 An end drops back to training after link reset, after eight NAKs within one
 discard state (above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` is written,

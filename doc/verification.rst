@@ -237,7 +237,13 @@ run                         what it does                                        
                             an acknowledge in one fresh header start a replay at
                             that acknowledge, start none when it covers every
                             flit, and restart a running replay there, with the
-                            peer's flits in both phases against the DUT's
+                            peer's flits in both phases against the DUT's. At
+                            the end the peer's headers keep its old counters
+                            until 56 cycles after the DUT's end marker (the
+                            last is decoded 36 cycles after the DUT's first
+                            flit); the DUT must keep echo 0 until the peer's
+                            first NAK, send exactly a pool of B to E against
+                            held sinks and replay from the flit NAKed
 ``test=retrain_races``      ``POOL_A`` read with a link reset from 4.5 to 46.5   Messages lost at a retrain, Training,
                             ns into the access, 7 ns apart, and pool writes      Counters; Paducah-FSB interface,
                             raced at 25.5 and 39.5 ns; then retrains while up    sections APB, Registers and Meeting on

@@ -241,7 +241,7 @@ single-port replay stripe or the latency bounds.
        stalls for good.
      - high
      - The records stay at zero for two training periods after the first
-       flit (``records_open``), which covers a channel of up to about 16
+       flit (``records_open``), which covers a channel of up to about 19
        cycles each way. The specification gives the derivation (section
        Training).
      - ``test=nak_replay`` (the peer keeps its counters until our end

@@ -290,9 +290,11 @@ again. A header whose last word reaches our pins up to about 80 cycles after
 our end marker left them is not taken (measured in the testbench). With this
 design's receive and transmit pipelines at the peer and the largest lane skew
 in both directions, the peer's last header from before its RX came up reaches
-our pins about ``2d + 45`` cycles after our end marker leaves them, for a
-channel of ``d`` cycles each way outside the block, so the hold covers a
-channel of up to about 16 cycles each way.
+our pins about ``2d + 40`` cycles after our end marker leaves them, for a
+channel of ``d`` cycles each way outside the block (11 cycles of skew each
+way, 13 from the end marker's latest word at the peer's pins to its cleared
+counters, 6 from a header to its last word at the pins), so the hold covers a
+channel of up to about 19 cycles each way.
 
 An end drops back to training after link reset, after eight NAKs within one
 discard state (above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` is written,

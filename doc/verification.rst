@@ -598,65 +598,40 @@ Decisions where the specification is silent
 Results
 -------
 
-One pass of ``tb/run.sh`` on RTL commit ``f5aa94d``, seed 1 as the script
-runs it, on a machine with a load of about 24 on 15 cores; times are
-wall-clock seconds.
+One pass of ``tb/run.sh`` on commit ``7fac5d8``, seed 1 as the script runs
+it, while a layout run and CI shared the 15 cores; times are wall-clock
+seconds. Every run passed, the quad's and the internal bench's included.
 
 ===================== ======= =========== ==================================================
 run                   result  time (s)    figures
 ===================== ======= =========== ==================================================
-quad_front wide       pass    0.0         ``front_cycles`` 6
-quad_front narrow     pass    0.0         ``front_cycles`` 7
+quad_front wide       pass    0.1         ``front_cycles`` 6
+quad_front narrow     pass    0.1         ``front_cycles`` 7
 quad_front small      pass    0.1         ``front_cycles`` 6
 quad_front no_skew    pass    0.1         ``front_cycles`` 7
-sustained_workload    pass    1.9         ``slot_fill_pct`` 99.8, ``rx_latency_cycles`` 7,
+sustained_workload    pass    1.8         ``slot_fill_pct`` 99.8, ``rx_latency_cycles`` 7,
                                           ``load_from_ns`` 446, ``load_to_ns`` 2046,
                                           ``cycles`` 2147
-idle                  pass    0.8         ``idle_from_ns`` 346, ``idle_to_ns`` 746,
+idle                  pass    0.7         ``idle_from_ns`` 346, ``idle_to_ns`` 746,
                                           ``cycles`` 847
-errors                pass    3.1         ``replay_latency_cycles`` 7, ``cycles`` 4334
-training              pass    1.5         ``cycles`` 1914
-backpressure          pass    4.6         ``cycles`` 6871
-gating                pass    1.2         ``cycles`` 1936
-resets                pass    6.2         ``cycles`` 7896
-apb                   pass    11.5        ``cycles`` 17721
+errors                pass    3.9         ``replay_latency_cycles`` 7, ``cycles`` 5152
+training              pass    1.7         ``cycles`` 1914
+backpressure          pass    5.0         ``cycles`` 6911
+gating                pass    1.4         ``cycles`` 2196
+resets                pass    6.0         ``cycles`` 8726
+apb                   pass    12.6        ``cycles`` 18361
+detection             pass    3.3         ``cycles`` 5562
+full_stripe           pass    1.4         ``cycles`` 2100
+idle_after_traffic    pass    0.8         ``idle_after_from_ns`` 747, ``idle_after_to_ns``
+                                          1147, ``cycles`` 1248
+nak_replay            pass    2.5         ``cycles`` 3970
+retrain_races         pass    2.4         ``cycles`` 3950
 ===================== ======= =========== ==================================================
 
-Both runs of ``fsb_quad_internal_tb`` pass on the frozen RTL (commit
-``d4f948c``) in under 0.1 s each. In the same pass of ``tb/run.sh`` the
-four unit runs and the eight top-level runs passed as well.
-
-The eight top-level runs take 30.8 s in all under that load, without the
-builds. In the sign-off bench check they took 36.4 s together (run
-``mut_new``), against 32.6 s before the stored order and split-marker cases. In the ``training`` run the DUT loses class A message ``0x66``, taken
-in cycle 795, at the peer's retrain; its last flit ends in cycle 804 and the
-first word after it is at ``phy_tx_data`` in cycle 805, ten cycles later, so
-the loss is allowed.
-
-The bench of the release runs adds ``test=detection`` and the interface cases.
-In the sign-off bench check of run ``tb_qmut`` the nine runs took 42 s
-together on a shared machine (45 s in ``tb_lmut``), against 30.2 s for the
-eight runs in
-``fsb_link_full``. Their cycles, the same in every run since the bench is
-deterministic, are:
-
-====================== ========== ============================================
-run                    cycles     change
-====================== ========== ============================================
-sustained_workload     2147       none
-idle                   847        none
-errors                 5134       the peer retrains during the DUT's replay
-training               1914       none
-backpressure           6911       failing idle flits with the stripe full
-gating                 2196       C and D alone for the data slot
-resets                 8696       registers after a link reset
-apb                    18361      retrain while training, pool case, wait states
-detection              4925       new run
-====================== ========== ============================================
-
-That is 51,131 cycles, 17% more than before, or about 35 s at the speed of
-``fsb_link_full``. Under the load of those runs the sum passes 40 s, and the
-check notes that this slows the gate-level and mutant runs.
+The twelve runs of the sign-off bench take 42.7 s together in this pass,
+and 36.0 s in a sign-off bench check on a quieter machine, against the 40 s
+that the sign-off asks for all runs together. ``apb`` alone takes about a
+quarter of it.
 
 The stale-credit check was tried on a stand-in: the same errors run with the
 peer's replayed headers marked fresh once their class A return lags by more

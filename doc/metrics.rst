@@ -14,25 +14,26 @@ metrics`` runs them all and ends on ``N passed, N failed``. Their outputs go to
 Results
 -------
 
-Release 1.1 (commit ``331ab93``) ran ``make metrics`` at the end of ``make
-signoff`` in a clean checkout (run record Release 1.1 sign-off from a clean
-checkout). It ended with 7 passed and 0 failed. Release 1.0's figures are in
-the document Releases.
+Release 1.2 (commit ``7fac5d8``) ran ``make metrics`` at the end of ``make
+signoff`` in a clean checkout (run record Mends at the ports). It ended with
+6 passed and 1 failed, the power ratio. The figures of releases 1.0 and 1.1
+are in the document Releases.
 
 =============================== =============== ================================ ==================================
 target                          limit           measured                         target and run
 =============================== =============== ================================ ==================================
-idle over full-load power       at most 18%     17.8% (13.55 over 75.99 mW)      ``metrics-power``
+idle over full-load power       at most 18%     18.1% (13.62 over 75.28 mW),     ``metrics-power``
+                                                fails
 SLVT share, quad                at most 35%     0.2% of 9,864 cells              ``metrics-vt``
-SLVT share, top                 at most 35%     5.3% of 99,090 cells             ``metrics-vt``
+SLVT share, top                 at most 35%     3.6% of 97,387 cells             ``metrics-vt``
 quad starting utilization       54%             54.41%                           ``metrics-outline``
 quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``metrics-outline``
 quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``metrics-outline``
 IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``, ``fsb_quad_full``
-IR drop, top                    at most 2%      0.708% VDD, 0.698% VSS           ``metrics-ir``, ``fsb_link_full``
-IR drop, both levels            at most 3%      1.031% VDD, 1.018% VSS           ``metrics-ir``
-flat setup, worst mode/corner   at least 0      +71.18 ps (func, slow)           ``metrics-flat-timing``
-flat hold, worst mode/corner    at least 0      +4.20 ps (func and shift, fast)  ``metrics-flat-timing``
+IR drop, top                    at most 2%      0.709% VDD, 0.699% VSS           ``metrics-ir``, ``fsb_link_full``
+IR drop, both levels            at most 3%      1.032% VDD, 1.018% VSS           ``metrics-ir``
+flat setup, worst mode/corner   at least 0      +58.34 ps (func, slow)           ``metrics-flat-timing``
+flat hold, worst mode/corner    at least 0      +7.99 ps (func and shift, fast)  ``metrics-flat-timing``
 nets without parasitics, flat   none            0                                ``metrics-flat-timing``
 quad views against the layout   within 1% or    worst +0.77 ps (slow)            ``check-liberty-quad``
                                 0.5 ps
@@ -42,22 +43,24 @@ Five attempts were made at the idle ratio: 26.8% on the frozen RTL, 19.7%
 with the lane gating, 21.0% with the lanes reading the elastic FIFO, 19.0 to
 19.4% with the FIFO's input register gated alone, and 17.8% with the
 combined change of release 1.1, which is in the design with the lane gating
-(document Idle and full-load power).
+(document Idle and full-load power). The top laid out again for release 1.2
+takes the ratio to 18.1%, with the quads unchanged (run record Mends at the
+ports).
 
 The sign-off runs of the release give +76.4 ps of setup at the slow corner
 and +8.0 ps of hold at the fast one for the quad (``fsb_quad_full``, with a
-skew of 15.3 ps over the quad's registers), and +79.1 ps and +3.4 ps for the
+skew of 15.3 ps over the quad's registers), and +58.2 ps and +8.5 ps for the
 top (``fsb_link_full``).
 
-Flat timing by mode and corner in release 1.1, in ps:
+Flat timing by mode and corner in release 1.2, in ps:
 
 ====== ====== ======= =====
 mode   corner setup   hold
 ====== ====== ======= =====
-func   slow   71.18   5.60
-func   fast   249.90  4.20
-shift  slow   419.39  5.60
-shift  fast   709.46  4.20
+func   slow   58.34   15.85
+func   fast   249.22  7.99
+shift  slow   419.39  15.85
+shift  fast   709.46  7.99
 ====== ====== ======= =====
 
 Idle-to-load power
@@ -151,26 +154,26 @@ net has no parasitics, an SRAM clock pin is reached by more than one clock, a
 sink has no arrival, a file is missing, or a corner's log has an unparsed line
 or no closing line.
 
-Results in release 1.1 (``make metrics-clock``), in ps:
+Results in release 1.2 (``make metrics-clock``), in ps:
 
 ========== ====== ================== ====== ======= ======= ====== =======
 clock      corner sinks              count  least   most    skew   spread
 ========== ====== ================== ====== ======= ======= ====== =======
-link_clk   SS     memories               48  454.36  488.08  33.72   96.14
-link_clk   SS     registers, quads   14,848  457.28  490.87  33.59   98.14
-link_clk   SS     registers, top     25,230  459.13  504.67  45.54  109.21
-link_clk   SS     all                40,126  454.36  504.67  50.31  113.56
-rx_clk_0   SS     registers, quads      584  126.34  141.62  15.28   39.95
-link_clk   FF     memories               48  258.05  281.68  23.63   57.94
-link_clk   FF     registers, quads   14,848  257.36  288.14  30.77   66.13
-link_clk   FF     registers, top     25,230  262.73  290.34  27.61   63.74
-link_clk   FF     all                40,126  257.36  290.34  32.98   68.44
-rx_clk_0   FF     registers, quads      584   70.77   81.45  10.69   23.60
+link_clk   SS     memories               48  426.75  457.32  30.57   89.75
+link_clk   SS     registers, quads   14,848  429.68  460.12  30.45   91.76
+link_clk   SS     registers, top     25,232  422.24  468.58  46.34  109.77
+link_clk   SS     all                40,128  422.24  468.58  46.34  109.77
+rx_clk_0   SS     registers, quads      584  126.44  141.72  15.28   39.96
+link_clk   FF     memories               48  257.32  266.41   9.09   43.24
+link_clk   FF     registers, quads   14,848  256.64  272.87  16.23   51.41
+link_clk   FF     registers, top     25,232  250.60  277.27  26.68   63.70
+link_clk   FF     all                40,128  250.60  277.27  26.68   63.70
+rx_clk_0   FF     registers, quads      584   70.74   81.42  10.69   23.60
 ========== ====== ================== ====== ======= ======= ====== =======
 
 The other seven ``rx_clk_q`` lie within 0.1 ps of ``rx_clk_0``. Over both
-levels the skew of ``link_clk`` is 50.3 ps at SS, against 60.1 ps in release
-1.0. The ``rx_clk_q`` skew grew from 5.8 to 15.3 ps at SS in release 1.1,
+levels the skew of ``link_clk`` is 46.3 ps at SS, against 50.3 ps in release
+1.1 and 60.1 ps in release 1.0. The ``rx_clk_q`` skew grew from 5.8 to 15.3 ps at SS in release 1.1,
 because the input register's flops hang right below their lane gates, ahead
 of the FIFO entries' flops behind their subtrees.
 
@@ -207,7 +210,7 @@ load is larger than the net's own capacitance. On ``phy_tx_data[0]`` (6.26 fF
 of wire) a pin load of 0, 2 and 5 fF gives the same arrival, so the load axis
 cannot be checked this way.
 
-Results at SS, TT and FF, from ``make check-liberty-quad`` in release 1.1
+Results at SS, TT and FF, from ``make check-liberty-quad`` in release 1.2
 (with its sign-off run ``fsb_quad_full``):
 
 ======= ====== ========== ======================================================
@@ -219,7 +222,7 @@ fast    288    +0.42 ps   ``tx_valid`` rise, setup, clock slew 40 ps
 ======= ====== ========== ======================================================
 
 The comparison with the sign-off extraction below was made on the layouts of
-commit ``638a64a`` and was not repeated for release 1.1.
+commit ``638a64a`` and was not repeated for releases 1.1 and 1.2.
 
 The views are written from the flow's own extraction. With the sign-off
 extraction in its place (``LIBERTY_SPEF_slow`` and so on, run folder

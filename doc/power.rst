@@ -107,13 +107,16 @@ what their Liberty states, so any figure with them in is an estimate (see
 Present figures
 ---------------
 
-The combined change of release 1.1 meets the target. The earlier versions of
-the quad were measured with ``make metrics-power`` in the same way, and the
+The combined change of release 1.1 met the target at 17.8%. The top laid out
+again for release 1.2, with the quads unchanged, gives 18.1%, just over it.
+The earlier versions of the quad were measured with ``make metrics-power`` in the same way, and the
 fourth attempt has its own table (`Input register gating`_).
 
 ==================================== ======= ======= ===== ==========================================
 layouts                              idle mW load mW ratio run, record
 ==================================== ======= ======= ===== ==========================================
+release 1.2, top laid out again      13.62   75.28   18.1% ``make metrics-power``, release 1.2, run
+                                                           record Mends at the ports
 combined change, both levels         13.55   75.99   17.8% ``make metrics-power`` on the layouts of
                                                            ``23d8145``, Combined idle power change
 lane gating, both levels at 638a64a  15.20   75.71   20.1% ``make metrics-power``, release 1.0
@@ -130,8 +133,11 @@ The combined change gates the FIFO's input register lane by lane and gives
 the CRC's matrices their beat copies, and its layouts delay the PHY inputs
 for hold by the fast corner's ``rx_clk`` insertion. The eight quads fall from
 11.92 to 10.23 mW at idle while their load figure stays at 44.1 mW, and the
-ratio is **17.8%**, with 0.13 mW to spare. The window after traffic gives
-18.7%, against 21.3% before. The run record Combined idle power change has
+ratio is 17.8%, with 0.13 mW to spare. The window after traffic gives
+18.7%, against 21.3% before. On release 1.2's top the quads draw the same to
+within 0.01 mW, and the top draws 3.395 mW at idle (3.318) and 31.286 mW at
+load (31.931), so the ratio is **18.1%**, 0.07 mW over the bound, and 18.9%
+after traffic. The run record Combined idle power change has
 the figures by part before and after.
 
 The lane gating is the version in the design. It took the eight quads from
@@ -147,7 +153,7 @@ On the layouts of release 1.0 (commit ``638a64a``) the ratio was 20.1%,
 layouts up to commit ``5b4bade``.
 
 The table below is written by ``make power-table`` from ``make
-metrics-power`` in the ``make signoff`` run of release 1.1 (``doc/release.rst``).
+metrics-power`` in the ``make signoff`` run of release 1.2 (``doc/release.rst``).
 
 .. include:: generated/power_table.rst
 

@@ -4,8 +4,120 @@ Releases
 Each release is a commit from whose clean checkout ``make signoff`` rebuilds
 both levels and runs the whole sign-off. To build one, clone the repository,
 check out its commit, make ``build/`` an empty folder (or a link to one) and
-run ``make signoff THREADS=8 SIGNOFF_THREADS=12``. Release 1.0 builds from its
-own commit as before, with the RTL, constraints and flow of that commit.
+run ``make signoff THREADS=8 SIGNOFF_THREADS=12``. Releases 1.0 and 1.1 build
+from their own commits as before, with the RTL, constraints and flow of those
+commits.
+
+Release 1.2
+-----------
+
+Release 1.2 of Paducah-FSB is commit ``7fac5d8``. It mends five rules that
+release 1.1 broke at the top's pins (run record Mends at the ports): a replay
+now starts from the oldest flit that the NAK's own header leaves
+unacknowledged, ``REPLAYS`` counts replays started, the records of the peer's
+counters stay at zero for two training periods after the first flit, a
+retrain sends every committed flit whole and never cuts one, and an APB
+access racing a link reset answers from before the reset or with
+``apb_pslverr``. Only the top's RTL changed, so the quad's layout is that of
+release 1.1, and the top was laid out again. The main bench gains the runs
+``nak_replay`` and ``retrain_races``, which fail on release 1.1.
+
+The design is still **not signed off**, for the same reasons as release 1.1:
+the main bench's mutant bar is missed at both levels, and the top's
+``levels`` check follows the quad's run. The idle power ratio, met in release
+1.1, is now missed by 0.1 points: 18.1% against 18%, because the top's new
+layout draws a little more at idle and less at full load.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+A clean clone of ``7fac5d8``, with ``build/`` an empty folder, ran ``make
+signoff THREADS=8 SIGNOFF_THREADS=12`` in 123 minutes: the flow and
+views in 12, the quad's sign-off in about 7 and the top's in about 64,
+then the scan, four-state and target checks. The run folders are
+``fsb_quad_full`` and ``fsb_link_full`` under the clone's ``build/signoff/``
+(run record Mends at the ports, with excerpts of both reports). The clone has
+no locked limits beside it, so ``lock`` is not applicable in these runs;
+``signoff lock`` passes in the working checkout. The top's record figures
+were written beforehand by ``signoff run --record --only
+size,placement,routing,slack,power`` on the same layout, since a release run
+cannot record. The ECO stage after routing is part of the flow and found
+nothing to repair at either level. No script or patch of an earlier layout's
+ECO remains to be kept, since none was ever specific to a layout.
+
+Sign-off
+~~~~~~~~
+
+=============== ================================ ================================
+check           ``fsb_quad``                     ``fsb_link``
+=============== ================================ ================================
+verdict         SIGNOFF FAIL, 28 checks pass     SIGNOFF FAIL, 28 checks pass
+failed          mutants                          mutants, levels
+not applicable  lock, antenna, rebuilt, levels,  lock, antenna, rebuilt, faults
+                faults
+mutants, all    24 of 30 (at least 26)           24 of 30 (at least 26)
+mutants,        19 of 20 (at least 14)           16 of 20 (at least 14)
+control
+=============== ================================ ================================
+
+Every other check passes at both levels, as in release 1.1; gate-level
+simulation runs the two new runs on both netlists of the top. The survivors
+are release 1.1's faults at both levels. The DRC deck ran on 36 of the
+quad's 72 windows and 187 of the top's 931; no further draws were run on the
+new top layout. ``make metrics`` ends with 6 passed and 1 failed, the power
+ratio.
+
+Release 1.2 beside release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== =============== ========================== ==========================
+target                               limit           release 1.1                release 1.2
+==================================== =============== ========================== ==========================
+slot fill under saturating traffic   at least 95%    99.8%                      99.8%
+receive latency                      at most 10      7 cycles                   7 cycles
+replay latency                       at most 8       7 cycles                   7 cycles
+setup slack, SS, quad / top          at least 0      +76.4 / +79.1 ps           +76.4 / +58.2 ps
+hold slack, FF, quad / top           at least 0      +8.0 / +3.4 ps             +8.0 / +8.5 ps
+flat setup / hold, both levels       at least 0      +71.2 / +4.2 ps            +58.3 / +8.0 ps
+SLVT share, quad / top               at most 35%     0.2% / 5.3%                0.2% / 3.6%
+IR drop, quad                        at most 1%      0.324% VDD, 0.319% VSS     0.324% VDD, 0.319% VSS
+IR drop, top                         at most 2%      0.708% VDD, 0.698% VSS     0.709% VDD, 0.699% VSS
+IR drop, both levels                 at most 3%      1.031% VDD, 1.018% VSS     1.032% VDD, 1.018% VSS
+quad starting utilization            54%             54.41%                     54.41%
+idle over full-load power            at most 18%     17.8% (13.55 / 75.99 mW)   18.1% (13.62 / 75.28 mW)
+idle after traffic (not judged)                      18.7%                      18.9%
+quad cells, synthesized              at most 14,000  7,079                      7,079
+top cells, synthesized               at most 150,000 73,821                     74,199
+die area, quad / top                 6,310 / 88,900  6,307.9 / 88,833.0 um2     6,307.9 / 88,833.0 um2
+                                     um2
+==================================== =============== ========================== ==========================
+
+The top's worst setup path at sign-off now runs from ``fab_tx_e_valid`` into
+the ingress ``ready`` register of class E, and its worst hold path is an
+egress entry of a column, met by 8.5 ps. Clock insertion gives a
+``link_clk`` skew of 46.3 ps at SS and 26.7 ps at FF over both levels, and
+15.3 ps and 10.7 ps for each ``rx_clk_q``. The quad's Liberty views agree
+with its layout within +0.77 ps (slow), +0.52 ps (typical) and +0.42 ps
+(fast). The scan shift checks pass through all 4 chains of the quad (2,432
+flops) and all 41 of the top (44,733 flops), and the four-state check passes.
+Power on the sustained run is 25.06 mW for the quad and 228.8 mW for the
+block, most of it the memories' own power from their typical-only views,
+which makes it an estimate, as is the IR drop.
+
+Listed misses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and cause.
+
+``idle_power_ratio``
+   18.1% against 18%. The quads repeat release 1.1 within 0.01 mW. The top
+   draws 3.395 mW at idle against 3.318 mW and 31.286 mW at load against
+   31.931 mW, so the ratio rose by 0.3 points (run record Mends at the
+   ports). No attempt to recover it has been made on this layout.
+``quad_release_mutants`` and ``link_release_mutants``
+   24 of 30 at each level against 26, the same faults as in release 1.1.
+``link_levels``
+   The top's ``levels`` check fails only because the quad's run fails.
 
 Release 1.1
 -----------

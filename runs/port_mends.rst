@@ -20,8 +20,8 @@ and ``replay_within_window`` fired        now takes the acknowledge of the same
                                           unacknowledged starts no replay
 ``REPLAYS`` counted NAKs that started no  ``replay_started`` came from the NAK, not  ``0726006``
 replay (10 for ten failed idle flits)     from the start of a replay
-A stale peer NAK count in the first flit  ``fsb_rx_link`` took the peer's counters   ``1840396``,
-after training stalled the link           from every header once its RX was up,     ``a82a808``
+A stale peer NAK count in the first flit  ``fsb_rx_link`` took the peer's counters   ``1840396``, ``a82a808``
+after training stalled the link           from every header once its RX was up,
                                           also headers that the peer built before
                                           it came up. The records now stay at zero
                                           until two training periods after the
@@ -107,7 +107,82 @@ later.
 Layout and sign-off
 -------------------
 
-RESULTS
+The top was laid out again from the mended RTL in a clean clone of
+``7fac5d8`` by ``make signoff THREADS=8 SIGNOFF_THREADS=12``; the quad's
+stages rebuilt the layout of release 1.1 exactly (same timing at every
+stage). The flow took 5 minutes, the hand-off views 7, the quad's sign-off
+about 7 and the top's about 64, then the project's checks and ``make
+metrics``. The top's record figures were written beforehand by ``signoff run
+--record --only size,placement,routing,slack,power`` on the same layout
+(commit ``7fac5d8``), since a release run cannot record; both release runs
+pass ``record``.
+
+Sign-off, quad::
+
+   FAIL  mutants      1 of 2 items passed, 439 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 3 set aside)
+   SIGNOFF FAIL fsb_quad (not signed off): 28 passed; failed: mutants; not applicable: lock, antenna, rebuilt, levels, faults
+
+Sign-off, top::
+
+   PASS  gatesim      24 of 24 items passed, 1125 s
+   PASS  ir           2 of 2 items passed, 1513 s
+   PASS  drc          3 of 3 items passed, 2124 s
+           note: the deck ran on 187 of the die's 931 windows; --seed draws others
+   FAIL  mutants      1 of 2 items passed, 2170 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  sdc          29 of 29 items passed, 3957 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL fsb_link (not signed off): 28 passed; failed: mutants, levels; not applicable: lock, antenna, rebuilt, faults
+
+Both verdicts repeat release 1.1's. The mutant survivors are the same
+faults at both levels (quad 1, 9, 13, 15, 17 and 20; top 0, 4, 19, 20, 21
+and 30, control 16 of 20), and the two new runs catch none of them. The
+top's ``rtl`` check notes that 382 of 79,491 compare points, the pool
+registers of ``fsb_apb_registers`` among them, rest on 20,000 random cycles
+rather than a proof.
+
+================================ ============== ==============
+figure                           release 1.1    release 1.2
+================================ ============== ==============
+quad setup, SS                   +76.4 ps       +76.4 ps
+quad hold, FF                    +8.0 ps        +8.0 ps
+top setup, SS                    +79.1 ps       +58.2 ps
+top hold, FF                     +3.4 ps        +8.5 ps
+flat setup, slow / hold, fast    +71.2, +4.2 ps +58.3, +8.0 ps
+IR drop, top VDD / VSS           0.708, 0.698%  0.709, 0.699%
+SLVT share, quad / top           0.2%, 5.3%     0.2%, 3.6%
+top cells (synthesis)            73,821         74,199
+top scan flops                   44,731         44,733
+``link_clk`` skew, SS / FF       50.3, 33.0 ps  46.3, 26.7 ps
+``rx_clk_q`` skew, SS / FF       15.3, 10.7 ps  15.3, 10.7 ps
+top power, idle / load           3.318, 31.931  3.395, 31.286
+                                 mW             mW
+idle over full-load power        17.8%          18.1%
+================================ ============== ==============
+
+``make metrics`` ends with 6 passed and 1 failed::
+
+   power_ratio: FAIL: idle at 18.1% of full load (at most 18.0%)
+
+The quads draw what they drew in release 1.1 to within 0.01 mW in each
+window, since their layout and their activity are the same. The top draws
+0.077 mW more at idle and 0.645 mW less at load on its new layout, which
+takes the ratio from 17.8% to 18.1%, 0.07 mW over the 13.55 mW that 18%
+allows at the new load. Two of the top's flops are new and clocked at idle
+(the records' period count); the rest of the change is the new layout's
+cells and clock tree. The miss is listed (``idle_power_ratio``) and no
+attempt to recover it was made in this round.
+
+
+The top's setup slack at sign-off falls from +79.1 to +58.2 ps. Its worst
+path now runs from ``fab_tx_e_valid`` into the ingress ``ready`` register of
+class E, which the mends did not touch; the flow's own final report shows
++28.3 ps on an ``fab_rx_d_data`` output that the hold repair gave two
+buffers. The worst hold path at FF is an egress entry of a top column, met
+by 8.5 ps (3.4 ps in release 1.1). The top has 74,199 synthesized cells
+(73,821 in release 1.1).
 
 What was not run or not checked
 -------------------------------

@@ -59,3 +59,6 @@ combined_idle_power_quad,fsb_quad,whole sign-off outside a release on the combin
 combined_idle_power_link,fsb_link,6 final on the combined idle power change (flow figures; make metrics-power 17.8%),78.6,0.0,4.2,0,0,88833.0,73829,23d8145
 release_1_1_quad,fsb_quad,whole sign-off at a release from a clean checkout of release 1.1 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 (26 needed) fail,76.4,0.0,8.0,0,0,6307.9,7079,331ab93
 release_1_1_link,fsb_link,whole sign-off at a release from a clean checkout of release 1.1 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 and levels (quad failed) fail; make metrics 7 passed 0 failed (17.8%),79.1,0.0,3.4,0,0,88833.0,73821,331ab93
+port_mends_link_record,fsb_link,sign-off record of the top laid out for the mends at the ports (signoff run --record --only size placement routing slack power),58.2,0.0,8.5,0,,88833.0,74199,7fac5d8
+release_1_2_quad,fsb_quad,whole sign-off at a release from a clean checkout of release 1.2 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 (26 needed) fail; layout of release 1.1,76.4,0.0,8.0,0,0,6307.9,7079,7fac5d8
+release_1_2_link,fsb_link,whole sign-off at a release from a clean checkout of release 1.2 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 and levels (quad failed) fail; make metrics 6 passed 1 failed (power ratio 18.1%),58.2,0.0,8.5,0,0,88833.0,74199,7fac5d8

@@ -175,6 +175,16 @@ allows at the new load. Two of the top's flops are new and clocked at idle
 cells and clock tree. The miss is listed (``idle_power_ratio``) and no
 attempt to recover it was made in this round.
 
+``make metrics-power-parts`` on the release layouts splits the top's 3.395 mW
+at idle. The largest parts are the ``link_clk`` tree above the gates
+(1.033 mW), the transmit columns' edge bits (0.357 mW), the receive store's
+control (0.227 mW), the tree under the receive column gates (0.193 mW) and
+the receive columns' positioned CRC (0.165 mW). The parts that the mends
+touched are small at idle: receive link 0.124 mW, transmit credit 0.104 mW,
+transmit launch 0.081 mW, transmit replay 0.080 mW, transmit header
+0.074 mW and the APB block 0.015 mW. Release 1.1's top was not split by part
+in its own run, so the 0.077 mW rise is not assigned to parts here.
+
 
 The top's setup slack at sign-off falls from +79.1 to +58.2 ps. Its worst
 path now runs from ``fab_tx_e_valid`` into the ingress ``ready`` register of

@@ -383,10 +383,6 @@ Other limits that concern the chip:
 * The IR drop rests on an assumed bump array (see `Bumps`_).
 * A header stored in a replay stripe can become fresh again after 256 NAKs
   on one unacknowledged flit (specification, section Known limits).
-* After training the transmitter ignores the peer's acknowledge, NAK count
-  and credit returns for two training periods, which covers a channel of up
-  to about 19 cycles each way between the dies (specification, section
-  Training). A longer channel can let a stale NAK count through.
 * A retrain that finds a replay running waits for its end, up to about 540
   cycles behind a replay of 255 flits, before the training words start.
 * The skew of ``link_clk`` over both levels is 46.3 ps at SS, most of it

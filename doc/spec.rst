@@ -281,20 +281,23 @@ step then restarts the search.
    count 0, receive stripe and class queues empty, egress buffers empty,
    credit-return counters at the pool sizes).
 
-Until its RX is up, a peer may still send the acknowledge, NAK count and credit
-returns of its last session, and its RX comes up only once it has seen our end
-marker. The records of the peer's counters therefore stay at 0 for two training
-periods after the TX's first flit, and no header decoded before that counts. A
-stale NAK count taken later would hide the peer's next NAKs, which count from 0
-again. A header whose last word reaches our pins up to about 80 cycles after
-our end marker left them is not taken (measured in the testbench). With this
-design's receive and transmit pipelines at the peer and the largest lane skew
-in both directions, the peer's last header from before its RX came up reaches
-our pins about ``2d + 40`` cycles after our end marker leaves them, for a
-channel of ``d`` cycles each way outside the block (11 cycles of skew each
-way, 13 from the end marker's latest word at the peer's pins to its cleared
-counters, 6 from a header to its last word at the pins), so the hold covers a
-channel of up to about 19 cycles each way.
+From its first flit until its RX is up, the TX sends 0 as acknowledge, NAK
+count and credit returns in every header. Only headers built after its RX came
+up carry the RX's counters, which then count from their cleared values. The
+RX's acknowledge and NAK count are already 0 while it is down, and the credit
+returns, which follow the pools until RX is up, are held back. An end that
+keeps this rule therefore never sends its last session's counters after
+training, nor a credit return that a pool write can still change, whatever
+the channel between the dies. A 0 never advances a record, so every value
+that the records take comes from the peer's new session.
+
+The records of the peer's counters also stay at 0 for two training periods
+after the TX's first flit, and no header decoded before that counts. A peer
+that sends its last session's counters until its RX is up breaks the rule
+above, and the hold keeps such a header out when its last word reaches our
+pins up to about 80 cycles after our end marker left them (measured in the
+testbench). A NAK count taken from such a header would hide the peer's next
+NAKs, which count from 0 again.
 
 An end drops back to training after link reset, after eight NAKs within one
 discard state (above), when ``CTRL.link_enable`` is cleared or ``CTRL.retrain`` is written,
@@ -376,8 +379,8 @@ broadcast to all quads.
     CRC combine and check, header decode, sequence, NAK and discard logic,
     receive-stripe free list, class queues, stored-path reads, slot select,
     egress buffers and credit-return counters. While ``rx_enable`` is low its
-    link state is held cleared, and while ``records_open`` is low its records
-    of the peer's counters are held at 0. It reports ``crc_error``, ``nak_issued``,
+    link state is held cleared and ``local_credit`` reads 0, and while
+    ``records_open`` is low its records of the peer's counters are held at 0. It reports ``crc_error``, ``nak_issued``,
     ``hunt_request`` (four flits in a row failed the CRC) and
     ``retrain_request`` (eight NAKs within one discard state) as one-cycle
     pulses.

@@ -261,6 +261,7 @@ module fsb_rx (
   );
 
   // Egress reservations, valids and credit returns
+  logic [39:0] credit_returns;
 
   fsb_rx_egress_control #(
     .DEPTH (EGRESS_DEPTH)
@@ -282,8 +283,12 @@ module fsb_rx (
     .ready          (fab_ready),
     .valid          (fab_valid),
     .has_data       ({fab_rx_d_has_data, fab_rx_c_has_data}),
-    .local_credit   (local_credit)
+    .local_credit   (credit_returns)
   );
+
+  // Headers carry no credit returns until RX is up. Until then the counters
+  // follow the pools, which APB can still write.
+  assign local_credit = clear ? '0 : credit_returns;
 
   // Checks: stripe reads return three cycles after they are issued
   logic [2:0] read_return;

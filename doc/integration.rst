@@ -383,6 +383,14 @@ Other limits that concern the chip:
 * The IR drop rests on an assumed bump array (see `Bumps`_).
 * A header stored in a replay stripe can become fresh again after 256 NAKs
   on one unacknowledged flit (specification, section Known limits).
+* An end restarts training when the link is not up 255 cycles after it took
+  the peer's *ready* (specification, section Training). The round trip of
+  the channel, from our ready word to the peer's end marker back at our
+  receiver, must fit in that wait. With this design at both ends, the
+  largest lane skew and the worst phase of the training periods, that holds
+  for a channel of up to about 68 cycles each way, and beyond about 130
+  cycles each way the link never comes up after a retrain by one end. These
+  figures are derived from the pipelines, not simulated.
 * A retrain that finds a replay running waits for its end, up to about 540
   cycles behind a replay of 255 flits, before the training words start.
 * The skew of ``link_clk`` over both levels is 46.3 ps at SS, most of it

@@ -216,11 +216,12 @@ Credits
 * Credits are counted in messages, one pool per class. The pools belong to the
   receiver, which sets them by APB while the link is down. Their total is at
   most 125 (see `Receive stripe reserve`_).
-* The RX's credit-return counter of a class starts at the class's pool size at
-  link-up and increments for every message of the class delivered at the
+* The RX's credit-return counter of a class starts at the class's pool size
+  in force when the RX comes up, and increments for every message of the class delivered at the
   fabric port (valid and ready high at a clock edge).
 * The TX starts with zero credits and its record of the peer's returns at
-  zero, so the first fresh header gives it the peer's pool sizes. Each message
+  zero, so the first fresh header built after the peer's RX came up gives it the
+  peer's pool sizes. Each message
   sent uses one credit of its class; a message is sent only with a credit.
 
 Training
@@ -274,11 +275,13 @@ step then restarts the search.
    runs to its last word with status *ready* and the end drops to training
    after it. Only a link reset cuts it short.
 4. The RX is up when it has seen the end marker on all lanes; the first flit's
-   beat 0 follows the end period.
+   beat 0 follows the end period. If the link is not up 255 cycles after the
+   end took the peer's *ready*, it restarts training, since a peer that reset
+   after it was seen ready never sends its end period.
 5. The TX clears its link state when it leaves training (next sequence 0,
    replay stripe empty, credits 0, records of the peer's counters 0, ``echo``
-   0). The RX clears its link state when it is up (expected sequence 0, NAK
-   count 0, receive stripe and class queues empty, egress buffers empty,
+   0). The RX holds its link state cleared while it is down (expected
+   sequence 0, NAK count 0, receive stripe and class queues empty, egress buffers empty,
    credit-return counters at the pool sizes).
 
 From its first flit until its RX is up, the TX sends 0 as acknowledge, NAK
@@ -288,8 +291,9 @@ RX's acknowledge and NAK count are already 0 while it is down, and the credit
 returns, which follow the pools until RX is up, are held back. An end that
 keeps this rule therefore never sends its last session's counters after
 training, nor a credit return that a pool write can still change, whatever
-the channel between the dies. A 0 never advances a record, so every value
-that the records take comes from the peer's new session.
+the channel between the dies. The records are still 0 while the peer's
+headers carry 0, so these headers move nothing, and every value that the
+records take comes from the peer's new session.
 
 The records of the peer's counters also stay at 0 for two training periods
 after the TX's first flit, and no header decoded before that counts. A peer
@@ -316,9 +320,10 @@ message and takes no NAK, acknowledge or credit return. A replay that is
 running goes on to its end without restarts, the packed flit follows it, and
 the training words start at the word after the last beat 1, at an even
 position of the word counter. Headers built meanwhile repeat the acknowledge,
-NAK count and credit returns of the last header before the drop, because the RX
-may already have cleared its counters (cleared credit returns equal the pool
-sizes, which would give the peer credits it does not hold). Behind a replay of
+NAK count and credit returns of the last header before the drop, because the
+RX's counters read 0 once it is down, and a 0 can advance a record that has
+passed half its range (a credit record of 200 taken back to 0 would give the
+peer 56 credits that it does not hold). Behind a replay of
 255 flits the drop can wait about 540 cycles.
 
 Messages lost at a retrain
@@ -379,7 +384,9 @@ broadcast to all quads.
     CRC combine and check, header decode, sequence, NAK and discard logic,
     receive-stripe free list, class queues, stored-path reads, slot select,
     egress buffers and credit-return counters. While ``rx_enable`` is low its
-    link state is held cleared and ``local_credit`` reads 0, and while
+    link state is held cleared and ``local_credit`` reads 0 (``rx_enable``
+    rises in the cycle in which the RX comes up, ``STATUS`` bit 1, and falls
+    when the end drops to training), and while
     ``records_open`` is low its records of the peer's counters are held at 0. It reports ``crc_error``, ``nak_issued``,
     ``hunt_request`` (four flits in a row failed the CRC) and
     ``retrain_request`` (eight NAKs within one discard state) as one-cycle

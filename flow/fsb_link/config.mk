@@ -89,8 +89,11 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_report.tcl
 # top's registers and gates and the quads' link_clk pins, which it balances
 # by the quads' insertion delay. Gates are never copied. Only the root's nets
 # get double spacing, since the band is short of tracks along the row.
+# The skew limit is 50 ps because the builder keeps about 60 ps back for
+# legalizing and routing. Under a limit of 30 ps it padded the branches above
+# the gates with chains of buffers, which run at idle as well.
 export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-  -max_skew 30 -no_gate_clones -apply_ndr root_only
+  -max_skew 50 -no_gate_clones -apply_ndr root_only
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/fsb_link/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)

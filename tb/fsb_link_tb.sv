@@ -237,6 +237,19 @@ module fsb_link_tb;
   int unsigned dut_credit_seen [CLASSES];
   bit dut_credit_valid;
 
+  // The peer's end markers, by the cycle in which they reach the DUT's pins, and the DUT's headers before
+  // the first of a training arrives. Only the long channel case of nak_replay judges those headers. A
+  // transmitter that returns its pools before its receiver is up, as the previous release does, also
+  // fails the resets, apb, detection and full_stripe runs on them.
+  int unsigned peer_end_arrivals [$];
+  int peer_end_markers_seen = 0;
+  bit judge_early_headers = 0;
+  int early_headers = 0;
+  int early_failed_session = -1;
+
+  // First credit return of each class that the peer takes after its transmitter comes up
+  bit peer_credit_taken [CLASSES] = '{default: 0};
+
   // Receive clocks
   int unsigned generated = 0;
   logic [511:0] peer_words [0:7];
@@ -320,6 +333,7 @@ module fsb_link_tb;
         judge_valid_falls();
       end
       word = peer.step(phy_tx_data, cycle);
+      note_peer_end();
       generated = cycle + 1;
       peer_words[generated % 8] = word;
       for (int q = 0; q < QUADS; q++)
@@ -328,6 +342,7 @@ module fsb_link_tb;
       score_peer();
       check_dut_headers();
       feed_peer();
+      check_first_credit();
       plan_sources();
       plan_sinks();
     end
@@ -500,8 +515,12 @@ module fsb_link_tb;
         monitor_beat = 1;
         mark_sent(flit_from_beats(word, '0));
       end else begin
+        flit_t f;
         monitor_beat = 0;
-        if (!crc_ok(flit_from_beats(monitor_beat0, word))) begin
+        f = flit_from_beats(monitor_beat0, word);
+        if (crc_ok(f))
+          check_header_before_rx_up(f.hdr, cycle - 1);
+        else begin
           monitor_framing = 0;
           if (training_word(monitor_beat0)) begin
             dut_train_starts.push_back(cycle - 1);
@@ -536,6 +555,33 @@ module fsb_link_tb;
       dut_marker_cycle = cycle;
     else if (word === {LANES{STATUS_READY}})
       dut_ready_cycle = cycle;
+  endfunction
+
+  function automatic void note_peer_end();
+    if (peer.end_markers_sent != peer_end_markers_seen) begin
+      peer_end_markers_seen = peer.end_markers_sent;
+      peer_end_arrivals.push_back(peer.end_marker_due);
+    end
+  endfunction
+
+  // The DUT's receiver cannot be up before the peer's end marker of this training reaches its pins.
+  // Until then every header carries 0 as acknowledge, NAK count and credit returns (Training).
+  function automatic void check_header_before_rx_up(logic [95:0] hdr, int unsigned beat0_cycle);
+    int unsigned since;
+    header_t h;
+    if (!judge_early_headers)
+      return;
+    since = dut_train_starts.size() > 0 ? dut_train_starts[$] : 0;
+    foreach (peer_end_arrivals[i])
+      if (peer_end_arrivals[i] > since && peer_end_arrivals[i] <= beat0_cycle)
+        return;
+    early_headers++;
+    h = header_unpack(hdr);
+    if ((h.ack != 0 || h.nak != 0 || h.credit != '0) && early_failed_session != monitor_session) begin
+      early_failed_session = monitor_session;
+      fail($sformatf("DUT header at cycle %0d, before the peer's end marker reaches its pins, carries acknowledge %0d, NAK count %0d and credit returns %0d %0d %0d %0d %0d",
+                     beat0_cycle, h.ack, h.nak, h.credit[0], h.credit[1], h.credit[2], h.credit[3], h.credit[4]));
+    end
   endfunction
 
   function automatic bit training_word(logic [511:0] word);
@@ -735,8 +781,10 @@ module fsb_link_tb;
   function automatic void feed_peer();
     if (peer.tx_state == TX_UP && peer.tx_up_cycle != peer_tx_up_seen) begin
       peer_tx_up_seen = peer.tx_up_cycle;
-      for (int c = 0; c < CLASSES; c++)
+      for (int c = 0; c < CLASSES; c++) begin
         delivered_since_up[c] = 0;
+        peer_credit_taken[c] = 0;
+      end
       dut_credit_valid = 0;
     end
     for (int c = 0; c < CLASSES; c++) begin
@@ -758,6 +806,20 @@ module fsb_link_tb;
         end
       end
     end
+  endfunction
+
+  // The first credit return that the peer takes is the DUT's pool as it stood when the DUT's receiver
+  // came up, plus what the DUT has delivered since (Credits, Training)
+  function automatic void check_first_credit();
+    if (peer.tx_state != TX_UP)
+      return;
+    for (int c = 0; c < CLASSES; c++)
+      if (!peer_credit_taken[c] && peer.credit_record[c] != 0) begin
+        peer_credit_taken[c] = 1;
+        if (mod_distance(peer.credit_record[c], dut_pool[c], 8) > delivered_since_up[c])
+          fail($sformatf("peer takes class %s credit return %0d first after training, the DUT's pool being %0d with %0d delivered",
+                         class_name(c), peer.credit_record[c], dut_pool[c], delivered_since_up[c]));
+      end
   endfunction
 
   function automatic void plan_sources();

@@ -1645,6 +1645,160 @@ task automatic late_kept_counters();
   wait_settled(600);
 endtask
 
+// A peer retrain over a long channel. From the retrain on, the channel takes LONG_CHANNEL_CYCLES each
+// way, and the peer keeps its counters through training but sends 0 in their place until its receiver
+// is up. It holds its end period until LONG_END_HOLD_CYCLES after the DUT's first flit, so its end
+// marker is still on its way for about the channel's length while the DUT's transmitter is up, and
+// POOL_A is lowered then. A DUT that returns its pools before its receiver is up gives the peer the
+// old pool of class A.
+localparam int LONG_CHANNEL_CYCLES = 95;
+localparam int LONG_END_HOLD_CYCLES = 16;
+localparam int LONG_NAKS = 5;
+localparam int LONG_POOL_A = 10;
+localparam int LONG_FULL_RATE_CYCLES = 200;
+// DUT flits that must leave before the peer's end marker reaches its pins, or the case missed its point
+localparam int LONG_EARLY_FLITS_MIN = 30;
+
+// The peer never holds more credits of a class than the DUT's pool and deliveries allow
+function automatic void check_credit_held(ref bit overrun [CLASSES]);
+  if (peer.tx_state != TX_UP)
+    return;
+  for (int c = 0; c < CLASSES; c++)
+    if (!overrun[c] && advances(peer.credit_record[c], (dut_pool[c] + delivered_since_up[c]) % 256, 8)) begin
+      overrun[c] = 1;
+      fail($sformatf("peer holds %0d class %s credits, where the DUT's pool of %0d allows %0d", peer.credits_available(c),
+                     class_name(c), dut_pool[c],
+                     mod_distance(dut_pool[c] + delivered_since_up[c], peer.credit_used[c], 8)));
+    end
+endfunction
+
+task automatic long_channel_retrain();
+  logic [31:0] status;
+  int naks_before;
+  int starts_before;
+  int latency_count;
+  int latency_max;
+  int retrains_before;
+  int training_starts;
+  int early_before;
+  int unsigned retrained;
+  int unsigned first_flit;
+  int unsigned nak_flit;
+  int unsigned written;
+  int start_cycle;
+  bit overrun [CLASSES];
+
+  // Traffic both ways at half rate, and five NAKs of the peer, each answered by a replay
+  set_sources(2, 50);
+  set_peer_sources(1, 50);
+  peer.idle_between = 1;
+  wait_cycles(10);
+  start_cycle = cycle;
+  naks_before = peer.naks_issued;
+  starts_before = peer.far_replay_starts;
+  for (int i = 0; i < LONG_NAKS; i++) begin
+    int naks;
+    int starts;
+    naks = peer.naks_issued;
+    starts = peer.far_replay_starts;
+    peer.rx_fault_payload = 1;
+    while ((peer.naks_issued == naks || peer.far_replay_starts == starts || peer.rx.discarding)
+           && cycle - start_cycle < 150 * LONG_NAKS)
+      @(posedge link_clk);
+  end
+  if (peer.naks_issued - naks_before != LONG_NAKS || peer.far_replay_starts - starts_before != LONG_NAKS)
+    fail($sformatf("%0d NAKs from the peer and %0d replays of the DUT for %0d failing payload flits",
+                   peer.naks_issued - naks_before, peer.far_replay_starts - starts_before, LONG_NAKS));
+
+  // The peer retrains over the long channel with its end period held
+  $display("peer keeps NAK count %0d through its retrain over a channel of %0d cycles each way", peer.rx.nak_count,
+           LONG_CHANNEL_CYCLES);
+  judge_early_headers = 1;
+  early_before = early_headers;
+  peer.delay_to_far = LONG_CHANNEL_CYCLES;
+  peer.delay_from_far = LONG_CHANNEL_CYCLES;
+  peer.zero_counters_until_up = 1;
+  peer.hold_end = 1;
+  peer.allow_far_retrain = 1;
+  peer.retrain_keeping_counters();
+  peer.pool = '{default: POOL_DEFAULT};
+  retrained = cycle;
+  while (!(monitor_framing && framing_since > retrained) && cycle - retrained < 2000)
+    @(posedge link_clk);
+  first_flit = framing_since;
+
+  // POOL_A lowered while the DUT's transmitter is up and its receiver is not
+  fork
+    begin
+      while (cycle < first_flit + LONG_END_HOLD_CYCLES)
+        @(posedge link_clk);
+      peer.hold_end = 0;
+    end
+    begin
+      apb_write_expect(REG_POOL_A, LONG_POOL_A, 0);
+      written = apb_started_cycle;
+    end
+  join
+  dut_pool[0] = LONG_POOL_A;
+  apb_read(REG_STATUS, status);
+  $display("DUT's first flit at cycle %0d, POOL_A written %0d from cycle %0d, then STATUS %h", first_flit, LONG_POOL_A,
+           written, status);
+  if (status[3:1] != 3'b010)
+    fail($sformatf("STATUS reads %h after the pool write, not the transmitter up with the receiver down", status));
+
+  // Every class at full rate from link-up, then one DUT payload flit fails at the peer
+  set_sources(1, 50);
+  peer.idle_between = 0;
+  wait_up(3000);
+  peer.allow_far_retrain = 0;
+  $display("DUT sends %0d flits before the peer's end marker reaches its pins", early_headers - early_before);
+  if (early_headers - early_before < LONG_EARLY_FLITS_MIN)
+    fail($sformatf("DUT sends only %0d flits before the peer's end marker reaches its pins",
+                   early_headers - early_before));
+  retrains_before = peer.retrains;
+  training_starts = dut_train_starts.size();
+  overrun = '{default: 0};
+  start_cycle = cycle;
+  while (cycle - start_cycle < LONG_FULL_RATE_CYCLES) begin
+    @(posedge link_clk);
+    check_credit_held(overrun);
+  end
+  naks_before = peer.naks_issued;
+  starts_before = peer.far_replay_starts;
+  latency_count = peer.replay_latency_count;
+  latency_max = peer.replay_latency_max;
+  peer.replay_latency_max = -1;
+  peer.rx_fault_payload = 1;
+  set_sources(0, 0);
+  set_peer_sources(0, 0);
+  while (peer.naks_issued == naks_before && cycle - start_cycle < LONG_FULL_RATE_CYCLES + 200) begin
+    @(posedge link_clk);
+    check_credit_held(overrun);
+  end
+  nak_flit = peer.rx.expected;
+  while ((peer.far_replay_starts == starts_before || peer.rx.discarding)
+         && cycle - start_cycle < LONG_FULL_RATE_CYCLES + 800) begin
+    @(posedge link_clk);
+    check_credit_held(overrun);
+  end
+  $display("peer NAK %0d at flit %0d, replayed from flit %0d with a latency of %0d cycles", peer.rx.nak_count, nak_flit,
+           peer.far_replay_start_seq, peer.replay_latency_max);
+  if (peer.replay_latency_max < latency_max)
+    peer.replay_latency_max = latency_max;
+  if (peer.naks_issued == naks_before)
+    fail("no NAK from the peer after training over the long channel");
+  else if (peer.rx.nak_count != 1)
+    fail($sformatf("peer's first NAK after training carries count %0d", peer.rx.nak_count));
+  else if (peer.far_replay_starts == starts_before || peer.rx.discarding)
+    fail($sformatf("DUT never answers the peer's NAK 1 at flit %0d", nak_flit));
+  else if (peer.far_replay_start_seq != nak_flit)
+    fail($sformatf("DUT replays from flit %0d for the peer's NAK at flit %0d", peer.far_replay_start_seq, nak_flit));
+  else if (peer.replay_latency_count == latency_count)
+    fail("no replay latency measured for the peer's NAK 1");
+  if (peer.retrains != retrains_before || dut_train_starts.size() != training_starts)
+    fail("the link retrains after training over the long channel");
+endtask
+
 // Replays and NAKs: the peer's counters across a retrain, the replay counter, and a NAK with an
 // acknowledge in one header. The peer's retrains start at words 20 and 21 of the DUT's training period,
 // which puts the peer's flits in each of the two phases against the DUT's own.
@@ -1696,6 +1850,8 @@ task automatic test_nak_replay();
   nak_with_acknowledge(0);
   restart_with_acknowledge();
   late_kept_counters();
+  drain(2000);
+  long_channel_retrain();
   drain(2000);
 endtask
 

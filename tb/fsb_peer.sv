@@ -48,6 +48,21 @@ package fsb_peer_pkg;
     int unsigned accepted;
   } ack_sent_t;
 
+  // Whole link cycles of channel between two sets of pins. Words in flight when the delay grows are
+  // zero, as from a silent far end.
+  class fsb_channel;
+    logic [511:0] words[$];
+
+    function logic [511:0] pass(logic [511:0] word, int cycles);
+      words.push_back(word);
+      while (words.size() > cycles + 1)
+        void'(words.pop_front());
+      if (words.size() <= cycles)
+        return '0;
+      return words.pop_front();
+    endfunction
+  endclass
+
   class fsb_peer;
     string name;
     int unsigned cycle;
@@ -76,6 +91,13 @@ package fsb_peer_pkg;
     bit expect_far_not_ready;
     int skew[LANES];
     int capture_offset[QUADS];
+    // Channel delay in link cycles from our pins to the far end's, and back
+    int delay_to_far;
+    int delay_from_far;
+    fsb_channel to_far;
+    fsb_channel from_far;
+    // Our headers carry 0 as acknowledge, NAK count and credit returns until our receiver is up
+    bit zero_counters_until_up;
 
     // Faults on our own flits (into the far receiver) and on the far end's flits
     int tx_fault_payload;
@@ -198,6 +220,10 @@ package fsb_peer_pkg;
     logic [15:0] far_status_last;
     int unsigned end_marker_cycle;
 
+    // Our latest end marker, by the cycle in which its first bits reach the far pins
+    int end_markers_sent;
+    int unsigned end_marker_due;
+
     // Far end's link resets, from the bench
     bit far_reset_seen;
     int unsigned far_reset_fall;
@@ -224,6 +250,10 @@ package fsb_peer_pkg;
         out_history[l] = '0;
         lane_history[l] = '0;
       end
+      to_far = new;
+      from_far = new;
+      delay_to_far = 0;
+      delay_from_far = 0;
       self_check();
       enter_training("start");
       retrains = 0;
@@ -266,11 +296,16 @@ package fsb_peer_pkg;
     function logic [511:0] step(logic [511:0] word_in, int unsigned now);
       logic [511:0] word;
       cycle = now;
-      receive(word_in);
+      receive(from_far.pass(word_in, delay_from_far));
       release_kept_counters();
       deliver();
       word = transmit();
-      return lanes_out(word);
+      return to_far.pass(lanes_out(word), delay_to_far);
+    endfunction
+
+    // Cycle in which the word now received left the far pins
+    function int unsigned far_cycle();
+      return cycle - delay_from_far;
     endfunction
 
     function bit up();
@@ -304,11 +339,23 @@ package fsb_peer_pkg;
       int unsigned latest = 0;
       for (int l = 0; l < LANES; l++) begin
         int unsigned at;
-        at = beat1_cycle + (15 + skew[l]) / 16 + capture_offset[l / 4];
+        at = beat1_cycle + delay_to_far + (15 + skew[l]) / 16 + capture_offset[l / 4];
         if (at > latest)
           latest = at;
       end
       return latest;
+    endfunction
+
+    // Cycle in which the first bits of a word reach the far pins, earliest lane
+    function int unsigned first_word_cycle(int unsigned word_cycle);
+      int unsigned earliest = '1;
+      for (int l = 0; l < LANES; l++) begin
+        int unsigned at;
+        at = word_cycle + delay_to_far + skew[l] / 16 + capture_offset[l / 4];
+        if (at < earliest)
+          earliest = at;
+      end
+      return earliest;
     endfunction
 
     // Link state
@@ -474,7 +521,7 @@ package fsb_peer_pkg;
             rx_state = RX_ALIGNED;
             period_position = 0;
             end_seen = lanes_equal(aligned, END_MARKER);
-            end_marker_cycle = cycle;
+            end_marker_cycle = far_cycle();
             far_status_last = STATUS_NOT_READY;
             note("receiver aligned");
           end else
@@ -508,7 +555,7 @@ package fsb_peer_pkg;
         end
         if (lanes_equal(aligned, END_MARKER)) begin
           end_seen = 1;
-          end_marker_cycle = cycle;
+          end_marker_cycle = far_cycle();
         end else if (!lanes_equal(aligned, MARKER))
           lost_alignment();
       end else if (period_position == 1) begin
@@ -531,7 +578,7 @@ package fsb_peer_pkg;
 
     // End period cut by a link reset
     function bit end_cut_by_reset();
-      return far_reset_seen && far_reset_fall + RESET_ASSERT_CYCLES >= end_marker_cycle && far_reset_fall <= cycle;
+      return far_reset_seen && far_reset_fall + RESET_ASSERT_CYCLES >= end_marker_cycle && far_reset_fall <= far_cycle();
     endfunction
 
     // Receiver, flit side
@@ -540,7 +587,7 @@ package fsb_peer_pkg;
       flit_t seen;
       if (rx_beat == 0) begin
         beat0_word = aligned;
-        beat0_cycle = cycle;
+        beat0_cycle = far_cycle();
         rx_beat = 1;
         return;
       end
@@ -900,6 +947,10 @@ package fsb_peer_pkg;
         int status;
         status = sending_end ? 2 : (rx_state >= RX_ALIGNED && !hold_not_ready && !hide_ready ? 1 : 0);
         word = {LANES{train_word(train_position, status)}};
+        if (status == 2 && train_position == 0) begin
+          end_markers_sent++;
+          end_marker_due = first_word_cycle(cycle + 1);
+        end
         if (stray_ready_position > 1 && train_position == stray_ready_position)
           word = {LANES{STATUS_READY}};
         if (decoy_lanes != '0 && train_position == decoy_position)
@@ -1070,7 +1121,11 @@ package fsb_peer_pkg;
       h.echo = echo;
       for (int c = 0; c < CLASSES; c++)
         h.credit[c] = credit_return[c];
-      if (cycle < late_kept_until) begin
+      if (zero_counters_until_up && rx_state != RX_UP) begin
+        h.ack = 0;
+        h.nak = 0;
+        h.credit = '0;
+      end else if (cycle < late_kept_until) begin
         h.ack = late_kept.ack;
         h.nak = late_kept.nak;
         h.credit = late_kept.credit;
@@ -1151,7 +1206,7 @@ package fsb_peer_pkg;
           sent_t record;
           record.message = m;
           record.last_word_cycle = last_cycle;
-          record.sent_cycle = cycle + 1;
+          record.sent_cycle = cycle + 1 + delay_to_far;
           record.epoch = epoch;
           record.seq = next_seq;
           sent[c].push(record);

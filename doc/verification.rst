@@ -103,7 +103,10 @@ These checks are always on:
   headers are checked from the peer's first flit after training on.
 * The credit returns in the DUT's fresh headers never exceed its pool plus the
   messages it delivered, and the peer never holds more messages of a class
-  than its own pool (Credits).
+  than its own pool (Credits). The first credit return of a class that the
+  peer takes after training is the DUT's pool as it stood when the DUT's
+  receiver came up, plus at most what the DUT has delivered since (Credits,
+  Training).
 * The DUT's training words have identical lanes, zero filler, a status of
   0x0000 or 0x5555, and the end period runs to its last word with status
   *ready*. Only an end period cut short by a link reset of the DUT may carry
@@ -226,9 +229,9 @@ run                         what it does                                        
                             six idle flits with their type copies set and a
                             failing CRC, back to back; then D released, and
                             every message must arrive once, intact and in order
-``test=nak_replay``         the peer keeps its acknowledge, class B credit       Replay, Training, Registers
-                            return and NAK count through a retrain until the
-                            DUT's end marker; the DUT must still start from
+``test=nak_replay``         the peer keeps its acknowledge, class B credit       Replay, Training, Registers, Credits;
+                            return and NAK count through a retrain until the     Paducah-FSB interface, section Meeting
+                            DUT's end marker; the DUT must still start from      on one resource; review case P3
                             records of 0 (echo 0 in its first flit, a pool's
                             worth of class B, a replay from the flit NAKed).
                             NAKs of idle flits with nothing to replay, and a
@@ -243,7 +246,10 @@ run                         what it does                                        
                             last is decoded 36 cycles after the DUT's first
                             flit); the DUT must keep echo 0 until the peer's
                             first NAK, send exactly a pool of B to E against
-                            held sinks and replay from the flit NAKed
+                            held sinks and replay from the flit NAKed. Last, a
+                            peer retrain over a channel of 95 cycles each way,
+                            with ``POOL_A`` lowered while the DUT's transmitter
+                            is up and its receiver is not (see below)
 ``test=retrain_races``      ``POOL_A`` read with a link reset from 4.5 to 46.5   Messages lost at a retrain, Training,
                             ns into the access, 7 ns apart, and pool writes      Counters; Paducah-FSB interface,
                             raced at 25.5 and 39.5 ns; then retrains while up    sections APB, Registers and Meeting on
@@ -261,6 +267,51 @@ case starts a write of 20 to ``POOL_A`` 10 cycles into the peer's end period,
 which reaches the link domain after RX is up. The write must be taken, and
 class A must still get its old pool of 10 credits at link-up and 20 after the
 next retrain (Paducah-FSB interface, section Registers).
+
+The long channel case closes ``test=nak_replay``. Traffic runs both ways at
+half rate (the peer sends a payload flit every other flit) while five DUT
+payload flits fail at the peer, one at a time, each NAKed and answered by a
+replay. The peer's NAK count is then 6. The peer retrains and keeps its
+counters through training, and from that moment the channel between the pins
+takes 95 cycles each way. The words that were in flight when it grew are
+zero, so the DUT sees 95 cycles of silence before the peer's markers. The peer
+holds its end period until 16 cycles after the DUT's first flit, and its end
+marker then reaches the DUT's pins 112 to 124 cycles after that flit in the
+phases we tried, well inside the 255 cycles that the DUT waits after taking
+the peer's ready. Meanwhile the run writes 10 to ``POOL_A`` (from 25) and then
+reads ``STATUS``, which must show the transmitter up and the receiver down
+(0x5). After link-up every class runs at full rate both ways for 200 cycles,
+and then one bit of a DUT payload flit is flipped at the peer.
+
+The case expects the following:
+
+* Every DUT flit that leaves before the peer's end marker of that training
+  reaches the DUT's pins carries acknowledge 0, NAK count 0 and credit returns
+  0 in all five classes (specification, section Training). At least 30 such
+  flits must leave, or the case missed its point. We see 62.
+* The first class A credit return that the peer takes is 10, the pool in
+  force when the DUT's receiver came up (sections Credits and Training, and
+  Paducah-FSB interface, section Meeting on one resource), and the peer never
+  holds more credits of a class than the DUT's pool and deliveries allow.
+* The peer's NAK carries count 1, and the DUT replays from the flit NAKed
+  within the replay latency bound (section Latency). There is no retrain, and
+  the scoreboards see every message delivered once and in order.
+
+The peer keeps the same rule in this case. From its first flit until its
+receiver is up, about 40 cycles later, its headers carry 0 as acknowledge, NAK
+count and credit returns. Its kept NAK count of 6 therefore never reaches the
+DUT. In a scratch run with the peer's rule turned off, the DUT's records,
+which open two periods after its first flit, took the 6, and the DUT never
+answered the NAK 1. The RTL of the previous release fails the case. Its first
+flits carry credit returns of 25 in every class, and the peer takes 25 for
+class A against the new pool of 10 and soon holds 18 credits where the pool
+allows 3.
+
+Only this case judges the DUT's headers before the peer's end marker. The
+previous release also fails the ``resets``, ``apb``, ``detection`` and
+``full_stripe`` runs on that check, in trainings where its transmitter comes
+up first, so the other runs leave it out. The first credit check runs in
+every run.
 
 The deep receive queues of ``test=apb`` take the pools to 96 for class A
 and 29 for class B with ``link_enable`` clear (lowered pools first, so the
@@ -458,7 +509,8 @@ two class queue heads read together             ``backpressure``, stored order
 every pool held and flits unresolved            ``backpressure``, type copies set on failing idle flits;
                                                 ``full_stripe``, the whole pool on class D
 ``fab_rx_x_ready`` low at a retrain or reset    ``training`` (``fab_rx_d`` held), ``resets``
-pool written while RX is down                   ``apb``, pools written with the link down
+pool written while RX is down                   ``apb``, pools written with the link down;
+                                                ``nak_replay``, long channel case (transmitter up)
 pool written with RX up and the link down       ``apb``, pool case
 pool written while the link is up               ``apb``
 ``CTRL.retrain`` written while training         ``apb`` (``RETRAINS`` read 0 afterwards)
@@ -632,6 +684,12 @@ The twelve runs of the sign-off bench take 42.7 s together in this pass,
 and 36.0 s in a sign-off bench check on a quieter machine, against the 40 s
 that the sign-off asks for all runs together. ``apb`` alone takes about a
 quarter of it.
+
+The long channel case of ``nak_replay`` came later and takes that run from
+3,970 to 5,300 cycles, about 0.85 s more at the speed of the pass above. A
+sign-off bench check on commit ``728d625`` passed all twelve runs in 43.0 s
+together on a loaded machine, ``nak_replay`` taking 3.0 s of it, and a pass
+of ``tb/run.sh`` there printed the same figures as above for every other run.
 
 The stale-credit check was tried on a stand-in: the same errors run with the
 peer's replayed headers marked fresh once their class A return lags by more
@@ -1260,3 +1318,13 @@ Known misses
   none.
 * Messages waiting for room in the 255-flit window at a retrain are not
   tried.
+* The DUT's headers before the peer's end marker are judged only in the long
+  channel case of ``nak_replay``, and only up to the cycle in which the end
+  marker's first bits reach the DUT's pins. A DUT that sends its counters in
+  the few cycles between that and its receiver coming up passes.
+* In the long channel case the channel grows at the peer's retrain, so the
+  five NAKs before it run over wired pins. The peer's end period is held to
+  make the window with the transmitter up and the receiver down. A peer of
+  this design at a channel of 95 cycles may miss the DUT's 255-cycle wait in
+  the worst phase (Chip integration notes, section Known limits), and no run
+  tries that.

@@ -241,9 +241,9 @@ single-port replay stripe or the latency bounds.
        stalls for good.
      - high
      - The records stay at zero for two training periods after the first
-       flit (``records_open``), which covers a channel of up to about 19
-       cycles each way. The specification gives the derivation (section
-       Training).
+       flit (``records_open``). Such a peer now breaks the rule of section
+       Counters of a new session below, and the hold keeps its old headers
+       out for about 80 cycles after our end marker.
      - ``test=nak_replay`` (the peer keeps its counters until our end
        marker, and at the end until 56 cycles after it, so that its last old
        header is decoded 36 cycles after our first flit)
@@ -262,10 +262,10 @@ single-port replay stripe or the latency bounds.
        the write that we take after the hold gives us credits above the new
        pool. This was possible before the mends too.
      - low
-     - Covered by P1's hold as long as the channel is within its bound, since
-       the peer's credit returns stop following its pools once its receiver
-       is up.
-     - not tested
+     - Headers carry credit returns of 0 until the receiver is up (section
+       Counters of a new session below), and the counters take the pool in
+       force at that moment.
+     - ``test=nak_replay`` (long channel case)
    * - P4
      - A replay started from the same header's acknowledge needs that
        acknowledge at the replay controller no later than the NAK count.
@@ -289,3 +289,77 @@ single-port replay stripe or the latency bounds.
      - The interface states it: the search restarts, the transmitter drops
        to training as at a retrain, and ``RETRAINS`` is unchanged.
      - not tested
+
+Counters of a new session
+-------------------------
+
+With the fixed hold of P1 alone, a header that the peer built before its
+receiver came up was still taken when it reached our pins more than about 80
+cycles after our end marker, so a channel longer than about 19 cycles each
+way could hide the peer's next NAKs for good. The protocol now has a rule
+that both ends keep: from its first flit until its receiver is up, a
+transmitter sends 0 as acknowledge, NAK count and credit returns
+(specification, section Training). In this design the acknowledge and NAK
+count are already 0 while the receiver is down, and ``local_credit`` reads 0
+until it is up. The hold of P1 stays. The change was reviewed against the
+requirements, the specification and the interface only, with both ends
+running this design and channels of any length, before the documents were
+final. The review found no fault in the rule for any order of the two ends'
+transmitter and receiver coming up, for every cause of a retrain, for pool
+writes at every point, for credits, for NAKs during the hold, or for fresh
+headers and echo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Without the 19-cycle bound, the wait for the peer's end period bounds
+       the channel. An end that took the peer's *ready* restarts training
+       when the link is not up 255 cycles later. With a channel of 140
+       cycles each way, the peer's end marker reaches us about 274 cycles
+       after we took its ready, so after a retrain by one end the link never
+       comes up again.
+     - medium
+     - The wait is now a step of section Training, and the integration notes
+       (Known limits) give the channel that it allows: up to about 68 cycles
+       each way in the worst case, and never beyond about 130.
+     - not tested (derived)
+   * - Q2
+     - Sentences left untrue by the rule: "a 0 never advances a record"
+       holds only for a record at 0, the drop-while-sending rule gave cleared
+       credit returns at the pool sizes as its reason, and the credit
+       counters were said to start from the pools at link-up.
+     - low
+     - Reworded in sections Credits and Training (the records are still 0
+       while 0s arrive; a 0 can advance a record past half its range; the
+       counters start from the pool in force when RX comes up).
+     - documents
+   * - Q3
+     - The rule is stated for RX up (``STATUS`` bit 1), while ``fsb_rx``
+       acts on ``rx_enable``, whose timing was not specified. A pool write
+       near the end marker could then reach the counters where the interface
+       says it does not.
+     - low
+     - Section Top blocks states that ``rx_enable`` rises in the cycle in
+       which RX comes up and falls when the end drops to training.
+     - documents
+   * - Q4
+     - Rows P1 and P3 named the 19-cycle hold as their cover.
+     - low
+     - Rows P1 and P3 point to this section.
+     - documents
+   * - Q5
+     - No test checked the rule. The late-header group of ``nak_replay``
+       drives a peer that now breaks the rule, and P3 was not tested.
+     - low
+     - A group of ``nak_replay`` runs a peer that keeps the rule on a
+       channel of at least 90 cycles, checks our headers against the rule,
+       and writes a pool while our transmitter is up and our receiver down.
+       The late-header group stays as the test of the hold.
+     - ``test=nak_replay`` (long channel case)

@@ -685,11 +685,12 @@ and 36.0 s in a sign-off bench check on a quieter machine, against the 40 s
 that the sign-off asks for all runs together. ``apb`` alone takes about a
 quarter of it.
 
-The long channel case of ``nak_replay`` came later and takes that run from
-3,970 to 5,300 cycles, about 0.85 s more at the speed of the pass above. A
-sign-off bench check on commit ``728d625`` passed all twelve runs in 43.0 s
-together on a loaded machine, ``nak_replay`` taking 3.0 s of it, and a pass
-of ``tb/run.sh`` there printed the same figures as above for every other run.
+The long channel case of ``nak_replay`` takes that run from 3,970 to 5,300
+cycles, about 0.85 s more at the speed of the pass above. A sign-off bench
+check of the bench of commit ``6e500b4`` on the RTL of ``6212f59`` passed all
+twelve runs in 43.0 s together on a loaded machine, ``nak_replay`` taking
+3.0 s of it, and a pass of ``tb/run.sh`` there printed the same figures as
+above for every other run.
 
 The stale-credit check was tried on a stand-in: the same errors run with the
 peer's replayed headers marked fresh once their class A return lags by more

@@ -7,19 +7,19 @@ fsb_link,bench_load_to_ns,2046
 fsb_link,bench_replay_latency_cycles,7
 fsb_link,bench_rx_latency_cycles,7
 fsb_link,bench_slot_fill_pct,99.8
-fsb_link,cell_area_um2,16992.1
+fsb_link,cell_area_um2,17087.4
 fsb_link,core_area_um2,85968.3
 fsb_link,die_area_um2,88833
 fsb_link,excepted_endpoints,144
 fsb_link,exceptions,8
-fsb_link,hold_slack_ns,0.008461
+fsb_link,hold_slack_ns,0.008142
 fsb_link,max_delays_ns,1
 fsb_link,period_ns,1
-fsb_link,power_mw,229.213
-fsb_link,setup_slack_ns,0.058229
-fsb_link,synth_cells,74199
+fsb_link,power_mw,228.584
+fsb_link,setup_slack_ns,0.053023
+fsb_link,synth_cells,75588
 fsb_link,timed_endpoints,110740
-fsb_link,wire_length_um,872013
+fsb_link,wire_length_um,864479
 fsb_quad,bench_cycles,2147
 fsb_quad,bench_idle_from_ns,346
 fsb_quad,bench_idle_to_ns,746

@@ -11,12 +11,12 @@ west edge. The east edge has no pins.
 The ports and registers are specified in the Paducah-FSB interface
 document, and the port budgets are derived in the timing constraints
 document. Every figure here names the run that produced it. The figures
-come from release 1.2 (commit ``7fac5d8``, document Releases), where ``make
+come from release 1.3 (commit ``3d05899``, document Releases), where ``make
 signoff`` in a clean checkout laid out the quad and then the top and ran the
 whole sign-off of each, as runs ``fsb_quad_full`` and ``fsb_link_full``, and
 then ``make metrics``. The quad has +76.4 ps of setup slack at the slow
-corner and +8.0 ps of hold slack at the fast one, and the top +58.2 ps and
-+8.5 ps. Figures that name commit ``638a64a`` are from release 1.0's layouts
+corner and +8.0 ps of hold slack at the fast one, and the top +53.0 ps and
++8.1 ps. Figures that name commit ``638a64a`` are from release 1.0's layouts
 and were not measured again.
 
 Hand-off views
@@ -183,19 +183,19 @@ The static drop at the typical corner (0.7 V), with 2.5 mW per SRAM macro:
 ============================== ======== ======== ======= ============================================
 level                          VDD      VSS      limit   run
 ============================== ======== ======== ======= ============================================
-quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, release 1.2
-top, the quads' current in     0.71%    0.70%    2%      ``fsb_link_full``, release 1.2
-both levels together           1.03%    1.02%    3%      ``make metrics-ir``, release 1.2
+quad, on its own M6 pins       0.324%   0.319%   1%      ``fsb_quad_full``, release 1.3
+top, the quads' current in     0.71%    0.70%    2%      ``fsb_link_full``, release 1.3
+both levels together           1.03%    1.02%    3%      ``make metrics-ir``, release 1.3
 ============================== ======== ======== ======= ============================================
 
 The worst nodes of the top lie over ``u_quad5`` (VDD, 4.95 mV at
 (332.64, 60.86) um) and ``u_quad3`` (VSS, 4.89 mV at (211.68, 60.48) um), in
-run ``fsb_link_full`` of release 1.2.
+run ``fsb_link_full`` of release 1.3.
 
 The block draws about 229 mW at the typical corner in the sustained run,
-memories included, about 330 mA on each rail. That is the top's own 28.4 mW
+memories included, about 330 mA on each rail. That is the top's own 28.1 mW
 and eight quads at the 25.06 mW of their own run (power checks of
-``fsb_link_full`` and ``fsb_quad_full``, release 1.2).
+``fsb_link_full`` and ``fsb_quad_full``, release 1.3).
 
 Clocks
 ------
@@ -242,19 +242,19 @@ Insertion delay and skew
 
 ``make metrics-clock`` measures the insertion delay of each clock to every
 sink of both levels, the quads' registers and the SRAMs included, and the
-skew over them, without derates. In release 1.2:
+skew over them, without derates. In release 1.3:
 
 ========== ====== ============ ============ ========
 clock      corner least (ps)   most (ps)    skew (ps)
 ========== ====== ============ ============ ========
-link_clk   SS     422.2        468.6        46.3
-link_clk   FF     250.6        277.3        26.7
-rx_clk_q   SS     126.4        141.7        15.3
-rx_clk_q   FF     70.7         81.4         10.7
+link_clk   SS     419.7        470.9        51.2
+link_clk   FF     239.8        278.9        39.2
+rx_clk_q   SS     126.3        141.8        15.3
+rx_clk_q   FF     70.7         81.5         10.7
 ========== ====== ============ ============ ========
 
-The SRAMs' clock pins lie between 426.8 and 457.3 ps at SS. Inside a quad,
-run ``fsb_quad_full`` of release 1.2 (the layout of release 1.1) puts the mean arrival at the quad's
+The SRAMs' clock pins lie between 419.7 and 449.4 ps at SS. Inside a quad,
+run ``fsb_quad_full`` of release 1.3 (the layout of release 1.1) puts the mean arrival at the quad's
 registers at 227.8 ps for ``link_clk`` and 129.2 ps for ``rx_clk`` at the
 slow corner, counted from the quad's own pins, with a skew of 15.3 ps over
 the quad's registers (``clock_skew_ns``). The ``rx_clk`` spread comes from
@@ -305,12 +305,12 @@ ports                                clock          max in / out   min
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 4 fF, with 30 ps of setup and 8 ps of hold uncertainty. The PHY
 abuts the south edge, so its 350 ps includes no wire on the chip's side. The
-block meets these budgets with setup slack of +58.2 ps at the slow corner
-and hold slack of +8.5 ps at the fast corner in run ``fsb_link_full`` of
-release 1.2, whose slack check passes all 42 of its items on both modes and
+block meets these budgets with setup slack of +53.0 ps at the slow corner
+and hold slack of +8.1 ps at the fast corner in run ``fsb_link_full`` of
+release 1.3, whose slack check passes all 42 of its items on both modes and
 all three corners. Timing with the quads read flat (``make
-metrics-flat-timing`` in the same release) gives +58.3 ps of setup and
-+8.0 ps of hold.
+metrics-flat-timing`` in the same release) gives +35.5 ps of setup and
++4.8 ps of hold.
 
 Scan and test
 -------------
@@ -351,15 +351,15 @@ the frozen RTL's top), and a third attempt that read each lane's words
 straight from the elastic FIFO gave 21.0% and was not taken. The combined
 change of release 1.1, the FIFO's input register gated lane by lane with the
 receive CRC's beat copies, met the limit at 17.8%. On the top laid out again
-for release 1.2 the block draws 75.28 mW in its standard cells at full load
-and 13.62 mW at idle, 18.1%, just over it (``make metrics-power`` in release
-1.2). The 32 memories add an estimated 90.6 mW at load. The document Idle and full-load power gives the
+for release 1.3, whose clock tree no longer pads the branches above the
+gates, the block draws 74.99 mW in its standard cells at full load and
+13.41 mW at idle, 17.9% (``make metrics-power`` in release 1.3). The 32 memories add an estimated 90.6 mW at load. The document Idle and full-load power gives the
 method, the figures by part and what limits the ratio.
 
 Known limits
 ------------
 
-The block is not signed off. In release 1.2, as in releases 1.0 and 1.1,
+The block is not signed off. In release 1.3, as in releases 1.0 to 1.2,
 the quad's sign-off fails only its mutant bar, and the top's its mutant bar
 and ``levels``, which follows the quad's failed run. Each miss stands in
 ``signoff/pending`` with its figures:
@@ -367,9 +367,8 @@ and ``levels``, which follows the quad's failed run. Each miss stands in
 * At a release the main bench alone catches 24 of 30 mutants at each level
   (runs ``fsb_quad_full`` and ``fsb_link_full``), against 26. None of the
   survivors changes a pin of the block.
-* The idle ratio is 18.1% against 18%, 0.07 mW over at the new load.
 
-Idle after traffic is 18.9% in the same run, since the header counters decide which lanes carry
+Idle after traffic is 18.7% in the same run, since the header counters decide which lanes carry
 changing bits at idle. For a standby budget, allow for up to about 20%, an
 estimate for idle flits that keep all 16 header and CRC lanes active at
 about 0.4 mW a lane (document Idle and full-load power, section Idle after
@@ -383,6 +382,11 @@ Other limits that concern the chip:
 * The IR drop rests on an assumed bump array (see `Bumps`_).
 * A header stored in a replay stripe can become fresh again after 256 NAKs
   on one unacknowledged flit (specification, section Known limits).
+* The link on the other die must keep the header rule (specification,
+  section Training). A peer that sends its last session's counters until
+  its receiver is up is kept out only by the records' two-period hold, for
+  headers that reach our pins up to about 80 cycles after our end marker
+  left them.
 * An end restarts training when the link is not up 255 cycles after it took
   the peer's *ready* (specification, section Training). The round trip of
   the channel, from our ready word to the peer's end marker back at our
@@ -393,5 +397,5 @@ Other limits that concern the chip:
   figures are derived from the pipelines, not simulated.
 * A retrain that finds a replay running waits for its end, up to about 540
   cycles behind a replay of 255 flits, before the training words start.
-* The skew of ``link_clk`` over both levels is 46.3 ps at SS, most of it
+* The skew of ``link_clk`` over both levels is 51.2 ps at SS, most of it
   among the top's own registers (``make metrics-clock``).

@@ -14,26 +14,25 @@ metrics`` runs them all and ends on ``N passed, N failed``. Their outputs go to
 Results
 -------
 
-Release 1.2 (commit ``7fac5d8``) ran ``make metrics`` at the end of ``make
-signoff`` in a clean checkout (run record Mends at the ports). It ended with
-6 passed and 1 failed, the power ratio. The figures of releases 1.0 and 1.1
-are in the document Releases.
+Release 1.3 (commit ``3d05899``) ran ``make metrics`` at the end of ``make
+signoff`` in a clean checkout (run record Counters of a new session). It
+ended with 7 passed and 0 failed. The figures of earlier releases are in the document
+Releases.
 
 =============================== =============== ================================ ==================================
 target                          limit           measured                         target and run
 =============================== =============== ================================ ==================================
-idle over full-load power       at most 18%     18.1% (13.62 over 75.28 mW),     ``metrics-power``
-                                                fails
+idle over full-load power       at most 18%     17.9% (13.41 over 74.99 mW)      ``metrics-power``
 SLVT share, quad                at most 35%     0.2% of 9,864 cells              ``metrics-vt``
-SLVT share, top                 at most 35%     3.6% of 97,387 cells             ``metrics-vt``
+SLVT share, top                 at most 35%     2.5% of 99,301 cells             ``metrics-vt``
 quad starting utilization       54%             54.41%                           ``metrics-outline``
 quad die, height over width     2               2.000 (56.160 x 112.320 um)      ``metrics-outline``
 quad core, height over width    2               2.000 (54.000 x 108.000 um)      ``metrics-outline``
 IR drop, quad                   at most 1%      0.324% VDD, 0.319% VSS           ``metrics-ir``, ``fsb_quad_full``
-IR drop, top                    at most 2%      0.709% VDD, 0.699% VSS           ``metrics-ir``, ``fsb_link_full``
-IR drop, both levels            at most 3%      1.032% VDD, 1.018% VSS           ``metrics-ir``
-flat setup, worst mode/corner   at least 0      +58.34 ps (func, slow)           ``metrics-flat-timing``
-flat hold, worst mode/corner    at least 0      +7.99 ps (func and shift, fast)  ``metrics-flat-timing``
+IR drop, top                    at most 2%      0.707% VDD, 0.699% VSS           ``metrics-ir``, ``fsb_link_full``
+IR drop, both levels            at most 3%      1.031% VDD, 1.018% VSS           ``metrics-ir``
+flat setup, worst mode/corner   at least 0      +35.46 ps (func, slow)           ``metrics-flat-timing``
+flat hold, worst mode/corner    at least 0      +4.84 ps (func and shift, fast)  ``metrics-flat-timing``
 nets without parasitics, flat   none            0                                ``metrics-flat-timing``
 quad views against the layout   within 1% or    worst +0.77 ps (slow)            ``check-liberty-quad``
                                 0.5 ps
@@ -44,23 +43,24 @@ with the lane gating, 21.0% with the lanes reading the elastic FIFO, 19.0 to
 19.4% with the FIFO's input register gated alone, and 17.8% with the
 combined change of release 1.1, which is in the design with the lane gating
 (document Idle and full-load power). The top laid out again for release 1.2
-takes the ratio to 18.1%, with the quads unchanged (run record Mends at the
-ports).
+took the ratio to 18.1%, with the quads unchanged (run record Mends at the
+ports), and release 1.3's top, whose clock tree no longer pads the branches
+above the gates, brings it to 17.9% (run record Counters of a new session).
 
 The sign-off runs of the release give +76.4 ps of setup at the slow corner
 and +8.0 ps of hold at the fast one for the quad (``fsb_quad_full``, with a
-skew of 15.3 ps over the quad's registers), and +58.2 ps and +8.5 ps for the
+skew of 15.3 ps over the quad's registers), and +53.0 ps and +8.1 ps for the
 top (``fsb_link_full``).
 
-Flat timing by mode and corner in release 1.2, in ps:
+Flat timing by mode and corner in release 1.3, in ps:
 
 ====== ====== ======= =====
 mode   corner setup   hold
 ====== ====== ======= =====
-func   slow   58.34   15.85
-func   fast   249.22  7.99
-shift  slow   419.39  15.85
-shift  fast   709.46  7.99
+func   slow   35.46   15.86
+func   fast   266.15  4.84
+shift  slow   419.39  15.86
+shift  fast   709.46  4.84
 ====== ====== ======= =====
 
 Idle-to-load power
@@ -154,26 +154,27 @@ net has no parasitics, an SRAM clock pin is reached by more than one clock, a
 sink has no arrival, a file is missing, or a corner's log has an unparsed line
 or no closing line.
 
-Results in release 1.2 (``make metrics-clock``), in ps:
+Results in release 1.3 (``make metrics-clock``), in ps:
 
 ========== ====== ================== ====== ======= ======= ====== =======
 clock      corner sinks              count  least   most    skew   spread
 ========== ====== ================== ====== ======= ======= ====== =======
-link_clk   SS     memories               48  426.75  457.32  30.57   89.75
-link_clk   SS     registers, quads   14,848  429.68  460.12  30.45   91.76
-link_clk   SS     registers, top     25,232  422.24  468.58  46.34  109.77
-link_clk   SS     all                40,128  422.24  468.58  46.34  109.77
-rx_clk_0   SS     registers, quads      584  126.44  141.72  15.28   39.96
-link_clk   FF     memories               48  257.32  266.41   9.09   43.24
-link_clk   FF     registers, quads   14,848  256.64  272.87  16.23   51.41
-link_clk   FF     registers, top     25,232  250.60  277.27  26.68   63.70
-link_clk   FF     all                40,128  250.60  277.27  26.68   63.70
-rx_clk_0   FF     registers, quads      584   70.74   81.42  10.69   23.60
+link_clk   SS     memories               48  419.69  449.36  29.67   86.97
+link_clk   SS     registers, quads   14,848  422.61  452.13  29.52   88.95
+link_clk   SS     registers, top     25,232  426.53  470.90  44.37  102.32
+link_clk   SS     all                40,128  419.69  470.90  51.21  109.59
+rx_clk_0   SS     registers, quads      584  126.53  141.81  15.28   39.96
+link_clk   FF     memories               48  240.43  265.03  24.60   56.64
+link_clk   FF     registers, quads   14,848  239.75  271.49  31.74   64.82
+link_clk   FF     registers, top     25,232  247.56  278.92  31.36   65.73
+link_clk   FF     all                40,128  239.75  278.92  39.17   72.62
+rx_clk_0   FF     registers, quads      584   70.77   81.46  10.69   23.60
 ========== ====== ================== ====== ======= ======= ====== =======
 
 The other seven ``rx_clk_q`` lie within 0.1 ps of ``rx_clk_0``. Over both
-levels the skew of ``link_clk`` is 46.3 ps at SS, against 50.3 ps in release
-1.1 and 60.1 ps in release 1.0. The ``rx_clk_q`` skew grew from 5.8 to 15.3 ps at SS in release 1.1,
+levels the skew of ``link_clk`` is 51.2 ps at SS, against 46.3 ps in release
+1.2, 50.3 ps in release 1.1 and 60.1 ps in release 1.0, since the top's tree
+is now built with a skew limit of 50 ps. The ``rx_clk_q`` skew grew from 5.8 to 15.3 ps at SS in release 1.1,
 because the input register's flops hang right below their lane gates, ahead
 of the FIFO entries' flops behind their subtrees.
 

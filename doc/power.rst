@@ -108,13 +108,17 @@ Present figures
 ---------------
 
 The combined change of release 1.1 met the target at 17.8%. The top laid out
-again for release 1.2, with the quads unchanged, gives 18.1%, just over it.
+again for release 1.2, with the quads unchanged, gave 18.1%, and the top of
+release 1.3, whose clock tree no longer pads the branches above the gates,
+gives 17.9%.
 The earlier versions of the quad were measured with ``make metrics-power`` in the same way, and the
 fourth attempt has its own table (`Input register gating`_).
 
 ==================================== ======= ======= ===== ==========================================
 layouts                              idle mW load mW ratio run, record
 ==================================== ======= ======= ===== ==========================================
+release 1.3, tree above the gates    13.41   74.99   17.9% ``make metrics-power``, release 1.3, run
+                                                           record Counters of a new session
 release 1.2, top laid out again      13.62   75.28   18.1% ``make metrics-power``, release 1.2, run
                                                            record Mends at the ports
 combined change, both levels         13.55   75.99   17.8% ``make metrics-power`` on the layouts of
@@ -134,11 +138,16 @@ the CRC's matrices their beat copies, and its layouts delay the PHY inputs
 for hold by the fast corner's ``rx_clk`` insertion. The eight quads fall from
 11.92 to 10.23 mW at idle while their load figure stays at 44.1 mW, and the
 ratio is 17.8%, with 0.13 mW to spare. The window after traffic gives
-18.7%, against 21.3% before. On release 1.2's top the quads draw the same to
-within 0.01 mW, and the top draws 3.395 mW at idle (3.318) and 31.286 mW at
-load (31.931), so the ratio is **18.1%**, 0.07 mW over the bound, and 18.9%
-after traffic. The run record Combined idle power change has
-the figures by part before and after.
+18.7%, against 21.3% before. The run record Combined idle power change has
+the figures by part before and after. On release 1.2's top the quads drew
+the same to within 0.01 mW, and the top 3.395 mW at idle (3.318) and
+31.286 mW at load (31.931), 18.1%. The whole rise lay in the ``link_clk``
+tree above the clock gates (0.923 to 1.033 mW), which the tree builder had
+padded with chains of buffers to hold a skew limit of 30 ps. Built with a
+limit of 50 ps, release 1.3's top has 101 buffers there in place of 183,
+and draws 3.187 mW at idle and 30.989 mW at load, so the ratio is **17.9%**,
+0.09 mW under the bound, and 18.7% after traffic (run record Counters of a
+new session, with the figures by part).
 
 The lane gating is the version in the design. It took the eight quads from
 17.61 to 11.92 mW at idle, while the top stayed at 3.53 mW, and the clocked
@@ -153,12 +162,12 @@ On the layouts of release 1.0 (commit ``638a64a``) the ratio was 20.1%,
 layouts up to commit ``5b4bade``.
 
 The table below is written by ``make power-table`` from ``make
-metrics-power`` in the ``make signoff`` run of release 1.2 (``doc/release.rst``).
+metrics-power`` in the ``make signoff`` run of release 1.3 (``doc/release.rst``).
 
 .. include:: generated/power_table.rst
 
-The eight quads take 10.23 mW at idle and 44.06 mW at load, the top 3.32 and
-31.93 mW. At this load the idle budget is 13.68 mW, and the block is 0.13 mW
+The eight quads take 10.22 mW at idle and 44.00 mW at load, the top 3.19 and
+30.99 mW. At this load the idle budget is 13.50 mW, and the block is 0.09 mW
 under it.
 
 Quads 3 to 6 draw about 0.5 mW more at idle than the others with the same

@@ -8,6 +8,115 @@ run ``make signoff THREADS=8 SIGNOFF_THREADS=12``. Releases 1.0 and 1.1 build
 from their own commits as before, with the RTL, constraints and flow of those
 commits.
 
+Release 1.3
+-----------
+
+Release 1.3 of Paducah-FSB is commit ``3d05899``. It adds a rule to the link
+protocol that both ends keep: from its first flit until its receiver is up,
+a transmitter sends 0 as acknowledge, NAK count and credit returns
+(specification, section Training). A peer's counters from its last session
+then never reach the records after a retrain, at any channel length, and a
+pool written while the transmitter is up and the receiver down never gives
+the peer credits above it. The top's receive side now holds the credit
+returns that the headers carry at 0 until the receiver is up. The top's
+clock tree is built with a skew limit of 50 ps in place of 30, so that the
+tree builder no longer pads the always-running branches above the clock
+gates, which had put the idle power ratio over its bound (run record
+Counters of a new session). Only the top changed, so the quad's layout is
+that of release 1.1, and the top was laid out again. The main bench's run
+``nak_replay`` gains a case over a channel of 95 cycles each way that fails
+on release 1.2.
+
+The idle power ratio is met again, at 17.9%. The design is still **not
+signed off**, for the same reasons as release 1.2: the main bench's mutant
+bar is missed at both levels, and the top's ``levels`` check follows the
+quad's run.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+A clean clone of ``3d05899``, with ``build/`` an empty folder, ran ``make
+signoff THREADS=8 SIGNOFF_THREADS=12`` in 163 minutes, on a machine that ran
+CI and the project's own checks of the same layouts beside it. The run
+folders are ``fsb_quad_full`` and ``fsb_link_full`` under the clone's
+``build/signoff/``. The clone has no locked limits beside it, so ``lock`` is
+not applicable in these runs; ``signoff lock`` passes in the working
+checkout. The top's record figures were written beforehand by ``signoff run
+--record --only size,placement,routing,slack,power`` on the same layout
+(its final DEF is identical by SHA-256). The ECO stage after routing found
+nothing to repair at either level. No script or patch of an earlier layout's
+ECO remains to be kept, since none was ever specific to a layout.
+
+Sign-off
+~~~~~~~~
+
+=============== ================================ ================================
+check           ``fsb_quad``                     ``fsb_link``
+=============== ================================ ================================
+verdict         SIGNOFF FAIL, 28 checks pass     SIGNOFF FAIL, 28 checks pass
+failed          mutants                          mutants, levels
+not applicable  lock, antenna, rebuilt, levels,  lock, antenna, rebuilt, faults
+                faults
+mutants, all    24 of 30 (at least 26)           24 of 30 (at least 26)
+mutants,        19 of 20 (at least 14)           16 of 20 (at least 14)
+control
+=============== ================================ ================================
+
+Every other check passes at both levels, as in release 1.2, and the
+survivors are release 1.2's faults at both levels. The DRC deck ran on 36 of
+the quad's 72 windows and 187 of the top's 931; no further draws were run on
+the new top layout. ``make metrics`` ends with 7 passed and 0 failed.
+
+Release 1.3 beside release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== =============== ========================== ==========================
+target                               limit           release 1.2                release 1.3
+==================================== =============== ========================== ==========================
+slot fill under saturating traffic   at least 95%    99.8%                      99.8%
+receive latency                      at most 10      7 cycles                   7 cycles
+replay latency                       at most 8       7 cycles                   7 cycles
+setup slack, SS, quad / top          at least 0      +76.4 / +58.2 ps           +76.4 / +53.0 ps
+hold slack, FF, quad / top           at least 0      +8.0 / +8.5 ps             +8.0 / +8.1 ps
+flat setup / hold, both levels       at least 0      +58.3 / +8.0 ps            +35.5 / +4.8 ps
+SLVT share, quad / top               at most 35%     0.2% / 3.6%                0.2% / 2.5%
+IR drop, quad                        at most 1%      0.324% VDD, 0.319% VSS     0.324% VDD, 0.319% VSS
+IR drop, top                         at most 2%      0.709% VDD, 0.699% VSS     0.707% VDD, 0.699% VSS
+IR drop, both levels                 at most 3%      1.032% VDD, 1.018% VSS     1.031% VDD, 1.018% VSS
+quad starting utilization            54%             54.41%                     54.41%
+idle over full-load power            at most 18%     18.1% (13.62 / 75.28 mW)   17.9% (13.41 / 74.99 mW)
+idle after traffic (not judged)                      18.9%                      18.7%
+quad cells, synthesized              at most 14,000  7,079                      7,079
+top cells, synthesized               at most 150,000 74,199                     75,588
+die area, quad / top                 6,310 / 88,900  6,307.9 / 88,833.0 um2     6,307.9 / 88,833.0 um2
+                                     um2
+==================================== =============== ========================== ==========================
+
+The top's setup slack at sign-off falls by 5 ps, and flat timing of both
+levels, which reads the quads' own parasitics, by 23 ps; its worst path runs
+inside a receive class queue, whose capture clock the looser tree brings
+61 ps early. Flat hold falls to +4.8 ps at the fast corner. Clock insertion
+gives a ``link_clk`` skew of 51.2 ps at SS and 39.2 ps at FF over both
+levels (46.3 and 26.7 ps in release 1.2), and 15.3 ps and 10.7 ps for each
+``rx_clk_q``. The quad's Liberty views agree with its layout within +0.77 ps
+(slow), +0.52 ps (typical) and +0.42 ps (fast). The scan shift checks pass
+through all 4 chains of the quad (2,432 flops) and all 41 of the top (44,733
+flops), and the four-state check passes. Power on the sustained run is
+25.06 mW for the quad and 228.6 mW for the block, most of it the memories'
+own power from their typical-only views, which makes it an estimate, as is
+the IR drop.
+
+Listed misses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and cause.
+
+``quad_release_mutants`` and ``link_release_mutants``
+   24 of 30 at each level against 26, the same faults as in releases 1.1 and
+   1.2.
+``link_levels``
+   The top's ``levels`` check fails only because the quad's run fails.
+
 Release 1.2
 -----------
 

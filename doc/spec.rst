@@ -821,8 +821,13 @@ Clocks
 All trees use LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``) like the flops,
 and gates are never cloned. Clock wires are estimated at M5's resistance,
 since the platform's price of about three times that overbuffers the tree.
-The skew bound of 30 ps at both levels is the port registers' window in the
-timing constraints document (section Partition port budgets).
+The quad's tree is built to a skew bound of 30 ps, the port registers'
+window in the timing constraints document (section Partition port budgets).
+The top's is built to 50 ps, because its tree builder keeps about 60 ps back
+for legalizing and routing and, under 30 ps, padded the always-running
+branches above the clock gates with buffers that also run at idle. Flat
+timing across both levels holds the interface to the quads on the routed
+trees.
 
 In the quad, ``link_clk`` enters at the centre of the north edge. It splits
 into an ungated branch and four gated ones, each headed by one branch gate:

@@ -62,3 +62,9 @@ release_1_1_link,fsb_link,whole sign-off at a release from a clean checkout of r
 port_mends_link_record,fsb_link,sign-off record of the top laid out for the mends at the ports (signoff run --record --only size placement routing slack power),58.2,0.0,8.5,0,,88833.0,74199,7fac5d8
 release_1_2_quad,fsb_quad,whole sign-off at a release from a clean checkout of release 1.2 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 (26 needed) fail; layout of release 1.1,76.4,0.0,8.0,0,0,6307.9,7079,7fac5d8
 release_1_2_link,fsb_link,whole sign-off at a release from a clean checkout of release 1.2 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 and levels (quad failed) fail; make metrics 6 passed 1 failed (power ratio 18.1%),58.2,0.0,8.5,0,0,88833.0,74199,7fac5d8
+release_1_1_rebuild_link,fsb_link,top of release 1.1 rebuilt to its final views for the power split by part (make final-link and metrics-power): 3.318 mW idle and 31.931 mW load as in its release; 123 link_clk buffers above the gates,,,4.2,0,,88833.0,73821,331ab93
+new_session_link_skew30,fsb_link,top of the mended receive credits laid out with the tree's skew limit at 30 ps (make final-link): make metrics-power 18.2% (top 3.526 mW idle and 31.391 mW load); 189 link_clk buffers above the gates,63.7,0.0,7.9,0,,88833.0,75588,6212f59
+new_session_link_skew50,fsb_link,the same with the skew limit at 50 ps (and 70 ps to the same tree) in a scratch checkout (make final-link): make metrics-power 17.9%; 101 link_clk buffers above the gates; final DEF identical to the release's,35.4,0.0,8.0,0,,88833.0,75588,e855781
+new_session_link_record,fsb_link,sign-off record of the top laid out with the skew limit at 50 ps (signoff run --record --only size placement routing slack power),53.0,0.0,8.1,0,,88833.0,75588,3d05899
+release_1_3_quad,fsb_quad,whole sign-off at a release from a clean checkout of release 1.3 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 (26 needed) fail; layout of release 1.1,76.4,0.0,8.0,0,0,6307.9,7079,3d05899
+release_1_3_link,fsb_link,whole sign-off at a release from a clean checkout of release 1.3 (make signoff): 28 checks pass (lock not applicable in the clone); mutants 24 of 30 and levels (quad failed) fail; make metrics 7 passed 0 failed (power ratio 17.9%),53.0,0.0,8.1,0,0,88833.0,75588,3d05899

@@ -82,6 +82,28 @@ top's 0.208 mW less at idle, 0.202 mW is the tree above the gates. No other
 part of the top moved by more than 0.03 mW (receive check 0.056 to 0.026 mW,
 clock gate enables 0.052 to 0.075 mW).
 
+The largest parts of the top by ``make metrics-power-parts``, in mW, on the
+layouts of release 1.1, release 1.2 and release 1.3 (the last from the
+release run below, identical to the trial layout's split):
+
+====================================== ===== ===== ===== ====== ====== ======
+part                                   idle                load
+-------------------------------------- ----------------- --------------------
+\                                      1.1   1.2   1.3   1.1    1.2    1.3
+====================================== ===== ===== ===== ====== ====== ======
+``link_clk`` tree above the gates      0.923 1.033 0.831 0.923  1.033  0.831
+transmit column edge bits              0.368 0.357 0.367 0.723  0.735  0.704
+receive store control                  0.227 0.227 0.226 0.587  0.586  0.588
+tree under the receive column gates    0.188 0.193 0.184 0.737  0.725  0.749
+receive column CRC positioned          0.166 0.165 0.166 1.866  1.884  1.758
+quad inputs                            0.147 0.151 0.140 0.551  0.566  0.548
+receive link                           0.119 0.124 0.125 0.189  0.214  0.190
+tree under the receive store gates     0.124 0.110 0.124 0.245  0.217  0.246
+transmit credit                        0.101 0.104 0.102 0.170  0.166  0.155
+top, all parts                         3.318 3.395 3.187 31.931 31.286 30.989
+eight quads, all parts                 10.23 10.22 10.22 44.06  43.99  44.00
+====================================== ===== ===== ===== ====== ====== ======
+
 Layout and sign-off
 -------------------
 
